@@ -1,0 +1,292 @@
+Design review
+=============
+
+The plan was checked against concrete cases before design work began, and the faults found are
+listed here with their fixes. The fixes are part of the Specification and the Interface. The last
+column of each table gives the state of the covering run. A run marked planned is the one that is
+to cover the case, and the mark changes to passed or failed once the testbench or flow runs it.
+
+Findings on the plan
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 9 27 22 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - State
+   * - R1
+     - A one-packet message completes from its metadata while its payload is 40 cycles behind. An
+       immediate readout reads the segment's old contents and frees it, and the late beat then
+       overwrites the segment's next owner.
+     - serious
+     - A landed flag per segment, cleared on allocation and set when the last beat enters the
+       staging queue. The readout waits for it and for no staged beat. Neither the readout nor
+       the walker frees a segment before it has landed. The decision queue is bounded and stops
+       ``ing_meta_ready`` when full.
+     - test=readout with payload 40 or more cycles behind and an immediate request, test=pressure
+       with a victim whose payload is still owed
+     - planned
+   * - R2
+     - Threshold 0 and all 256 segments held by incomplete messages. A count of 0 is not below 0,
+       so a packet is admitted with no segment and no reclaim starts. Segments parked in a partly
+       filled free word were counted but could not be handed out.
+     - serious
+     - The free count counts only segments that can be handed out. Admission needs a count of at
+       least max(threshold, 1). A refusal for lack of a segment also starts a reclaim. The
+       threshold range is 0 to 240.
+     - test=pressure at thresholds 0, 1 and 240 with the buffer full of incomplete messages
+     - planned
+   * - R3
+     - A core reset in the middle of a packet. The transport sends the rest of the packet's beats
+       after the reset and every later packet lands one packet off. Credits held by the queue
+       manager are reloaded and overflow it, and a readout ends without its last beat.
+     - serious
+     - The core reset domain includes the block's side of the transport, DMA and queue manager
+       interfaces, which reset with ``rst_n``. The Integration notes state it, and the testbench
+       resets its agents with ``rst_n``.
+     - test=reset_core with the agents reset alongside and an access in the first cycle after
+       the reset
+     - planned
+   * - R4
+     - A reclaim reads its victim in C0 while a continuing packet of the victim is in C1 and is
+       admitted in C2. Its segment is not on the walked chain, or the walk reads a link word during
+       its write, and segments leak for good.
+     - serious
+     - The reclaim is a pipeline slot. It takes the forwarded context in C2, clears valid there and
+       forwards that to the slots behind it, so packets ahead are on the chain and packets behind
+       miss.
+     - test=directed with the victim's next packet in each of C0 to C3, and the pipeline model
+     - planned
+   * - R5
+     - The core reset also resets the core copy of CREDITS, and the programmed value arrives a
+       synchronizer round trip later. The counters load the default or 0.
+     - serious
+     - A core flag, cleared by ``rst_n``, is set by the first complete settings transfer, and
+       ingress, readout and the credit load wait for it. The counters load once (see S3). A new
+       CREDITS value takes effect at the next core reset.
+     - test=reset_core with CREDITS other than 4, checking the descriptors issued before the first
+       return
+     - planned
+   * - R6
+     - Two back-to-back packets of a new message. The second compares tags while the first
+       allocates, misses and takes the other way, so neither context completes.
+     - serious
+     - C1 compares the key with the keys of the slots in C2 and C3, and C2 takes the matching
+       slot's context. The free way is chosen in C2 from the valid flops.
+     - test=directed with new messages of two and three packets 1, 2 and 3 cycles apart and
+       another message between them, test=workload
+     - planned
+   * - R7
+     - Two packets of one message two slots apart. The later one reads the context before the
+       earlier one's write, overwrites the bitmap and the tail, and a segment leaks.
+     - serious
+     - Three forwards, the C2 result (distance 1), the C3 write register (distance 2) and the
+       write in progress during the read (distance 3), in that priority.
+     - test=directed with packets of one message at distances 1 to 4, and the pipeline model
+     - planned
+   * - R8
+     - A readout walk reads the link word that an append writes in the same cycle and gets
+       undefined data, about once in 64 segment starts at line rate. The free-list refill meets
+       the word buffer's write in the same way.
+     - serious
+     - Each register-file wrapper compares the read and write word addresses and takes the
+       written bits from a bypass register. Link slots are written by mask (see S2).
+     - memory models that return X on such a read, test=directed with link and free-list
+       collisions, test=workload
+     - planned
+   * - R9
+     - The single-port steering table is read in every C3 of a one-packet workload. A bus read gets
+       no cycle, and a bus write that holds a completion makes its descriptor 8 cycles late.
+     - moderate
+     - A steering access takes a metadata slot and uses that slot's C3, so a completion never
+       waits for it.
+     - test=ahb with steering reads and writes during the workload, latency figure unchanged
+     - planned
+   * - R10
+     - Two stale incomplete messages fill one set at light load. Every new key of that set is
+       refused until pressure starts a reclaim, which may never happen.
+     - moderate
+     - A first packet refused for a full set starts a reclaim of the older way when it is
+       incomplete and at least one epoch old.
+     - test=directed with two stale messages in one set
+     - planned
+   * - R11
+     - An ECO floor above the threshold inverts the rule, and software written for the base
+       leaves the new field at 0.
+     - moderate
+     - A continuing packet is admitted while the count is at least min(floor, threshold) and at
+       least 1. The floor resets to 255 (see S5).
+     - test=pressure on the ECO revision with the floor above, equal to and below the threshold
+     - planned
+   * - R12
+     - Context 9 is read out and reused, and a retried request with the old fields walks the
+       segments of another message and frees them.
+     - moderate
+     - A 2-bit generation per context is carried in the descriptor and the request. A mismatch
+       returns an error beat and reads nothing.
+     - test=readout with a repeated request after reuse
+     - planned
+   * - R13
+     - The descriptor cannot carry both the call key and the fields that the readout needs.
+     - moderate
+     - Chains run backward, and each link slot holds the segment's own packet index and the
+       previous segment. The readout handle is context, generation, tail and length (30 bits),
+       and the descriptor adds the connection ID.
+     - Interface, test=readout checking the offsets of segments read in reverse order
+     - planned
+   * - R14
+     - The ``qm_`` output budgets leave -70 to +140 ps once the clock insertion delay is counted.
+     - rejected
+     - Port budgets count from the mean clock arrival at the registers, so the insertion delay
+       cancels. The skew of the port registers against the mean remains, and the clock tree
+       bounds it.
+     - sign-off port budget and port skew checks
+     - planned
+   * - R15
+     - With inputs registered at the pins, C0 is the cycle after the handshake and C6 comes seven
+       cycles after it, with no spare cycle.
+     - minor
+     - C0 is defined so and the count stays at seven. No hold adds to it (R9).
+     - test=workload, figure ``desc_latency_cycles``
+     - planned
+   * - R16
+     - M6 and M8 both run horizontally with no M7 straps. A single-cut V5 to V7 stack is about
+       28 ohm, and a bank's 7 to 8 mA needs about 50 stacks.
+     - moderate
+     - Sparse M7 straps and via arrays, with pitches taken from a drop estimate made before the
+       first placement.
+     - sign-off static IR drop per rail
+     - planned
+   * - R17
+     - The central gather brings 1,024 read nets per side into a band of 21 um.
+     - minor
+     - The gather is an AND-OR chain, pair by pair toward the centre.
+     - global route overflow at the first placement
+     - planned
+   * - R18
+     - A clock gate test enable on ``scan_mode`` leaves the gating enables untested in capture,
+       and a shift drives the macro enables and overwrites the steering table.
+     - minor
+     - The test enable is on ``scan_en``, and ``scan_en`` holds every macro enable off.
+     - scan shift simulation, which checks the steering table after the shift
+     - planned
+   * - R19
+     - The victim is the oldest message only to within one epoch.
+     - minor
+     - The order is stated exactly, the lowest-numbered incomplete context of the oldest
+       non-empty epoch, with an epoch of 64 allocations.
+     - test=pressure, victims compared with the reference model
+     - planned
+   * - R20
+     - A stalled core absorbs ``CQ_DEPTH`` descriptors plus the skid buffer, and one queue level
+       costs about 2,100 cells, not 2,700.
+     - minor
+     - Plan text corrected.
+     - test=stall, cell count of the first synthesis
+     - planned
+   * - R21
+     - The two-way table refuses 1 - e^-L (1 + L) of new messages for L live messages per set,
+       4 % at 40 live messages.
+     - minor
+     - No change. The sustained workload draws keys so that no set holds three live messages
+       and asserts that nothing is refused. A random-key run reports the rate against the
+       formula.
+     - test=workload, test=random_keys
+     - planned
+
+Findings on the fixed plan
+--------------------------
+
+A second reading of the fixed plan found five more cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 9 27 22 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - State
+   * - S1
+     - A message is reclaimed and its way is allocated for another key one or two slots ahead of a
+       late packet of the reclaimed message. That packet read the old tag, hits it, finds the
+       valid flop set by the new allocation and joins the other message.
+     - serious
+     - Stale-tag cancel. A tag hit on a way that a slot one or two ahead allocated for another key
+       does not count.
+     - test=directed with a late packet one and two slots behind such an allocation, and the
+       pipeline model
+     - planned
+   * - S2
+     - An admission writes one link slot while the readout or the walker reads another slot of
+       the same word. The full-word bypass returns the written word, and the slot that was read
+       comes back wrong.
+     - serious
+     - The bypass covers only the written slot. When the word matches and the slot differs, the
+       read is repeated in the next cycle.
+     - test=directed with link collisions, test=readout
+     - planned
+   * - S3
+     - At power-up the first settings transfer after ``rst_n`` carries the reset values, before
+       software writes CREDITS. The credits load at that transfer, so the programmed value never
+       takes effect.
+     - serious
+     - Enable resets to 0, and the credits load at the first settings transfer after ``rst_n``
+       that carries enable set.
+     - test=reset_both with CREDITS other than 4, test=reset_core
+     - planned
+   * - S4
+     - A reclaim selects an incomplete victim, and a packet ahead of the reclaim slot completes it.
+       The reclaim then destroys a message whose descriptor has been issued.
+     - serious
+     - C2 cancels the reclaim when the forwarded context is complete, invalid or of another
+       generation.
+     - test=directed with the victim completed 1, 2 and 3 slots ahead of the reclaim,
+       test=pressure
+     - planned
+   * - S5
+     - Software for the base revision writes THRESH with 0 in [15:8], which on the ECO revision
+       sets the reserve floor to zero.
+     - moderate
+     - The field reads 0xFF and must be written as 0xFF, as the Interface states, so software that
+       writes back what it read keeps the base behaviour.
+     - test=ahb reading THRESH after reset and writing it back, then test=pressure on the ECO
+       revision
+     - planned
+
+Lesser doubts
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Doubt
+     - How the Specification settles it
+   * - packet end by length against ``ing_pay_last``
+     - The boundary follows the length. A disagreeing ``ing_pay_last`` is counted in
+       CNT_LEN_MISMATCH and the next packet starts at the right beat.
+   * - counters through a fabric reset
+     - The counters are in the core domain and reset only with ``rst_n``. They keep counting
+       through ``hrst_n`` and can be read once the fabric is out of reset.
+   * - a reset of one side during a handshake
+     - Each end of every crossing is cleared by either reset. The settings are sent again after
+       either reset, and a bus access in progress ends with ERROR.
+   * - ``hrst_n`` and the bus reset
+     - ``hrst_n`` is tied to the bus reset (Integration notes, Clocks and resets).
+   * - an access that starts just before ``rst_n``
+     - It ends with ERROR. A steering write in progress may or may not have been done
+       (Interface, Resets at the ports).
+   * - hold buffers at the register-file inputs near the loop
+     - The floorplan leaves room for them near the loop. Hold is signed off at the fast corner,
+       and the figure is an estimate because the macros have typical views only.
+   * - slack to reserve in the loop for the ECO's admission term
+     - The base loop keeps about 50 ps at the slow corner (Specification, Derived sizes and
+       margins).

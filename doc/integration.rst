@@ -1,0 +1,167 @@
+Integration notes
+=================
+
+Hautmont-RRB sits between the transport receive engine of one 200G port, the host DMA engine and
+the queue manager, with its registers on the fabric's AHB-Lite bus. The NIC carries two instances,
+one per port. Each instance is a flat hard block with its ingress pins over the centre of the north
+edge, its readout, descriptor and credit pins below the centre of the south edge, and its AHB,
+clock, reset and scan pins on the west edge.
+
+Clocks and resets
+-----------------
+
+``clk`` runs at 800 MHz and ``hclk`` at 500 MHz. They are asynchronous to each other and need no
+phase relation. Both must run whenever either reset is asserted.
+
+``rst_n`` resets the core domain. Its domain includes the block's side of the three core-clock
+interfaces: the transport's receive output, the DMA readout and the queue manager's credit state
+for this port must be reset together with ``rst_n``. The block drops a partly received packet, a
+readout in progress and every credit, so a neighbour that keeps its state across the reset loses
+step with the block. After a core reset the block reloads the credits from CREDITS and the queue
+manager starts again from that count.
+
+``hrst_n`` resets the fabric domain and is tied to the bus reset of the AHB-Lite fabric.
+
+Both resets are active low and asserted asynchronously. Each is synchronized inside the block and
+released two edges of its clock after the pin rises.
+
+.. list-table:: Minimum reset length
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Reset
+     - Length
+     - In ``hclk``
+     - In ``clk``
+   * - ``rst_n``
+     - 16 ns
+     - 8 cycles
+     - 12.8 cycles
+   * - ``hrst_n``
+     - 16 ns
+     - 8 cycles
+     - 12.8 cycles
+
+The two resets may be asserted and released in any order. In mode ``shift`` (``scan_mode`` high)
+the synchronizers are bypassed and the resets act directly from the pins.
+
+Port budgets
+------------
+
+The budgets are external delays within the clock period, counted from the mean clock arrival at
+the port registers, so the clock insertion delay cancels. The last column is the period left inside
+the block after the 30 ps setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 15 15 25
+
+   * - Interface
+     - Edge
+     - Clock
+     - External delay
+     - Left inside
+   * - ingress metadata and payload
+     - north
+     - ``clk``
+     - 500 ps
+     - 720 ps
+   * - readout request and data
+     - south
+     - ``clk``
+     - 550 ps
+     - 670 ps
+   * - descriptor and credits
+     - south
+     - ``clk``
+     - 650 ps
+     - 570 ps
+   * - AHB-Lite
+     - west
+     - ``hclk``
+     - 1.0 ns
+     - 970 ps
+
+Every ready and valid output leaves a flop near its pin and every input enters one. The block adds
+no combinational path from an input to an output.
+
+Scan and modes
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 15 55
+
+   * - Mode
+     - ``scan_en``
+     - ``scan_mode``
+     - Use
+   * - ``func``
+     - 0
+     - 0
+     - mission mode, ``clk`` 1.25 ns and ``hclk`` 2.0 ns
+   * - ``shift``
+     - 1
+     - 1
+     - scan shift, both clocks at 10 ns
+
+There are 8 chains, from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 are clocked by ``clk``
+and chain 7 by ``hclk``. A shift leaves the buffer, the register files and the steering table as
+they were, because ``scan_en`` holds every macro enable off. ``scan_en`` and ``scan_mode`` must be
+tied or driven to 0 in mission mode.
+
+Software start-up
+-----------------
+
+After power-up both resets are asserted. Software then does the following:
+
+1. Poll STATUS until it reads 0x3 (settings delivered and free list filled). A read made in the
+   two ``hclk`` cycles after ``hrst_n`` rises returns 0 and is simply repeated.
+2. Write every STEER entry that a connection can hash to. The table has undefined content after
+   power-up and keeps its content through either reset.
+3. Write CREDITS with the initial credit count per core, which must match the queue manager.
+4. Write THRESH with the threshold in [7:0] and 0xFF in [15:8].
+5. Write CTRL with enable set.
+
+The credit counters load at the first settings transfer with enable set after ``rst_n``. After a
+core reset alone the registers keep their values and are sent again, so the credits reload and
+ingress restarts without software. After a fabric reset alone enable is 0 and steps 3 to 5 must be
+repeated. A new CREDITS value takes effect only at the next ``rst_n``.
+
+What the integrator must not do
+-------------------------------
+
+- Replay a delivered message. A packet that arrives after its message was read out starts a new
+  message, which holds a context and segments until it is reclaimed.
+- Change the readout handle between the descriptor and the request. The block checks the context
+  and generation but uses the tail and length as given, and a wrong tail or length reads and frees
+  segments of another message.
+- Hold back a metadata word until its payload beats are taken. A beat is taken only after the
+  decision of its packet, so payload must follow its metadata word, with any delay.
+- Withhold the payload of an accepted metadata word. Every metadata word, refused or malformed
+  ones included, must be followed by ceil(payload length / 32) beats. The readout and the reclaim
+  wait for a segment to land.
+- Return more credits than descriptors received, or return credits before the first enable. Such
+  returns are counted as errors and dropped.
+- Program CREDITS to 0, which stops every descriptor.
+- Write THRESH[15:8] with anything but 0xFF on the base revision. The ECO revision takes the field
+  as the reserve floor.
+- Reset the block without resetting its neighbours in the same domain, or shorten either reset
+  below 16 ns.
+- Access the block in the two ``hclk`` cycles after ``hrst_n`` rises. The access is lost.
+- Depend on a narrow access. Every access is a 32-bit word access whatever ``ahb_hsize`` says.
+
+Estimated figures
+-----------------
+
+The ASAP7 memory macros come with typical timing and power views only. Every figure that depends
+on them is an estimate:
+
+- setup and hold slack on every path that starts or ends at a macro pin, the loop included, at
+  both the slow and the fast corner
+- the hold fixes at the register-file inputs near the loop
+- macro power, taken as 5 mW per 256x128 macro and 2 mW per smaller macro, and the static IR
+  drop that rests on it
+- the power of the block in the sustained workload
+
+The cell count by unit is an estimate until the first synthesis.

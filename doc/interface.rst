@@ -1,0 +1,641 @@
+Interface
+=========
+
+The block `rrb` has one parameter, ``CQ_DEPTH`` (completion queue depth, 2 to 5, default 4). Every
+ready and valid output comes straight from a flop, and every input is captured in a flop before
+any logic uses it. A transfer on a valid and ready pair takes place at a rising edge where both are
+high. Once the block asserts a valid output that has a ready, it keeps the valid and the data
+stable until the transfer. The block does not need the sender to hold valid.
+
+The budget column gives the external delay, the share of the clock period spent outside the block,
+counted from the mean clock arrival at the port registers. The metadata word, descriptor and
+readout handle fields are given in the Specification, sections Packets and messages and Completion.
+
+Ports
+-----
+
+.. list-table:: Clocks, resets and test
+   :header-rows: 1
+   :widths: 16 6 7 13 58
+
+   * - Port
+     - Dir
+     - Width
+     - Budget
+     - Behaviour
+   * - ``clk``
+     - in
+     - 1
+     - 1.25 ns period
+     - core clock, all macros and core logic
+   * - ``hclk``
+     - in
+     - 1
+     - 2.0 ns period
+     - fabric clock, asynchronous to ``clk``
+   * - ``rst_n``
+     - in
+     - 1
+     - asynchronous
+     - core reset, active low, at least 16 ns with both clocks running
+   * - ``hrst_n``
+     - in
+     - 1
+     - asynchronous
+     - fabric reset, active low, at least 16 ns with both clocks running
+   * - ``scan_en``
+     - in
+     - 1
+     - ``shift`` only
+     - 0 in mission mode. 1 shifts every chain, enables every clock gate and holds every macro
+       enable off
+   * - ``scan_mode``
+     - in
+     - 1
+     - static
+     - 0 in mission mode. 1 bypasses the reset synchronizers
+   * - ``scan_in``
+     - in
+     - 8
+     - ``shift`` only
+     - chain i input. Chains 0 to 6 are on ``clk``, chain 7 on ``hclk``
+   * - ``scan_out``
+     - out
+     - 8
+     - ``shift`` only
+     - chain i output. 0 in the RTL, before the chains are stitched
+
+.. list-table:: Ingress metadata (north edge)
+   :header-rows: 1
+   :widths: 16 6 7 13 58
+
+   * - Port
+     - Dir
+     - Width
+     - Budget
+     - Behaviour
+   * - ``ing_meta_valid``
+     - in
+     - 1
+     - 500 ps
+     - a metadata word is offered
+   * - ``ing_meta_ready``
+     - out
+     - 1
+     - 500 ps
+     - Registered. Low in reset, until the free list is filled, while the settings have not
+       arrived or enable is 0, while the decision queue could overflow with the packets in
+       flight, while the skid buffer holds anything, and for one cycle per reclaim or steering
+       slot. Otherwise high, one word a cycle.
+   * - ``ing_meta_data``
+     - in
+     - 128
+     - 500 ps
+     - metadata word
+
+.. list-table:: Ingress payload (north edge)
+   :header-rows: 1
+   :widths: 16 6 7 13 58
+
+   * - Port
+     - Dir
+     - Width
+     - Budget
+     - Behaviour
+   * - ``ing_pay_valid``
+     - in
+     - 1
+     - 500 ps
+     - a payload beat is offered
+   * - ``ing_pay_ready``
+     - out
+     - 1
+     - 500 ps
+     - Registered. Low in reset, until the free list is filled and while the settings have not
+       arrived since ``rst_n``. A beat is taken only once the decision of its packet has reached
+       the write path (C3 of its metadata word). Beats of refused and dropped packets are taken
+       and discarded. One beat a cycle at line rate. Enable does not stop payload.
+   * - ``ing_pay_data``
+     - in
+     - 256
+     - 500 ps
+     - byte 0 in bits [7:0]
+   * - ``ing_pay_last``
+     - in
+     - 1
+     - 500 ps
+     - last beat of a packet. It is checked against the beat count of the packet's length
+       (CNT_LEN_MISMATCH), and the packet boundary follows the length
+
+.. list-table:: Readout request and data (south edge)
+   :header-rows: 1
+   :widths: 16 6 7 13 58
+
+   * - Port
+     - Dir
+     - Width
+     - Budget
+     - Behaviour
+   * - ``dma_req_valid``
+     - in
+     - 1
+     - 550 ps
+     - a readout request is offered
+   * - ``dma_req_ready``
+     - out
+     - 1
+     - 550 ps
+     - Registered. High when no readout is in progress, the free list is filled and the settings
+       have arrived since ``rst_n``. One request at a time.
+   * - ``dma_req_ctx``
+     - in
+     - 8
+     - 550 ps
+     - handle: context (descriptor [7:0])
+   * - ``dma_req_gen``
+     - in
+     - 2
+     - 550 ps
+     - handle: generation (descriptor [9:8])
+   * - ``dma_req_tail``
+     - in
+     - 8
+     - 550 ps
+     - handle: tail segment (descriptor [17:10])
+   * - ``dma_req_len``
+     - in
+     - 12
+     - 550 ps
+     - handle: message length minus 1 (descriptor [29:18])
+   * - ``dma_rd_valid``
+     - out
+     - 1
+     - 550 ps
+     - registered, a response beat is offered
+   * - ``dma_rd_ready``
+     - in
+     - 1
+     - 550 ps
+     - the DMA engine takes the beat
+   * - ``dma_rd_data``
+     - out
+     - 256
+     - 550 ps
+     - beat data. Bytes past ``dma_rd_bytes`` are undefined, and all bits are 0 on an error beat
+   * - ``dma_rd_last``
+     - out
+     - 1
+     - 550 ps
+     - last beat of the response
+   * - ``dma_rd_offset``
+     - out
+     - 12
+     - 550 ps
+     - byte offset of byte 0 of the beat within the message (256 i + 32 b), 0 on an error beat
+   * - ``dma_rd_bytes``
+     - out
+     - 6
+     - 550 ps
+     - valid bytes in the beat, 1 to 32, 0 on an error beat
+   * - ``dma_rd_error``
+     - out
+     - 1
+     - 550 ps
+     - the handle did not match a valid complete context of that generation. The response is
+       this one beat, with ``dma_rd_last``
+
+A request whose context is valid and complete with the same generation is answered with the whole
+message, tail segment first, then each earlier segment of the chain, beats of a segment in
+increasing order. The beat count is the sum of ceil(bytes/32) over the n segments. The request's
+tail and length are used as given and are not checked against the context.
+
+.. list-table:: Descriptor and credits (south edge)
+   :header-rows: 1
+   :widths: 16 6 7 13 58
+
+   * - Port
+     - Dir
+     - Width
+     - Budget
+     - Behaviour
+   * - ``qm_desc_valid``
+     - out
+     - 1
+     - 650 ps
+     - registered, high for one cycle per descriptor, at most one a cycle, no ready
+   * - ``qm_desc_core``
+     - out
+     - 4
+     - 650 ps
+     - core that receives the descriptor
+   * - ``qm_desc_data``
+     - out
+     - 64
+     - 650 ps
+     - descriptor
+   * - ``qm_credit``
+     - in
+     - 16
+     - 650 ps
+     - each cycle with bit i high returns one credit to core i
+
+Descriptors of one core leave in the order in which their messages completed. The first
+``qm_desc_valid`` of a message comes 7 cycles after its last packet's metadata handshake when the
+queue is empty and the core holds a credit.
+
+.. list-table:: AHB-Lite slave (west edge, ``hclk``)
+   :header-rows: 1
+   :widths: 16 6 7 13 58
+
+   * - Port
+     - Dir
+     - Width
+     - Budget
+     - Behaviour
+   * - ``ahb_hsel``
+     - in
+     - 1
+     - 1.0 ns
+     - slave select
+   * - ``ahb_haddr``
+     - in
+     - 12
+     - 1.0 ns
+     - byte address, [1:0] ignored
+   * - ``ahb_htrans``
+     - in
+     - 2
+     - 1.0 ns
+     - NONSEQ and SEQ start a transfer, IDLE and BUSY get a zero-wait OKAY
+   * - ``ahb_hwrite``
+     - in
+     - 1
+     - 1.0 ns
+     - write when 1
+   * - ``ahb_hsize``
+     - in
+     - 3
+     - 1.0 ns
+     - ignored, every access is a 32-bit word access
+   * - ``ahb_hburst``
+     - in
+     - 3
+     - 1.0 ns
+     - ignored, a burst is a sequence of single accesses
+   * - ``ahb_hprot``
+     - in
+     - 4
+     - 1.0 ns
+     - ignored
+   * - ``ahb_hwdata``
+     - in
+     - 32
+     - 1.0 ns
+     - write data, held by the master through wait states
+   * - ``ahb_hready``
+     - in
+     - 1
+     - 1.0 ns
+     - bus ready, qualifies the address phase
+   * - ``ahb_hreadyout``
+     - out
+     - 1
+     - 1.0 ns
+     - low during wait states and the first cycle of an ERROR response, high in reset
+   * - ``ahb_hresp``
+     - out
+     - 1
+     - 1.0 ns
+     - 0 OKAY, 1 ERROR
+   * - ``ahb_hrdata``
+     - out
+     - 32
+     - 1.0 ns
+     - read data
+
+Registers
+---------
+
+Fabric-side registers are accessed without wait states. Core-side registers (the counters and the
+steering table) are reached through the handshake to the core, with wait states until it
+completes. A core-side access made while the core is in reset, or before the fabric side has seen
+the settings arrive since ``rst_n``, or in progress when ``rst_n`` is asserted, ends with the
+two-cycle ERROR response (``ahb_hreadyout`` low with ``ahb_hresp`` high, then both high). Unmapped
+addresses read 0, ignore writes and answer OKAY without wait states. Reserved bits read 0 and
+ignore writes, except THRESH[15:8].
+
+.. list-table:: Address map
+   :header-rows: 1
+   :widths: 18 22 15 15 30
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Side
+   * - 0x000
+     - CTRL
+     - read, write
+     - 0x00000000
+     - fabric, sent to the core
+   * - 0x004
+     - THRESH
+     - read, write
+     - 0x0000FF10
+     - fabric, sent to the core
+   * - 0x008
+     - CREDITS
+     - read, write
+     - 0x00000004
+     - fabric, sent to the core
+   * - 0x00C
+     - STATUS
+     - read
+     - 0x00000000
+     - core flags through synchronizers, no wait states
+   * - 0x010
+     - CNT_REFUSED_SET
+     - read
+     - 0
+     - core
+   * - 0x014
+     - CNT_REFUSED_SEG
+     - read
+     - 0
+     - core
+   * - 0x018
+     - CNT_DUPLICATE
+     - read
+     - 0
+     - core
+   * - 0x01C
+     - CNT_MALFORMED
+     - read
+     - 0
+     - core
+   * - 0x020
+     - CNT_RECLAIM
+     - read
+     - 0
+     - core
+   * - 0x024
+     - CNT_LEN_MISMATCH
+     - read
+     - 0
+     - core
+   * - 0x028
+     - CNT_CREDIT_ERROR
+     - read
+     - 0
+     - core
+   * - 0x02C
+     - CNT_READ_ERROR
+     - read
+     - 0
+     - core
+   * - 0x030
+     - CNT_COMPLETED
+     - read
+     - 0
+     - core
+   * - 0x400 + 4 i
+     - STEER[i], i = 0 to 255
+     - read, write
+     - undefined
+     - core, takes a metadata slot
+
+.. list-table:: CTRL
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Function
+   * - [0]
+     - enable
+     - 1 lets the metadata channel take words. The first settings transfer after ``rst_n`` that
+       carries 1 loads the credit counters and limits.
+   * - [31:1]
+     - reserved
+     - 0
+
+.. list-table:: THRESH
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Function
+   * - [7:0]
+     - threshold
+     - Reclaim threshold and admission limit. Reads back as written, and a value above 240 acts
+       as 240.
+   * - [15:8]
+     - floor
+     - In the base revision it reads 0xFF and must be written as 0xFF. In the ECO revision it is
+       the reserve floor for continuing packets, reset value 0xFF.
+   * - [31:16]
+     - reserved
+     - 0
+
+.. list-table:: CREDITS
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Function
+   * - [3:0]
+     - init
+     - Initial credits per core, the same for all 16. Loaded into every counter and limit at the
+       first settings transfer with enable set after ``rst_n``. A later value takes effect at the
+       next ``rst_n``.
+   * - [31:4]
+     - reserved
+     - 0
+
+.. list-table:: STATUS
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Function
+   * - [0]
+     - ready
+     - the settings have reached the core since ``rst_n``
+   * - [1]
+     - filled
+     - the free list has been filled since ``rst_n``
+   * - [31:2]
+     - reserved
+     - 0
+
+Both STATUS bits are 0 while the core is in reset and reach the fabric two ``hclk`` edges after
+they change in the core.
+
+.. list-table:: Counters (32 bits, reset by ``rst_n`` only, saturate at 2^32-1, not cleared by a read)
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Register
+     - Counts
+   * - CNT_REFUSED_SET
+     - first packets refused because both ways of their set are valid
+   * - CNT_REFUSED_SEG
+     - packets refused by the admission rule
+   * - CNT_DUPLICATE
+     - packets of a complete message, or whose bit was already set
+   * - CNT_MALFORMED
+     - packets with inconsistent fields, or a message length that differs from the context's
+   * - CNT_RECLAIM
+     - reclaims that took effect (not cancelled)
+   * - CNT_LEN_MISMATCH
+     - packets whose ``ing_pay_last`` was not on exactly their last beat
+   * - CNT_CREDIT_ERROR
+     - credit returns at the limit
+   * - CNT_READ_ERROR
+     - readout requests answered with an error beat
+   * - CNT_COMPLETED
+     - messages completed
+
+Writes to the counters are ignored. They take the same wait states as reads and end with ERROR
+under the same conditions.
+
+.. list-table:: STEER[i]
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Function
+   * - [3:0]
+     - core
+     - core for steering index i
+   * - [31:4]
+     - reserved
+     - 0
+
+Every write to CTRL, THRESH or CREDITS, and the end of either reset, starts a settings transfer
+to the core. A transfer carries all three registers as they stand when it starts, and goes ahead
+of a waiting counter or steering access. Ingress waits for the first transfer after ``rst_n`` and
+for enable. The readout waits for the first transfer after ``rst_n``.
+
+Resets at the ports
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Event
+     - Seen at the ports
+   * - ``rst_n`` asserted
+     - ``ing_meta_ready``, ``ing_pay_ready``, ``dma_req_ready``, ``dma_rd_valid`` and
+       ``qm_desc_valid`` are 0 while the core is in reset. A readout in progress stops without
+       ``dma_rd_last``. A core-side access in progress ends with ERROR, and a steering write in
+       progress may or may not have been done.
+   * - ``rst_n`` released
+     - The core leaves reset two ``clk`` edges later. The free list fill (32 cycles) and the
+       settings transfer follow. Core-side accesses get ERROR until STATUS[0] reads 1.
+   * - ``hrst_n`` asserted
+     - ``ahb_hreadyout`` is 1 and ``ahb_hresp`` 0 while the fabric is in reset. The core keeps
+       running on its current settings until the transfer that follows the reset.
+   * - ``hrst_n`` released
+     - The fabric leaves reset two ``hclk`` edges later. An address phase in those two cycles is
+       lost (a write has no effect, a read returns 0 with OKAY). The reset values are then sent to
+       the core, and the metadata channel stops when enable 0 arrives.
+
+Requests on one resource
+------------------------
+
+Wherever two requests meet on one address or resource, the table gives the outcome or states that
+the order is free. Slots (metadata words, reclaims and steering accesses) are ordered by the cycle
+in which they enter the pipeline, and every decision equals that of a model that handles the
+slots one at a time in that order, except where the table says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 58
+
+   * - Resource
+     - Requests
+     - Outcome
+   * - context
+     - two packets of one message at distance 1, 2 or 3
+     - The later packet sees the earlier one's bitmap, byte count, tail and state through the
+       forwards, and beyond distance 3 through the memory. A bit set by the earlier packet makes
+       the later one a duplicate. A packet that completes the message makes every later one a
+       duplicate.
+   * - context
+     - first packets of one new message in flight
+     - The later packet matches the earlier one's key and takes the context it allocated. A
+       message never holds two contexts.
+   * - context
+     - packet and reclaim of its context
+     - Packets ahead of the reclaim slot are in the chain that the walker frees. Packets behind it
+       find no context and start a new message. A reclaim whose context completed, was freed or
+       changed generation since it was selected is cancelled and has no effect.
+   * - context
+     - packet and the end of the readout of its message
+     - The order is free. The packet is either dropped as a duplicate or starts a new message. It
+       never joins the freed context and never changes the response.
+   * - context
+     - readout request and reclaim
+     - They do not meet. A reclaim takes only an incomplete context and a readout only a complete
+       one.
+   * - ID-table set
+     - two new keys in one set at distance 1, 2 or 3
+     - The earlier key takes the free way (way 0 when both are free). The later key takes the
+       other way, or is refused as a full set when there is none.
+   * - ID-table set
+     - stale tag
+     - A way allocated for another key by a slot one or two ahead does not match, even when the
+       packet read the old tag of that way. The packet is handled as a first packet.
+   * - segment
+     - readout free and allocation
+     - A freed segment is not handed out in the cycle it is freed. It goes through the word
+       buffer and the ring or the prefetch, and counts as free once it can be handed out.
+   * - segment
+     - reclaim walk and late payload
+     - The walker frees a segment only after its landed flag is set. Late beats land in the
+       segment before it is freed.
+   * - segment
+     - reuse and staged beats of its previous owner
+     - Beats for one bank pair are written in order, so the new owner's data is written after the
+       old. The readout waits until no beat of the segment is staged.
+   * - link word
+     - write of one slot and read of another
+     - The read is repeated in the next cycle and returns the right link. The readout can lose one
+       cycle.
+   * - link word
+     - readout walk and reclaim walk
+     - The readout reads first, and the walker waits.
+   * - steering table
+     - bus access and completion
+     - They never meet, because the access uses the C3 of its own empty slot. Completions of
+       packets ahead of the slot read the old entry, and those behind it read the new one.
+   * - metadata slot
+     - reclaim and steering access
+     - The order is free. Each gets its own slot.
+   * - bank pair
+     - readout read and staging write
+     - The read has the pair unless the staging queue is full. Then the oldest staged beat for the
+       pair is written and the readout waits one cycle.
+   * - credit counter
+     - return at the limit
+     - The return is not added and is counted in CNT_CREDIT_ERROR. A return is compared with the
+       counter before the same cycle's decrement, so a return that meets a descriptor at the
+       limit is an error and the counter ends one below the limit.
+   * - free list word
+     - prefetch refill and word write
+     - The refill takes the written word from the bypass register.
+   * - free list
+     - readout free and walker free in one cycle
+     - Both are taken by the word buffer.
+   * - settings
+     - register write during a transfer
+     - The transfer carries the older value. The newer value follows in the next transfer.
+   * - counter
+     - event and read in one cycle
+     - The order is free. The value read includes the event or not.
