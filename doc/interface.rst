@@ -112,9 +112,10 @@ Ports
      - 1
      - 500 ps
      - Registered. Low in reset, until the free list is filled and while the settings have not
-       arrived since ``rst_n``. A beat is taken only once the decision of its packet has reached
-       the write path (C3 of its metadata word). Beats of refused and dropped packets are taken
-       and discarded. One beat a cycle at line rate. Enable does not stop payload.
+       arrived since ``rst_n``. The input holds two beats, and further beats wait until the
+       decision of their packet has reached the write path (C3 of its metadata word). Beats of
+       refused and dropped packets are taken and discarded. One beat a cycle at line rate.
+       Enable does not stop payload.
    * - ``ing_pay_data``
      - in
      - 256

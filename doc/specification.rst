@@ -244,13 +244,20 @@ by a first packet refused for a full set (step 4 of the decision). Only one recl
 Age is kept as an allocation epoch. The current epoch is a 2-bit number, and each of the four
 epochs has a count (0 to 256) of valid incomplete contexts allocated in it. The epoch size is 64
 allocations. Every 64th context allocation advances the current epoch by one, but only into an
-epoch whose count is 0, and otherwise allocations stay in the current epoch. The count of an epoch is
+epoch whose count is 0, and otherwise allocations stay in the current epoch. The 64th allocation
+itself is still made in the old epoch. When the advance is blocked, every later allocation tries it
+again until the next epoch is empty. The count of an epoch is
 decremented when one of its contexts completes or is reclaimed. The oldest non-empty epoch is the
 first epoch with a non-zero count going forward from current+1 (modulo 4) to current.
 
 The victim of a reclaim is the lowest-numbered valid incomplete context of the oldest non-empty
-epoch, or, for a full set, the older way of that set. Its number and generation are kept with the
-request. The reclaim takes a metadata slot and passes C0 to C3 like a packet. In C2 it takes the
+epoch, or, for a full set, the older way of that set. The older way is the one whose epoch comes
+first going forward from current+1, and way 0 on a tie. One set-full request is kept while none is
+waiting, later ones are dropped, and a waiting one goes ahead of a reclaim for pressure. Whether
+the older way is still incomplete and outside the current epoch is checked when the victim is
+selected. The victim's number and generation are kept with the reclaim, and the record of a
+refusal for lack of a segment is cleared when the reclaim ends (walk done, cancelled, or no
+victim found). The reclaim takes a metadata slot and passes C0 to C3 like a packet. In C2 it takes the
 forwarded context and is cancelled, with no effect, when that context is no longer valid, is
 complete, or has another generation. Otherwise it clears valid (the generation increments),
 decrements the epoch count, counts ``reclaims`` and hands the tail and the number of set bitmap bits
