@@ -38,6 +38,9 @@ OP_POLL = 0x18
 OP_REPORT = 0x19
 OP_WAIT_NS = 0x1A
 OP_AHB_SYNC = 0x1B
+OP_DMA_SYNC = 0x1C
+OP_MARK = 0x1D
+OP_META_SYNC = 0x1E
 OP_END = 0x1F
 
 # flags of OP_META
@@ -49,6 +52,7 @@ META_LATENCY = 0x08
 AHB_ALLOW_ERROR = 0x01
 AHB_EXPECT_ERROR = 0x02
 AHB_NO_WAIT = 0x04
+AHB_NO_CHECK = 0x08
 
 # flags of OP_RESET
 RESET_CORE = 0x01
@@ -100,9 +104,16 @@ class CaseWriter:
 
     # keys
 
-    def new_key(self, set_number=None, steer=None):
+    def new_key(self, set_number=None, steer=None, roomy=True):
+        """A fresh key; without a set given, in a set with a free way unless
+        roomy is False."""
         if steer is None:
             steer = self.rng.choice(self.steer_pool)
+        if set_number is None and roomy:
+            choices = [n for n in range(128)
+                       if not (self.model.ctx[n].valid and self.model.ctx[128 | n].valid)]
+            if choices:
+                set_number = self.rng.choice(choices)
         while True:
             low = self.rng.getrandbits(16)
             conn = low | ((low & 0xFF) ^ (low >> 8) ^ steer) << 16
@@ -119,12 +130,21 @@ class CaseWriter:
 
     # registers
 
-    def write(self, addr, data, flags=0):
-        self.op(OP_AHB_WRITE, flags=flags, a4=addr, data=data)
+    def write(self, addr, data, flags=0, size=2):
+        settings = addr & 0xFFC in (ADDR_CTRL, ADDR_THRESH, ADDR_CREDITS)
+        if settings:
+            # queued packets are decided under the old settings
+            self.op(OP_META_SYNC, a1=8)
+        self.op(OP_AHB_WRITE, flags=flags, a4=addr, a5=size, data=data)
+        if settings:
+            # the transfer to the core lands before the next packet
+            self.op(OP_WAIT, a1=40)
         if not flags & AHB_EXPECT_ERROR:
             self.model.write(addr, data)
             if self.shadow is not None:
                 self.shadow.write(addr, data)
+            if self.model.reclaim_wanted():
+                self.must_settle = True
 
     def expect(self, addr, value=None, mask=0xFFFFFFFF, flags=0):
         if value is None:
@@ -184,12 +204,12 @@ class CaseWriter:
     # packets
 
     def meta(self, conn, call, index, msg_len, pay_len=None, skew=None, gap=0,
-             last_mode=0, last_beat=0, expect=None, flags=0, apply=True):
+             last_mode=0, last_beat=0, expect=None, flags=0, apply=True, force=False):
         if pay_len is None:
             pay_len = packet_length(msg_len, index)
         key = conn | call << 24
         if apply:
-            self._guard(key)
+            self._guard(key, force)
         send = self.next_send
         self.next_send += 1
         if send >= 1 << 16:
@@ -230,8 +250,8 @@ class CaseWriter:
             record = self._record(completion)
         return outcome, record
 
-    def _guard(self, key):
-        if self.must_settle:
+    def _guard(self, key, force=False):
+        if self.must_settle and not force:
             raise CaseError("%s: a reclaim is pending, the scenario must settle first" % self.name)
         for record, set_number, _ in list(self.pending):
             if set_number == set_index(key):
@@ -306,6 +326,12 @@ class CaseWriter:
         if self.shadow is not None and self.shadow.readout(handle) is not None:
             raise CaseError("%s: raw handle %08x would stream" % (self.name, handle))
         self.op(OP_READ_RAW, data=handle)
+        # later packets may change the context, so the request goes first
+        self.op(OP_DMA_SYNC)
+
+    def mark(self, label):
+        text = label.encode()[:16].ljust(16, b" ")
+        self.op(OP_MARK, data=int.from_bytes(text, "big"))
 
     def wait_desc(self, record):
         self.op(OP_WAIT_DESC, a1=record)
@@ -341,9 +367,11 @@ class CaseWriter:
         for packet in window:
             sends.append(self.meta(apply=False, gap=0, **packet))
         base = self.model
+        base_read_done = set(self.read_done)
         saved_ops = self.ops
         for position in range(len(window) + 1):
             self.model = base.clone()
+            self.read_done = set(base_read_done)
             self.scope = (race_id, position)
             self.ops = []
             self.must_settle = False
@@ -386,14 +414,20 @@ class CaseWriter:
             self.model.reset_fabric()
         self.lossy = False
 
+    def restart(self, phase_ps=0, length_ps=16000):
+        """Core reset alone; the registers are sent again and the credits reload."""
+        self.reset(core=True, length_ps=length_ps, phase_ps=phase_ps)
+        self.poll_ready()
+        self.credit_load()
+
     def set_lossy(self):
         self.lossy = True
         self.op(OP_LOSSY, a1=1)
 
     # measurement
 
-    def figures(self):
-        self.op(OP_FIGURES)
+    def figures(self, as_notes=False):
+        self.op(OP_FIGURES, a1=int(as_notes))
 
     # model-driven clean-up
 

@@ -132,15 +132,492 @@ def workload(w):
     sustained(w, windows=8)
 
 
+
+# helpers
+
+def fillers(w, count, avoid=(), read=True, steer=None):
+    """Single-beat messages in sets outside `avoid`, read back at once."""
+    records = []
+    for _ in range(count):
+        while True:
+            set_number = w.rng.randrange(128)
+            full = w.model.ctx[set_number].valid and w.model.ctx[128 | set_number].valid
+            if set_number not in avoid and not full:
+                break
+        conn, call = w.new_key(set_number, steer=steer)
+        record, _ = w.message(conn, call, 32, expect="complete")
+        records.append(record)
+        if read:
+            w.read(record)
+    return records
+
+
+def empty_set(w, avoid=()):
+    """A set with both ways free in the model."""
+    choices = [n for n in range(128) if n not in avoid
+               and not w.model.ctx[n].valid and not w.model.ctx[128 | n].valid]
+    return w.rng.choice(choices)
+
+
+def age(w, allocations, avoid=()):
+    """Context allocations that complete at once, to move the current epoch."""
+    fillers(w, allocations, avoid=avoid)
+    w.quiet()
+
+
+def open_message(w, set_number, msg_len, indices, steer=None, **options):
+    conn, call = w.new_key(set_number, steer=steer)
+    for index in indices:
+        w.meta(conn, call, index, msg_len, expect="admit", **options)
+    return conn, call
+
+
+# packet rules
+
 @case
-def smoke(w):
+def packet_rules(w):
+    """Duplicates, malformed packets, length mismatch, stale readout handles
+    and a random mix of them."""
+    rng = w.rng
     w.init(steering=rotation_steering())
     w.credit_mode(0, delay=3)
-    for number in range(6):
-        conn, call = w.new_key(steer=number)
-        record, _ = w.message(conn, call, 100 + 300 * number, expect="admit|complete")
+    w.dma_mode(70)
+    w.pay_mode(80)
+
+    # reverse-order segments and their offsets
+    w.mark("reverse order")
+    conn, call = w.new_key(steer=1)
+    record, _ = w.message(conn, call, 600, order=[2, 0, 1], expect="admit|complete")
+    w.read(record)
+    conn, call = w.new_key(steer=2)
+    record, _ = w.message(conn, call, 4096, order=list(range(15, -1, -1)), expect="admit|complete")
+    w.read(record)
+
+    # duplicates: bit set, message complete, and after readout a new message
+    w.mark("duplicates")
+    conn, call = w.new_key(steer=2)
+    w.meta(conn, call, 0, 1000, expect="admit")
+    w.meta(conn, call, 1, 1000, expect="admit")
+    w.meta(conn, call, 1, 1000, expect="duplicate")
+    w.meta(conn, call, 2, 1000, expect="admit")
+    _, record = w.meta(conn, call, 3, 1000, expect="complete")
+    w.meta(conn, call, 2, 1000, expect="duplicate")
+    w.meta(conn, call, 3, 1000, expect="duplicate")
+    w.read(record)
+    w.wait_read(record)
+    record, _ = w.message(conn, call, 1000, order=[3, 1, 0, 2], expect="admit|complete")
+    w.read(record)
+
+    # malformed by its own fields, and by a length that differs from the context
+    w.mark("malformed")
+    conn, call = w.new_key(steer=3)
+    w.meta(conn, call, 2, 300, expect="malformed")
+    w.meta(conn, call, 15, 300, expect="malformed")
+    w.meta(conn, call, 0, 300, pay_len=200, expect="malformed")
+    w.meta(conn, call, 1, 300, pay_len=45, expect="malformed")
+    w.meta(conn, call, 0, 300, pay_len=256, expect="admit")
+    w.meta(conn, call, 1, 400, expect="malformed")
+    _, record = w.meta(conn, call, 1, 300, expect="complete")
+    w.read(record)
+    conn, call = w.new_key(steer=4)
+    w.meta(conn, call, 0, 32, pay_len=31, expect="malformed")
+    w.meta(conn, call, 0, 4096, pay_len=255, expect="malformed")
+    record, _ = w.message(conn, call, 4096, expect="admit|complete")
+    w.read(record)
+
+    # ing_pay_last disagreeing with the length
+    w.mark("length mismatch")
+    conn, call = w.new_key(steer=5)
+    w.meta(conn, call, 0, 600, last_mode=1, expect="admit")
+    w.meta(conn, call, 1, 600, last_mode=2, last_beat=3, expect="admit")
+    _, record = w.meta(conn, call, 2, 600, last_mode=1, expect="complete")
+    w.read(record)
+    conn, call = w.new_key(steer=6)
+    _, record = w.meta(conn, call, 0, 20, last_mode=1, expect="complete")
+    w.read(record)
+    conn, call = w.new_key(steer=6)
+    w.meta(conn, call, 0, 96, pay_len=64, last_mode=2, last_beat=0, expect="malformed")
+    record, _ = w.message(conn, call, 96, expect="complete")
+    w.read(record)
+    w.quiet()
+    w.check_counters()
+
+    # stale handle after the context is reused, and a handle of an open message
+    w.mark("stale handles")
+    set_number = 77
+    conn, call = w.new_key(set_number, steer=7)
+    old, _ = w.message(conn, call, 64, expect="complete")
+    w.read(old)
+    w.wait_read(old)
+    conn, call = w.new_key(set_number, steer=8)
+    new, _ = w.message(conn, call, 64, expect="complete")
+    if w.records[new]["desc"] & 0xFF != w.records[old]["desc"] & 0xFF:
+        raise CaseError("the reused context differs")
+    w.read_raw(w.records[old]["handle"])
+    w.read(new)
+    w.read_raw(w.records[old]["handle"])
+    conn, call = w.new_key(78, steer=9)
+    w.meta(conn, call, 0, 600, expect="admit")
+    number = w.model.find(conn | call << 24)
+    w.read_raw(number | w.model.ctx[number].gen << 8 | 599 << 18)
+    w.meta(conn, call, 1, 600, expect="admit")
+    _, record = w.meta(conn, call, 2, 600, expect="complete")
+    w.read(record)
+    w.read_raw(number | ((w.model.ctx[number].gen + 1) % 4) << 8 | 599 << 18)
+    w.quiet()
+    w.check_counters()
+
+    # random mix
+    w.mark("random mix")
+    active = []
+    for _ in range(220):
+        if len(active) < 4:
+            count = rng.randint(1, 6)
+            conn, call = w.new_key(steer=rng.randrange(16))
+            msg_len = 256 * (count - 1) + rng.randint(1, 256)
+            order = list(range(count))
+            rng.shuffle(order)
+            active.append([conn, call, msg_len, order, []])
+        message = rng.choice(active)
+        conn, call, msg_len, order, sent = message
+        skew = rng.choice((0, 1, 2, 6, 12))
+        gap = rng.choice((0, 0, 0, 1, 3))
+        roll = rng.random()
+        if roll < 0.08 and sent:
+            w.meta(conn, call, rng.choice(sent), msg_len, skew=skew, gap=gap)
+            continue
+        if roll < 0.14:
+            count = packet_count(msg_len)
+            index = rng.randrange(16)
+            pay_len = rng.randint(1, 256)
+            if index < count and pay_len == packet_length(msg_len, index):
+                pay_len = pay_len % 256 + 1
+            w.meta(conn, call, index, msg_len, pay_len=pay_len, skew=skew, gap=gap)
+            continue
+        index = order.pop(0)
+        last_mode = 1 if rng.random() < 0.05 else 0
+        outcome, record = w.meta(conn, call, index, msg_len, skew=skew, gap=gap,
+                                 last_mode=last_mode)
+        sent.append(index)
+        if record is not None:
+            w.read(record)
+        if not order:
+            active.remove(message)
+    w.quiet()
+    w.check_counters()
+
+
+# pipeline hazards
+
+@case
+def pipeline_hazards(w):
+    """Packets of one message at distances 1 to 4 (R7), new messages whose
+    packets follow 1, 2 and 3 slots apart (R6), late packets of a reclaimed
+    message against a stale tag, and link and free-list words read while
+    they are written (R8)."""
+    rng = w.rng
+    w.init(steering=rotation_steering())
+    w.credit_mode(0, delay=2)
+    w.skew = 3
+
+    def filler_meta(avoid):
+        while True:
+            set_number = rng.randrange(128)
+            if set_number not in avoid:
+                break
+        conn, call = w.new_key(set_number)
+        return conn, call
+
+    # R6: a new message whose packets follow at distance d, alone, with others
+    # between, and two new keys of one set interleaved
+    w.mark("R6 new messages")
+    for distance in (1, 2, 3):
+        for count in (2, 3):
+            msg_len = 256 * (count - 1) + 40
+            conn, call = w.new_key()
+            for index in range(count):
+                w.meta(conn, call, index, msg_len, gap=0 if index == 0 else distance - 1)
+            w.quiet()
+            keys = [w.new_key() for _ in range(distance)]
+            for index in range(count):
+                for conn, call in keys:
+                    w.meta(conn, call, index, msg_len)
+            w.quiet()
+            set_number = rng.randrange(128)
+            pair = [w.new_key(set_number) for _ in range(2)]
+            for index in range(count):
+                for number, (conn, call) in enumerate(pair):
+                    w.meta(conn, call, index, msg_len, gap=0 if number == 0 else distance - 1)
+            w.quiet()
+            third = w.new_key(set_number)
+            w.meta(third[0], third[1], 0, msg_len, expect="refused_set")
+            w.quiet()
+            w.read_all()
+
+    # three new keys of one set back to back: the third finds the set full
+    w.mark("full set")
+    set_number = rng.randrange(128)
+    trio = [w.new_key(set_number) for _ in range(3)]
+    for conn, call in trio:
+        w.meta(conn, call, 0, 32)
+    w.quiet()
+    w.read_all()
+
+    # R7: continuing packets at distances 1 to 4, with idle slots or other packets
+    w.mark("R7 distances")
+    for distance in (1, 2, 3, 4):
+        for between in ("idle", "others"):
+            conn, call = w.new_key()
+            w.meta(conn, call, 0, 1200, expect="admit")
+            w.quiet()
+            for index in range(1, 5):
+                if between == "idle":
+                    w.meta(conn, call, index, 1200, gap=0 if index == 1 else distance - 1)
+                else:
+                    if index > 1:
+                        for _ in range(distance - 1):
+                            other = filler_meta(())
+                            w.meta(other[0], other[1], 0, 32)
+                    w.meta(conn, call, index, 1200)
+            w.quiet()
+            # duplicates at the same distance: a set bit and a complete message
+            conn, call = w.new_key()
+            w.meta(conn, call, 0, 300, expect="admit")
+            w.meta(conn, call, 0, 300, gap=distance - 1, expect="duplicate")
+            w.meta(conn, call, 1, 300, gap=distance - 1, expect="complete")
+            w.meta(conn, call, 1, 300, gap=distance - 1, expect="duplicate")
+            w.meta(conn, call, 0, 300, gap=distance - 1, expect="duplicate")
+            w.quiet()
+            w.read_all()
+
+    # late packets of reclaimed messages must not join the message that took
+    # the way (stale-tag cancel); threshold 240 reclaims the four victims
+    w.mark("stale-tag cancel")
+    victims = []
+    victim_sets = [10, 20, 30, 40]
+    for set_number in victim_sets:
+        conn, call = w.new_key(set_number)
+        w.meta(conn, call, 0, 300, expect="admit")
+        victims.append((conn, call))
+    completes = fillers(w, 24, avoid=victim_sets, read=False)
+    w.write(ADDR_THRESH, 0xFFFF)
+    w.quiet()
+    for number in range(4):
+        if w.model.ctx[victim_sets[number]].valid:
+            raise CaseError("victim %d was not reclaimed" % number)
+    w.write(ADDR_THRESH, RESET_THRESH)
+    for record in completes:
         w.read(record)
     w.quiet()
+    for distance, set_number, (conn, call) in zip((1, 2, 3, 4), victim_sets, victims):
+        newcomer = w.new_key(set_number)
+        w.meta(newcomer[0], newcomer[1], 0, 300, expect="admit")
+        w.meta(conn, call, 1, 300, gap=distance - 1, expect="admit")
+        w.meta(newcomer[0], newcomer[1], 1, 300, expect="complete")
+        w.meta(conn, call, 0, 300, expect="complete")
+        w.quiet()
+    w.read_all()
+    w.check_counters()
+
+    # R8 links: a readout walks the link word that a new packet writes
+    w.mark("R8 link words")
+    for gap in range(16):
+        while w.model.avail[0] % 4 != 0:
+            fillers(w, 1, read=False)
+        conn, call = w.new_key()
+        record, _ = w.message(conn, call, 300, expect="admit|complete")
+        w.read(record)
+        for number in range(2):
+            other = w.new_key()
+            w.meta(other[0], other[1], 0, 32, gap=gap if number == 0 else 0)
+        w.quiet()
+        w.read_all()
+
+    # R8 free list: frees and refills meet on the last words of the ring
+    w.mark("R8 free list")
+    w.write(ADDR_THRESH, 0xFF01)
+    w.quiet()
+    held = []
+    while w.model.free_count() > 40:
+        conn, call = w.new_key()
+        record, _ = w.message(conn, call, 256 * 7 + 32, expect="admit|complete")
+        held.append(record)
+    w.quiet()
+    previous = None
+    for round_number in range(24):
+        if previous is not None:
+            w.wait_read(previous)
+        previous = held.pop(0)
+        w.read(previous)
+        for _ in range(rng.randint(1, 3)):
+            conn, call = w.new_key()
+            record, _ = w.message(conn, call, 256 * rng.randint(0, 3) + 32,
+                                  expect="admit|complete")
+            held.append(record)
+    w.quiet()
+    w.read_all()
+    w.write(ADDR_THRESH, RESET_THRESH)
+    w.quiet()
+    w.check_counters()
+
+
+# payload skew
+
+@case
+def payload_skew(w):
+    """R1: payload 40 and more cycles behind its metadata with an immediate
+    readout request, payload held back entirely, and the reclaim of a message
+    whose payload is still owed."""
+    rng = w.rng
+    w.init(steering=rotation_steering())
+    w.credit_mode(0, delay=2)
+
+    # skewed payload, request as soon as the descriptor is out
+    w.mark("R1 skewed")
+    for skew in (40, 44, 48, 60, 90):
+        for msg_len in (32, 200, 256, 300, 1000):
+            conn, call = w.new_key()
+            record, _ = w.message(conn, call, msg_len, skew=skew, expect="admit|complete")
+            w.read(record)
+            others = fillers(w, rng.randint(0, 3), read=False)
+            for other in others:
+                w.read(other)
+        w.quiet()
+
+    # payload held back: the readout must wait for it
+    w.mark("R1 payload held")
+    w.pay_mode(0)
+    records = []
+    for msg_len in (32, 300):
+        conn, call = w.new_key()
+        record, _ = w.message(conn, call, msg_len, expect="admit|complete")
+        w.read(record)
+        records.append(record)
+    w.wait(300)
+    w.pay_mode(100)
+    w.quiet()
+
+    # reclaim of a victim whose payload is owed: the walker must wait for it
+    w.mark("R1 reclaim owed")
+    w.write(ADDR_THRESH, 0xFF01)
+    w.quiet()
+    held = []
+    def available():
+        return w.model.free_count() + len(w.model.partial)
+
+    while available() > 2 + 16:
+        conn, call = w.new_key()
+        record, _ = w.message(conn, call, 4096, expect="admit|complete")
+        held.append(record)
+    while available() > 2:
+        conn, call = w.new_key()
+        record, _ = w.message(conn, call, 32, expect="complete")
+        held.append(record)
+    w.quiet()
+    w.pay_mode(0)
+    victim = w.new_key(empty_set(w))
+    w.meta(victim[0], victim[1], 0, 1000, expect="admit")
+    w.meta(victim[0], victim[1], 1, 1000, expect="admit")
+    late = w.new_key(empty_set(w))
+    w.meta(late[0], late[1], 0, 32, expect="refused_seg", force=True)
+    w.wait(300)
+    w.pay_mode(100)
+    w.quiet()
+    if w.model.ctx[w.model.find(victim[0] | victim[1] << 24) or 0].valid and \
+            w.model.find(victim[0] | victim[1] << 24) is not None:
+        raise CaseError("victim survived")
+    record, _ = w.message(late[0], late[1], 32, skew=40, expect="complete")
+    w.read(record)
+    w.quiet()
+    for record in held:
+        w.read(record)
+    w.quiet()
+    w.write(ADDR_THRESH, RESET_THRESH)
+    w.quiet()
+    w.check_counters()
+
+
+# stalled cores
+
+@case
+def stall(w):
+    """Credits withheld: the core queue, the skid buffer and the metadata port
+    (R20); programmed credits written before enable; credit errors."""
+    rng = w.rng
+    credits = 2
+    w.init(credits=credits, steering=rotation_steering())
+    w.credit_mode(0, delay=2)
+
+    # the programmed credits, not the reset value, are loaded at enable
+    w.mark("credits 2")
+    w.credit_mode(1 << 5)
+    records = fillers(w, 3, read=False, steer=5)
+    w.wait_desc(records[0])
+    w.wait_desc(records[1])
+    w.not_received(records[2], 150)
+    w.credit_pulse(1 << 5)
+    w.wait_desc(records[2])
+    w.credit_mode(0)
+    w.quiet()
+    for record in records:
+        w.read(record)
+    w.quiet()
+
+    # a return at the limit is an error and is not added
+    w.mark("credit errors")
+    w.wait(20)
+    w.credit_pulse(1 << 9)
+    w.model.counters["credit_error"] += 1
+    w.credit_pulse(1 << 9 | 1 << 10)
+    w.model.counters["credit_error"] += 2
+    w.check_counters()
+
+    # a full core queue alone does not hold the port
+    w.mark("full core queue")
+    w.credit_mode(1 << 1)
+    queued = fillers(w, credits + 4, read=False, steer=1)
+    w.wait(40)
+    others = []
+    for _ in range(20):
+        others += fillers(w, 1, read=False, steer=rng.choice([c for c in range(16) if c != 1]))
+    w.op(OP_EXPECT_READY, a1=1, a2=10)
+    for record in others:
+        w.wait_desc(record)
+    w.credit_mode(0)
+    w.quiet()
+    w.read_all()
+
+    # skid: the stalled core takes CQ_DEPTH descriptors, then the port stops
+    w.mark("skid buffer")
+    w.credit_mode(1 << 3)
+    w.op(OP_COUNT_ACCEPTED, a3=1)
+    stalled = fillers(w, 24, read=False, steer=3)
+    w.wait(200)
+    w.op(OP_EXPECT_READY, a1=0, a2=60)
+    w.op(OP_COUNT_ACCEPTED, a1=credits + 4 + 1, a2=credits + 4 + 7)
+    w.wait_desc(stalled[credits - 1])
+    w.not_received(stalled[credits], 10)
+    w.credit_mode(0)
+    w.quiet()
+    w.read_all()
+
+    # several cores stalled at once, released one by one
+    w.mark("several stalled")
+    w.dma_mode(50)
+    mask = 0
+    for core in range(0, 16, 2):
+        mask |= 1 << core
+    w.credit_mode(mask)
+    records = []
+    for _ in range(40):
+        records += fillers(w, 1, read=False, steer=rng.randrange(16))
+    w.wait(100)
+    for core in range(0, 16, 2):
+        mask &= ~(1 << core)
+        w.credit_mode(mask)
+        w.wait(rng.randint(5, 30))
+    w.quiet()
+    w.read_all()
     w.check_counters()
 
 

@@ -28,6 +28,9 @@ package rrb_tb_pkg;
   localparam logic [7:0] OP_REPORT         = 8'h19;
   localparam logic [7:0] OP_WAIT_NS        = 8'h1A;
   localparam logic [7:0] OP_AHB_SYNC       = 8'h1B;
+  localparam logic [7:0] OP_DMA_SYNC       = 8'h1C;
+  localparam logic [7:0] OP_MARK           = 8'h1D;
+  localparam logic [7:0] OP_META_SYNC      = 8'h1E;
   localparam logic [7:0] OP_END            = 8'h1F;
 
   localparam int OPS_MAX     = 65536;

@@ -81,14 +81,14 @@ module rrb_tb_sequencer (
   // bus
 
   task automatic ahb(bit write, logic [11:0] addr, logic [31:0] data, logic [31:0] mask,
-                     int flags, bit block);
+                     int flags, bit block, int size = 2);
     ahb_item_t item;
     item.write = write;
     item.addr = addr;
     item.data = data;
     item.mask = mask;
     item.flags = flags;
-    item.size = 2;
+    item.size = size;
     ahb_queue.push_back(item);
     ahb_pushed++;
     if (block) ahb_sync();
@@ -144,7 +144,7 @@ module rrb_tb_sequencer (
 
   // figures
 
-  task automatic figures();
+  task automatic figures(bit as_notes);
     real    bits;
     real    words;
     real    pay_ns;
@@ -163,9 +163,13 @@ module rrb_tb_sequencer (
         meta_ns += real'(meta_window_last[window] - meta_window_first[window] + 1) * clk_period_ns;
       end
     end
-    if (pay_ns > 0.0) $display("FIGURE ingress_gbps %.1f", bits / pay_ns);
-    if (meta_ns > 0.0) $display("FIGURE meta_mpps %.1f", 1000.0 * words / meta_ns);
-    if (latency_count > 0) $display("FIGURE desc_latency_cycles %0d", latency_max);
+    if (as_notes) begin
+      note($sformatf("largest latency %0d cycles over %0d descriptors", latency_max, latency_count));
+    end else begin
+      if (pay_ns > 0.0) $display("FIGURE ingress_gbps %.1f", bits / pay_ns);
+      if (meta_ns > 0.0) $display("FIGURE meta_mpps %.1f", 1000.0 * words / meta_ns);
+      if (latency_count > 0) $display("FIGURE desc_latency_cycles %0d", latency_max);
+    end
     note($sformatf("measured %0.0f payload bits in %.1f ns, %0.0f metadata words in %.1f ns, %0d latencies",
                    bits, pay_ns, words, meta_ns, latency_count));
   endtask
@@ -239,7 +243,7 @@ module rrb_tb_sequencer (
         if (received[a1]) fail($sformatf("op %0d: record %0d came while it must wait", pc, a1));
       end
 
-      OP_AHB_WRITE: ahb(1'b1, a4[11:0], data[31:0], '1, int'(flags), (flags & 4) == 0);
+      OP_AHB_WRITE: ahb(1'b1, a4[11:0], data[31:0], '1, int'(flags), (flags & 4) == 0, int'(a5[2:0]));
 
       OP_AHB_READ: ahb(1'b0, a4[11:0], data[31:0], a5, int'(flags), (flags & 4) == 0);
 
@@ -309,7 +313,7 @@ module rrb_tb_sequencer (
 
       OP_PAY_MODE: pay_percent = a1;
 
-      OP_FIGURES: figures();
+      OP_FIGURES: figures(a1 != 0);
 
       OP_LOSSY: ;
 
@@ -340,6 +344,35 @@ module rrb_tb_sequencer (
         note($sformatf("random keys: L = %.2f, %0d of %0d first packets refused (%.1f %%), formula 1 - exp(-L)(1 + L) gives %.1f %%",
                        real'(a1) / 100.0, a5, a4, 100.0 * rate, 100.0 * formula));
       end
+
+      OP_DMA_SYNC: begin
+        int waited;
+        waited = 0;
+        while (read_queue.size() != 0 || read_busy) begin
+          @(posedge clk);
+          waited++;
+          if (waited > WAIT_LIMIT) begin
+            fail($sformatf("op %0d: readouts never end", pc));
+            finish_run();
+          end
+        end
+      end
+
+      OP_META_SYNC: begin
+        int waited;
+        waited = 0;
+        while (meta_queue.size() != 0) begin
+          @(posedge clk);
+          waited++;
+          if (waited > WAIT_LIMIT) begin
+            fail($sformatf("op %0d: metadata never taken", pc));
+            finish_run();
+          end
+        end
+        wait_clk(a1);
+      end
+
+      OP_MARK: note($sformatf("op %0d: %s", pc, string'(data)));
 
       OP_END: ;
 
