@@ -130,8 +130,13 @@ class CaseWriter:
 
     # registers
 
-    def write(self, addr, data, flags=0, size=2):
-        settings = addr & 0xFFC in (ADDR_CTRL, ADDR_THRESH, ADDR_CREDITS)
+    def write(self, addr, data, flags=0, size=2, sync=True, lost=False):
+        """Bus write.  A settings write waits for the queued packets unless sync
+        is False, and lets its transfer land; a lost write changes nothing."""
+        settings = addr & 0xFFC in (ADDR_CTRL, ADDR_THRESH, ADDR_CREDITS) and sync
+        if lost:
+            self.op(OP_AHB_WRITE, flags=flags, a4=addr, a5=size, data=data)
+            return
         if settings:
             # queued packets are decided under the old settings
             self.op(OP_META_SYNC, a1=8)
@@ -140,9 +145,9 @@ class CaseWriter:
             # the transfer to the core lands before the next packet
             self.op(OP_WAIT, a1=40)
         if not flags & AHB_EXPECT_ERROR:
-            self.model.write(addr, data)
+            self.model.write(addr & 0xFFC, data)
             if self.shadow is not None:
-                self.shadow.write(addr, data)
+                self.shadow.write(addr & 0xFFC, data)
             if self.model.reclaim_wanted():
                 self.must_settle = True
 
@@ -402,7 +407,7 @@ class CaseWriter:
         flags = (RESET_CORE if core else 0) | (RESET_FABRIC if fabric else 0)
         if phase_ps:
             self.wait_ns(phase_ps)
-        self.op(OP_RESET, flags=flags, a1=0)
+        self.op(OP_RESET, flags=flags, a1=0, a4=len(self.records))
         self.wait_ns(length_ps)
         self.op(OP_RESET, flags=flags, a1=1)
         self.pending = []
@@ -413,6 +418,20 @@ class CaseWriter:
         if fabric:
             self.model.reset_fabric()
         self.lossy = False
+
+    def reset_edge(self, core=False, fabric=False, release=False):
+        """One edge of a reset, for checks while it is held."""
+        flags = (RESET_CORE if core else 0) | (RESET_FABRIC if fabric else 0)
+        self.op(OP_RESET, flags=flags, a1=int(release), a4=len(self.records))
+        if not release:
+            self.pending = []
+            self.shadow = None
+            self.must_settle = False
+            if core:
+                self.model.reset_core()
+            if fabric:
+                self.model.reset_fabric()
+            self.lossy = False
 
     def restart(self, phase_ps=0, length_ps=16000):
         """Core reset alone; the registers are sent again and the credits reload."""
@@ -487,6 +506,31 @@ class CaseWriter:
             self.read(record)
         self.quiet()
         self.write(ADDR_THRESH, saved)
+        self.quiet()
+
+    def count_probe(self, steer=None):
+        """Checks the block's free count against the model: one packet under a
+        threshold of count+1 is refused, the same packet under count is taken."""
+        held = []
+        while self.model.free_count() > 236:
+            conn, call = self.new_key()
+            record, _ = self.message(conn, call, 4096, expect="admit|complete")
+            held.append(record)
+        self.quiet()
+        count = self.model.free_count()
+        if self.model.incomplete() or self.model.partial and count < 16:
+            raise CaseError("%s: count probe needs complete messages only" % self.name)
+        saved = self.model.thresh_reg
+        conn, call = self.new_key()
+        self.write(ADDR_THRESH, 0xFF00 | (count + 1))
+        self.meta(conn, call, 0, 32, expect="refused_seg")
+        self.write(ADDR_THRESH, 0xFF00 | count)
+        record, _ = self.message(conn, call, 32, expect="complete")
+        held.append(record)
+        self.write(ADDR_THRESH, saved)
+        self.quiet()
+        for number in held:
+            self.read(number)
         self.quiet()
 
     # output

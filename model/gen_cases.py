@@ -13,7 +13,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from case_writer import (  # noqa: E402
-    AHB_ALLOW_ERROR, AHB_EXPECT_ERROR, AHB_NO_WAIT, META_MEASURE_META, META_MEASURE_PAY,
+    AHB_ALLOW_ERROR, AHB_EXPECT_ERROR, AHB_NO_CHECK, AHB_NO_WAIT, META_MEASURE_META, META_MEASURE_PAY,
     OP_AHB_READ, OP_AHB_SYNC, OP_AHB_WRITE, OP_COUNT_ACCEPTED, OP_EXPECT_READY, OP_REPORT,
     REPORT_REFUSAL, CaseError, CaseWriter,
 )
@@ -45,7 +45,7 @@ def rotation_steering():
 
 # sustained traffic
 
-def sustained(w, windows, bus=None):
+def sustained(w, windows, bus=None, notes=False):
     """Line-rate traffic in windows that alternate between two halves of the ID
     table.  A window uses each set for at most two messages, and its readouts
     start after its last metadata word, so no set ever holds three live
@@ -124,7 +124,7 @@ def sustained(w, windows, bus=None):
     for name in ("refused_set", "refused_seg", "duplicate", "malformed", "reclaim"):
         if w.model.counters[name]:
             raise CaseError("workload has %s events" % name)
-    w.figures()
+    w.figures(as_notes=notes)
 
 
 @case
@@ -619,6 +619,603 @@ def stall(w):
     w.quiet()
     w.read_all()
     w.check_counters()
+
+
+
+# pressure and reclaim
+
+def fill_open(w, segments, sets, msg_len=4096):
+    """Incomplete messages that hold `segments` segments, 15 packets each."""
+    messages = []
+    for set_number in sets:
+        if segments <= 0:
+            break
+        take = min(packet_count(msg_len) - 1, segments)
+        conn, call = open_message(w, set_number, msg_len, range(take))
+        messages.append((conn, call))
+        segments -= take
+    if segments > 0:
+        raise CaseError("not enough sets to fill")
+    return messages
+
+
+@case
+def pressure(w):
+    """R2: thresholds 0, 1 and 240 with the buffer full of incomplete
+    messages; R19: reclaim order across epochs; R10: two stale messages in one
+    set; a capacity sweep after all of it."""
+    rng = w.rng
+    w.init(steering=rotation_steering())
+    w.credit_mode(0, delay=2)
+    w.skew = 2
+    sets = list(range(0, 128, 3))
+
+    # threshold 0: every segment held, then a first packet is refused and one
+    # reclaim frees the oldest message
+    w.mark("threshold 0")
+    w.write(ADDR_THRESH, 0xFF00)
+    fill_open(w, 256, sets)
+    w.quiet()
+    w.check_counters()
+    conn, call = w.new_key(empty_set(w))
+    w.meta(conn, call, 0, 32, expect="refused_seg")
+    victims = w.quiet()
+    if len(victims) != 1:
+        raise CaseError("threshold 0 reclaimed %r" % victims)
+    record, _ = w.message(conn, call, 32, expect="complete")
+    w.read(record)
+    w.check_counters()
+    w.drain()
+    w.check_counters()
+
+    # threshold 1: the last free segment starts a reclaim by itself
+    w.mark("threshold 1")
+    w.restart()
+    w.write(ADDR_THRESH, 0xFF01)
+    fill_open(w, 255, sets[1:])
+    conn, call = w.new_key(empty_set(w))
+    w.meta(conn, call, 0, 600, expect="admit")
+    if not w.must_settle:
+        raise CaseError("threshold 1 starts no reclaim")
+    w.quiet()
+    w.check_counters()
+    w.drain()
+    w.check_counters()
+
+    # threshold 240 over a nearly full buffer: reclaims until 240 are free
+    w.mark("threshold 240")
+    w.restart()
+    w.write(ADDR_THRESH, 0xFF00)
+    fill_open(w, 216, sets[2:])
+    w.quiet()
+    w.write(ADDR_THRESH, 0xFFF0)
+    victims = w.quiet()
+    if len(victims) < 10:
+        raise CaseError("threshold 240 reclaimed only %r" % victims)
+    w.check_counters()
+    conn, call = w.new_key(empty_set(w))
+    record, _ = w.message(conn, call, 300, expect="admit|complete")
+    w.read(record)
+    w.write(ADDR_THRESH, 0xFF00)
+    w.drain()
+    w.check_counters()
+
+    # R19: victims go by epoch, oldest first from current+1, then by context
+    # number; the advance into an epoch that still holds a message waits
+    w.mark("R19 order")
+    w.restart()
+    w.write(ADDR_THRESH, 0xFF00)
+    special = [100, 5, 90, 10, 50, 3, 70, 60, 20, 110, 40]
+    plan = {0: [(100, 3), (5, 2)], 1: [(90, 4), (10, 5), (50, 3)], 2: [(3, 6)], 3: [(70, 2), (60, 4)]}
+    opened = []
+    for epoch in range(4):
+        if w.model.epoch != epoch:
+            raise CaseError("epoch %d expected, model is in %d" % (epoch, w.model.epoch))
+        for set_number, count in plan[epoch]:
+            conn, call = open_message(w, set_number, 4096, range(count))
+            opened.append((conn, call, count))
+        used = len(plan[epoch])
+        age(w, 64 - used, avoid=special)
+    # the advance into epoch 0 is blocked while its messages are open
+    if w.model.epoch != 3 or not w.model.advance_pending:
+        raise CaseError("advance into epoch 0 is not blocked (epoch %d)" % w.model.epoch)
+    for set_number, count in ((20, 3), (110, 2)):
+        conn, call = open_message(w, set_number, 4096, range(count))
+        opened.append((conn, call, count))
+    age(w, 6, avoid=special)
+    # one epoch-0 message completes, the other stays open
+    conn, call, count = opened[1]
+    for index in range(count, 16):
+        w.meta(conn, call, index, 4096)
+    w.quiet()
+    w.read_all()
+    held = fillers(w, 150, avoid=special, read=False)
+    w.quiet()
+    w.write(ADDR_THRESH, 0xFFF0)
+    victims = w.quiet()
+    w.mark("order %d" % len(victims))
+    w.check_counters()
+    for record in held:
+        w.read(record)
+    w.quiet()
+    w.write(ADDR_THRESH, 0xFF10)
+    w.drain()
+    w.check_counters()
+
+    # R10: two stale incomplete messages fill a set; a new key is refused and
+    # the older way is reclaimed; a complete older way is left alone
+    w.mark("R10 stale set")
+    w.restart()
+    older = open_message(w, 33, 600, [0])
+    age(w, 64, avoid=[33, 44])
+    younger = open_message(w, 33, 600, [0])
+    done = w.new_key(44)
+    complete_record, _ = w.message(done[0], done[1], 32, expect="complete")
+    age(w, 63, avoid=[33, 44])
+    open_message(w, 44, 600, [0])
+    age(w, 64, avoid=[33, 44])
+    newcomer = w.new_key(33)
+    w.meta(newcomer[0], newcomer[1], 0, 32, expect="refused_set")
+    victims = w.quiet()
+    if victims != [33]:
+        raise CaseError("set-full reclaim took %r" % victims)
+    record, _ = w.message(newcomer[0], newcomer[1], 32, expect="complete")
+    w.read(record)
+    other = w.new_key(44)
+    w.meta(other[0], other[1], 0, 32, expect="refused_set")
+    if w.quiet():
+        raise CaseError("a complete older way was reclaimed")
+    w.check_counters()
+    w.read(complete_record)
+    w.drain()
+    w.check_counters()
+
+    # nothing lost: every context and segment still usable
+    w.mark("capacity sweep")
+    w.capacity_sweep()
+    w.check_counters()
+
+
+# reclaim races
+
+@case
+def reclaim_race(w):
+    """R4: a set-full reclaim of a message whose next packet is in each stage
+    around the reclaim slot; a reclaim selected just before its message
+    completes. Each trial ends with a probe of the free count and a core
+    reset, so that every position of the slot has its own expectations."""
+    w.init(steering=rotation_steering())
+    w.credit_mode(0, delay=2)
+    w.skew = 2
+    window_size = 10
+
+    def setup(victim_packets):
+        set_number = 33
+        victim = open_message(w, set_number, 1000, range(victim_packets))
+        age(w, 63, avoid=[set_number])
+        open_message(w, set_number, 600, [0])
+        w.quiet()
+        if w.model.epoch != 1:
+            raise CaseError("victim is not one epoch old")
+        trigger = w.new_key(set_number)
+        return set_number, victim, trigger
+
+    def window_with(set_number, victim, index, position):
+        packets = []
+        for slot in range(window_size):
+            if slot == position:
+                packets.append(dict(conn=victim[0], call=victim[1], index=index, msg_len=1000))
+            else:
+                while True:
+                    other = w.rng.randrange(128)
+                    if other != set_number:
+                        break
+                conn, call = w.new_key(other)
+                packets.append(dict(conn=conn, call=call, index=0, msg_len=32))
+        return packets
+
+    def suffix(position):
+        w.mark("alternative %d" % position)
+        w.quiet()
+        w.check_counters()
+        w.drain()
+        w.count_probe()
+        w.check_counters()
+        w.restart()
+
+    for title, packets_before, index, positions in (
+            ("R4 next packet", 2, 2, range(window_size)),
+            ("R4 completing", 3, 3, range(2, window_size))):
+        for position in positions:
+            w.mark("%s %d" % (title, position))
+            set_number, victim, trigger = setup(packets_before)
+            window = window_with(set_number, victim, index, position)
+            w.race(dict(conn=trigger[0], call=trigger[1], index=0, msg_len=32), window, suffix)
+
+
+
+# refusal rate of the two-way table
+
+@case
+def random_keys(w):
+    """R21: random keys against the two-way table.  The refusals must equal the
+    model's exactly; the run also reports the rate against 1 - exp(-L)(1 + L)."""
+    w.init(steering=rotation_steering())
+    w.credit_mode(0, delay=2)
+    held = []
+    live = 0
+    for target in (64, 128):
+        w.mark("fill to %d" % target)
+        while live < target:
+            conn, call = w.new_key(roomy=False)
+            outcome, record = w.meta(conn, call, 0, 32)
+            if record is not None:
+                held.append(record)
+                live += 1
+        w.quiet()
+        full_sets = sum(1 for n in range(128)
+                        if w.model.ctx[n].valid and w.model.ctx[128 | n].valid)
+        w.mark("probe L=%d" % target)
+        before = w.model.counters["refused_set"]
+        attempts = 300
+        for _ in range(attempts):
+            conn, call = w.new_key(roomy=False)
+            outcome, record = w.meta(conn, call, 0, 32)
+            if record is not None:
+                w.read(record)
+                w.wait_read(record)
+        refused = w.model.counters["refused_set"] - before
+        w.check_counters()
+        load = live / 128.0
+        formula = 1.0 - math.exp(-load) * (1.0 + load)
+        w.op(OP_REPORT, a1=int(round(load * 100)), a3=full_sets, a4=attempts, a5=refused,
+             data=int(round(formula * 1e6)))
+    for record in held:
+        w.read(record)
+    w.quiet()
+    w.check_counters()
+
+
+# resets
+
+def traffic(w, count, read=True):
+    rng = w.rng
+    records = []
+    for _ in range(count):
+        conn, call = w.new_key()
+        count_packets = rng.randint(1, 4)
+        msg_len = 256 * (count_packets - 1) + rng.randint(1, 256)
+        order = list(range(count_packets))
+        rng.shuffle(order)
+        record, _ = w.message(conn, call, msg_len, order=order, expect="admit|complete",
+                              skew=rng.choice((0, 2, 5)))
+        records.append(record)
+        if read:
+            w.read(record)
+    return records
+
+
+def credit_check(w, core, credits):
+    """R5: the core takes exactly the loaded number of credits."""
+    w.credit_mode(1 << core)
+    records = fillers(w, credits + 1, read=False, steer=core)
+    for record in records[:credits]:
+        w.wait_desc(record)
+    w.not_received(records[credits], 100)
+    w.credit_mode(0)
+    w.quiet()
+    for record in records:
+        w.read(record)
+    w.quiet()
+
+
+def first_accesses(w, stale, bus_addr, bus_value=None, bus_error=False):
+    """A packet, a readout request and a bus access from the first cycle after
+    a reset ends."""
+    # the request goes first, so that it does not wait for the packet
+    w.op(0x05, data=stale)
+    if w.model.readout(stale) is not None:
+        raise CaseError("stale handle streams")
+    conn, call = w.new_key()
+    record, _ = w.message(conn, call, 32, expect="complete")
+    if bus_error:
+        w.expect(bus_addr, 0, flags=AHB_EXPECT_ERROR)
+    else:
+        w.expect(bus_addr, bus_value)
+    w.op(0x1C)
+    return record
+
+
+@case
+def resets(w):
+    """R3, R5: rst_n alone in mid-traffic, hrst_n alone, both together, each at
+    the minimum length of 16 ns from a random phase; the first access on the
+    ingress, readout and bus ports after each; accesses cut by a reset."""
+    rng = w.rng
+    credits = 3
+    thresh = 0xFF18
+    w.init(credits=credits, thresh=thresh, steering=rotation_steering())
+    w.credit_mode(0, delay=2)
+    w.dma_mode(80)
+    w.mark("before resets")
+    records = traffic(w, 20)
+    w.quiet()
+    w.check_counters()
+    credit_check(w, 7, credits)
+    stale = w.records[records[-1]]["handle"] | 3 << 8
+
+    for trial in range(3):
+        w.mark("rst_n alone %d" % trial)
+        w.set_lossy()
+        traffic(w, 30)
+        w.wait(rng.randint(40, 200))
+        w.reset(core=True, phase_ps=rng.randint(0, 1999))
+        w.credit_load()
+        record = first_accesses(w, stale, 0x01C, bus_error=True)
+        w.poll_ready()
+        w.read(record)
+        w.expect(ADDR_THRESH, thresh)
+        credit_check(w, 4 + trial, credits)
+        traffic(w, 10)
+        w.quiet()
+        w.check_counters()
+
+    w.mark("hrst_n alone")
+    w.credit_mode(1 << 9)
+    held = fillers(w, credits + 1, read=False, steer=9)
+    for record in held[:credits]:
+        w.wait_desc(record)
+    records = traffic(w, 30)
+    w.wait(rng.randint(10, 60))
+    w.reset(core=False, fabric=True, phase_ps=rng.randint(0, 1999))
+    w.expect(ADDR_THRESH, 0)
+    w.expect(ADDR_THRESH, RESET_THRESH)
+    w.expect(ADDR_CREDITS, 4)
+    w.expect(ADDR_CTRL, 0)
+    w.wait(40)
+    w.op(OP_EXPECT_READY, a1=0, a2=40)
+    w.not_received(held[credits], 10)
+    w.write(ADDR_CREDITS, credits, sync=False)
+    w.write(ADDR_THRESH, thresh, sync=False)
+    w.write(ADDR_CTRL, 1, sync=False)
+    w.not_received(held[credits], 60)
+    w.credit_mode(0)
+    w.quiet()
+    for record in held:
+        w.read(record)
+    w.quiet()
+    w.check_counters()
+
+    for trial in range(2):
+        w.mark("both resets %d" % trial)
+        w.set_lossy()
+        traffic(w, 30)
+        w.wait(rng.randint(40, 200))
+        w.reset(core=True, fabric=True, phase_ps=rng.randint(0, 1999))
+        record = first_accesses(w, stale, ADDR_THRESH, 0)
+        w.poll_ready()
+        w.write(ADDR_CREDITS, credits, sync=False)
+        w.write(ADDR_THRESH, thresh, sync=False)
+        w.write(ADDR_CTRL, 1, sync=False)
+        w.credit_load()
+        w.read(record)
+        w.expect(ADDR_STEER + 4 * 5, 5)
+        credit_check(w, 11 + trial, credits)
+        traffic(w, 10)
+        w.quiet()
+        w.check_counters()
+
+    w.mark("reset in access")
+    for delay in (1000, 2500, 4000):
+        w.op(0x09, flags=AHB_EXPECT_ERROR | AHB_NO_WAIT, a4=0x030, a5=0xFFFFFFFF)
+        w.wait_ns(delay)
+        w.reset(core=True)
+        w.op(0x1B)
+        w.poll_ready()
+        w.credit_load()
+    w.op(0x08, flags=AHB_ALLOW_ERROR | AHB_NO_WAIT, a4=ADDR_STEER + 4 * 6, a5=2, data=6)
+    w.wait_ns(1500)
+    w.reset(core=True)
+    w.op(0x1B)
+    w.poll_ready()
+    w.credit_load()
+    w.expect(ADDR_STEER + 4 * 6, 6)
+    traffic(w, 10)
+    w.quiet()
+    w.check_counters()
+
+
+@case
+def reset_crossing(w):
+    """Each reset alone and both together, 16 ns long, started in each cycle
+    of a settings transfer and of a counter read, then probes of the settings
+    that the core holds (threshold and credits)."""
+    rng = w.rng
+    credits = 2
+    w.init(credits=credits, steering=rotation_steering())
+    w.credit_mode(0, delay=2)
+
+    def probe():
+        records = []
+        for _ in range(18):
+            conn, call = w.new_key()
+            outcome, record = w.meta(conn, call, 0, 32)
+            if record is not None:
+                records.append(record)
+        w.quiet()
+        for record in records:
+            w.read(record)
+        w.quiet()
+
+    for kind in ("rst_n", "hrst_n", "both"):
+        for step in range(12):
+            w.mark("%s step %d" % (kind, step))
+            value = 0xFFF0 if step % 2 == 0 else 0xFF14
+            w.op(0x08, a4=ADDR_THRESH, a5=2, data=value)
+            w.model.write(ADDR_THRESH, value)
+            w.wait_ns(step * 1000 + rng.randint(0, 999))
+            core = kind != "hrst_n"
+            fabric = kind != "rst_n"
+            w.reset(core=core, fabric=fabric)
+            w.poll_ready()
+            if fabric:
+                w.write(ADDR_CREDITS, credits, sync=False)
+                w.write(ADDR_CTRL, 1, sync=False)
+            if core:
+                w.credit_load()
+            w.expect(ADDR_THRESH)
+            probe()
+            credit_check(w, step % 16, credits)
+            w.check_counters()
+
+    for step in range(8):
+        w.mark("count read %d" % step)
+        w.op(0x09, flags=AHB_ALLOW_ERROR | AHB_NO_WAIT | AHB_NO_CHECK, a4=0x030, a5=0xFFFFFFFF)
+        w.wait_ns(step * 1000 + rng.randint(0, 999))
+        w.reset(core=True)
+        w.op(0x1B)
+        w.poll_ready()
+        w.credit_load()
+        probe()
+        w.check_counters()
+
+
+# bus
+
+@case
+def ahb(w):
+    """Every register: reset values, reserved bits, the THRESH floor field,
+    read-only and unmapped addresses, unaligned and narrow accesses, the
+    steering table, counters, and accesses during and after each reset."""
+    w.poll_ready()
+    w.mark("reset values")
+    w.expect(ADDR_CTRL, 0)
+    w.expect(ADDR_THRESH, RESET_THRESH)
+    w.expect(ADDR_CREDITS, 4)
+    w.expect(ADDR_STATUS, 3)
+    for _, addr in COUNTERS:
+        w.expect(addr, 0)
+
+    w.mark("masks")
+    w.write(ADDR_CTRL, 0xFFFFFFFE)
+    w.expect(ADDR_CTRL, 0)
+    w.write(ADDR_THRESH, 0x12345678)
+    w.expect(ADDR_THRESH, 0x0000FF78)
+    w.write(ADDR_THRESH, 0x00000010)
+    w.expect(ADDR_THRESH, 0x0000FF10)
+    w.write(ADDR_THRESH, 0xFFFFFFFF)
+    w.expect(ADDR_THRESH, 0x0000FFFF)
+    w.write(ADDR_CREDITS, 0xFFFFFFF7)
+    w.expect(ADDR_CREDITS, 7)
+    w.write(ADDR_STATUS, 0, lost=True)
+    w.expect(ADDR_STATUS, 3)
+    for _, addr in COUNTERS:
+        w.write(addr, 0xFFFFFFFF, lost=True)
+        w.expect(addr, 0)
+    for addr in (0x034, 0x038, 0x0FC, 0x100, 0x3FC, 0x800, 0xBFC, 0xFFC):
+        w.write(addr, 0xFFFFFFFF, lost=True)
+        w.expect(addr, 0)
+    w.write(ADDR_CREDITS + 2, 5)
+    w.expect(ADDR_CREDITS + 1, 5)
+    w.expect(ADDR_CREDITS, 5)
+    w.write(ADDR_THRESH, 0x20, size=0)
+    w.expect(ADDR_THRESH, 0xFF20)
+    w.write(ADDR_THRESH, 0x0000FF10, size=1)
+    w.expect(ADDR_THRESH, RESET_THRESH)
+
+    w.mark("steering table")
+    for index in range(256):
+        w.steer(index, (index * 5 + 3) % 16)
+    for index in range(256):
+        w.expect(ADDR_STEER + 4 * index, (index * 5 + 3) % 16)
+    for index in range(0, 256, 17):
+        w.write(ADDR_STEER + 4 * index, 0xFFFFFFF0 | index % 16)
+        w.expect(ADDR_STEER + 4 * index, index % 16)
+    for index in range(16):
+        w.steer(index, index)
+    w.steer_pool = list(range(16))
+
+    w.mark("counters")
+    w.write(ADDR_CREDITS, 4)
+    w.write(ADDR_CTRL, 1)
+    w.credit_load()
+    w.credit_mode(0, delay=2)
+    conn, call = w.new_key(steer=1)
+    w.meta(conn, call, 0, 600, expect="admit")
+    w.meta(conn, call, 0, 600, expect="duplicate")
+    w.meta(conn, call, 5, 600, expect="malformed")
+    w.meta(conn, call, 1, 600, last_mode=1, expect="admit")
+    _, record = w.meta(conn, call, 2, 600, expect="complete")
+    w.read(record)
+    w.wait_read(record)
+    w.read_raw(w.records[record]["handle"])
+    trio = [w.new_key(90) for _ in range(3)]
+    for conn, call in trio:
+        w.meta(conn, call, 0, 32)
+    w.quiet()
+    w.wait(20)
+    w.credit_pulse(1 << 3)
+    w.model.counters["credit_error"] += 1
+    w.write(ADDR_THRESH, 0xFFF0)
+    for _ in range(20):
+        conn, call = w.new_key()
+        w.meta(conn, call, 0, 32)
+    w.quiet()
+    w.write(ADDR_THRESH, RESET_THRESH)
+    w.quiet()
+    w.check_counters()
+    w.read_all()
+    w.check_counters()
+
+    w.mark("core reset held")
+    w.reset_edge(core=True)
+    w.wait_ns(8000)
+    w.expect(ADDR_THRESH, RESET_THRESH)
+    w.expect(ADDR_STATUS, 0)
+    w.expect(0x030, 0, flags=AHB_EXPECT_ERROR)
+    w.write(0x030, 0, flags=AHB_EXPECT_ERROR, lost=True)
+    w.write(ADDR_STEER, 0, flags=AHB_EXPECT_ERROR, lost=True)
+    w.wait_ns(8000)
+    w.reset_edge(core=True, release=True)
+    w.expect(0x030, 0, flags=AHB_EXPECT_ERROR)
+    w.poll_ready()
+    w.credit_load()
+    w.expect(0x030, 0)
+    w.expect(ADDR_STEER, 0)
+
+    w.mark("fabric reset")
+    w.reset(fabric=True, core=False)
+    w.write(ADDR_CREDITS, 9, lost=True)
+    w.expect(ADDR_CREDITS, 4)
+    w.expect(ADDR_CTRL, 0)
+    w.reset(fabric=True, core=False)
+    w.expect(ADDR_THRESH, 0)
+    w.expect(ADDR_THRESH, RESET_THRESH)
+    w.poll_ready()
+    w.write(ADDR_CTRL, 1, sync=False)
+    w.check_counters()
+    conn, call = w.new_key(steer=2)
+    record, _ = w.message(conn, call, 32, expect="complete")
+    w.read(record)
+    w.quiet()
+    w.check_counters()
+
+
+def bus_during(w, number):
+    for index in range(4):
+        entry = (number * 4 + index) % 16
+        w.expect(ADDR_STEER + 4 * entry, entry)
+        w.steer(entry, entry)
+    w.steer(200 + number, number % 16)
+    w.expect(ADDR_STEER + 4 * (200 + number), number % 16)
+    w.expect(ADDR_STATUS, 3)
+
+
+@case
+def ahb_workload(w):
+    """R9: steering reads and writes during the sustained workload; every
+    descriptor still comes 7 cycles after its metadata."""
+    sustained(w, windows=6, bus=bus_during, notes=True)
 
 
 def main():

@@ -118,9 +118,9 @@ module rrb_tb_sequencer (
 
   // resets
 
-  task automatic core_reset_assert();
+  task automatic core_reset_assert(int records_before);
     rst_n = 1'b0;
-    for (int number = 0; number < record_count; number++) begin
+    for (int number = 0; number < records_before; number++) begin
       if (!received[number] && !rec_dead(number)) begin
         if (!rec_lossy(number) && !rec_open(number)) begin
           fail($sformatf("record %0d not received before a core reset", number));
@@ -253,7 +253,7 @@ module rrb_tb_sequencer (
 
       OP_RESET: begin
         if (a1 == 0) begin
-          if ((flags & 1) != 0) core_reset_assert();
+          if ((flags & 1) != 0) core_reset_assert(int'(a4));
           if ((flags & 2) != 0) hrst_n = 1'b0;
         end else begin
           if ((flags & 1) != 0) rst_n = 1'b1;
