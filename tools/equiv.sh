@@ -1,0 +1,72 @@
+#!/bin/bash
+# Proves a netlist of the flow equal to the RTL with eqcheck in functional
+# mode (scan_en held at 0, scan outputs left out on both sides).
+#   tools/equiv.sh NETLIST STAGES_DIR WORK_DIR RTL..
+set -euo pipefail
+netlist=$(realpath "$1")
+stages=$(realpath "$2")
+work=$(realpath -m "$3")
+shift 3
+rtl=("$@")
+
+lib_dir=$PLATFORM_DIR/lib/NLDM
+libs=()
+for flavour in LVT RVT SLVT; do
+  for group in AO INVBUF OA SIMPLE; do
+    libs+=("$(ls $lib_dir/asap7sc7p5t_${group}_${flavour}_SS_nldm_2*.lib.gz | head -1)")
+  done
+  libs+=("$lib_dir/asap7sc7p5t_SEQ_${flavour}_SS_nldm_220123.lib")
+done
+for macro in fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64 fakeram7_256x32; do
+  libs+=("$lib_dir/$macro.lib")
+done
+
+# eqcheck refuses inputs in its working folder and paths through links,
+# so it runs in the real folder with its inputs one folder below
+rm -rf "$work"
+mkdir -p "$work/in"
+cp -r "$stages" "$work/in/stages"
+
+lib_args=()
+for lib in "${libs[@]}"; do
+  lib_args+=(--lib "$lib")
+done
+gatesyn ref --top rrb "${lib_args[@]}" --remove-port scan_out \
+  --findings "$work/in/ref.found" -o "$work/in/ref.v" "${rtl[@]}"
+
+# the netlist without its scan outputs and tap cells
+python3 - "$netlist" "$work/in/net.v" <<'PY'
+import re, sys
+text = open(sys.argv[1]).read()
+text = re.sub(r"\n\s*TAPCELL_ASAP7_75t_\w+\s+\S+\s*\(\s*\);", "", text)
+head, body = text.split(");", 1)
+head = re.sub(r",\s*scan_out\b", "", head)
+head = re.sub(r"\bscan_out\s*,", "", head)
+body = re.sub(r"\boutput\s+(\[[^\]]+\]\s+)?scan_out\s*;", r"wire \1scan_out;", body, count=1)
+open(sys.argv[2], "w").write(head + ");" + body)
+PY
+
+cd "$work"
+{
+  echo "input_paths:"
+  echo "  - ['in/ref.v', 'in/ref.v.boxes']"
+  echo "  - ['in/net.v', 'in/ref.v.boxes']"
+  echo "verilog_design1_top: rrb"
+  echo "verilog_design2_top: rrb"
+  echo "liberty_files:"
+  for lib in "${libs[@]}"; do
+    echo "  - '$lib'"
+  done
+  echo "mode: replace"
+  echo "golden_x: dont_care"
+  echo "coarse_cells: true"
+  echo "clock: ['clk', 'hclk']"
+  echo "control_rule: off"
+  echo "constants: {scan_en: 0}"
+  echo "hints: ['in/stages']"
+  echo "threads: ${SYNTH_THREADS:-6}"
+  echo "budget_wall_s: 1800"
+  echo "report_json: report.json"
+  echo "log_file: eqcheck.log"
+} > job.yaml
+eqcheck --config job.yaml
