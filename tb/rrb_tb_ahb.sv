@@ -25,6 +25,7 @@ module rrb_tb_ahb (
   ahb_item_t current;
   int        state = 0;
   bit        error_seen = 0;
+  int        reset_edges = 0;
 
   function automatic void finish_transfer();
     string what;
@@ -51,6 +52,11 @@ module rrb_tb_ahb (
 
   always @(posedge hclk or negedge hrst_n) begin
     if (!hrst_n) begin
+      // the slave answers ready and OKAY while the fabric is in reset
+      reset_edges++;
+      if (started && reset_edges >= 2 && (hready !== 1'b1 || hresp !== 1'b0)) begin
+        fail($sformatf("fabric in reset: hreadyout %b, hresp %b", hready, hresp));
+      end
       hsel   <= 1'b0;
       haddr  <= '0;
       htrans <= 2'b00;
@@ -62,6 +68,7 @@ module rrb_tb_ahb (
       if (state != 0) ahb_done++;
       state = 0;
     end else begin
+      reset_edges = 0;
       case (state)
         1: begin
           if (hready === 1'b1) begin

@@ -35,6 +35,8 @@ module rrb_tb_dma (
   int             state = 0;
   int             beat_number = 0;
   int unsigned    random_state = 32'h8765_4321;
+  bit             offered = 0;
+  logic [276:0]   offered_beat;
 
   function automatic int unsigned next_random();
     random_state = random_state ^ (random_state << 13);
@@ -127,10 +129,18 @@ module rrb_tb_dma (
       req_tail  <= '0;
       req_len   <= '0;
       rd_ready  <= 1'b0;
+      offered   = 0;
       state     = 0;
       read_busy = 0;
       expected.delete();
     end else begin
+      // a beat that was offered and not taken stays as it was
+      if (offered && {rd_valid, rd_data, rd_last, rd_offset, rd_bytes, rd_error} !== offered_beat) begin
+        fail("readout beat changed or withdrawn before it was taken");
+      end
+      offered = (rd_valid === 1'b1 && !rd_ready);
+      offered_beat = {rd_valid, rd_data, rd_last, rd_offset, rd_bytes, rd_error};
+
       // response beats
       if (rd_valid === 1'b1 && rd_ready) begin
         if (state != 2) begin
