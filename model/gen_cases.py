@@ -1027,8 +1027,8 @@ def resets(w):
 
 @case
 def reset_crossing(w):
-    """Each reset alone and both together, 16 ns long, started in each cycle
-    of a settings transfer and of a counter read, then probes of the settings
+    """Each reset alone and both together, 16 ns long, started 0 to 19 ns
+    after a settings write (each cycle of its transfer) and during a counter read, then probes of the settings
     that the core holds (threshold and credits)."""
     rng = w.rng
     credits = 2
@@ -1048,7 +1048,7 @@ def reset_crossing(w):
         w.quiet()
 
     for kind in ("rst_n", "hrst_n", "both"):
-        for step in range(12):
+        for step in range(20):
             w.mark("%s step %d" % (kind, step))
             value = 0xFFF0 if step % 2 == 0 else 0xFF14
             w.op(0x08, a4=ADDR_THRESH, a5=2, data=value)
