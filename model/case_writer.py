@@ -1,13 +1,11 @@
 """Builds one bench case: the operation list that the testbench executes and the
 descriptors and readouts that it must see, both taken from the reference model."""
 
-import math
 import random
 
 from rrb_model import (
     ADDR_CREDITS, ADDR_CTRL, ADDR_STATUS, ADDR_STEER, ADDR_THRESH, COUNTERS,
-    Model, beat_count, pack_meta, packet_count, packet_length, set_index,
-    steer_index,
+    Model, pack_meta, packet_count, packet_length, set_index, steer_index,
 )
 
 # operation codes, shared with tb/rrb_tb_pkg.sv

@@ -13,13 +13,13 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from case_writer import (  # noqa: E402
-    AHB_ALLOW_ERROR, AHB_EXPECT_ERROR, AHB_NO_CHECK, AHB_NO_WAIT, META_MEASURE_META, META_MEASURE_PAY,
-    OP_AHB_READ, OP_AHB_SYNC, OP_AHB_WRITE, OP_COUNT_ACCEPTED, OP_EXPECT_READY, OP_REPORT,
-    REPORT_REFUSAL, CaseError, CaseWriter,
+    AHB_ALLOW_ERROR, AHB_EXPECT_ERROR, AHB_NO_CHECK, AHB_NO_WAIT, META_MEASURE_META,
+    META_MEASURE_PAY, OP_AHB_READ, OP_AHB_SYNC, OP_AHB_WRITE, OP_COUNT_ACCEPTED, OP_DMA_SYNC,
+    OP_EXPECT_READY, OP_READ_RAW, OP_REPORT, CaseError, CaseWriter,
 )
 from rrb_model import (  # noqa: E402
     ADDR_CREDITS, ADDR_CTRL, ADDR_STATUS, ADDR_STEER, ADDR_THRESH, COUNTERS, RESET_THRESH,
-    packet_count, packet_length, set_index, steer_index,
+    packet_count, packet_length,
 )
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -575,7 +575,7 @@ def stall(w):
     # a full core queue alone does not hold the port
     w.mark("full core queue")
     w.credit_mode(1 << 1)
-    queued = fillers(w, credits + 4, read=False, steer=1)
+    fillers(w, credits + 4, read=False, steer=1)
     w.wait(40)
     others = []
     for _ in range(20):
@@ -644,7 +644,6 @@ def pressure(w):
     """R2: thresholds 0, 1 and 240 with the buffer full of incomplete
     messages; R19: reclaim order across epochs; R10: two stale messages in one
     set; a capacity sweep after all of it."""
-    rng = w.rng
     w.init(steering=rotation_steering())
     w.credit_mode(0, delay=2)
     w.skew = 2
@@ -746,9 +745,9 @@ def pressure(w):
     # the older way is reclaimed; a complete older way is left alone
     w.mark("R10 stale set")
     w.restart()
-    older = open_message(w, 33, 600, [0])
+    open_message(w, 33, 600, [0])
     age(w, 64, avoid=[33, 44])
-    younger = open_message(w, 33, 600, [0])
+    open_message(w, 33, 600, [0])
     done = w.new_key(44)
     complete_record, _ = w.message(done[0], done[1], 32, expect="complete")
     age(w, 63, avoid=[33, 44])
@@ -913,7 +912,7 @@ def first_accesses(w, stale, bus_addr, bus_value=None, bus_error=False):
     """A packet, a readout request and a bus access from the first cycle after
     a reset ends."""
     # the request goes first, so that it does not wait for the packet
-    w.op(0x05, data=stale)
+    w.op(OP_READ_RAW, data=stale)
     if w.model.readout(stale) is not None:
         raise CaseError("stale handle streams")
     conn, call = w.new_key()
@@ -922,7 +921,7 @@ def first_accesses(w, stale, bus_addr, bus_value=None, bus_error=False):
         w.expect(bus_addr, 0, flags=AHB_EXPECT_ERROR)
     else:
         w.expect(bus_addr, bus_value)
-    w.op(0x1C)
+    w.op(OP_DMA_SYNC)
     return record
 
 
@@ -1007,16 +1006,16 @@ def resets(w):
 
     w.mark("reset in access")
     for delay in (1000, 2500, 4000):
-        w.op(0x09, flags=AHB_EXPECT_ERROR | AHB_NO_WAIT, a4=0x030, a5=0xFFFFFFFF)
+        w.op(OP_AHB_READ, flags=AHB_EXPECT_ERROR | AHB_NO_WAIT, a4=0x030, a5=0xFFFFFFFF)
         w.wait_ns(delay)
         w.reset(core=True)
-        w.op(0x1B)
+        w.op(OP_AHB_SYNC)
         w.poll_ready()
         w.credit_load()
-    w.op(0x08, flags=AHB_ALLOW_ERROR | AHB_NO_WAIT, a4=ADDR_STEER + 4 * 6, a5=2, data=6)
+    w.op(OP_AHB_WRITE, flags=AHB_ALLOW_ERROR | AHB_NO_WAIT, a4=ADDR_STEER + 4 * 6, a5=2, data=6)
     w.wait_ns(1500)
     w.reset(core=True)
-    w.op(0x1B)
+    w.op(OP_AHB_SYNC)
     w.poll_ready()
     w.credit_load()
     w.expect(ADDR_STEER + 4 * 6, 6)
@@ -1051,7 +1050,7 @@ def reset_crossing(w):
         for step in range(20):
             w.mark("%s step %d" % (kind, step))
             value = 0xFFF0 if step % 2 == 0 else 0xFF14
-            w.op(0x08, a4=ADDR_THRESH, a5=2, data=value)
+            w.op(OP_AHB_WRITE, a4=ADDR_THRESH, a5=2, data=value)
             w.model.write(ADDR_THRESH, value)
             w.wait_ns(step * 1000 + rng.randint(0, 999))
             core = kind != "hrst_n"
@@ -1070,10 +1069,10 @@ def reset_crossing(w):
 
     for step in range(8):
         w.mark("count read %d" % step)
-        w.op(0x09, flags=AHB_ALLOW_ERROR | AHB_NO_WAIT | AHB_NO_CHECK, a4=0x030, a5=0xFFFFFFFF)
+        w.op(OP_AHB_READ, flags=AHB_ALLOW_ERROR | AHB_NO_WAIT | AHB_NO_CHECK, a4=0x030, a5=0xFFFFFFFF)
         w.wait_ns(step * 1000 + rng.randint(0, 999))
         w.reset(core=True)
-        w.op(0x1B)
+        w.op(OP_AHB_SYNC)
         w.poll_ready()
         w.credit_load()
         probe()

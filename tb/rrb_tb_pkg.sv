@@ -137,8 +137,6 @@ package rrb_tb_pkg;
   int  meta_pushed = 0;
   int  meta_accepted = 0;
   longint meta_accepted_at [int];
-  int  race_pending_id = 0;
-  int  race_pending_window = 0;
   int  accepted_mark = 0;
 
   // payload channel

@@ -18,7 +18,6 @@ module rrb_tb_sequencer (
   int    op_count;
   int    pending_race = 0;
   int    pending_race_left = 0;
-  int    refused_report = 0;
 
   // waits
 
