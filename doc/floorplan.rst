@@ -1,0 +1,277 @@
+Floorplan
+=========
+
+The block is a 4:1 strip between the transport engine (north) and the DMA
+engine and queue manager (south). The sixteen buffer banks stand in one row
+across the middle of the strip, the seven loop macros are packed at its
+center, and the logic fills a band north of the banks (ingress registers,
+staging queue, write broadcast) and a band south of them (readout gather,
+readout registers, completion queues). The scripts in ``flow/`` find every
+macro, port and flop by query, so the plan follows the netlist as the RTL
+changes.
+
+Outline
+-------
+
+The core area is the synthesized cell area plus 24,415 um2 of macros,
+divided by the starting utilization of 0.52. The first full synthesis gives
+5,760 um2 of cells and ties, so
+
+   (5,760 + 24,415) / 0.52 = 58,010 um2,
+
+a core of 481.7 um by 120.4 um at an aspect ratio of 4:1, inside a die of
+486.1 um by 124.8 um (a margin of 2.16 um, eight rows). The flow sets
+``CORE_UTILIZATION`` and ``CORE_ASPECT_RATIO``, so the outline follows the
+cell area of each new synthesis. The banks are 84 um tall and centered, which
+leaves a logic band of 18.2 um (67 rows) north and south of them.
+
+The scan swap after the floorplan adds 0.073 um2 to each of the 10,876 flops,
+and placement repair adds buffers, so the placed utilization is 55%.
+
+Macros
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 12 50
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Place
+   * - ``fakeram_256x128``
+     - 16
+     - 16.72 x 84
+     - eight pairs in the middle row, four west and four east of the center
+   * - ``fakeregfile_128x64``
+     - 4
+     - 8.36 x 33.6
+     - center: ID-table column (west of the loop channel), context column (east)
+   * - ``fakeregfile_64x64``
+     - 2
+     - 8.36 x 28
+     - center: links and free list, west column
+   * - ``fakeram7_256x32``
+     - 1
+     - 8.36 x 42
+     - center: steering, east column
+
+Every macro has its pins on the left edge in M4. In a bank pair the west
+bank is mirrored (MY), so both pin edges face a channel of 12 um between
+the two banks. The two banks of a pair are found by their common address
+net. Each half of the strip beside the center cluster is cut into four
+equal slots of 48.3 um, and a pair of 45.4 um is centered in each, so pairs
+stand about 3 um apart back to back.
+
+The center cluster is four macro columns, 91.4 um wide in all. From west to
+east: links and free list (MY), ID table (MY), a loop channel of 30 um,
+contexts (R0), steering (R0), with side channels of 14 um. Every column turns
+its pins toward a channel that holds the logic reading it: the allocator and
+reclaim walker west, the lookup and context logic in the loop channel, the
+completion's steering read east. Each stack is centered on the middle of the
+strip.
+
+Macro origins lie on a grid of 0.432 um in x and 2.16 um in y from the die
+origin, which is a whole number of sites and rows and puts every M4 pin of an
+R0 or MY macro on an M4 track.
+
+Keep-outs and taps
+------------------
+
+Every macro has a halo of 2 um. Rows are cut within the halo before the taps
+go in, so no cell can be placed there, and the bank channels keep 8 um of
+rows. Taps stand every 25 um in every row, so every cell lies within the
+kit's 30 um of a tap, also in the short rows of the channels.
+
+During global placement the loop channel, from the first to the last
+register-file column, is held at a density of 40% by a soft blockage, to
+leave room for the hold buffers of the register-file inputs at the fast
+corner and for the cells of the admission ECO. The blockage is removed
+before legalization. Elsewhere the target density is 50%.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Ports
+     - Edge
+     - Region
+   * - ``ing_*``
+     - north
+     - centered, 75 um wide (389 pins)
+   * - ``dma_*``, ``qm_*``
+     - south
+     - centered, 76 um wide (395 pins)
+   * - ``ahb_*``, ``clk``, ``hclk``, ``rst_n``, ``hrst_n``, ``scan_*``
+     - west
+     - whole edge (115 pins)
+
+Each region is twice the width that its pins need at two M5 tracks apiece.
+Pins are on M5 on the north and south edges and on M4 on the west edge. The
+placer orders them within their regions after a first placement of the
+cells.
+
+Power grid
+----------
+
+Signals route on M2 to M7. The grid has M1 and M2 rails under every row,
+straps on M5 (vertical) and M6 (horizontal) over cells and macros, sparse
+M7 straps, and M8 and M9 straps; the block's supply pins are the M9 straps.
+The macros' supply pins are M4 stripes across their whole width, which the M5
+straps cross and join by V4 arrays.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 18 52
+
+   * - Layer
+     - Width (um)
+     - Pitch (um)
+     - Use
+   * - M1, M2
+     - 0.018
+     - 0.54
+     - rails, both nets every 0.54 um
+   * - M5
+     - 0.12
+     - 5.4
+     - over cells and banks; 2.16 over the smaller macros
+   * - M6
+     - 0.288
+     - 5.4
+     - over everything
+   * - M7
+     - 0.544
+     - 10.8
+     - sparse; a tenth of the M7 tracks
+   * - M8
+     - 1.6
+     - 10.8
+     - supply only
+   * - M9
+     - 1.6
+     - 21.6
+     - supply only, block pins
+
+The V6 and V8 arrays use cut pitches of 0.078 um and 0.114 um, since the
+default arrays break the deck's cut spacing.
+
+Drop estimate
+~~~~~~~~~~~~~
+
+The estimate is made per net at the typical corner (0.7 V) with the M9
+straps as sources, so the budget of 2% per rail is 14 mV. Wire resistances
+are those of the platform (per um at the strap widths: M2 46 ohm at 0.018 um,
+M5 3.8, M6 1.3, M7 0.74, M8 and M9 0.25 at 1.6 um, from 0.4 ohm a square),
+and a single cut of V2 to V4 is 17 and 12 ohm, of V5 and V6 12 and 8 ohm.
+
+.. list-table:: Supply current
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Load
+     - Power (mW)
+     - Current (mA)
+     - Density (uA/um2)
+   * - 16 banks at 5 mW
+     - 80
+     - 114
+     - 5.1
+   * - 7 smaller macros at 2 mW
+     - 14
+     - 20
+     - 8 to 12
+   * - cells (placed estimate 45 mW, with 15 mW for the tree)
+     - 60
+     - 86
+     - 2.6 average, 5 at the densest
+   * - total
+     - 154
+     - 220
+     -
+
+A strap segment of length L between two feeds, loaded evenly with current
+density J over a swath of width P (its own pitch), drops J P r L^2 / 8 at its
+middle, where r is its resistance per um. A via array passes the current of
+its swath, J P1 P2. With the densest load of a bank (J = 5.1 uA/um2):
+
+.. list-table:: Drop on one rail above a bank
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Path
+     - Current
+     - Drop (mV)
+   * - M5 between M6 crossings (L 5.4 um)
+     - 28 uA/um
+     - 0.4
+   * - V5 array (about four cuts)
+     - 0.15 mA
+     - 0.45
+   * - M6 between M7 crossings (L 10.8 um)
+     - 28 uA/um
+     - 0.5
+   * - V6 array (about six cuts)
+     - 0.3 mA
+     - 0.4
+   * - M7 between M8 crossings (L 10.8 um)
+     - 55 uA/um
+     - 0.6
+   * - V7 array
+     - 0.6 mA
+     - 0.25
+   * - M8 between M9 crossings (L 21.6 um)
+     - 55 uA/um
+     - 0.8
+   * - total
+     -
+     - 3.4 (0.5%)
+
+Over cells, the rails between M5 straps drop 0.3 mV (M1 and M2 in parallel,
+28 ohm per um, 2.7 uA per um of rail) and the V2 to V4 stack at each strap
+0.7 mV, on top of a similar path from M5 upward. M7 and M8 at twice these
+pitches would take the total to about 11 mV (1.6%) and leave little for the
+level above, whose drop adds to the block's, so the pitches above are the
+sparsest that keep the block near a quarter of its budget. Each bank is then
+fed by about 46 V5 arrays and 23 V6 arrays, beyond the 50 parallel stacks
+that a bank's 7 mA needs at 28 ohm a single-cut stack.
+
+The smaller macros draw 2 mW on an eighth of a bank's area; the core's M5
+pitch would cross each with one or two straps, so a grid of their own puts
+M5 straps every 2.16 um over them. The grids of all macros keep the core's
+straps to within 1 um of the macro, so the rails beside a macro reach a
+strap.
+
+The flow's own analysis of the first placement (Liberty power of the cells
+at an input activity of 0.2, the macros' Liberty power of 65 mW, no clock
+tree) gives a worst drop of 1.24% on VDD and 1.26% on VSS. It is higher than
+the estimate because it injects each macro's current at one node and finds
+the densest cells in the bank channels, where a rail is 8 um long. The
+macro views are typical only, so both figures are estimates.
+
+Scan
+----
+
+After the floorplan every ``DFFHQN`` flop is replaced by the ``SDFH`` flop of
+the same drive and flavour, keeping its instance name; flops with an
+asynchronous reset (the two reset synchronizers) have no scan twin and stay
+out of the chains. After the first global placement the flops are ordered
+along a serpentine over twelve horizontal bands and stitched: chains 0 to 6
+take the flops clocked from ``clk`` (about 1,536 each), chain 7 the 129 flops
+clocked from ``hclk``. The first stage of a synchronizer is always followed
+by its second stage, so it feeds only that flop and no chain ends on it.
+``SDFH`` has only ``QN``, so a chain inverts at every flop.
+
+Checks
+------
+
+``scripts/check_floorplan.py`` holds the layout to this plan: utilization at
+the floorplan within 2 points of 52% and a 4:1 outline, halos of at least
+2 um with no row (and, once legal, no cell) inside them, the bank pairs and
+loop columns with their pin edges facing their channels, every port on its
+edge, signal pins on M1 to M7, supply pins and straps on M8 and M9, the
+routing layers of the flow, and the eight chains from ``scan_in`` to
+``scan_out`` with every scan flop on the chain of its clock.

@@ -1,0 +1,65 @@
+export RRB_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+include $(RRB_ROOT)/tools/tools.mk
+
+# design
+export DESIGN_NAME = rrb
+export DESIGN_NICKNAME = rrb
+export PLATFORM = asap7
+export VERILOG_FILES = $(sort $(wildcard $(RRB_ROOT)/rtl/*.sv))
+export SYNTH_NETLIST_FILES = $(RRB_ROOT)/build/synth/rrb.v
+export SDC_FILE = $(RRB_ROOT)/constraints/rrb_func.sdc
+
+# SDC_FILE is gone by the time the tree is built, so the re-read uses this
+export RRB_SDC_FILE = $(SDC_FILE)
+
+# libraries: LVT is the primary flavour (taps, ties, fill, clock cells)
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+MACROS = fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64 fakeram7_256x32
+export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# The platform assigns this list after the design's settings, so it is
+# overridden. DFFHQx4 has no scan twin, and scan flops and clock gates are
+# placed by hand.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
+
+# floorplan
+export CORE_UTILIZATION = 52
+export CORE_ASPECT_RATIO = 0.25
+export CORE_MARGIN = 2.16
+export POST_FLOORPLAN_TCL = $(RRB_ROOT)/flow/scan_swap.tcl
+
+# macros and keep-outs
+export MACRO_PLACEMENT_TCL = $(RRB_ROOT)/flow/macro_place.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+# taps and power grid
+export TAPCELL_TCL = $(RRB_ROOT)/flow/tapcell.tcl
+export PDN_TCL = $(RRB_ROOT)/flow/pdn.tcl
+
+# routing layers: signals on M2 to M7, M8 and M9 carry the supplies
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# placement
+export PLACE_DENSITY = 0.50
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(RRB_ROOT)/flow/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL = $(RRB_ROOT)/flow/pins.tcl
+export PRE_GLOBAL_PLACE_TCL = $(RRB_ROOT)/flow/global_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(RRB_ROOT)/flow/global_place_done.tcl
+
+# clock tree: the SDC is read again once the tree is built, so that port
+# budgets count from the mean clock arrival
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(RRB_ROOT)/flow/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10

@@ -1,0 +1,7 @@
+# Port budgets count from the mean clock arrival at the registers, which
+# exists only once the tree is built, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc $::env(RRB_SDC_FILE)
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
