@@ -6,6 +6,7 @@ UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 104320 104320 ) ;
 ROW ROW_0 asap7sc7p5t 2160 2160 N DO 1852 BY 1 STEP 54 0 ;
 ROW ROW_1 asap7sc7p5t 2160 101790 FS DO 1852 BY 1 STEP 54 0 ;
+ROW ROW_2 asap7sc7p5t 2160 50220 N DO 1852 BY 1 STEP 54 0 ;
 COMPONENTS 4 ;
     - u_bank_a fakeram_256x128 + FIXED ( 10368 10800 ) N + HALO 2000 2000 2000 2000 ;
     - u_bank_b fakeram_256x128 + FIXED ( 40176 10800 ) N ;
