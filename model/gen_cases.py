@@ -728,11 +728,29 @@ def pressure(w):
         w.meta(conn, call, index, 4096)
     w.quiet()
     w.read_all()
-    held = fillers(w, 150, avoid=special, read=False)
+    # hold enough segments that a threshold of 240 stops the reclaims midway,
+    # so that the survivors show the order
+    open_count = len(w.model.incomplete())
+    for hold in range(0, 120):
+        trial = w.model.clone()
+        for _ in range(hold):
+            trial.take_segment()
+        trial.write(ADDR_THRESH, 0xFFF0)
+        if 3 <= len(trial.settle()) <= open_count - 3:
+            break
+    else:
+        raise CaseError("no hold stops the reclaims midway")
+    held = fillers(w, hold, avoid=special, read=False)
     w.quiet()
     w.write(ADDR_THRESH, 0xFFF0)
+    # steering accesses take slots while the reclaims take theirs
+    for index in range(6):
+        w.expect(ADDR_STEER + 4 * index, index)
+        w.steer(index, index)
     victims = w.quiet()
-    w.mark("order %d" % len(victims))
+    if not 3 <= len(victims) <= open_count - 3:
+        raise CaseError("reclaims took %r of %d" % (victims, open_count))
+    w.mark("order %s" % ",".join(str(v) for v in victims))
     w.check_counters()
     for record in held:
         w.read(record)
