@@ -22,7 +22,7 @@ module rrb_alloc (
   logic [7:0] thr_admit;
   logic [7:0] thr_q;
 
-  assign thr_clamped = (cfg_threshold > 8'd240) ? 8'd240 : cfg_threshold;
+  assign thr_clamped = (cfg_threshold > 8'd232) ? 8'd232 : cfg_threshold;
   assign thr_admit   = (thr_clamped == 8'd0) ? 8'd1 : thr_clamped;
 
   // state

@@ -105,7 +105,7 @@ module rrb_loop (
     end
     c0_key        <= ing_meta_data[55:0];
     c0_index      <= ing_meta_data[59:56];
-    c0_pay_len_m1 <= ing_meta_data[68:60];
+    c0_pay_len_m1 <= {1'b0, ing_meta_data[67:60]};
     c0_msg_len_m1 <= ing_meta_data[80:69];
     c0_victim     <= victim_ctx;
     c0_victim_gen <= victim_gen;

@@ -198,7 +198,9 @@ module rrb_reclaim (
       victim_q           <= 8'd0;
       victim_gen_q       <= 2'd0;
     end else begin
-      if (to_idle) begin
+      // a refusal with nothing incomplete has no victim, so it is not kept
+      // for a message that arrives later
+      if (to_idle || (state_q == IDLE && !any_incomplete)) begin
         refused_q <= 1'b0;
       end
       if (c3_refused_seg) begin
