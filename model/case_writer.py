@@ -510,7 +510,7 @@ class CaseWriter:
         """Checks the block's free count against the model: one packet under a
         threshold of count+1 is refused, the same packet under count is taken."""
         held = []
-        while self.model.free_count() > 236:
+        while self.model.free_count() > self.model.threshold_max - 4:
             conn, call = self.new_key()
             record, _ = self.message(conn, call, 4096, expect="admit|complete")
             held.append(record)

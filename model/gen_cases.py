@@ -6,6 +6,7 @@
 """
 
 import argparse
+import copy
 import math
 import os
 import sys
@@ -157,6 +158,21 @@ def empty_set(w, avoid=()):
     choices = [n for n in range(128) if n not in avoid
                and not w.model.ctx[n].valid and not w.model.ctx[128 | n].valid]
     return w.rng.choice(choices)
+
+
+def hold_until(w, avoid, wanted, limit=120):
+    """Holds single-beat messages until raising the threshold to 240 gives a
+    reclaim sequence that `wanted` accepts; returns the held records."""
+    for hold in range(limit):
+        trial = copy.deepcopy(w)
+        fillers(trial, hold, avoid=avoid, read=False)
+        trial.quiet()
+        trial.write(ADDR_THRESH, 0xFFF0)
+        if wanted(trial.model.settle()):
+            held = fillers(w, hold, avoid=avoid, read=False)
+            w.quiet()
+            return held
+    raise CaseError("no hold gives the wanted reclaims")
 
 
 def age(w, allocations, avoid=()):
@@ -681,7 +697,7 @@ def pressure(w):
     w.drain()
     w.check_counters()
 
-    # threshold 240 over a nearly full buffer: reclaims until 240 are free
+    # threshold 240 over a nearly full buffer: reclaims until the threshold is free
     w.mark("threshold 240")
     w.restart()
     w.write(ADDR_THRESH, 0xFF00)
@@ -693,7 +709,8 @@ def pressure(w):
         raise CaseError("threshold 240 reclaimed only %r" % victims)
     w.check_counters()
     conn, call = w.new_key(empty_set(w))
-    record, _ = w.message(conn, call, 300, expect="admit|complete")
+    record, _ = w.message(conn, call, 32, expect="complete")
+    w.quiet()
     w.read(record)
     w.write(ADDR_THRESH, 0xFF00)
     w.drain()
@@ -731,17 +748,7 @@ def pressure(w):
     # hold enough segments that a threshold of 240 stops the reclaims midway,
     # so that the survivors show the order
     open_count = len(w.model.incomplete())
-    for hold in range(0, 120):
-        trial = w.model.clone()
-        for _ in range(hold):
-            trial.take_segment()
-        trial.write(ADDR_THRESH, 0xFFF0)
-        if 3 <= len(trial.settle()) <= open_count - 3:
-            break
-    else:
-        raise CaseError("no hold stops the reclaims midway")
-    held = fillers(w, hold, avoid=special, read=False)
-    w.quiet()
+    held = hold_until(w, special, lambda victims: 3 <= len(victims) <= open_count - 3)
     w.write(ADDR_THRESH, 0xFFF0)
     # steering accesses take slots while the reclaims take theirs
     for index in range(6):
@@ -755,6 +762,59 @@ def pressure(w):
     for record in held:
         w.read(record)
     w.quiet()
+    w.write(ADDR_THRESH, 0xFF10)
+    w.drain()
+    w.check_counters()
+
+    # a message that held the oldest epoch completes: its count returns to 0,
+    # the blocked advance goes ahead, and a later victim choice follows it
+    w.mark("epoch release")
+    w.restart()
+    w.write(ADDR_THRESH, 0xFF00)
+    released = open_message(w, 9, 600, [0])
+    for _ in range(4):
+        age(w, 64, avoid=[9, 120, 2])
+    if w.model.epoch != 3 or not w.model.advance_pending:
+        raise CaseError("the wrap into epoch 0 is not blocked")
+    open_message(w, 120, 4096, range(8))
+    for index in (1, 2):
+        w.meta(released[0], released[1], index, 600)
+    w.quiet()
+    w.read_all()
+    age(w, 1, avoid=[9, 120, 2])
+    if w.model.epoch != 0:
+        raise CaseError("the advance into epoch 0 did not follow")
+    open_message(w, 2, 4096, range(8))
+    held = hold_until(w, [9, 120, 2], lambda victims: len(victims) == 1)
+    w.write(ADDR_THRESH, 0xFFF0)
+    victims = w.quiet()
+    if victims != [120]:
+        raise CaseError("epoch release reclaimed %r" % victims)
+    w.check_counters()
+    for record in held:
+        w.read(record)
+    w.quiet()
+    w.write(ADDR_THRESH, 0xFF10)
+    w.drain()
+    w.check_counters()
+
+    # about a hundred one-segment victims while steering accesses take slots
+    w.mark("dense reclaims")
+    w.restart()
+    w.write(ADDR_THRESH, 0xFF00)
+    for set_number in range(128):
+        for _ in range(1 if set_number % 4 else 0):
+            open_message(w, set_number, 300, [0])
+    w.quiet()
+    w.write(ADDR_THRESH, 0xFFF0)
+    for round_number in range(6):
+        for index in range(16):
+            w.expect(ADDR_STEER + 4 * index, index)
+            w.steer(index, index)
+    victims = w.quiet()
+    if len(victims) < 60:
+        raise CaseError("dense reclaims took only %d" % len(victims))
+    w.check_counters()
     w.write(ADDR_THRESH, 0xFF10)
     w.drain()
     w.check_counters()

@@ -157,6 +157,11 @@ class Completion:
 
 
 class Model:
+    # the specification's bound on the threshold, and whether a refusal for
+    # lack of a segment is kept while no message is incomplete
+    threshold_max = THRESHOLD_MAX
+    keep_idle_refusal = True
+
     def __init__(self):
         self.thresh_reg = RESET_THRESH
         self.credits_reg = RESET_CREDITS
@@ -213,7 +218,7 @@ class Model:
 
     @property
     def threshold(self):
-        return min(self.thresh_reg & 0xFF, THRESHOLD_MAX)
+        return min(self.thresh_reg & 0xFF, self.threshold_max)
 
     # free list
 
@@ -345,6 +350,7 @@ class Model:
         if self.free_count() < admit_level:
             self.counters["refused_seg"] += 1
             self.refused_flag = True
+            self._drop_idle_refusal()
             return "refused_seg", None
         way = 0 if not way0.valid else 1
         number = self._allocate(way, set_number, key, msg_len)
@@ -369,6 +375,7 @@ class Model:
         context.complete = True
         self.epoch_count[context.epoch] -= 1
         self.counters["completed"] += 1
+        self._drop_idle_refusal()
         core = self.steer[steer_index(fields["conn"])]
         if core is None:
             raise ValueError("steering entry %d used before it was written"
@@ -406,6 +413,7 @@ class Model:
     def reclaim_step(self):
         """Run the next reclaim if one would start; returns its victim, -1
         for a cancelled one, or None when none starts."""
+        self._drop_idle_refusal()
         victim = self.select()
         if victim is None:
             return None
@@ -413,6 +421,10 @@ class Model:
         if victim[0] is None:
             return -1
         return self._reclaim(*victim)
+
+    def _drop_idle_refusal(self):
+        if not self.keep_idle_refusal and self.refused_flag and not self.incomplete():
+            self.refused_flag = False
 
     def select(self):
         """Victim of the next reclaim: (number, generation), (None, None) for a

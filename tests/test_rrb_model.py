@@ -207,6 +207,25 @@ def test_pressure_reclaim_at_threshold_zero():
     assert len(model.partial) == 6
 
 
+def test_refusal_record_with_nothing_incomplete():
+    for keep in (True, False):
+        model = fresh(threshold=0)
+        model.keep_idle_refusal = keep
+        records = []
+        for serial in range(16):
+            conn, call = key_in_set(serial, serial)
+            records.append(send_message(model, conn, call, 4096, first_send=100 * serial)[1])
+        assert model.free_count() == 0
+        conn, call = key_in_set(50, 999)
+        assert send(model, conn, call, 0, 32)[0] == "refused_seg"
+        assert not model.reclaim_wanted()
+        model.readout(records[0].handle)
+        conn, call = key_in_set(0, 1000)
+        assert send(model, conn, call, 0, 600)[0] == "admit"
+        # the specification keeps the record, so the new message is reclaimed
+        assert model.reclaim_wanted() == keep
+
+
 def test_handle_fields():
     fields = handle_fields(0x3FFFFFFF)
     assert fields == {"ctx": 255, "gen": 3, "tail": 255, "msg_len": 4096}
