@@ -847,6 +847,31 @@ def pressure(w):
     w.drain()
     w.check_counters()
 
+    # a refusal for lack of a segment while every message is complete is
+    # kept until the next reclaim, so a message that opens later is reclaimed
+    w.mark("idle refusal")
+    w.restart()
+    w.write(ADDR_THRESH, 0xFF00)
+    full = []
+    for set_number in range(16):
+        conn, call = w.new_key(set_number)
+        record, _ = w.message(conn, call, 4096, expect="admit|complete")
+        full.append(record)
+    w.quiet()
+    conn, call = w.new_key(empty_set(w))
+    w.meta(conn, call, 0, 32, expect="refused_seg")
+    w.quiet()
+    w.read(full[0])
+    w.quiet()
+    conn, call = w.new_key(empty_set(w))
+    w.meta(conn, call, 0, 600, expect="admit")
+    w.quiet()
+    w.check_counters()
+    for record in full[1:]:
+        w.read(record)
+    w.drain()
+    w.check_counters()
+
     # nothing lost: every context and segment still usable
     w.mark("capacity sweep")
     w.capacity_sweep()
