@@ -19,7 +19,7 @@ from case_writer import (  # noqa: E402
     OP_EXPECT_READY, OP_READ_RAW, OP_REPORT, CaseError, CaseWriter,
 )
 from rrb_model import (  # noqa: E402
-    ADDR_CREDITS, ADDR_CTRL, ADDR_STATUS, ADDR_STEER, ADDR_THRESH, COUNTERS, RESET_THRESH,
+    ADDR_CREDITS, ADDR_CTRL, ADDR_STATUS, ADDR_STEER, ADDR_THRESH, COUNTERS, CQ_DEPTH, RESET_THRESH,
     packet_count, packet_length,
 )
 
@@ -591,7 +591,7 @@ def stall(w):
     # a full core queue alone does not hold the port
     w.mark("full core queue")
     w.credit_mode(1 << 1)
-    fillers(w, credits + 4, read=False, steer=1)
+    fillers(w, credits + CQ_DEPTH, read=False, steer=1)
     w.wait(40)
     others = []
     for _ in range(20):
@@ -610,7 +610,7 @@ def stall(w):
     stalled = fillers(w, 24, read=False, steer=3)
     w.wait(200)
     w.op(OP_EXPECT_READY, a1=0, a2=60)
-    w.op(OP_COUNT_ACCEPTED, a1=credits + 4 + 1, a2=credits + 4 + 7)
+    w.op(OP_COUNT_ACCEPTED, a1=credits + CQ_DEPTH + 1, a2=credits + CQ_DEPTH + 7)
     w.wait_desc(stalled[credits - 1])
     w.not_received(stalled[credits], 10)
     w.credit_mode(0)

@@ -14,7 +14,8 @@ CONTEXTS = 256
 SETS = 128
 SEGMENT_BYTES = 256
 BEAT_BYTES = 32
-THRESHOLD_MAX = 240
+THRESHOLD_MAX = 232
+CQ_DEPTH = 5
 EPOCH_ALLOCATIONS = 64
 WORD_ENTRIES = 8
 
@@ -56,7 +57,7 @@ def unpack_meta(word):
         "call": (word >> 24) & 0xFFFFFFFF,
         "key": word & ((1 << 56) - 1),
         "index": (word >> 56) & 0xF,
-        "pay_len": ((word >> 60) & 0x1FF) + 1,
+        "pay_len": ((word >> 60) & 0xFF) + 1,
         "msg_len": ((word >> 69) & 0xFFF) + 1,
         "tag": word >> 81,
     }
@@ -160,7 +161,7 @@ class Model:
     # the specification's bound on the threshold, and whether a refusal for
     # lack of a segment is kept while no message is incomplete
     threshold_max = THRESHOLD_MAX
-    keep_idle_refusal = True
+    keep_idle_refusal = False
 
     def __init__(self):
         self.thresh_reg = RESET_THRESH

@@ -1,5 +1,5 @@
 module rrb #(
-  parameter int CQ_DEPTH = 4
+  parameter int CQ_DEPTH = 5
 ) (
   input  logic         clk,
   input  logic         hclk,

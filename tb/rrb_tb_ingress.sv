@@ -41,7 +41,7 @@ module rrb_tb_ingress (
     int pay_len;
     int beats;
     beat_item_t beat;
-    pay_len = int'(item.word[68:60]) + 1;
+    pay_len = int'(item.word[67:60]) + 1;
     beats = (pay_len + 31) / 32;
     for (int number = 0; number < beats; number++) begin
       beat.send = int'(item.word[96:81]);
