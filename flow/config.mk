@@ -51,15 +51,31 @@ export MAX_ROUTING_LAYER = M7
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
-# placement
-export PLACE_DENSITY = 0.50
+# placement: at 0.50 the placer packed the logic around the center and
+# left the ends of the strip empty, and global routing overflowed by
+# 13,781 tracks in the south band east of the center; 0.35 is just above
+# the least density that fits (0.31)
+export PLACE_DENSITY = 0.35
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(RRB_ROOT)/flow/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(RRB_ROOT)/flow/pins.tcl
 export PRE_GLOBAL_PLACE_TCL = $(RRB_ROOT)/flow/global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(RRB_ROOT)/flow/global_place_done.tcl
 
-# clock tree: the SDC is read again once the tree is built, so that port
-# budgets count from the mean clock arrival
+# clock tree: the macros' clock pins join the register tree after it is
+# built, and the SDC is read again so that port budgets count from the
+# mean clock arrival
+export PRE_CTS_TCL = $(RRB_ROOT)/flow/cts_macros.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(RRB_ROOT)/flow/post_cts.tcl
-export HOLD_SLACK_MARGIN = 10
+
+# global routing: own layer adjustments, and a last full pass after the
+# repairs
+export PRE_GLOBAL_ROUTE_TCL = $(RRB_ROOT)/flow/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(RRB_ROOT)/flow/global_route_done.tcl
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(RRB_ROOT)/flow/final_report.tcl
+
+# Hold is repaired at the fast corner with 15 ps in hand: flat timing of
+# the block inside a top has read 4 to 6 ps worse.
+export HOLD_SLACK_MARGIN = 15

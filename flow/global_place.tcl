@@ -34,3 +34,45 @@ if {[llength $files]} {
   set ::loop_blockage $blockage
   puts "loop channel held at $loop_density% density"
 }
+
+# The readout gather leaves the bank row at the bottom of the channel of the
+# two pairs beside the center cluster, and turns toward the center in the
+# south band with the completion queues beside it. The band below those
+# channels is held at a lower density, so the turn finds free tracks.
+set gather_density 15
+set gather_half_width [expr {30 * [$block getDbUnitsPerMicron]}]
+set core [$block getCoreArea]
+set banks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+    lappend banks $inst
+  }
+}
+set center_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set west_edge ""
+set east_edge ""
+set bank_bottom ""
+foreach bank $banks {
+  set box [$bank getBBox]
+  set bank_bottom [$box yMin]
+  if {[$box xMax] < $center_x && ($west_edge eq "" || [$box xMax] > $west_edge)} {
+    set west_edge [$box xMax]
+  }
+  if {[$box xMin] > $center_x && ($east_edge eq "" || [$box xMin] < $east_edge)} {
+    set east_edge [$box xMin]
+  }
+}
+set ::gather_blockages {}
+if {[llength $banks]} {
+  # the channel of a pair lies one bank width inside its edge toward the center
+  set bank_width [[[lindex $banks 0] getMaster] getWidth]
+  foreach channel [list [expr {$west_edge - $bank_width}] [expr {$east_edge + $bank_width}]] {
+    set blockage [odb::dbBlockage_create $block \
+      [expr {$channel - $gather_half_width}] [$core yMin] \
+      [expr {$channel + $gather_half_width}] $bank_bottom]
+    $blockage setSoft
+    $blockage setMaxDensity $gather_density
+    lappend ::gather_blockages $blockage
+  }
+  puts "gather exits held at $gather_density% density"
+}

@@ -3,3 +3,11 @@ if {[info exists ::loop_blockage]} {
   odb::dbBlockage_destroy $::loop_blockage
   unset ::loop_blockage
 }
+
+# and so have the gather exits' blockages
+if {[info exists ::gather_blockages]} {
+  foreach blockage $::gather_blockages {
+    odb::dbBlockage_destroy $blockage
+  }
+  unset ::gather_blockages
+}

@@ -27,11 +27,14 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # The register files and the steering table draw 2 mW on an eighth of a
-# bank's area: M5 straps at 2.16 um give each of them four to six feeds
+# bank's area: M5 straps at 2.592 um give each of them three to five feeds
 # into the M6 straps above, where the core pitch would give one or two.
+# The straps keep 1.2 um clear of both long edges, where the M4 pins are:
+# a strap 0.24 um inside the pin edge left the router no way up from the
+# contexts' dense pins (755 violations at their edge).
 define_pdn_grid -name small_macros -voltage_domains CORE -macro -halo {1.0 1.0 1.0 1.0} \
   -cells {fakeregfile_128x64 fakeregfile_64x64 fakeram7_256x32}
-add_pdn_stripe -grid small_macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3
+add_pdn_stripe -grid small_macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.592 -offset 1.3
 add_pdn_connect -grid small_macros -layers {M4 M5}
 add_pdn_connect -grid small_macros -layers {M5 M6}
 

@@ -1,0 +1,64 @@
+# Timing ECO on the routed database: extracted parasitics at both corners,
+# then, only where setup fails or hold keeps less than its margin, a repair
+# whose changed nets are routed again incrementally. The database is
+# written back in place. The hold margin of 5 ps covers the difference
+# between this extraction and sign-off's.
+
+set platform $::env(PLATFORM_DIR)
+define_corners slow fast
+foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_{L,R,SL}VT_SS_nldm_2[12]*.lib*] {
+  read_liberty -corner slow $lib
+}
+foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_{L,R,SL}VT_FF_nldm_2[12]*.lib*] {
+  read_liberty -corner fast $lib
+}
+foreach macro {fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64 fakeram7_256x32} {
+  read_liberty -corner slow $platform/lib/NLDM/$macro.lib
+  read_liberty -corner fast $platform/lib/NLDM/$macro.lib
+}
+read_db $::env(RRB_ODB)
+set ::clock_tree_built 1
+read_sdc $::env(RRB_SDC_FILE)
+source $platform/setRC.tcl
+set_dont_use $::env(RRB_DONT_USE)
+set spef [file rootname $::env(RRB_ODB)].spef
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $spef
+read_spef $spef
+
+proc worst_slack {side} {
+  set path [lindex [find_timing_paths -path_delay $side -sort_by_slack -group_path_count 1] 0]
+  get_property $path slack
+}
+set setup [worst_slack max]
+set hold [worst_slack min]
+puts [format "routed: worst setup %.1f ps, worst hold %.1f ps" $setup $hold]
+set hold_margin 5
+if {$setup >= 0 && $hold >= $hold_margin} {
+  puts "routed: no repair needed"
+  exit
+}
+
+# repair round, with the fillers of the routed database put back after it
+file copy -force $::env(RRB_ODB) [file rootname $::env(RRB_ODB)]_before_eco.odb
+set fillers {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER" && [$master getName] ni $fillers} {
+    lappend fillers [$master getName]
+  }
+}
+remove_fillers
+global_route -start_incremental
+repair_timing -setup_margin 0 -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc [file rootname $::env(RRB_ODB)]_eco_drc.rpt -verbose 0
+filler_placement $fillers
+global_connect
+write_db $::env(RRB_ODB)
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $spef
+read_spef $spef
+puts [format "after the ECO: worst setup %.1f ps, worst hold %.1f ps" [worst_slack max] [worst_slack min]]
