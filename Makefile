@@ -26,17 +26,25 @@ FLOOR_HOOKS := flow/config.mk flow/scan_swap.tcl flow/macro_place.tcl flow/tapce
 PLACE_HOOKS := flow/config.mk flow/scan_stitch.tcl flow/pins.tcl flow/global_place.tcl flow/global_place_done.tcl
 
 .PHONY: synth floorplan place picture flow-ci check-floorplan test-flow-checks clean-flow FORCE
+.PHONY: cts route gds views signoff signoff-quick routed-picture
 
 synth: build/synth/$(TOP).v
 floorplan: build/floorplan/$(TOP).def
 place: build/place/$(TOP).def
 picture: runs/$(TOP)_placed.png
+cts: build/cts/$(TOP).def
+route: build/route/$(TOP).def
+gds: build/final/$(TOP).gds
+routed-picture: runs/$(TOP)_routed.png
 
 # content keys
 KEY_synth = $(RTL) $(SYNTHESIS_SCRIPT) tools/tools.mk $(SDC_ALL)
 KEY_floorplan = build/synth/$(TOP).v $(FLOOR_HOOKS) tools/tools.mk $(SDC_ALL)
 KEY_global = build/floorplan/$(TOP).def $(PLACE_HOOKS) tools/tools.mk $(SDC_ALL)
 KEY_detail = build/global/$(TOP).def flow/config.mk flow/report_placed.tcl tools/tools.mk $(SDC_ALL)
+KEY_cts = build/place/$(TOP).def flow/config.mk flow/cts_macros.tcl flow/post_cts.tcl tools/tools.mk $(SDC_ALL)
+KEY_route = build/cts/$(TOP).def flow/config.mk flow/global_route.tcl flow/global_route_done.tcl tools/tools.mk $(SDC_ALL)
+KEY_finish = build/route/$(TOP).def flow/config.mk flow/eco.tcl flow/final_report.tcl tools/tools.mk $(SDC_ALL)
 
 .SECONDEXPANSION:
 $(STAMPS)/%.key: $$(KEY_$$*) FORCE
@@ -71,6 +79,72 @@ build/place/$(TOP).def: $(STAMPS)/detail.key
 	  $(PIN) $(PLACE_ROUTE) -exit flow/write_def.tcl
 	RRB_ODB=$(RESULTS)/3_place.odb RRB_SDC_FILE=$(SDC_FUNC) \
 	  $(PIN) $(PLACE_ROUTE) -exit flow/report_placed.tcl > build/place/timing.rpt
+
+# timing of a stage at each corner, one corner a session
+REPORTS := build/flow/reports/asap7/$(TOP)/base
+define stage_report
+	for corner in slow fast; do \
+	  RRB_CORNER=$$corner RRB_ODB=$(1) RRB_SDC_FILE=$(SDC_FUNC) $(2) \
+	    $(PIN) $(PLACE_ROUTE) -exit flow/report_stage.tcl || exit 1; \
+	done
+endef
+
+# clock trees, with the macros on the register tree
+build/cts/$(TOP).def: $(STAMPS)/cts.key
+	@mkdir -p build/cts
+	$(ORFS) do-4_1_cts do-4_cts
+	RRB_ODB=$(RESULTS)/4_cts.odb RRB_DEF=$@ $(PIN) $(PLACE_ROUTE) -exit flow/write_def.tcl
+	$(call stage_report,$(RESULTS)/4_cts.odb) > build/cts/timing.rpt
+
+# Global routing must leave no overflow before detailed routing starts.
+build/route/$(TOP).def: $(STAMPS)/route.key
+	@mkdir -p build/route
+	rm -f $(REPORTS)/congestion*.rpt
+	$(ORFS) do-5_1_grt
+	@if grep -qs "violation type" $(REPORTS)/congestion_final.rpt; then \
+	  echo "global routing overflows: $(REPORTS)/congestion_final.rpt"; exit 1; fi
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	RRB_ODB=$(RESULTS)/5_route.odb RRB_DEF=$@ $(PIN) $(PLACE_ROUTE) -exit flow/write_def.tcl
+
+# timing repair on the routed database, then the final report and the GDS;
+# the repair keeps to the cells that the flow may use
+DONT_USE := $(shell sed -n 's/^override export DONT_USE_CELLS = //p' flow/config.mk)
+build/final/$(TOP).gds: $(STAMPS)/finish.key
+	@mkdir -p build/final
+	RRB_ODB=$(RESULTS)/5_route.odb RRB_SDC_FILE=$(SDC_FUNC) RRB_DONT_USE="$(DONT_USE)" \
+	  $(PIN) $(PLACE_ROUTE) -exit flow/eco.tcl 2>&1 | tee build/final/eco.log
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	cp $(RESULTS)/6_final.def build/final/$(TOP).def
+	cp $(RESULTS)/6_final.v build/final/$(TOP).v
+	cp $(RESULTS)/6_final.gds $@
+	$(call stage_report,$(RESULTS)/6_final.odb,RRB_SPEF=$(RESULTS)/6_final.spef) > build/final/timing.rpt
+
+runs/$(TOP)_routed.png: build/final/$(TOP).gds flow/picture_routed.tcl
+	QT_QPA_PLATFORM=offscreen RRB_DEF=build/final/$(TOP).def RRB_PNG=$@ \
+	  $(PIN) openroad -exit flow/picture_routed.tcl
+
+# hand-off views: GDS, LEF, netlist, SDC, and SPEF and Liberty at each
+# corner, the models from constraints without the driving cell
+VIEWS := build/views
+views: build/final/$(TOP).gds flow/views.tcl
+	@mkdir -p $(VIEWS)
+	grep -v set_driving_cell constraints/rrb_common.sdc > $(VIEWS)/rrb_common_model.sdc
+	sed 's|constraints/rrb_common.sdc|$(VIEWS)/rrb_common_model.sdc|' $(SDC_FUNC) > $(VIEWS)/rrb_func_model.sdc
+	for corner in slow typical fast; do \
+	  RRB_CORNER=$$corner RRB_ODB=$(RESULTS)/6_final.odb RRB_SDC_FILE=$(VIEWS)/rrb_func_model.sdc RRB_VIEWS=$(VIEWS) \
+	    $(PIN) $(PLACE_ROUTE) -exit flow/views.tcl || exit 1; \
+	done
+	RRB_CORNER=slow RRB_HANDOFF=1 RRB_ODB=$(RESULTS)/6_final.odb RRB_SDC_FILE=$(SDC_FUNC) RRB_VIEWS=$(VIEWS) \
+	  $(PIN) $(PLACE_ROUTE) -exit flow/views.tcl
+	cp build/final/$(TOP).gds $(VIEWS)/$(TOP).gds
+
+# Sign-off of the layout built from this checkout (outside CI). The quick
+# run judges slack and the electrical limits only, between layouts.
+signoff: build/final/$(TOP).gds
+	$(PIN) signoff run signoff/$(TOP).toml -j $(THREADS)
+
+signoff-quick: build/final/$(TOP).gds
+	$(PIN) signoff run signoff/$(TOP).toml -j $(THREADS) --only slack,electrical --out build/signoff-quick
 
 runs/$(TOP)_placed.png: build/place/$(TOP).def flow/picture.tcl
 	@mkdir -p runs
