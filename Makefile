@@ -176,3 +176,16 @@ test-flow-checks: build/global/$(TOP).def
 
 clean-flow:
 	rm -rf build/flow build/floorplan build/global build/place $(STAMPS)
+
+# the landing test: model and check tests, the bench with its mutants, and
+# the flow through global placement
+.PHONY: test test-python bench-ci
+SIGNOFF_CORES ?= 8
+
+test: test-python bench-ci flow-ci
+
+test-python:
+	python3 -m pytest -q tests
+
+bench-ci:
+	signoff run signoff/rrb.toml --only lock,design,bench,mutants --out build/signoff-ci -j $(SIGNOFF_CORES)
