@@ -1,7 +1,7 @@
 Interface
 =========
 
-The block `rrb` has one parameter, ``CQ_DEPTH`` (completion queue depth, 2 to 5, default 4). Every
+The block `rrb` has one parameter, ``CQ_DEPTH`` (completion queue depth, 2 to 5, default 5). Every
 ready and valid output comes straight from a flop, and every input is captured in a flop before
 any logic uses it. A transfer on a valid and ready pair takes place at a rising edge where both are
 high. Once the block asserts a valid output that has a ready, it keeps the valid and the data
@@ -37,12 +37,12 @@ Ports
      - in
      - 1
      - asynchronous
-     - core reset, active low, at least 16 ns with both clocks running
+     - core reset, active low, held for the minimum length (Specification, Clocks and resets)
    * - ``hrst_n``
      - in
      - 1
      - asynchronous
-     - fabric reset, active low, at least 16 ns with both clocks running
+     - fabric reset, active low, held for the minimum length (Specification, Clocks and resets)
    * - ``scan_en``
      - in
      - 1
@@ -83,10 +83,10 @@ Ports
      - out
      - 1
      - 500 ps
-     - Registered. Low in reset, until the free list is filled, while the settings have not
-       arrived or enable is 0, while the decision queue could overflow with the packets in
-       flight, while the skid buffer holds anything, and for one cycle per reclaim or steering
-       slot. Otherwise high, one word a cycle.
+     - Registered. High in a cycle when, in the cycle before, the free list was filled, the
+       settings had arrived since ``rst_n``, enable was 1, the decision queue was not almost full
+       (Specification, Write path), the skid buffer was empty and no reclaim or steering access
+       asked for a slot. Otherwise low, and low in reset. One word a cycle at line rate.
    * - ``ing_meta_data``
      - in
      - 128
@@ -146,8 +146,8 @@ Ports
      - out
      - 1
      - 550 ps
-     - Registered. High when no readout is in progress, the free list is filled and the settings
-       have arrived since ``rst_n``. One request at a time.
+     - Registered. High when the free list is filled, the settings have arrived since ``rst_n``
+       and at most two requests will be held, so one request a cycle is taken without a gap
    * - ``dma_req_ctx``
      - in
      - 8
@@ -202,13 +202,25 @@ Ports
      - out
      - 1
      - 550 ps
-     - the handle did not match a valid complete context of that generation. The response is
-       this one beat, with ``dma_rd_last``
+     - the request failed the check below. The response is this one beat, with
+       ``dma_rd_last``
 
-A request whose context is valid and complete with the same generation is answered with the whole
-message, tail segment first, then each earlier segment of the chain, beats of a segment in
-increasing order. The beat count is the sum of ceil(bytes/32) over the n segments. The request's
-tail and length are used as given and are not checked against the context.
+Each request is checked in the cycle after its handshake. It passes when its context is valid and
+complete, the generation equals the handle's, and the context is not already in the readout. A
+context is in the readout from the check of an earlier passing request for it through the cycle in
+which the free of that context takes effect. A request that fails is answered with one error
+beat, which reads and frees nothing, and counts once in CNT_READ_ERROR. The request's tail and
+length are not checked and are used as given.
+
+A passing request is answered with the whole message, tail segment first, then each earlier segment
+of the chain, beats of a segment in increasing order. Beat b of the segment of packet i has byte
+offset 256 i + 32 b and carries min(32, bytes left in the packet) bytes. The beat count is the sum
+of ceil(bytes/32) over the n segments, and the last beat carries ``dma_rd_last``.
+
+Responses leave in request order, error beats included. The first beat of a response comes 6
+cycles after its request handshake at the earliest. Beats then follow one a cycle while
+``dma_rd_ready`` is high and the payload has landed, with no gap between segments or between
+messages, except one cycle where a link read meets a write to another slot of its link word.
 
 .. list-table:: Descriptor and credits (south edge)
    :header-rows: 1
@@ -228,17 +240,18 @@ tail and length are used as given and are not checked against the context.
      - out
      - 4
      - 650 ps
-     - core that receives the descriptor
+     - core that receives the descriptor. Holds the last value between pulses, 0 after reset
    * - ``qm_desc_data``
      - out
      - 64
      - 650 ps
-     - descriptor
+     - descriptor (Specification, Completion). Holds the last value between pulses, 0 after reset
    * - ``qm_credit``
      - in
      - 16
      - 650 ps
-     - each cycle with bit i high returns one credit to core i
+     - each cycle with bit i high returns one credit to core i. Captured in a flop, and the
+       return takes effect in the next cycle
 
 Descriptors of one core leave in the order in which their messages completed. The first
 ``qm_desc_valid`` of a message comes 7 cycles after its last packet's metadata handshake when the
@@ -317,11 +330,12 @@ queue is empty and the core holds a credit.
 Registers
 ---------
 
-Fabric-side registers are accessed without wait states. Core-side registers (the counters and the
-steering table) are reached through the handshake to the core, with wait states until it
-completes. A core-side access made while the core is in reset, or before the fabric side has seen
-the settings arrive since ``rst_n``, or in progress when ``rst_n`` is asserted, ends with the
-two-cycle ERROR response (``ahb_hreadyout`` low with ``ahb_hresp`` high, then both high). Unmapped
+Fabric-side registers and STATUS are accessed without wait states. Core-side registers (the
+counters and the steering table) are reached through the handshake to the core. A counter access
+takes 7 wait states and a steering access 13. A core-side access made while the core is in reset,
+or before the fabric side has seen the settings arrive since ``rst_n``, or in progress or waiting
+when the fabric side sees the core reset, ends with the two-cycle ERROR response
+(``ahb_hreadyout`` low with ``ahb_hresp`` high, then both high). Unmapped
 addresses read 0, ignore writes and answer OKAY without wait states. Reserved bits read 0 and
 ignore writes, except THRESH[15:8].
 
@@ -429,8 +443,8 @@ ignore writes, except THRESH[15:8].
      - Function
    * - [7:0]
      - threshold
-     - Reclaim threshold and admission limit. Reads back as written, and a value above 240 acts
-       as 240.
+     - Reclaim threshold and admission limit. Reads back as written. The value in effect is
+       bounded as given in the Specification, Admission and reclaim.
    * - [15:8]
      - floor
      - In the base revision it reads 0xFF and must be written as 0xFF. In the ECO revision it is
@@ -492,11 +506,12 @@ they change in the core.
    * - CNT_RECLAIM
      - reclaims that took effect (not cancelled)
    * - CNT_LEN_MISMATCH
-     - packets whose ``ing_pay_last`` was not on exactly their last beat
+     - packets whose ``ing_pay_last`` was not on exactly their last beat by length, refused and
+       dropped packets included, counted once per packet at that beat
    * - CNT_CREDIT_ERROR
      - credit returns at the limit
    * - CNT_READ_ERROR
-     - readout requests answered with an error beat
+     - readout requests that failed the check, one for each error beat
    * - CNT_COMPLETED
      - messages completed
 
@@ -533,9 +548,10 @@ Resets at the ports
      - Seen at the ports
    * - ``rst_n`` asserted
      - ``ing_meta_ready``, ``ing_pay_ready``, ``dma_req_ready``, ``dma_rd_valid`` and
-       ``qm_desc_valid`` are 0 while the core is in reset. A readout in progress stops without
-       ``dma_rd_last``. A core-side access in progress ends with ERROR, and a steering write in
-       progress may or may not have been done.
+       ``qm_desc_valid`` are 0 from the first ``clk`` edge after ``rst_n`` falls until the core
+       leaves reset. Every readout request taken and not yet answered is dropped, and a response
+       in progress stops without ``dma_rd_last``. A core-side access in progress or waiting ends
+       with ERROR, and a steering write in progress may or may not have been done.
    * - ``rst_n`` released
      - The core leaves reset two ``clk`` edges later. The free list fill (32 cycles) and the
        settings transfer follow. Core-side accesses get ERROR until STATUS[0] reads 1.
@@ -543,9 +559,11 @@ Resets at the ports
      - ``ahb_hreadyout`` is 1 and ``ahb_hresp`` 0 while the fabric is in reset. The core keeps
        running on its current settings until the transfer that follows the reset.
    * - ``hrst_n`` released
-     - The fabric leaves reset two ``hclk`` edges later. An address phase in those two cycles is
-       lost (a write has no effect, a read returns 0 with OKAY). The reset values are then sent to
-       the core, and the metadata channel stops when enable 0 arrives.
+     - The fabric logic leaves reset two ``hclk`` rising edges after ``hrst_n`` rises. A transfer
+       whose address phase comes earlier is not performed (a write has no effect, a read returns 0
+       with OKAY). The first access after the fabric reset is the one whose address phase is in
+       the first cycle after that release. The reset values are then sent to the core, and the
+       metadata channel stops when enable 0 arrives.
 
 Requests on one resource
 ------------------------
@@ -579,8 +597,14 @@ slots one at a time in that order, except where the table says otherwise.
        changed generation since it was selected is cancelled and has no effect.
    * - context
      - packet and the end of the readout of its message
-     - The order is free. The packet is either dropped as a duplicate or starts a new message. It
-       never joins the freed context and never changes the response.
+     - A context free that takes effect up to the cycle before the packet's C2 is seen, and the
+       packet finds no context and starts a new message. A free in the cycle of its C2 is ordered
+       after the decision, and the packet is dropped as a duplicate. It never joins the freed
+       context and never changes the response.
+   * - context
+     - two readout requests for one context
+     - The later request, checked while the context is in the readout, gets an error beat. After
+       the free, the old handle's generation no longer matches and it gets an error beat.
    * - context
      - readout request and reclaim
      - They do not meet. A reclaim takes only an incomplete context and a readout only a complete
@@ -596,7 +620,8 @@ slots one at a time in that order, except where the table says otherwise.
    * - segment
      - readout free and allocation
      - A freed segment is not handed out in the cycle it is freed. It goes through the word
-       buffer and the ring or the prefetch, and counts as free once it can be handed out.
+       buffer and counts as free once it reaches the free list (Specification, Admission and
+       reclaim).
    * - segment
      - reclaim walk and late payload
      - The walker frees a segment only after its landed flag is set. Late beats land in the
@@ -611,14 +636,16 @@ slots one at a time in that order, except where the table says otherwise.
        cycle.
    * - link word
      - readout walk and reclaim walk
-     - The readout reads first, and the walker waits.
+     - The readout reads first, and the walker reads only in a cycle in which the readout does
+       not.
    * - steering table
      - bus access and completion
      - They never meet, because the access uses the C3 of its own empty slot. Completions of
        packets ahead of the slot read the old entry, and those behind it read the new one.
    * - metadata slot
-     - reclaim and steering access
-     - The order is free. Each gets its own slot.
+     - reclaim and steering access asking in one cycle
+     - The steering access takes the slot and the reclaim takes the next one. Each slot is a
+       cycle of its own with ``ing_meta_ready`` low, and neither request is lost.
    * - bank pair
      - readout read and staging write
      - The read has the pair unless the staging queue is full. Then the oldest staged beat for the
@@ -626,14 +653,14 @@ slots one at a time in that order, except where the table says otherwise.
    * - credit counter
      - return at the limit
      - The return is not added and is counted in CNT_CREDIT_ERROR. A return is compared with the
-       counter before the same cycle's decrement, so a return that meets a descriptor at the
-       limit is an error and the counter ends one below the limit.
+       counter before the decrement of the cycle in which it takes effect, so a return that meets
+       a descriptor at the limit is an error and the counter ends one below the limit.
    * - free list word
      - prefetch refill and word write
      - The refill takes the written word from the bypass register.
    * - free list
      - readout free and walker free in one cycle
-     - Both are taken by the word buffer.
+     - Both are taken, the readout's first.
    * - settings
      - register write during a transfer
      - The transfer carries the older value. The newer value follows in the next transfer.
