@@ -40,6 +40,9 @@ OP_DMA_SYNC = 0x1C
 OP_MARK = 0x1D
 OP_META_SYNC = 0x1E
 OP_END = 0x1F
+OP_BUBBLES = 0x20
+OP_EXPECT_RISE = 0x21
+OP_AHB_AT = 0x22
 
 # flags of OP_META
 META_MEASURE_META = 0x02
@@ -51,6 +54,7 @@ AHB_ALLOW_ERROR = 0x01
 AHB_EXPECT_ERROR = 0x02
 AHB_NO_WAIT = 0x04
 AHB_NO_CHECK = 0x08
+AHB_WRITE_AT = 0x10
 
 # flags of OP_RESET
 RESET_CORE = 0x01
@@ -88,6 +92,7 @@ class CaseWriter:
         self.reset_ns = 16.0
         self.auto_waits = 0
         self.read_done = set()
+        self.steer_slots = 0
 
     # operation words
 
@@ -143,6 +148,7 @@ class CaseWriter:
             # the transfer to the core lands before the next packet
             self.op(OP_WAIT, a1=40)
         if not flags & AHB_EXPECT_ERROR:
+            self._count_slot(addr)
             self.model.write(addr & 0xFFC, data)
             if self.shadow is not None:
                 self.shadow.write(addr & 0xFFC, data)
@@ -154,7 +160,26 @@ class CaseWriter:
             value = self.model.read(addr)
         if value is None:
             raise CaseError("no fixed value at 0x%03x" % addr)
+        if not flags & AHB_EXPECT_ERROR:
+            self._count_slot(addr)
         self.op(OP_AHB_READ, flags=flags, a4=addr, a5=mask, data=value & mask)
+
+    def _count_slot(self, addr):
+        if ADDR_STEER <= addr & 0xFFC < ADDR_STEER + 0x400:
+            self.steer_slots += 1
+
+    def write_at(self, addr, data, edge):
+        """Bus write whose address phase is sampled at hclk edge `edge` after
+        hrst_n rises; queued while the fabric is in reset.  Edges 1 and 2 are
+        before the fabric leaves reset, and the write is lost."""
+        self.op(OP_AHB_AT, flags=AHB_WRITE_AT, a3=edge, a4=addr, a5=0xFFFFFFFF, data=data)
+        if edge >= 3:
+            self.model.write(addr & 0xFFC, data)
+
+    def read_at(self, addr, edge):
+        """Bus read timed like write_at; a lost read returns 0 with OKAY."""
+        value = self.model.read(addr) if edge >= 3 else 0
+        self.op(OP_AHB_AT, a3=edge, a4=addr, a5=0xFFFFFFFF, data=value)
 
     def poll_ready(self, tries=400):
         self.op(OP_POLL, a1=tries, a4=ADDR_STATUS, a5=3, data=3)
@@ -332,6 +357,25 @@ class CaseWriter:
         # later packets may change the context, so the request goes first
         self.op(OP_DMA_SYNC)
 
+    def bubbles_start(self):
+        """Counts the cycles with ing_meta_ready low from here; the case must
+        send no metadata until bubbles_check."""
+        self.op(OP_BUBBLES, a1=0)
+        return self.steer_slots
+
+    def bubbles_check(self, steer_before, victims):
+        """Every reclaim and every steering access takes a slot of its own, one
+        cycle with ing_meta_ready low.  A set-full request without a victim
+        (-1) takes none."""
+        slots = self.steer_slots - steer_before + sum(1 for v in victims if v >= 0)
+        self.op(OP_BUBBLES, a1=1, a2=slots)
+        return slots
+
+    def expect_rise(self, meta_edge=0, request_edge=0):
+        """clk edge after rst_n rises at which ing_meta_ready and dma_req_ready
+        are first high (0: not checked)."""
+        self.op(OP_EXPECT_RISE, a1=meta_edge, a2=request_edge)
+
     def mark(self, label):
         text = label.encode()[:16].ljust(16, b" ")
         self.op(OP_MARK, data=int.from_bytes(text, "big"))
@@ -344,11 +388,10 @@ class CaseWriter:
 
     # settling and reclaims
 
-    def quiet(self, extra=60):
+    def quiet(self, extra=60, per_victim=120):
         self.sync_reads()
         victims = self.model.settle()
-        segments = 0
-        extra += 120 * len(victims) + 6 * segments
+        extra += per_victim * len(victims)
         self.must_settle = False
         self.op(OP_QUIET, a1=min(extra, 60000), a4=len(self.records))
         return victims

@@ -29,6 +29,13 @@ COMMAND = "python3 model/gen_cases.py"
 
 CASES = {}
 
+# shortest reset: 13 clk cycles, which also covers 8 hclk cycles
+RESET_MIN_PS = 16250
+
+# clk edge after rst_n rises at which the readies are first high: two edges of
+# the reset synchronizer, 32 fill writes, the fill-done flag and the ready register
+READY_EDGE = 2 + 32 + 2
+
 
 def case(function):
     CASES[function.__name__] = function
@@ -173,6 +180,16 @@ def hold_until(w, avoid, wanted, limit=120):
             w.quiet()
             return held
     raise CaseError("no hold gives the wanted reclaims")
+
+
+def steer_access(w, index):
+    """A steering read and write of entry `index` (rotation value), each after
+    a random delay, so that their slots fall at every phase of a reclaim
+    sequence and some ask in the cycle a reclaim asks."""
+    w.wait_ns(w.rng.randint(0, 11249))
+    w.expect(ADDR_STEER + 4 * index, index)
+    w.wait_ns(w.rng.randint(0, 11249))
+    w.steer(index, index)
 
 
 def age(w, allocations, avoid=()):
@@ -617,6 +634,23 @@ def stall(w):
     w.quiet()
     w.read_all()
 
+    # every core in turn: its queue fills, the next completion waits in the
+    # skid buffer and holds the metadata port, and nothing is lost on release
+    w.mark("every core stalled")
+    for core in range(16):
+        w.credit_mode(1 << core)
+        records = fillers(w, credits + CQ_DEPTH + 3, read=False, steer=core)
+        w.wait(80)
+        w.op(OP_EXPECT_READY, a1=0, a2=20)
+        w.wait_desc(records[credits - 1])
+        w.not_received(records[credits], 4)
+        w.credit_mode(0)
+        w.quiet()
+        for record in records:
+            w.read(record)
+    w.quiet()
+    w.check_counters()
+
     # several cores stalled at once, released one by one
     w.mark("several stalled")
     w.dma_mode(50)
@@ -639,6 +673,65 @@ def stall(w):
 
 
 # pressure and reclaim
+
+def set_free_count(w, target, held):
+    """Brings the free count to `target` with complete single-segment
+    messages: new ones lower it, reading held ones raises it a word of eight
+    at a time.  Every message is complete, so no reclaim starts."""
+    while w.model.free_count() != target:
+        if w.model.free_count() > target:
+            conn, call = w.new_key()
+            record, _ = w.message(conn, call, 32, expect="complete")
+            held.append(record)
+        else:
+            while True:
+                record = held.pop(0)
+                if record not in w.read_done:
+                    break
+            w.read(record)
+    w.quiet()
+
+
+def epoch_sweep(w, plan):
+    """Opens a one-segment message in every context of plan[e] during epoch e,
+    reclaims at threshold 232 and reads the freed segments back in ring
+    order.  A context whose epoch is wrong is reclaimed out of its place, and
+    its segment comes back in another descriptor."""
+    rng = w.rng
+    w.restart()
+    w.write(ADDR_THRESH, 0xFF00)
+    for epoch, group in enumerate(plan):
+        if w.model.epoch != epoch:
+            raise CaseError("epoch sweep: epoch %d expected, model is in %d" % (epoch, w.model.epoch))
+        contexts = list(group)
+        rng.shuffle(contexts)
+        # way 0 of a set opens before its way 1
+        contexts.sort(key=lambda c: c >> 7)
+        for number in contexts:
+            conn, call = open_message(w, number & 0x7F, 300, [0])
+            if w.model.find(conn | call << 24) != number:
+                raise CaseError("epoch sweep: context %d not taken" % number)
+    w.quiet()
+    opened = len(w.model.incomplete())
+    if w.model.free_count() < 16:
+        raise CaseError("epoch sweep leaves %d segments" % w.model.free_count())
+    ranks = {n: (w.model.ctx[n].epoch, n) for n in w.model.incomplete()}
+    steer_before = w.bubbles_start()
+    w.write(ADDR_THRESH, 0xFFE8)
+    for index in range(24):
+        steer_access(w, index % 16)
+    victims = w.quiet(per_victim=12)
+    w.bubbles_check(steer_before, victims)
+    if victims != sorted(victims, key=lambda n: ranks[n]) or not 200 <= len(victims) < opened:
+        raise CaseError("epoch sweep reclaimed %r" % victims)
+    w.mark("sweep %d victims" % len(victims))
+    w.write(ADDR_THRESH, 0xFF00)
+    fillers(w, w.model.free_count() + 8)
+    w.quiet()
+    w.check_counters()
+    w.drain()
+    w.check_counters()
+
 
 def fill_open(w, segments, sets, msg_len=4096):
     """Incomplete messages that hold `segments` segments, 15 packets each."""
@@ -749,12 +842,13 @@ def pressure(w):
     # so that the survivors show the order
     open_count = len(w.model.incomplete())
     held = hold_until(w, special, lambda victims: 3 <= len(victims) <= open_count - 3)
+    steer_before = w.bubbles_start()
     w.write(ADDR_THRESH, 0xFFF0)
     # steering accesses take slots while the reclaims take theirs
     for index in range(6):
-        w.expect(ADDR_STEER + 4 * index, index)
-        w.steer(index, index)
+        steer_access(w, index)
     victims = w.quiet()
+    w.bubbles_check(steer_before, victims)
     if not 3 <= len(victims) <= open_count - 3:
         raise CaseError("reclaims took %r of %d" % (victims, open_count))
     w.mark("order %s" % ",".join(str(v) for v in victims))
@@ -798,6 +892,31 @@ def pressure(w):
     w.drain()
     w.check_counters()
 
+    # register values around the cap, each at its admission boundary: a
+    # packet is taken at a free count equal to the threshold in effect and
+    # refused one below; the values flip every bit of the compare with 232
+    w.mark("threshold cap")
+    w.restart()
+    w.write(ADDR_THRESH, 0xFF00)
+    held = []
+    for value in (235, 234, 233, 232, 236, 240, 248, 255, 231, 230, 229):
+        limit = min(value, 232)
+        set_free_count(w, limit, held)
+        w.write(ADDR_THRESH, 0xFF00 | value)
+        conn, call = w.new_key()
+        record, _ = w.message(conn, call, 32, expect="complete")
+        held.append(record)
+        conn, call = w.new_key()
+        w.meta(conn, call, 0, 32, expect="refused_seg")
+        w.write(ADDR_THRESH, 0xFF00)
+    w.quiet()
+    w.check_counters()
+    for record in held:
+        if record not in w.read_done:
+            w.read(record)
+    w.quiet()
+    w.write(ADDR_THRESH, RESET_THRESH)
+
     # about a hundred one-segment victims while steering accesses take slots
     w.mark("dense reclaims")
     w.restart()
@@ -806,18 +925,35 @@ def pressure(w):
         for _ in range(1 if set_number % 4 else 0):
             open_message(w, set_number, 300, [0])
     w.quiet()
+    steer_before = w.bubbles_start()
     w.write(ADDR_THRESH, 0xFFF0)
     for round_number in range(6):
         for index in range(16):
-            w.expect(ADDR_STEER + 4 * index, index)
-            w.steer(index, index)
+            steer_access(w, index)
     victims = w.quiet()
+    w.bubbles_check(steer_before, victims)
     if len(victims) < 60:
         raise CaseError("dense reclaims took only %d" % len(victims))
     w.check_counters()
     w.write(ADDR_THRESH, 0xFF10)
     w.drain()
     w.check_counters()
+
+    # epochs decide the victims: 240 one-segment messages opened in planned
+    # epochs, reclaimed at 232 while steering accesses take slots; the order of
+    # the reclaims is the order of their segments on the free list, which the
+    # next single-packet messages show in their descriptors
+    rng = w.rng
+    order = list(range(128))
+    rng.shuffle(order)
+    first, second = order[:64], order[64:]
+    left_first = rng.sample(second, 16)
+    left_second = rng.sample(first, 16)
+    for number, (plan, left) in enumerate((
+            ([first, second, [128 | s for s in first], [128 | s for s in second]], left_first),
+            ([second, first, [128 | s for s in second], [128 | s for s in first]], left_second))):
+        w.mark("epoch sweep %d" % number)
+        epoch_sweep(w, [[c for c in group if c & 0x7F not in left or c < 128] for group in plan])
 
     # R10: two stale incomplete messages fill a set; a new key is refused and
     # the older way is reclaimed; a complete older way is left alone
@@ -844,6 +980,31 @@ def pressure(w):
         raise CaseError("a complete older way was reclaimed")
     w.check_counters()
     w.read(complete_record)
+    w.drain()
+    w.check_counters()
+
+    # the same with way 1 older than way 0: way 0 opens again one epoch after
+    # way 1, and the set-full reclaim takes way 1
+    w.mark("R10 way 1 older")
+    w.restart()
+    placeholder = w.new_key(33)
+    first_record, _ = w.message(placeholder[0], placeholder[1], 32, expect="complete")
+    older = open_message(w, 33, 600, [0])
+    w.read(first_record)
+    age(w, 64, avoid=[33])
+    newer = open_message(w, 33, 600, [0])
+    age(w, 64, avoid=[33])
+    if w.model.find(older[0] | older[1] << 24) != 128 | 33 or \
+            w.model.find(newer[0] | newer[1] << 24) != 33:
+        raise CaseError("R10 way 1 older: ways not as planned")
+    newcomer = w.new_key(33)
+    w.meta(newcomer[0], newcomer[1], 0, 32, expect="refused_set")
+    victims = w.quiet()
+    if victims != [128 | 33]:
+        raise CaseError("set-full reclaim with way 1 older took %r" % victims)
+    record, _ = w.message(newcomer[0], newcomer[1], 32, expect="complete")
+    w.read(record)
+    w.check_counters()
     w.drain()
     w.check_counters()
 
@@ -1106,6 +1267,69 @@ def resets(w):
         traffic(w, 10)
         w.quiet()
         w.check_counters()
+
+    # release timing.  Counted from the first clk edge after rst_n rises: the
+    # synchronizer releases the core at edge 2, the free list is filled at
+    # edges 3 to 34, and ing_meta_ready and dma_req_ready are first high in
+    # the cycle that ends at edge 36, which takes the packet and the request
+    # waiting since the reset.  After hrst_n rises the fabric leaves reset at
+    # hclk edge 2: an address phase at edge 1 or 2 is lost, one at edge 3 is
+    # the first access performed.
+    w.mark("release timing")
+    length = RESET_MIN_PS
+    for phase in (7, 137, 267, 397, 527):
+        w.wait(3)
+        w.wait_ns(phase)
+        w.reset_edge(core=True)
+        w.wait_ns(length)
+        w.op(OP_READ_RAW, data=stale)
+        if w.model.readout(stale) is not None:
+            raise CaseError("stale handle streams")
+        conn, call = w.new_key()
+        record, _ = w.message(conn, call, 32, expect="complete")
+        w.reset_edge(core=True, release=True)
+        w.credit_load()
+        w.expect_rise(READY_EDGE, READY_EDGE)
+        w.op(OP_DMA_SYNC)
+        w.poll_ready()
+        w.read(record)
+        w.quiet()
+    for edge in (1, 2, 3, 4):
+        for write in (True, False):
+            w.wait(3)
+            w.wait_ns(edge * 131 + 7)
+            w.reset_edge(fabric=True)
+            # queued an hclk period before the release, for the bus agent to see it in reset
+            w.wait_ns(length - 2500)
+            if write:
+                w.write_at(ADDR_THRESH, 0xFF00 | (0x20 + edge), edge)
+            else:
+                w.read_at(ADDR_THRESH, edge)
+            w.wait_ns(2500)
+            w.reset_edge(fabric=True, release=True)
+            w.op(OP_AHB_SYNC)
+            w.expect(ADDR_THRESH)
+    for edge in (2, 3):
+        w.wait(3)
+        w.wait_ns(edge * 211 + 7)
+        w.reset_edge(core=True, fabric=True)
+        w.wait_ns(length - 2500)
+        w.read_at(ADDR_THRESH, edge)
+        w.op(OP_READ_RAW, data=stale)
+        w.model.readout(stale)
+        w.wait_ns(2500)
+        w.reset_edge(core=True, fabric=True, release=True)
+        w.expect_rise(0, READY_EDGE)
+        w.op(OP_AHB_SYNC)
+        w.op(OP_DMA_SYNC)
+        w.poll_ready()
+    w.write(ADDR_CREDITS, credits, sync=False)
+    w.write(ADDR_THRESH, thresh, sync=False)
+    w.write(ADDR_CTRL, 1, sync=False)
+    w.credit_load()
+    traffic(w, 10)
+    w.quiet()
+    w.check_counters()
 
     w.mark("reset in access")
     for delay in (1000, 2500, 4000):

@@ -26,6 +26,17 @@ module rrb_tb_ahb (
   int        state = 0;
   bit        error_seen = 0;
   int        reset_edges = 0;
+  bit        armed = 0;
+
+  function automatic void drive(ahb_item_t item);
+    hsel   <= 1'b1;
+    haddr  <= item.addr;
+    htrans <= 2'b10;
+    hwrite <= item.write;
+    hsize  <= 3'(item.size);
+    hburst <= 3'd0;
+    hprot  <= 4'b0011;
+  endfunction
 
   function automatic void finish_transfer();
     string what;
@@ -57,18 +68,32 @@ module rrb_tb_ahb (
       if (started && reset_edges >= 2 && (hready !== 1'b1 || hresp !== 1'b0)) begin
         fail($sformatf("fabric in reset: hreadyout %b, hresp %b", hready, hresp));
       end
-      hsel   <= 1'b0;
-      haddr  <= '0;
-      htrans <= 2'b00;
-      hwrite <= 1'b0;
-      hsize  <= 3'd2;
-      hburst <= 3'd0;
-      hprot  <= 4'b0011;
-      hwdata <= '0;
+      fabric_edges = 0;
       if (state != 0) ahb_done++;
       state = 0;
+      // an access timed for the first edge after the release is driven in reset
+      if (ahb_queue.size() != 0 && ahb_queue[0].at_edge == 1) begin
+        drive(ahb_queue[0]);
+        armed = 1;
+      end else begin
+        hsel   <= 1'b0;
+        haddr  <= '0;
+        htrans <= 2'b00;
+        hwrite <= 1'b0;
+        hsize  <= 3'd2;
+        hburst <= 3'd0;
+        hprot  <= 4'b0011;
+        hwdata <= '0;
+        armed = 0;
+      end
     end else begin
       reset_edges = 0;
+      if (fabric_edges < 1000000) fabric_edges++;
+      if (armed) begin
+        current = ahb_queue.pop_front();
+        state = 1;
+        armed = 0;
+      end
       case (state)
         1: begin
           if (hready === 1'b1) begin
@@ -90,15 +115,15 @@ module rrb_tb_ahb (
         default: ;
       endcase
 
-      if (state == 0 && ahb_queue.size() != 0) begin
+      // a timed access has its address phase sampled at its edge after the release
+      if (state == 0 && ahb_queue.size() != 0
+          && (ahb_queue[0].at_edge == 0 || fabric_edges >= ahb_queue[0].at_edge - 1)) begin
         current = ahb_queue.pop_front();
-        hsel   <= 1'b1;
-        haddr  <= current.addr;
-        htrans <= 2'b10;
-        hwrite <= current.write;
-        hsize  <= 3'(current.size);
-        hburst <= 3'd0;
-        hprot  <= 4'b0011;
+        if (current.at_edge != 0 && fabric_edges != current.at_edge - 1) begin
+          fail($sformatf("access to 0x%03h missed edge %0d after the fabric reset", current.addr,
+                         current.at_edge));
+        end
+        drive(current);
         state = 1;
       end
     end

@@ -21,7 +21,11 @@ module rrb_tb_monitor (
 
     // no port takes a transfer while the core is in reset
     if (!rst_n) begin
-      reset_edges++;
+      // an edge in the time step of the assertion does not count
+      if ($realtime > core_fall_time) reset_edges++;
+      release_edges = 0;
+      meta_ready_edge = 0;
+      req_ready_edge = 0;
       if (reset_edges >= 2 && started) begin
         if (meta_ready !== 1'b0 || pay_ready !== 1'b0 || req_ready !== 1'b0
             || rd_valid !== 1'b0 || desc_valid !== 1'b0) begin
@@ -31,6 +35,10 @@ module rrb_tb_monitor (
       end
     end else begin
       reset_edges = 0;
+      if (release_edges < 1000000) release_edges++;
+      if (meta_ready_edge == 0 && meta_ready === 1'b1) meta_ready_edge = release_edges;
+      if (req_ready_edge == 0 && req_ready === 1'b1) req_ready_edge = release_edges;
+      if (bubble_on && meta_ready !== 1'b1) bubble_count++;
       if (started) begin
         if ($isunknown({meta_ready, pay_ready, req_ready, rd_valid, desc_valid, hreadyout})) begin
           fail("a ready or valid output is unknown");

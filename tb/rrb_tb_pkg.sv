@@ -32,6 +32,9 @@ package rrb_tb_pkg;
   localparam logic [7:0] OP_MARK           = 8'h1D;
   localparam logic [7:0] OP_META_SYNC      = 8'h1E;
   localparam logic [7:0] OP_END            = 8'h1F;
+  localparam logic [7:0] OP_BUBBLES        = 8'h20;
+  localparam logic [7:0] OP_EXPECT_RISE    = 8'h21;
+  localparam logic [7:0] OP_AHB_AT         = 8'h22;
 
   localparam int OPS_MAX     = 65536;
   localparam int RECORDS_MAX = 16384;
@@ -78,6 +81,7 @@ package rrb_tb_pkg;
     logic [31:0] mask;
     int          flags;
     int          size;
+    int          at_edge;
   } ahb_item_t;
 
   // verdict
@@ -117,6 +121,22 @@ package rrb_tb_pkg;
   bit     started = 0;
   longint watchdog_cycles = 0;
   real    clk_period_ns = 1.25;
+
+  // time at which the bench last pulled rst_n low
+  realtime core_fall_time = 0.0;
+
+  // clk edges since rst_n rose (1 at the first), and the edge at which each
+  // ready was first seen high
+  int     release_edges = 0;
+  int     meta_ready_edge = 0;
+  int     req_ready_edge = 0;
+
+  // hclk edges since hrst_n rose (1 at the first)
+  int     fabric_edges = 0;
+
+  // cycles with ing_meta_ready low
+  bit     bubble_on = 0;
+  int     bubble_count = 0;
 
   // records
   record_t records [RECORDS_MAX];

@@ -80,7 +80,7 @@ module rrb_tb_sequencer (
   // bus
 
   task automatic ahb(bit write, logic [11:0] addr, logic [31:0] data, logic [31:0] mask,
-                     int flags, bit block, int size = 2);
+                     int flags, bit block, int size = 2, int at_edge = 0);
     ahb_item_t item;
     item.write = write;
     item.addr = addr;
@@ -88,6 +88,7 @@ module rrb_tb_sequencer (
     item.mask = mask;
     item.flags = flags;
     item.size = size;
+    item.at_edge = at_edge;
     ahb_queue.push_back(item);
     ahb_pushed++;
     if (block) ahb_sync();
@@ -118,6 +119,7 @@ module rrb_tb_sequencer (
   // resets
 
   task automatic core_reset_assert(int records_before);
+    core_fall_time = $realtime;
     rst_n = 1'b0;
     for (int number = 0; number < records_before; number++) begin
       if (!received[number] && !rec_dead(number)) begin
@@ -372,6 +374,39 @@ module rrb_tb_sequencer (
       end
 
       OP_MARK: note($sformatf("op %0d: %s", pc, string'(data)));
+
+      OP_BUBBLES: begin
+        if (a1 == 0) begin
+          bubble_count = 0;
+          bubble_on = 1;
+        end else begin
+          bubble_on = 0;
+          if (bubble_count != a2) begin
+            fail($sformatf("op %0d: ing_meta_ready low in %0d cycles, want %0d (one per slot)", pc,
+                           bubble_count, a2));
+          end
+        end
+      end
+
+      OP_EXPECT_RISE: begin
+        int waited;
+        waited = 0;
+        while ((meta_ready_edge == 0 && a1 != 0) || (req_ready_edge == 0 && a2 != 0)) begin
+          @(posedge clk);
+          waited++;
+          if (waited > 1000) break;
+        end
+        if (a1 != 0 && meta_ready_edge != a1) begin
+          fail($sformatf("op %0d: ing_meta_ready first high at clk edge %0d after rst_n rose, want %0d",
+                         pc, meta_ready_edge, a1));
+        end
+        if (a2 != 0 && req_ready_edge != a2) begin
+          fail($sformatf("op %0d: dma_req_ready first high at clk edge %0d after rst_n rose, want %0d",
+                         pc, req_ready_edge, a2));
+        end
+      end
+
+      OP_AHB_AT: ahb((flags & 16) != 0, a4[11:0], data[31:0], a5, int'(flags) & 15, 1'b0, 2, a3);
 
       OP_END: ;
 

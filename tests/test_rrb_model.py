@@ -113,14 +113,14 @@ def test_free_list_counts_whole_words():
 
 def test_admission_threshold_and_refused_set():
     model = fresh(threshold=250)
-    assert model.threshold == 240
+    assert model.threshold == 232
     admitted = 0
-    for serial in range(20):
+    for serial in range(30):
         conn, call = key_in_set(serial, serial)
         outcome, _ = send(model, conn, call, 0, 32)
         admitted += outcome == "complete"
-    assert admitted == 17
-    assert model.counters["refused_seg"] == 3
+    assert admitted == 25
+    assert model.counters["refused_seg"] == 5
     model = fresh()
     for serial in range(3):
         conn, call = key_in_set(9, serial)
@@ -143,6 +143,50 @@ def test_epoch_advance_and_victim_order():
     assert model.ctx[3].epoch == 1
     # the older epoch goes first even with a higher context number
     assert model.select_victim() == 5
+
+
+def test_threshold_cap_boundary():
+    # a value above 232 acts as 232: the last packet is taken at a free count
+    # equal to the threshold in effect, the next is refused one below it
+    for value in (229, 230, 231, 232, 233, 234, 235, 236, 240, 248, 255):
+        model = fresh(threshold=value)
+        limit = min(value, 232)
+        serial = 0
+        while True:
+            conn, call = key_in_set(serial % 128, serial)
+            before = model.free_count()
+            outcome, _ = send(model, conn, call, 0, 32)
+            if outcome != "complete":
+                break
+            assert before >= limit
+            serial += 1
+        assert outcome == "refused_seg"
+        assert before == limit - 1
+        assert serial == 256 - limit + 1
+
+
+def test_victims_by_epoch_then_number():
+    # contexts of different epochs in both orders of context number
+    model = fresh(threshold=0)
+    plan = [[100, 7], [5, 120], [64, 3]]
+    filler = 0
+    for epoch, sets in enumerate(plan):
+        assert model.epoch == epoch
+        for set_number in sets:
+            conn, call = key_in_set(set_number, 7000 + set_number)
+            send(model, conn, call, 0, 600)
+            assert model.ctx[set_number].epoch == epoch
+        for _ in range(64 - len(sets)):
+            c, k = key_in_set(20 + filler % 40, 8000 + filler)
+            filler += 1
+            outcome, completion = send(model, c, k, 0, 32)
+            model.readout(completion.handle)
+    order = []
+    while model.epoch_count[0] + model.epoch_count[1] + model.epoch_count[2]:
+        victim = model.select_victim()
+        model._reclaim(victim, model.ctx[victim].gen)
+        order.append(victim)
+    assert order == [7, 100, 5, 120, 3, 64]
 
 
 def test_blocked_advance_retries():
