@@ -18,32 +18,17 @@ interfaces: the transport's receive output, the DMA readout and the queue manage
 for this port must be reset together with ``rst_n``. The block drops a partly received packet, a
 readout in progress and every credit, so a neighbour that keeps its state across the reset loses
 step with the block. After a core reset the block reloads the credits from CREDITS and the queue
-manager starts again from that count.
+manager starts again from that count. The block's ready and valid outputs fall at the first
+``clk`` edge after ``rst_n`` falls, so the neighbours, reset by the same ``rst_n``, must present
+no transfer while it is low.
 
 ``hrst_n`` resets the fabric domain and is tied to the bus reset of the AHB-Lite fabric.
 
 Both resets are active low and asserted asynchronously. Each is synchronized inside the block and
-released two edges of its clock after the pin rises.
-
-.. list-table:: Minimum reset length
-   :header-rows: 1
-   :widths: 20 20 20 40
-
-   * - Reset
-     - Length
-     - In ``hclk``
-     - In ``clk``
-   * - ``rst_n``
-     - 16 ns
-     - 8 cycles
-     - 12.8 cycles
-   * - ``hrst_n``
-     - 16 ns
-     - 8 cycles
-     - 12.8 cycles
-
-The two resets may be asserted and released in any order. In mode ``shift`` (``scan_mode`` high)
-the synchronizers are bypassed and the resets act directly from the pins.
+released two edges of its clock after the pin rises. Each must be held for its minimum length in
+cycles of both clocks (Specification, Clocks and resets). The two resets may be asserted and
+released in any order. In mode ``shift`` (``scan_mode`` high) the synchronizers are bypassed and
+the resets act directly from the pins.
 
 Port budgets
 ------------
@@ -115,12 +100,13 @@ Software start-up
 
 After power-up both resets are asserted. Software then does the following:
 
-1. Poll STATUS until it reads 0x3 (settings delivered and free list filled). A read made in the
-   two ``hclk`` cycles after ``hrst_n`` rises returns 0 and is simply repeated.
+1. Poll STATUS until it reads 0x3 (settings delivered and free list filled). A read whose address
+   phase comes before the fabric leaves reset returns 0 and is simply repeated.
 2. Write every STEER entry that a connection can hash to. The table has undefined content after
    power-up and keeps its content through either reset.
 3. Write CREDITS with the initial credit count per core, which must match the queue manager.
-4. Write THRESH with the threshold in [7:0] and 0xFF in [15:8].
+4. Write THRESH with the threshold in [7:0] (range in the Specification, Admission and reclaim)
+   and 0xFF in [15:8].
 5. Write CTRL with enable set.
 
 The credit counters load at the first settings transfer with enable set after ``rst_n``. After a
@@ -147,8 +133,9 @@ What the integrator must not do
 - Write THRESH[15:8] with anything but 0xFF on the base revision. The ECO revision takes the field
   as the reserve floor.
 - Reset the block without resetting its neighbours in the same domain, or shorten either reset
-  below 16 ns.
-- Access the block in the two ``hclk`` cycles after ``hrst_n`` rises. The access is lost.
+  below its minimum length.
+- Access the block before the fabric leaves reset, two ``hclk`` rising edges after ``hrst_n``
+  rises. The access is not performed.
 - Depend on a narrow access. Every access is a 32-bit word access whatever ``ahb_hsize`` says.
 
 Estimated figures
@@ -163,5 +150,3 @@ on them is an estimate:
 - macro power, taken as 5 mW per 256x128 macro and 2 mW per smaller macro, and the static IR
   drop that rests on it
 - the power of the block in the sustained workload
-
-The cell count by unit is an estimate until the first synthesis.

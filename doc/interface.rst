@@ -335,9 +335,9 @@ counters and the steering table) are reached through the handshake to the core. 
 takes 7 wait states and a steering access 13. A core-side access made while the core is in reset,
 or before the fabric side has seen the settings arrive since ``rst_n``, or in progress or waiting
 when the fabric side sees the core reset, ends with the two-cycle ERROR response
-(``ahb_hreadyout`` low with ``ahb_hresp`` high, then both high). Unmapped
-addresses read 0, ignore writes and answer OKAY without wait states. Reserved bits read 0 and
-ignore writes, except THRESH[15:8].
+(``ahb_hreadyout`` low with ``ahb_hresp`` high, then both high). Unmapped addresses read 0, ignore
+writes and answer OKAY without wait states. Reserved bits read 0 and ignore writes, except
+THRESH[15:8].
 
 .. list-table:: Address map
    :header-rows: 1

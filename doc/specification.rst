@@ -6,8 +6,8 @@ One instance serves one 200G port. It takes header-split packets from the transp
 engine, reassembles each message of up to 16 packets in a 64 KB segment buffer, steers every
 completed message to one of 16 cores by a 64-bit descriptor, and streams the message to the host
 DMA engine on request. It is built in ASAP7 as one flat block (`rrb`) that runs at 800 MHz, with
-about 52,000 cells and 23 SRAM macros. Two revisions are delivered, the base and the base with one
-functional ECO to the admission rule.
+23 SRAM macros and about 38,600 cells (see Size). Two revisions are delivered, the base and the
+base with one functional ECO to the admission rule.
 
 The ports, registers and the outcome of every meeting of requests on one resource are given in the
 Interface document. The integration rules are given in the Integration notes.
@@ -35,9 +35,12 @@ with any skew between the two channels.
    * - [59:56]
      - ``pkt_index``
      - packet index, 0 to 15
-   * - [68:60]
+   * - [67:60]
      - ``pay_len_m1``
      - payload length minus 1 (1 to 256 bytes)
+   * - [68]
+     - reserved
+     - ignored
    * - [80:69]
      - ``msg_len_m1``
      - message length minus 1 (1 to 4096 bytes)
@@ -48,8 +51,8 @@ with any skew between the two channels.
 The call key is ``{call_id, conn_id}``, the 56 bits ``ing_meta_data[55:0]``. A message of
 ``msg_len`` bytes has n = (``msg_len_m1`` >> 8) + 1 packets. Packet i < n-1 carries exactly 256
 bytes and lands at byte offset 256 i. Packet n-1 carries ``msg_len`` - 256 (n-1) bytes. A packet of
-k bytes has ceil(k/32) payload beats, and its last beat carries ``ing_pay_last``. Byte 0 of a beat
-is in bits [7:0].
+k bytes has ceil(k/32) payload beats, at most eight, and its last beat carries ``ing_pay_last``.
+Byte 0 of a beat is in bits [7:0].
 
 A packet is malformed when ``pkt_index`` >= n, when its payload length is not the length above for
 its index, or, for a packet that finds a context, when its message length differs from the
@@ -78,37 +81,37 @@ Units
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 22 60
+   :widths: 18 30 52
 
    * - Unit
      - RTL
      - Function
    * - Lookup
-     - ``rrb_loop``
-     - Hashes the key, reads the two-way ID table (128 sets) and matches the key in either way or
-       against a packet ahead. A first packet takes a free way of its set.
+     - ``rrb_lookup`` in ``rrb_loop``
+     - Hashes the key, reads the two-way ID table (128 sets) and compares the tags.
    * - Context
-     - ``rrb_loop``
+     - ``rrb_context`` in ``rrb_loop``
      - Keeps per message the 16-bit received bitmap, byte count, message length and tail segment,
-       and in flops the valid, complete, generation and epoch state. Decides every packet.
+       and in flops the valid, complete, generation and epoch state. Matches the key against
+       packets ahead, picks the free way and decides every packet.
    * - Allocator
-     - ``rrb_loop``
+     - ``rrb_alloc``, ``rrb_reclaim`` in ``rrb_loop``
      - Hands out segments from the free list, applies the admission rule, selects and runs
        reclaims.
    * - Write path
-     - ``rrb_datapath``
+     - ``rrb_wpath``, ``rrb_buffer`` in ``rrb_datapath``
      - Pairs payload beats with the decisions in order and writes them into the buffer through a
        four-beat staging queue. Sets the landed flags.
    * - Readout
-     - ``rrb_datapath``
-     - Checks a readout handle, streams the message tail segment first, frees its segments and
-       its context.
+     - ``rrb_readout``, ``rrb_links`` in ``rrb_datapath``
+     - Checks readout handles, streams the messages tail segment first, frees their segments and
+       contexts.
    * - Completion
      - ``rrb_completion``
      - Reads the steering table, queues the descriptor for its core and sends it when the core
        holds a credit.
    * - Control
-     - ``rrb_ctrl``
+     - ``rrb_ctrl``, ``rrb_handshake``
      - AHB-Lite slave and registers on ``hclk``, with the crossings to the core.
 
 Pipeline
@@ -148,19 +151,18 @@ are read at the end of C0 and written at the end of C3, so the three slots ahead
 not reached the word it read. Three forwards cover them, in this priority: the C2 result
 (distance 1), the C3 write register (distance 2) and the write in progress during the C0 read
 (distance 3, through the memory's bypass register). A forward matches on the context number, or on
-the key for a message that was allocated in flight. A packet whose key matches a slot ahead that
-holds a context (it hit or allocated) takes that slot's context number and forwarded context. The
-free way of a set is chosen in C2 from the valid flops, so the second new key of a set sees the way
-taken by the first.
+the key for a message that was allocated in flight. The free way of a set is chosen in C2 from the
+valid flops, so the second new key of a set sees the way taken by the first.
 
 A tag hit is cancelled when that way of that set was allocated for another key by a packet one or
 two slots ahead (stale-tag cancel). The packet read the old tag before the new one was written, and
 without the cancel it would join the other message once the valid flop is set. At distance 3 the
 ID table's bypass already returns the new tag.
 
-A reclaim slot or a steering-access slot is a bubble in the metadata stream (``ing_meta_ready`` low
-for one cycle) that carries its own operation down the same stages. No stage may be added after C2
-without removing another, because the latency count below has no spare cycle.
+A reclaim slot or a steering-access slot is a bubble in the metadata stream that carries its own
+operation down the same stages. A slot requested in cycle t holds ``ing_meta_ready`` low in cycle
+t+1, and its C3 is cycle t+5. No stage may be added after C2 without removing another, because the
+latency count (see Derived figures and margins) has no spare cycle.
 
 Decision
 --------
@@ -169,18 +171,20 @@ The outcome of a packet is decided in C2 in this order:
 
 1. A packet malformed by its own fields (``pkt_index`` >= n, or a payload length that does not
    fit the index) is dropped and counted as ``malformed``.
-2. The context is found by a key match with a slot in C2 or C3 that holds a context, else by a tag
-   hit in a way whose valid flop is set and that passed the stale-tag cancel. Otherwise the packet
-   has no context.
+2. The context is found by a key match with the nearest slot ahead in C2 or C3 that holds a
+   context, else by a tag hit in a way whose valid flop is set and that passed the stale-tag
+   cancel. Otherwise the packet has no context. A packet holds a context when its own fields are
+   good and it found or allocated one, and a refused packet that found one still holds it. When
+   the context taken from a slot ahead has been freed, reclaimed or allocated again since, the
+   packet has no context and starts a new message, without falling back to a tag hit.
 3. A packet with a context is dropped as ``malformed`` when its message length differs from the
    context's, and as ``duplicate`` when the context is complete or the packet's bit is already
    set. Otherwise it is admitted when the admission rule holds, or refused and counted as
-   ``refused_no_segment`` with a reclaim request.
+   ``refused_no_segment``.
 4. A packet without a context is refused and counted as ``refused_full_set`` when both ways of its
-   set are valid. If the older way of the set is then incomplete and its epoch is not the current
-   epoch, a reclaim of that context is requested. Otherwise, when the admission rule holds, a
-   context is allocated in the free way (way 0 when both are free) and the packet is admitted.
-   Otherwise it is refused as ``refused_no_segment`` with a reclaim request.
+   set are valid, which records a set-full request for the reclaim unit. Otherwise, when the
+   admission rule holds, a context is allocated in the free way (way 0 when both are free) and the
+   packet is admitted. Otherwise it is refused as ``refused_no_segment``.
 5. An admitted packet takes the segment at the head of the free list, sets its bit, adds its
    length to the byte count and makes the new segment the tail. The link slot of the segment is
    written with the old tail and the packet's own index. When the bitmap holds all n bits the
@@ -191,10 +195,14 @@ Refused and dropped packets leave no trace in the context, and their beats are d
 Context state
 -------------
 
-Each context has flops for valid, complete, a 2-bit generation and a 2-bit epoch. Allocation sets
-valid, clears complete, keeps the generation and sets the epoch to the current epoch. Freeing a
-context (end of its readout, or a reclaim in C2) clears valid and increments the generation modulo
-4. The generation of every context is 0 after ``rst_n``.
+Each context has flops for valid, complete, a 2-bit generation and a 2-bit epoch. They are written
+at the end of C3 and by the readout's context free. A decision in C2 sees every earlier slot and
+every readout free up to the cycle before its C2, and a free in the same cycle is ordered after
+the decision. Allocation sets valid, clears complete, keeps the generation and sets the epoch to
+the current epoch. Freeing a context (end of its readout, or a reclaim in C2) clears valid and
+increments the generation modulo 4, and leaves complete as it is. The generation of every context
+is 0 after ``rst_n``. Because the generation has two bits, a stale readout handle is detected only
+within three reuses of its context.
 
 .. list-table:: Context word (one 128x64 register file per way)
    :header-rows: 1
@@ -215,69 +223,84 @@ context (end of its readout, or a reclaim in C2) clears valid and increments the
 
 The ID-table word of a way holds the 56-bit key in [55:0], with [63:56] at 0. A link slot is 16
 bits, four to a 64-bit word, and holds the previous segment of the message and the segment's own
-packet index. It is written once, when the segment is allocated.
+packet index. It is written once, when the segment is allocated. The first segment of a message
+links to itself.
 
 Admission and reclaim
 ---------------------
 
 The buffer has 256 segments of 256 bytes. The free list is a ring of segment numbers in 32 words
 of eight 8-bit entries, with a flop prefetch that supplies one segment a cycle and a word buffer
-that collects up to two freed segments a cycle. After ``rst_n`` the ring is filled with segments 0
-to 255 in order, one word a cycle for 32 cycles, and ingress and readout are not ready until the
-fill ends. Segments are handed out in ring order.
+that takes up to two freed segments a cycle, the readout's before the walker's. After ``rst_n``
+the ring is filled with segments 0 to 255 in order, eight a cycle in 32 word writes, and ingress
+and readout are not ready until the fill ends. Segments are handed out first in, first out.
 
-The free count counts the segments that can be handed out, in the prefetch and in the ring. Freed
-segments wait in the word buffer until it holds a full word of eight, which is then written to the
-ring, or until the ring runs empty, when they move to the prefetch. Up to seven freed segments can
-therefore be uncounted.
+The free count F counts the segments that can be handed out. In each cycle, with F taken at the
+start of the cycle, c the number of segments in the word buffer and k the number freed in the
+cycle:
 
-The threshold is THRESH[7:0]. Its range is 0 to 240, and a value above 240 acts as 240. The bound
-leaves 16 segments for a message of 16 packets. In the base revision a packet that needs a segment,
-first or continuing, is admitted only while::
+- if F < 8 and c > 0, the c buffered segments go to the free list and are counted, and the buffer
+  keeps the cycle's frees;
+- otherwise, if c + k >= 8, the first eight go to the ring as one word and are counted, and the
+  rest stay in the buffer;
+- otherwise the cycle's frees join the buffer.
 
-   free_count >= max(threshold, 1)
+Up to seven freed segments can therefore wait uncounted.
 
-A reclaim is started when some valid context is incomplete and either the free count is below the
-threshold or a packet was refused for lack of a segment since the last reclaim. It is also started
-by a first packet refused for a full set (step 4 of the decision). Only one reclaim runs at a time.
+The threshold T is min(THRESH[7:0], 232), held in a register, so a new value takes effect one
+cycle after it reaches the core. Its legal range is 0 to 232. Besides the 16 segments of the
+largest message, the bound keeps a whole word of eight in hand for the segments that can wait
+uncounted, so 256 - 16 - 8 = 232 is the largest threshold at which a lone 16-packet message always
+completes. In the base revision a packet that needs a segment, first or continuing, is admitted
+only while::
+
+   F >= max(T, 1)
+
+The reclaim unit runs one reclaim at a time. When it is idle, a waiting set-full request goes
+first. Otherwise a reclaim starts when some epoch count is non-zero (some valid context is
+incomplete) and either F < T or the refusal record is set. The refusal record is set at C3 of a
+refusal for lack of a segment. It is cleared when the unit returns to idle, and also while the unit
+is idle and no message is incomplete, so a refusal made while every message is complete is
+forgotten and does not reclaim the next new message as soon as it opens.
 
 Age is kept as an allocation epoch. The current epoch is a 2-bit number, and each of the four
-epochs has a count (0 to 256) of valid incomplete contexts allocated in it. The epoch size is 64
-allocations. Every 64th context allocation advances the current epoch by one, but only into an
-epoch whose count is 0, and otherwise allocations stay in the current epoch. The 64th allocation
-itself is still made in the old epoch. When the advance is blocked, every later allocation tries it
-again until the next epoch is empty. The count of an epoch is
-decremented when one of its contexts completes or is reclaimed. The oldest non-empty epoch is the
-first epoch with a non-zero count going forward from current+1 (modulo 4) to current.
+epochs has a count (0 to 256) of valid incomplete contexts allocated in it. At C3 of an allocation
+the context takes the current epoch. When that allocation is the 64th or a later one since the
+last advance and the next epoch's count is 0, the current epoch advances by one. Otherwise the
+advance is tried again at every later allocation, and the count of allocations runs on. The count
+of an epoch is decremented when one of its contexts completes or is reclaimed. The oldest
+non-empty epoch is the first epoch with a non-zero count going forward from current+1 (modulo 4)
+to current.
 
-The victim of a reclaim is the lowest-numbered valid incomplete context of the oldest non-empty
-epoch, or, for a full set, the older way of that set. The older way is the one whose epoch comes
-first going forward from current+1, and way 0 on a tie. One set-full request is kept while none is
-waiting, later ones are dropped, and a waiting one goes ahead of a reclaim for pressure. Whether
-the older way is still incomplete and outside the current epoch is checked when the victim is
-selected. The victim's number and generation are kept with the reclaim, and the record of a
-refusal for lack of a segment is cleared when the reclaim ends (walk done, cancelled, or no
-victim found). The reclaim takes a metadata slot and passes C0 to C3 like a packet. In C2 it takes the
-forwarded context and is cancelled, with no effect, when that context is no longer valid, is
-complete, or has another generation. Otherwise it clears valid (the generation increments),
-decrements the epoch count, counts ``reclaims`` and hands the tail and the number of set bitmap bits
-to the walker. Packets ahead of the slot are in the chain that the walker follows, and packets
-behind it miss. The walker follows the chain backward from the tail and frees each segment once it
-has landed, at most one a cycle.
+A reclaim for pressure takes two cycles to select its victim. The first latches the oldest
+non-empty epoch, and the second finds the lowest-numbered valid incomplete context of that epoch
+and captures its generation. A set-full request records its set at C3 of the refusal, only when
+no request is waiting, and later ones are dropped. When the unit takes it, the older way of the set
+is the victim if it is valid, incomplete and not in the current epoch, and otherwise the request
+is dropped. The older way is the one with the lower order (epoch - current - 1) modulo 4, and way 0
+on a tie.
+
+The reclaim takes a metadata slot and passes C0 to C3 like a packet. In C2 it takes the forwarded
+context and is cancelled, with no effect, when that context is no longer valid, is complete, or
+has another generation than the one captured. Otherwise it clears valid (the generation
+increments), decrements the epoch count, counts ``reclaims`` and hands the tail and the number of
+set bitmap bits to the walker. Packets ahead of the slot are in the chain that the walker follows,
+and packets behind it miss. The walker follows the chain backward from the tail and frees each
+segment once it has landed, at most one a cycle. Its free reaches the allocator one cycle after
+the segment has landed.
 
 Write path
 ----------
 
 Each packet gives one entry to the decision queue (16 entries) in C3, holding whether it was
-admitted, its segment and its beat count. Reclaim and steering slots give none. ``ing_meta_ready`` falls when the queue
-could overflow with the packets already in flight.
+admitted, its segment and its beat count. Reclaim and steering slots give none. The queue's almost
+full flag is registered and set at 11 or more entries, and it holds ``ing_meta_ready`` low.
 
 Beats pair with entries in order, and exactly ceil(``pay_len``/32) beats are taken for each
-packet. When ``ing_pay_last`` disagrees with that count, ``len_mismatch`` is counted and the
-packet boundary follows the length. Beat b of segment s goes to bank pair (s + b) mod 8 at row s.
-Pair p is bank 2p (bits 127:0) and bank 2p+1 (bits 255:128). The staging queue holds four beats and
-each cycle writes the oldest beat whose pair is not being read. The readout has the pair unless the
-staging queue is full.
+packet (Interface, ``ing_pay_last``). Beat b of segment s goes to bank pair (s + b) mod 8 at row s.
+Pair p is bank 2p (bits 127:0) and bank 2p+1 (bits 255:128). The staging queue holds four beats. When it is not full, it writes in each cycle
+the oldest beat whose pair the readout does not read in that cycle. When it is full, it writes its
+oldest beat, and the readout waits only when that beat is for the pair it would read.
 
 Each segment has a landed flag. It is cleared when the segment is allocated (C3) and set when the
 packet's last beat enters the staging queue. Neither the readout nor the walker frees a segment
@@ -286,32 +309,38 @@ before it has landed.
 Readout
 -------
 
-A readout request carries the readout handle, which is bits [29:0] of the descriptor. It is
-accepted when the readout is idle and the core side is ready. When the context is valid and
-complete and its generation equals the handle's, the message is streamed. Otherwise a single error
-beat is returned and nothing is read.
+A readout request is registered at the pins and checked in the next cycle against the context
+flops. The result goes into a check queue of three entries, which gives the 256-way selection of
+the check a stage of its own. The rules seen at the ports (acceptance, check, order and timing of
+the response) are given in the Interface, Ports.
 
-The stream starts with the tail segment and follows the links backward. Within a segment beats go
-in increasing order. The segment of packet i holds 256 bytes for i < n-1 and ``msg_len`` - 256
-(n-1) bytes for i = n-1. Its beat b has byte offset 256 i + 32 b and carries min(32, remaining)
-bytes. The stream has n segments and the last beat of the message is marked. A segment is read only
-once it has landed and no beat of it waits in the staging queue. Each segment is freed after its
-last beat is read, and the context is freed after the last beat is accepted on the port.
+The chain walk takes a message from the check queue and reads its tail link in the same cycle,
+then the next link each time one returns, into a segment queue of three entries. A segment is
+read only once it has landed and no beat of it waits in the staging queue. A link read whose word
+is written in the same cycle at another slot is repeated in the next cycle (see Memories), and the
+stream can lose that cycle.
 
-The readout sends one beat a cycle while the port is ready. The next link is read in the cycle a
-segment starts, so single-beat segments follow each other without a gap. A link read whose word is
-written in the same cycle at another slot is repeated in the next cycle (see Memories).
+A segment is freed one cycle after its last beat is read, and the context in the cycle after the
+last beat of the message is accepted on the port.
+
+The gather is an AND-OR chain from pair 0 (westmost) to pair 3 and from pair 7 (eastmost) to pair
+4, and the two chains meet at the centre.
 
 Completion
 ----------
 
 At C3 of a completing packet the steering table is read at the steering index, and entry bits
-[3:0] name the core. C4 pushes the descriptor into that core's queue of ``CQ_DEPTH`` entries, or,
-when the queue is full or the skid buffer holds anything, into the skid buffer (8 entries, first
-in first out). ``ing_meta_ready`` is low while the skid buffer holds anything. In C5 a round-robin
-arbiter picks among the cores whose queue holds a descriptor and whose credit counter is not zero,
-starting from the core after the last winner. The winner is registered into the ``qm_`` output
-register, ``qm_desc_valid`` is high for one cycle (C6) and the credit counter decrements.
+[3:0] name the core. In C4 the descriptor goes straight into that core's queue of ``CQ_DEPTH``
+entries only when the skid buffer is empty and the queue is not full at the start of the cycle.
+Otherwise it goes into the skid buffer (8 entries, first in first out), so while the skid buffer
+holds anything every completion goes into it, and the descriptors of each core keep their
+completion order. The head of the skid buffer moves into its queue in any cycle in which that
+queue holds fewer than ``CQ_DEPTH`` entries.
+
+In C5 a round-robin arbiter picks among the cores whose queue holds a descriptor and whose credit
+counter is not zero. After ``rst_n`` it starts from core 0, and after a grant to core g from core
+g+1. The winner is registered into the ``qm_`` output register, ``qm_desc_valid`` is high for one
+cycle (C6) and the credit counter decrements.
 
 .. list-table:: Descriptor (``qm_desc_data``)
    :header-rows: 1
@@ -335,10 +364,13 @@ register, ``qm_desc_valid`` is high for one cycle (C6) and the credit counter de
 Bits [29:0] form the readout handle, which the DMA engine returns on ``dma_req_ctx``,
 ``dma_req_gen``, ``dma_req_tail`` and ``dma_req_len``.
 
-Each core has a 4-bit credit counter and a 4-bit limit, both 0 after ``rst_n``. Both are loaded
-with CREDITS[3:0] at the first settings transfer after ``rst_n`` that carries enable set, and kept
-until the next ``rst_n``. A pulse on ``qm_credit[i]`` adds one credit unless the counter is at its
-limit. A return at the limit is not added and is counted as ``credit_errors``.
+Each core has a 4-bit credit counter, and one 4-bit limit serves all of them. Counters and limit
+are 0 after ``rst_n``. They are loaded with CREDITS[3:0] at the first settings transfer after
+``rst_n`` that carries enable set, and kept until the next ``rst_n``. With CREDITS at 0 no
+descriptor leaves until a later ``rst_n`` loads a non-zero value. A credit return on
+``qm_credit[i]`` adds one credit unless the counter is at the limit, when it is not added and
+counts as a credit error. Several errors in one cycle each count. They reach CNT_CREDIT_ERROR one a
+cycle through a backlog of up to 255.
 
 A stalled core absorbs ``CQ_DEPTH`` descriptors in its queue. The next completion for it goes to
 the skid buffer and holds the metadata port until the core takes descriptors again.
@@ -437,11 +469,12 @@ Clocks and resets
 ``clk`` (1.25 ns) clocks every macro and the core logic. ``hclk`` (2.0 ns) clocks the AHB slave and
 the registers. The two clocks are asynchronous. Every crossing is a request and acknowledge
 handshake through two-flop synchronizers (``rrb_sync2``). Settings, counter reads and steering
-accesses share one such handshake.
+accesses share one such handshake, with a 24-bit command and a 32-bit response.
 
 Each domain has a reset synchronizer (``rrb_reset_sync``) that asserts asynchronously and releases
-after two clock edges. All other flops reset synchronously from it. Each domain also sees the other
-domain's reset through a synchronizer, and each end of every crossing is cleared by either reset.
+after two clock edges. All other flops, the ready and valid outputs included, reset synchronously
+from it. Each domain also sees the other domain's reset through a synchronizer, and each end of
+every crossing is cleared by either reset.
 
 .. list-table::
    :header-rows: 1
@@ -451,7 +484,7 @@ domain's reset through a synchronizer, and each end of every crossing is cleared
      - Effect
    * - ``rst_n`` alone
      - Clears contexts, the decision, staging, completion and skid queues, the credit counters and
-       limits, the event counters, the landed flags, the readout and reclaim state, and the core
+       limit, the event counters, the landed flags, the readout and reclaim state, and the core
        copy of the settings. The free list is refilled. The fabric registers keep their values and
        are sent to the core again, which loads the credits when enable is set. Memory contents,
        the steering table included, are not cleared.
@@ -460,14 +493,16 @@ domain's reset through a synchronizer, and each end of every crossing is cleared
        which ingress stops (enable is 0). Contexts, queues, credits and event counters keep their
        state.
 
-The minimum length of ``rst_n`` and of ``hrst_n`` is 8 cycles of ``hclk`` (16 ns), which is 12.8
-cycles of ``clk``, and both clocks must run during it. The far end of each crossing samples the
-other domain's reset through a two-flop synchronizer, which needs the reset to span a full period
-of its clock (2.0 ns in ``hclk``, 1.25 ns in ``clk``). The synchronous clear of the own domain
-needs one edge, and the deepest core pipeline (H to C6) and the handshake are cleared by that
-edge. The 16 ns rule covers these with a margin of six ``hclk`` cycles.
+Each of ``rst_n`` and ``hrst_n`` must be held low for at least 13 cycles of ``clk`` and 8 cycles
+of ``hclk``, with both clocks running. The far end of each crossing samples the other domain's
+reset through a two-flop synchronizer, which needs the reset to span a full period of its clock
+(2.0 ns in ``hclk``, 1.25 ns in ``clk``). The synchronous clear of the own domain needs one edge,
+and the deepest core pipeline (H to C6) and the handshake are cleared by that edge. Eight ``hclk``
+cycles (16 ns) cover these with a margin of six ``hclk`` cycles, and 13 ``clk`` cycles (16.25 ns)
+is the least whole number of ``clk`` cycles that spans them.
 
-No port accepts a transfer while the logic behind it is in reset.
+No port accepts a transfer while the logic behind it is in reset. What each port shows in and
+after a reset is given in the Interface, Resets at the ports.
 
 Modes, clock gating and scan
 ----------------------------
@@ -495,39 +530,47 @@ Full scan uses the kit's SDFH flops, swapped after the floorplan and stitched by
 global placement, in 8 chains. Chains 0 to 6 hold the core flops (``clk``) and chain 7 the fabric
 flops (``hclk``). No chain ends on the first stage of a synchronizer.
 
-Derived sizes and margins
--------------------------
+Size
+----
 
-.. list-table:: Cell estimate
+The plan estimated 52,000 cells at ``CQ_DEPTH`` 4. The first synthesis of the RTL gave 35,597
+cells at ``CQ_DEPTH`` 4, 10,897 of them registers. Synthesis optimizes across the unit borders and
+then assigns the cells back to the units, so the split below is approximate.
+
+.. list-table:: Cells by unit at the first synthesis (``CQ_DEPTH`` 4)
    :header-rows: 1
-   :widths: 60 40
+   :widths: 60 20 20
 
    * - Unit
      - Cells
-   * - lookup
-     - 3,000
-   * - context and the loop
-     - 7,000
-   * - allocator, reclaim
-     - 5,000
-   * - write path
-     - 8,000
-   * - readout, gather
-     - 7,000
-   * - completion, 16 queues at ``CQ_DEPTH`` 4
-     - 12,000
-   * - control, crossings
-     - 4,000
-   * - buffers, ties, clock gates
-     - 6,000
+     - Registers
+   * - ``u_loop`` (context 6,541, reclaim 6,446, allocator 1,644, lookup 243)
+     - 16,671
+     - 2,973
+   * - ``u_datapath`` (readout 4,037, write path 3,590, buffer 674, links 119)
+     - 8,575
+     - 3,152
+   * - ``u_completion``
+     - 7,465
+     - 4,261
+   * - ``u_ctrl``
+     - 2,014
+     - 507
+   * - reset synchronizers and top
+     - 872
+     - 4
    * - total
-     - 52,000
+     - 35,597
+     - 10,897
 
-One queue level across 16 cores holds 16 x 54 descriptor bits, about 2,100 cells with its
-multiplexing, so the completion unit is 3,600 + 2,100 ``CQ_DEPTH`` cells. Over the accepted range
-the total is 47,800 (depth 2), 49,900 (3), 52,000 (4) and 54,100 (5). The first synthesis sets
-``CQ_DEPTH`` to come nearest 52,000, and the planned size is then corrected here. Logic is never
-added or removed to reach it.
+Synthesized alone at depths 2 to 5, the completion unit takes about 2,450 + 1,820 ``CQ_DEPTH``
+cells, so one queue level across the 16 cores costs about 1,820 cells and not the 2,100 of the
+plan. Within the accepted range the count nearest 52,000 is at the largest depth, so ``CQ_DEPTH``
+is 5, and the planned size is corrected to about 38,600 cells. Logic is never added or removed to
+reach a size. The outline follows from the cell area (Floorplan, Outline).
+
+Derived figures and margins
+---------------------------
 
 The buffer has 16 banks of 256 rows of 16 bytes, 64 KB, which is 256 segments of 256 bytes. A
 segment is one row across the eight pairs, eight beats of 32 bytes. Line rate is one 256-bit beat
@@ -541,10 +584,6 @@ The skid buffer takes the completions that can still reach C4 after it first hol
 entry and the six metadata words that can be accepted before the registered ``ing_meta_ready``
 falls make seven, one fewer than its depth of 8.
 
-The core area is the synthesized cell area plus 24,415 um2 of macros, divided by the starting
-utilization of 0.52. About 8,700 um2 of cells gives (8,700 + 24,415) / 0.52 = 63,700 um2, a 4:1
-strip of about 505 um by 126 um. The first synthesis fixes the figure.
-
 The base loop keeps about 50 ps of slack at the slow corner for the extra compare that the ECO adds
 to the admission term.
 
@@ -555,7 +594,7 @@ In the ECO revision a continuing packet (one that finds a context, and so belong
 already holds segments) is admitted down to a reserve floor, while first packets keep the
 threshold. The floor is THRESH[15:8], which resets to 255. A continuing packet is admitted while::
 
-   free_count >= min(floor, threshold) and free_count >= 1
+   F >= min(floor, T) and F >= 1
 
 A first packet keeps the rule of the base revision. With the floor at 255 the ECO revision behaves
 as the base. The base revision reads THRESH[15:8] as 0xFF and software must write it as 0xFF, so
