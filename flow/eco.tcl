@@ -1,8 +1,9 @@
 # Timing ECO on the routed database: extracted parasitics at both corners,
-# then, only where setup fails or hold keeps less than its margin, a repair
-# whose changed nets are routed again incrementally. The database is
-# written back in place. The hold margin of 5 ps covers the difference
-# between this extraction and sign-off's.
+# then, only where setup fails, hold keeps less than its margin, a slew is
+# over its limit or an input port lacks its buffer, a repair whose changed
+# nets are routed again incrementally. The database is written back in
+# place. The hold margin of 5 ps covers the difference between this
+# extraction and sign-off's.
 
 set platform $::env(PLATFORM_DIR)
 define_corners slow fast
@@ -33,8 +34,34 @@ proc worst_slack {side} {
 set setup [worst_slack max]
 set hold [worst_slack min]
 puts [format "routed: worst setup %.1f ps, worst hold %.1f ps" $setup $hold]
+
+# Slew over the libraries' limits with the routed wires. The scan enable
+# is held by case analysis in every mode, which hides its slew from the
+# timer and its tree from repair_design, so both see it free here.
+set scan_ports [get_ports {scan_en scan_mode}]
+unset_case_analysis $scan_ports
+with_output_to_variable slew_report {
+  report_check_types -max_slew -violators
+}
+set slew_faults [regexp -all -line {VIOLATED} $slew_report]
+puts "routed: $slew_faults pins over their slew limit"
+
+# Input ports that reach logic without a buffer of their own: a repair
+# before routing took out the buffers of some of them.
+set unbuffered {}
+foreach port [all_inputs -no_clocks] {
+  set loads [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction==input"]
+  if {[llength $loads] == 1 && [string match BUF* [get_property [get_cells -of_objects $loads] ref_name]]} {
+    continue
+  }
+  if {[llength $loads]} {
+    lappend unbuffered $port
+  }
+}
+puts "routed: [llength $unbuffered] input ports without a buffer: [lmap port $unbuffered {get_full_name $port}]"
+
 set hold_margin 5
-if {$setup >= 0 && $hold >= $hold_margin} {
+if {$setup >= 0 && $hold >= $hold_margin && !$slew_faults && ![llength $unbuffered]} {
   puts "routed: no repair needed"
   exit
 }
@@ -50,6 +77,14 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 remove_fillers
 global_route -start_incremental
+set index 0
+foreach port $unbuffered {
+  insert_buffer -net [get_nets -of_objects $port] -buffer_cell BUFx2_ASAP7_75t_L \
+    -buffer_name port_buffer_$index -net_name port_net_$index
+  incr index
+}
+repair_design -slew_margin 10
+set_case_analysis 0 $scan_ports
 repair_timing -setup_margin 0 -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
@@ -62,3 +97,8 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $spef
 read_spef $spef
 puts [format "after the ECO: worst setup %.1f ps, worst hold %.1f ps" [worst_slack max] [worst_slack min]]
+unset_case_analysis $scan_ports
+with_output_to_variable slew_report {
+  report_check_types -max_slew -violators
+}
+puts "after the ECO: [regexp -all -line {VIOLATED} $slew_report] pins over their slew limit"
