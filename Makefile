@@ -189,3 +189,42 @@ test-python:
 
 bench-ci:
 	signoff run signoff/rrb.toml --only lock,design,bench,mutants --out build/signoff-ci -j $(SIGNOFF_CORES)
+
+# Project checks that sign-off does not make: a scan shift through every
+# chain, a four-state run of the RTL, and the Vt share. NETLIST defaults to
+# the latest netlist with stitched chains.
+include tools/sim.mk
+
+.PHONY: checks scan-shift sim-x vt-share test-checks
+CHECKS := build/checks
+NETLIST ?= $(firstword $(wildcard build/final/$(TOP).v) build/place/$(TOP).v)
+CHECK_PIN := $(if $(CHECK_CPUS),taskset -c $(CHECK_CPUS))
+
+checks: scan-shift sim-x vt-share
+
+scan-shift:
+	$(CHECK_PIN) python3 scripts/scan_shift.py --netlist $(NETLIST) --work $(CHECKS)/scan \
+	  --simulator "$(SIM_GATE)"
+
+sim-x:
+	$(CHECK_PIN) python3 scripts/sim_x.py --work $(CHECKS)/sim_x --simulator "$(SIM_RTL)"
+
+vt-share:
+	python3 scripts/vt_share.py $(NETLIST)
+
+# each check must reject its bad inputs with the fault that the case names
+test-checks:
+	python3 -m pytest -q tests/test_vt_share.py
+	@mkdir -p $(CHECKS)
+	for case in tests/cases/scan_bad/*.txt; do \
+	  name=$$(basename $$case .txt); \
+	  scripts/expect_fault.sh $$case $(CHECKS)/scan_$$name.log \
+	    $(CHECK_PIN) python3 scripts/scan_shift.py --netlist $(NETLIST) --work $(CHECKS)/scan_$$name \
+	    --simulator "$(SIM_GATE)" --bad $$case || exit 1; \
+	done
+	for case in tests/cases/sim_x_bad/*.txt; do \
+	  name=$$(basename $$case .txt); \
+	  scripts/expect_fault.sh $$case $(CHECKS)/sim_x_$$name.log \
+	    $(CHECK_PIN) python3 scripts/sim_x.py --work $(CHECKS)/sim_x_$$name \
+	    --simulator "$(SIM_RTL)" --bad $$case || exit 1; \
+	done
