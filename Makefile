@@ -228,3 +228,9 @@ test-checks:
 	    $(CHECK_PIN) python3 scripts/sim_x.py --work $(CHECKS)/sim_x_$$name \
 	    --simulator "$(SIM_RTL)" --bad $$case || exit 1; \
 	done
+
+# worst slack of the accept, allocate and complete loop on the placed block
+.PHONY: loop-slack
+loop-slack: build/place/$(TOP).def
+	RRB_ODB=$(RESULTS)/3_place.odb RRB_SDC_FILE=$(SDC_FUNC) \
+	  $(PIN) $(PLACE_ROUTE) -exit flow/report_loop.tcl | tee build/place/loop.rpt | grep "loop worst slack"

@@ -1,0 +1,30 @@
+# Worst setup slack of the accept, allocate and complete loop: paths that
+# end in the C3 registers of the context unit or in the allocator's free
+# count and head, at the slow corner.
+
+set platform $::env(PLATFORM_DIR)
+foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_{L,R,SL}VT_SS_nldm_2[12]*.lib*] {
+  read_liberty $lib
+}
+foreach macro {fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64 fakeram7_256x32} {
+  read_liberty $platform/lib/NLDM/$macro.lib
+}
+read_db $::env(RRB_ODB)
+read_sdc $::env(RRB_SDC_FILE)
+source $platform/setRC.tcl
+if {[info exists ::env(RRB_SPEF)]} {
+  read_spef $::env(RRB_SPEF)
+} else {
+  estimate_parasitics -placement
+}
+
+set loop_ends [concat \
+  [get_pins -hierarchical u_loop.u_context.c3_*/D] \
+  [get_pins -hierarchical u_loop.u_alloc.free_count_q*/D] \
+  [get_pins -hierarchical u_loop.u_alloc.pf_rd_q*/D]]
+if {[llength $loop_ends] == 0} {
+  error "no loop endpoints found"
+}
+set worst [lindex [find_timing_paths -path_delay max -to $loop_ends -sort_by_slack -group_path_count 1] 0]
+puts "loop worst slack [format %.1f [get_property $worst slack]] ps from [get_full_name [get_property $worst startpoint]] to [get_full_name [get_property $worst endpoint]]"
+report_checks -path_delay max -to $loop_ends -sort_by_slack -group_path_count 1 -fields {fanout} -digits 1
