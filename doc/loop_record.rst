@@ -1,0 +1,66 @@
+Loop restructuring record
+=========================
+
+The accept, allocate and complete loop closes in C2 and is fixed at one
+cycle. Its paths end in the context unit's C3 registers (context number,
+bitmap, byte count, tail, decision) and in the allocator's free count and
+prefetch pointer. The figure below is the worst setup slack over those
+endpoints at SS (0.63 V, 100 C) with 30 ps of setup uncertainty and the 5%
+derates of the constraints, as ``make loop-slack`` reports it on the placed
+block. The base loop must keep about 50 ps of slack for the ECO's extra
+compare in the accept term.
+
+Structure
+---------
+
+The first RTL already keeps the C2 stage lean, so no plain version was
+written first and the testbench has no second model yet. C1 merges the
+distance-2 and distance-3 forwards into both ways' context words,
+precomputes the duplicate, length and completion flags and the byte sums of
+both ways, and compares the key with the packets in C2 and C3. C2 holds only
+the distance-1 forward from the C3 register, the choice of context and the
+decision. The allocator computes the admission flag and the counters' next
+values for both outcomes, and the decision only selects. If a later change
+restructures the loop, the version before it becomes the bench's second
+model and the sustained workload compares both designs' ports in every
+cycle.
+
+Record
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 22 12 28
+
+   * - Change
+     - Commit
+     - Stage
+     - Loop slack (ps)
+     - Worst loop path
+   * - First loop RTL, unit synthesized alone
+     - 9224f4f
+     - synthesis estimate
+     - +73
+     - ``c3_alloc`` to ``admit`` to ``u_alloc.free_count_q[8]``
+   * - First RTL of the whole block
+     - working copy, not committed
+     - detailed placement, no repair
+     - -19.7
+     - ``u_context.c1_set`` to ``c2_complete``, through a chain of small
+       inverters on the set index (``runs/first_placement.rst``)
+   * - Second RTL of the whole block
+     - working copy, not committed
+     - detailed placement, no repair
+     - -4.2
+     - the C2 decision in ``u_context`` (``runs/first_placement.rst``)
+   * - Pipelined readout, 232 cap, queue depth 5
+     - c2ec59d
+     - detailed placement, no repair
+     - +147.2
+     - ``u_wpath.landed`` through the reclaim walker's free into
+       ``u_alloc.free_count_q[8]``; the worst path into the context unit's C3
+       registers has +217.1
+
+At c2ec59d the block's worst path is outside the loop: the reclaim unit's
+epoch counts, at -192.4 ps, from ``u_context.c3_set`` through the 256-way
+epoch lookup and an adder chain. It is being moved out of C3 in the RTL.
