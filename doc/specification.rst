@@ -501,8 +501,12 @@ and the deepest core pipeline (H to C6) and the handshake are cleared by that ed
 cycles (16 ns) cover these with a margin of six ``hclk`` cycles, and 13 ``clk`` cycles (16.25 ns)
 is the least whole number of ``clk`` cycles that spans them.
 
-No port accepts a transfer while the logic behind it is in reset. What each port shows in and
-after a reset is given in the Interface, Resets at the ports.
+No port accepts a transfer while the logic behind it is in reset. Counting ``clk`` edges from the
+first one after ``rst_n`` rises, the core leaves reset at edge 2, the free list is written at edges
+3 to 34, and ``ing_meta_ready`` and ``dma_req_ready`` are first high in the cycle that ends at edge
+36, provided the settings transfer has completed by then. Counting ``hclk`` edges after ``hrst_n``
+rises, a bus address phase at edge 1 or 2 is not performed, and edge 3 is the first that is. What
+each port shows in and after a reset is given in the Interface, Resets at the ports.
 
 Modes, clock gating and scan
 ----------------------------
