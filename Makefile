@@ -234,3 +234,9 @@ test-checks:
 loop-slack: build/place/$(TOP).def
 	RRB_ODB=$(RESULTS)/3_place.odb RRB_SDC_FILE=$(SDC_FUNC) \
 	  $(PIN) $(PLACE_ROUTE) -exit flow/report_loop.tcl | tee build/place/loop.rpt | grep "loop worst slack"
+
+# the testbench's runs in the four-state simulator (sign-off runs them in
+# two states)
+.PHONY: bench-sim
+bench-sim:
+	python3 scripts/run_bench.py "$(SIM_RTL)" build/bench-sim
