@@ -1,6 +1,11 @@
 -- message rules of the reassembly block: one ID-table set of two ways, two
 -- segments, two-packet messages, three call keys that share the set
 
+-- Only equality of generations matters, so every handle on a context keeps
+-- its lag (context generation minus handle generation, mod 4) instead of
+-- the generation itself, and freeing a context ages its handles by one.
+-- Epochs are kept as ages from the current epoch for the same reason.
+
 const
   CONTEXTS : 2;
   SEGMENTS : 2;
@@ -24,27 +29,26 @@ type
   key_t : scalarset(KEYS);
   index_t : 0..PACKETS-1;
   count_t : 0..PACKETS;
-  generation_t : 0..GENERATIONS-1;
-  epoch_t : 0..EPOCHS-1;
+  lag_t : 0..GENERATIONS-1;
+  age_t : 0..EPOCHS-1;
   slot_t : 0..SEGMENTS-1;
   free_count_t : 0..SEGMENTS;
 
   context_r : record
     valid : boolean;
     complete : boolean;
-    generation : generation_t;
-    epoch : epoch_t;
+    age : age_t;
     key : key_t;
     bitmap : array [index_t] of boolean;
     tail : segment_t;
   end;
 
-  -- owner, owner_generation, key and index are the checker's record of the
-  -- packet held; the design keeps only prev (link slot) and landed
+  -- owner, owner_lag, key and index are the checker's record of the packet
+  -- held; the design keeps only prev (the link slot) and landed
   segment_r : record
     held : boolean;
     owner : context_t;
-    owner_generation : generation_t;
+    owner_lag : lag_t;
     key : key_t;
     index : index_t;
     prev : segment_t;
@@ -55,34 +59,31 @@ type
   handle_r : record
     present : boolean;
     context : context_t;
-    generation : generation_t;
+    lag : lag_t;
     tail : segment_t;
   end;
 
-  call_state_t : enum { CALL_IDLE, CALL_ACTIVE, CALL_DELIVERED };
+  call_t : enum { CALL_ACTIVE, CALL_DELIVERED };
 
-  reclaim_phase_t : enum { RECLAIM_IDLE, RECLAIM_SLOT, RECLAIM_WALK };
+  reclaim_t : enum { RECLAIM_IDLE, RECLAIM_SLOT, RECLAIM_WALK };
 
 var
   context : array [context_t] of context_r;
   segment : array [segment_t] of segment_r;
   free_list : array [slot_t] of segment_t;
   free_count : free_count_t;
-  threshold : 0..SEGMENTS;
-
-  current_epoch : epoch_t;
-  epoch_count : array [epoch_t] of 0..CONTEXTS;
+  threshold : free_count_t;
 
   refused_for_segment : boolean;
-  reclaim_phase : reclaim_phase_t;
+  reclaim : reclaim_t;
   victim : context_t;
-  victim_generation : generation_t;
+  victim_lag : lag_t;
   walk_segment : segment_t;
   walk_remaining : count_t;
 
   reading : boolean;
   read_context : context_t;
-  read_generation : generation_t;
+  read_lag : lag_t;
   read_segment : segment_t;
   read_remaining : count_t;
   read_seen : array [index_t] of boolean;
@@ -90,20 +91,22 @@ var
   descriptor : array [context_t] of handle_r;
   repeat : handle_r;
 
-  call : array [key_t] of call_state_t;
+  call : array [key_t] of call_t;
   in_flight : array [key_t] of array [index_t] of boolean;
 
 -- helpers
 
 function admit_level() : free_count_t;
 begin
-  if FAULT = FAULT_ADMIT_EMPTY then
+  if FAULT = FAULT_ADMIT_EMPTY | threshold >= 1 then
     return threshold;
   end;
-  if threshold < 1 then
-    return 1;
-  end;
-  return threshold;
+  return 1;
+end;
+
+function incomplete(c : context_t) : boolean;
+begin
+  return context[c].valid & !context[c].complete;
 end;
 
 function popcount(c : context_t) : count_t;
@@ -118,28 +121,6 @@ begin
   return n;
 end;
 
-function incomplete(c : context_t) : boolean;
-begin
-  return context[c].valid & !context[c].complete;
-end;
-
-function age(e : epoch_t) : epoch_t;
-begin
-  return (current_epoch + EPOCHS - e) % EPOCHS;
-end;
-
-function oldest_epoch() : epoch_t;
-var e : epoch_t;
-begin
-  for step : 1..EPOCHS do
-    e := (current_epoch + step) % EPOCHS;
-    if epoch_count[e] > 0 then
-      return e;
-    end;
-  end;
-  return current_epoch;
-end;
-
 function held_count() : free_count_t;
 var n : free_count_t;
 begin
@@ -152,48 +133,74 @@ begin
   return n;
 end;
 
-function any_incomplete() : boolean;
+function holds_key(k : key_t) : boolean;
 begin
-  return exists c : context_t do incomplete(c) end;
+  return exists c : context_t do context[c].valid & context[c].key = k end;
 end;
 
+-- oldest non-empty epoch, lowest context number first
 function pick_victim() : context_t;
-var e : epoch_t;
+var
+  oldest : age_t;
 begin
-  e := oldest_epoch();
+  oldest := 0;
   for c : context_t do
-    if incomplete(c) & context[c].epoch = e then
+    if incomplete(c) & context[c].age > oldest then
+      oldest := context[c].age;
+    end;
+  end;
+  for c : context_t do
+    if incomplete(c) & context[c].age = oldest then
       return c;
     end;
   end;
-  error "no victim in the oldest epoch";
+  error "reclaim with no incomplete context";
 end;
 
-procedure clear_context(c : context_t);
+procedure age_handles(c : context_t);
 begin
-  context[c].valid := false;
-  context[c].complete := false;
-  context[c].generation := (context[c].generation + 1) % GENERATIONS;
-  undefine context[c].epoch;
-  undefine context[c].key;
-  undefine context[c].bitmap;
-  undefine context[c].tail;
+  for s : segment_t do
+    if segment[s].held & segment[s].owner = c then
+      segment[s].owner_lag := (segment[s].owner_lag + 1) % GENERATIONS;
+    end;
+  end;
+  if descriptor[c].present then
+    descriptor[c].lag := (descriptor[c].lag + 1) % GENERATIONS;
+  end;
+  if reclaim != RECLAIM_IDLE & victim = c then
+    victim_lag := (victim_lag + 1) % GENERATIONS;
+  end;
+  if reading & read_context = c then
+    read_lag := (read_lag + 1) % GENERATIONS;
+  end;
+  if repeat.present & repeat.context = c then
+    repeat.lag := (repeat.lag + 1) % GENERATIONS;
 
-  -- the DMA engine stops repeating a request before its context is reused
-  -- a fourth time, because the 2-bit generation would match again
-  if FAULT != FAULT_REPEAT_UNLIMITED & repeat.present & repeat.context = c
-     & context[c].generation = repeat.generation then
-    undefine repeat;
-    repeat.present := false;
+    -- the DMA engine stops repeating a request before the context is freed
+    -- a fourth time, because the 2-bit generation would match again
+    if repeat.lag = 0 & FAULT != FAULT_REPEAT_UNLIMITED then
+      undefine repeat;
+      repeat.present := false;
+    end;
   end;
 end;
 
-procedure free_segment(s : segment_t; c : context_t; g : generation_t);
+procedure free_context(c : context_t);
+begin
+  context[c].valid := false;
+  context[c].complete := false;
+  undefine context[c].age;
+  undefine context[c].key;
+  undefine context[c].bitmap;
+  undefine context[c].tail;
+  age_handles(c);
+end;
+
+procedure free_segment(s : segment_t; c : context_t; lag : lag_t);
 begin
   assert segment[s].held "segment freed twice";
-  assert segment[s].owner = c & segment[s].owner_generation = g "segment freed by a message that does not own it";
+  assert segment[s].owner = c & segment[s].owner_lag = lag "segment freed by a message that does not own it";
   assert !segment[s].payload_due "segment freed before its payload landed";
-  assert free_count < SEGMENTS "free list overflow";
   undefine segment[s];
   segment[s].held := false;
   segment[s].landed := false;
@@ -205,7 +212,7 @@ end;
 procedure take_segment(c : context_t; k : key_t; i : index_t);
 var s : segment_t;
 begin
-  assert free_count > 0 "admitted with no segment to hand out";
+  assert free_count > 0 "packet admitted with no segment to hand out";
   s := free_list[0];
   if free_count = 2 then
     free_list[0] := free_list[1];
@@ -215,10 +222,10 @@ begin
   end;
   free_count := free_count - 1;
 
-  assert !segment[s].held "free list handed out a held segment";
+  assert !segment[s].held "free list hands out a held segment";
   segment[s].held := true;
   segment[s].owner := c;
-  segment[s].owner_generation := context[c].generation;
+  segment[s].owner_lag := 0;
   segment[s].key := k;
   segment[s].index := i;
   if isundefined(context[c].tail) then
@@ -233,23 +240,25 @@ begin
   context[c].tail := s;
 end;
 
+-- one allocation per epoch step at this size (64 in the design); the step
+-- is skipped while the next epoch still counts an incomplete context
 procedure allocate(c : context_t; k : key_t);
-var next : epoch_t;
 begin
   context[c].valid := true;
   context[c].complete := false;
-  context[c].epoch := current_epoch;
+  context[c].age := 0;
   context[c].key := k;
   for i : index_t do
     context[c].bitmap[i] := false;
   end;
   undefine context[c].tail;
-  epoch_count[current_epoch] := epoch_count[current_epoch] + 1;
 
-  -- one allocation per epoch step at this size (64 in the design)
-  next := (current_epoch + 1) % EPOCHS;
-  if epoch_count[next] = 0 then
-    current_epoch := next;
+  if forall x : context_t do !incomplete(x) | context[x].age != EPOCHS-1 end then
+    for x : context_t do
+      if context[x].valid then
+        context[x].age := (context[x].age + 1) % EPOCHS;
+      end;
+    end;
   end;
 end;
 
@@ -257,29 +266,23 @@ procedure complete_if_full(c : context_t);
 begin
   if forall i : index_t do context[c].bitmap[i] end then
     context[c].complete := true;
-    epoch_count[context[c].epoch] := epoch_count[context[c].epoch] - 1;
     assert !descriptor[c].present "second descriptor for one context";
     descriptor[c].present := true;
     descriptor[c].context := c;
-    descriptor[c].generation := context[c].generation;
+    descriptor[c].lag := 0;
     descriptor[c].tail := context[c].tail;
   end;
 end;
 
 procedure start_reclaim(c : context_t);
 begin
-  reclaim_phase := RECLAIM_SLOT;
+  reclaim := RECLAIM_SLOT;
   victim := c;
-  victim_generation := context[c].generation;
+  victim_lag := 0;
   refused_for_segment := false;
 end;
 
-function find_context(k : key_t) : boolean;
-begin
-  return exists c : context_t do context[c].valid & context[c].key = k end;
-end;
-
--- environment start
+-- reset
 
 startstate "reset"
 begin
@@ -287,7 +290,6 @@ begin
     undefine context[c];
     context[c].valid := false;
     context[c].complete := false;
-    context[c].generation := 0;
     undefine descriptor[c];
     descriptor[c].present := false;
   end;
@@ -302,27 +304,26 @@ begin
     free_count := free_count + 1;
   end;
 
+  -- threshold 1 lets a reclaim start in every state that threshold 0 does
+  -- and more, so it covers 0 as well
   if FAULT = FAULT_THRESHOLD_TOO_HIGH then
     threshold := 2;
+  elsif FAULT = FAULT_ADMIT_EMPTY then
+    threshold := 0;
   else
     threshold := 1;
   end;
 
-  current_epoch := 0;
-  for e : epoch_t do
-    epoch_count[e] := 0;
-  end;
-
   refused_for_segment := false;
-  reclaim_phase := RECLAIM_IDLE;
+  reclaim := RECLAIM_IDLE;
   undefine victim;
-  undefine victim_generation;
+  undefine victim_lag;
   undefine walk_segment;
   walk_remaining := 0;
 
   reading := false;
   undefine read_context;
-  undefine read_generation;
+  undefine read_lag;
   undefine read_segment;
   read_remaining := 0;
   undefine read_seen;
@@ -331,40 +332,25 @@ begin
   repeat.present := false;
 
   for k : key_t do
-    call[k] := CALL_IDLE;
+    call[k] := CALL_ACTIVE;
     for i : index_t do
       in_flight[k][i] := false;
     end;
   end;
 end;
 
--- threshold 0 differs from 1 only in the reclaim start
-rule "software lowers the threshold to 0"
-  threshold = 1 & FAULT != FAULT_THRESHOLD_TOO_HIGH
-==>
-begin
-  threshold := 0;
-end;
-
 -- transport
 
 ruleset k : key_t do
-  rule "transport starts a call"
-    call[k] = CALL_IDLE
+  -- a call key is used again only when no copy of the old call is in
+  -- flight and no context holds the key
+  rule "transport starts a new call on a delivered key"
+    call[k] = CALL_DELIVERED
+    & forall i : index_t do !in_flight[k][i] end
+    & !holds_key(k)
   ==>
   begin
     call[k] := CALL_ACTIVE;
-  end;
-
-  -- a call key is used again only when no copy of the old call is in
-  -- flight and no context holds it
-  rule "transport retires a delivered call key"
-    call[k] = CALL_DELIVERED
-    & forall i : index_t do !in_flight[k][i] end
-    & !find_context(k)
-  ==>
-  begin
-    call[k] := CALL_IDLE;
   end;
 
   ruleset i : index_t do
@@ -380,7 +366,7 @@ end;
 -- packet decision
 
 ruleset k : key_t; i : index_t do
-  rule "packet arrives"
+  rule "packet reaches the decision"
     in_flight[k][i]
   ==>
   var
@@ -410,14 +396,13 @@ ruleset k : key_t; i : index_t do
       end;
 
     elsif context[0].valid & context[1].valid then
-      -- full set, reclaim the older way when it is stale
-      if age(context[1].epoch) > age(context[0].epoch) then
+      -- full set; ties in age go to way 0
+      if context[1].age > context[0].age then
         older := 1;
       else
         older := 0;
       end;
-      if incomplete(older) & context[older].epoch != current_epoch
-         & reclaim_phase = RECLAIM_IDLE then
+      if incomplete(older) & context[older].age != 0 & reclaim = RECLAIM_IDLE then
         start_reclaim(older);
       end;
 
@@ -453,41 +438,38 @@ end;
 -- reclaim
 
 rule "reclaim starts"
-  reclaim_phase = RECLAIM_IDLE
+  reclaim = RECLAIM_IDLE
   & (free_count < threshold | refused_for_segment)
-  & any_incomplete()
+  & exists c : context_t do incomplete(c) end
 ==>
 begin
   start_reclaim(pick_victim());
 end;
 
 rule "reclaim slot reaches C2"
-  reclaim_phase = RECLAIM_SLOT
+  reclaim = RECLAIM_SLOT
 ==>
 var
   c : context_t;
 begin
   c := victim;
   if FAULT != FAULT_RECLAIM_NO_CHECK
-     & (!context[c].valid | context[c].complete | context[c].generation != victim_generation) then
-    reclaim_phase := RECLAIM_IDLE;
+     & (!context[c].valid | context[c].complete | victim_lag != 0) then
+    reclaim := RECLAIM_IDLE;
     undefine victim;
-    undefine victim_generation;
+    undefine victim_lag;
   else
     assert context[c].valid "reclaim of a free context";
-    if !context[c].complete then
-      epoch_count[context[c].epoch] := epoch_count[context[c].epoch] - 1;
-    end;
     walk_remaining := popcount(c);
     walk_segment := context[c].tail;
-    victim_generation := context[c].generation;
-    clear_context(c);
-    reclaim_phase := RECLAIM_WALK;
+    victim_lag := 0;
+    free_context(c);
+    reclaim := RECLAIM_WALK;
   end;
 end;
 
 rule "reclaim walker frees a segment"
-  reclaim_phase = RECLAIM_WALK
+  reclaim = RECLAIM_WALK
   & (segment[walk_segment].landed | FAULT = FAULT_FREE_BEFORE_LANDED)
 ==>
 var
@@ -500,12 +482,12 @@ begin
   else
     undefine walk_segment;
   end;
-  free_segment(s, victim, victim_generation);
+  free_segment(s, victim, victim_lag);
   walk_remaining := walk_remaining - 1;
   if walk_remaining = 0 then
-    reclaim_phase := RECLAIM_IDLE;
+    reclaim := RECLAIM_IDLE;
     undefine victim;
-    undefine victim_generation;
+    undefine victim_lag;
   end;
 end;
 
@@ -517,17 +499,15 @@ var
 begin
   c := h.context;
   if context[c].valid & context[c].complete
-     & (context[c].generation = h.generation | FAULT = FAULT_READOUT_NO_GENERATION) then
+     & (h.lag = 0 | FAULT = FAULT_READOUT_NO_GENERATION) then
     reading := true;
     read_context := c;
-    read_generation := h.generation;
+    read_lag := h.lag;
     read_segment := h.tail;
     read_remaining := PACKETS;
     for i : index_t do
       read_seen[i] := false;
     end;
-  else
-    -- error beat
   end;
 end;
 
@@ -541,12 +521,18 @@ ruleset c : context_t do
     descriptor[c].present := false;
   end;
 
-  rule "DMA requests a message and keeps the handle to repeat"
+  rule "DMA requests a message and keeps the handle"
     !reading & descriptor[c].present
   ==>
   begin
     request(descriptor[c]);
     repeat := descriptor[c];
+
+    -- the design never streams from a repeated handle, so its tail is
+    -- dropped unless a broken variant needs it
+    if FAULT != FAULT_READOUT_NO_GENERATION & FAULT != FAULT_REPEAT_UNLIMITED then
+      undefine repeat.tail;
+    end;
     undefine descriptor[c];
     descriptor[c].present := false;
   end;
@@ -559,7 +545,7 @@ begin
   request(repeat);
 end;
 
-rule "DMA forgets the old handle"
+rule "DMA drops the old handle"
   repeat.present
 ==>
 begin
@@ -578,8 +564,8 @@ begin
   s := read_segment;
   c := read_context;
   assert segment[s].held "readout of a free segment";
-  assert context[c].valid & context[c].complete & context[c].generation = read_generation "readout of a context that is not complete";
-  assert segment[s].owner = c & segment[s].owner_generation = read_generation "readout returns a segment of another message";
+  assert segment[s].owner = c & segment[s].owner_lag = read_lag "readout returns a segment of another message";
+  assert context[c].valid & context[c].complete "readout of a context that is not complete";
   assert segment[s].key = context[c].key "readout returns a packet of another call";
   assert !read_seen[segment[s].index] "readout returns one packet twice";
   read_seen[segment[s].index] := true;
@@ -589,7 +575,7 @@ begin
   else
     undefine read_segment;
   end;
-  free_segment(s, c, read_generation);
+  free_segment(s, c, read_lag);
   read_remaining := read_remaining - 1;
 
   if read_remaining = 0 then
@@ -598,53 +584,61 @@ begin
     if call[k] = CALL_ACTIVE then
       call[k] := CALL_DELIVERED;
     end;
-    clear_context(c);
     reading := false;
     undefine read_context;
-    undefine read_generation;
+    undefine read_lag;
     undefine read_seen;
+    free_context(c);
   end;
 end;
 
 -- properties
 
-invariant "free count matches the free segments"
-  free_count + held_count() = SEGMENTS;
-
-invariant "every held segment belongs to a live context or a walk"
-  forall s : segment_t do
-    !segment[s].held
-    | (context[segment[s].owner].valid & context[segment[s].owner].generation = segment[s].owner_generation)
-    | (reclaim_phase = RECLAIM_WALK & segment[s].owner = victim & segment[s].owner_generation = victim_generation)
+-- one pass over the segments: ownership, the free count and each live
+-- context's bitmap against the segments it holds
+function consistent() : boolean;
+var
+  held : free_count_t;
+  live : array [context_t] of count_t;
+  c : context_t;
+begin
+  held := 0;
+  for x : context_t do
+    live[x] := 0;
   end;
-
-invariant "a context holds exactly its bitmap's segments"
-  forall c : context_t do
-    !context[c].valid
-    | forall i : index_t do
-        context[c].bitmap[i] =
-          exists s : segment_t do
-            segment[s].held & segment[s].owner = c
-            & segment[s].owner_generation = context[c].generation
-            & segment[s].index = i
-          end
-          | (reading & read_context = c & read_seen[i])
-      end
+  for s : segment_t do
+    if segment[s].held then
+      held := held + 1;
+      c := segment[s].owner;
+      if context[c].valid & segment[s].owner_lag = 0 then
+        if !context[c].bitmap[segment[s].index] | context[c].key != segment[s].key then
+          return false;
+        end;
+        live[c] := live[c] + 1;
+      elsif !(reclaim = RECLAIM_WALK & c = victim & segment[s].owner_lag = victim_lag) then
+        return false;
+      end;
+    end;
   end;
-
-invariant "segments hold packets of their context's call"
-  forall s : segment_t do
-    !segment[s].held
-    | !context[segment[s].owner].valid
-    | context[segment[s].owner].generation != segment[s].owner_generation
-    | context[segment[s].owner].key = segment[s].key
+  if held + free_count != SEGMENTS then
+    return false;
   end;
-
-invariant "epoch counts match the incomplete contexts"
-  forall e : epoch_t do
-    epoch_count[e] = (incomplete(0) & context[0].epoch = e ? 1 : 0)
-                   + (incomplete(1) & context[1].epoch = e ? 1 : 0)
+  for x : context_t do
+    if context[x].valid then
+      if reading & read_context = x then
+        if live[x] + (PACKETS - read_remaining) != popcount(x) then
+          return false;
+        end;
+      elsif live[x] != popcount(x) then
+        return false;
+      end;
+    end;
   end;
+  return true;
+end;
+
+invariant "segments are owned by live messages and the free list, bitmaps match"
+  consistent();
 
 liveness "every call can be delivered and every segment returned"
   free_count = SEGMENTS & forall k : key_t do call[k] != CALL_ACTIVE end;
