@@ -86,8 +86,13 @@ kit's 30 um of a tap, also in the short rows of the channels.
 During global placement the loop channel, from the first to the last
 register-file column, is held at a density of 40% by a soft blockage, to
 leave room for the hold buffers of the register-file inputs at the fast
-corner and for the cells of the admission ECO. The blockage is removed
-before legalization. Elsewhere the target density is 50%.
+corner and for the cells of the admission ECO. The south band under the
+channels of the two bank pairs beside the center cluster, 30 um either
+side, is held at 15% in the same way, because the readout gather leaves the
+bank row there and turns toward the center beside the completion queues.
+Both blockages are removed before legalization. Elsewhere the target
+density is 35%, just above the least that fits (31%): at 50% the placer
+packed the logic east of the center and global routing overflowed.
 
 Pins
 ----
@@ -138,7 +143,7 @@ straps cross and join by V4 arrays.
    * - M5
      - 0.12
      - 5.4
-     - over cells and banks; 2.16 over the smaller macros
+     - over cells and banks; 2.592 over the smaller macros
    * - M6
      - 0.288
      - 5.4
@@ -241,7 +246,10 @@ that a bank's 7 mA needs at 28 ohm a single-cut stack.
 
 The smaller macros draw 2 mW on an eighth of a bank's area; the core's M5
 pitch would cross each with one or two straps, so a grid of their own puts
-M5 straps every 2.16 um over them. The grids of all macros keep the core's
+M5 straps every 2.592 um over them, three pairs to a macro, starting 1.2 um
+inside its edge. The pins of these macros stand on their long edges, and a
+strap nearer than that leaves the router no way up from them. The grids of
+all macros keep the core's
 straps to within 1 um of the macro, so the rails beside a macro reach a
 strap.
 
@@ -264,6 +272,50 @@ take the flops clocked from ``clk`` (about 1,536 each), chain 7 the 129 flops
 clocked from ``hclk``. The first stage of a synchronizer is always followed
 by its second stage, so it feeds only that flop and no chain ends on it.
 ``SDFH`` has only ``QN``, so a chain inverts at every flop.
+
+Clock trees
+-----------
+
+The clock of each domain enters on the west edge and the tree builder
+distributes it to the registers; clock wires are estimated on M5. The
+macros' clock pins are not sinks of that tree. They are taken off the
+clock net before the tree is built, and afterwards each macro gets a clock
+buffer of its own at its clock pin, a copy of the driver of the nearest
+ungated leaf, fed from that driver's input. A copy that still arrives more
+than 15 ps after the mean register arrival is fed one level higher up the
+same branch. A macro's clock pin loads 25 fF, so on a leaf of the registers
+it would arrive late and cost hold buffers on its inputs. After the tree
+the constraints are read again with the tree built, so that the port
+budgets count from the mean arrival, and setup and hold are repaired, hold
+at the fast corner with 15 ps in hand.
+
+The tree of ``clk`` has a latency of about 500 ps at the slow corner. The
+macros arrive within 35 ps of the mean; the port registers in the far
+north-east corner arrive up to 88 ps after it, which is over the 30 ps that
+the port budgets allow (see the sign-off record).
+
+Routing
+-------
+
+Signals route on M2 to M7 and clocks on M4 to M7; M8 and M9 carry only the
+grid. Over the bank row M6 is the only horizontal layer, so the horizontal
+layers bound the strip. Global routing keeps a fifth of M2 and M3 and a
+tenth of M4 to M7 for the detailed router, and the repairs after its first
+routes are followed by one more full pass, with all of M6 open and every
+net weighted alike, which must end without overflow before detailed routing
+starts.
+
+The macros' signal pins are 24 nm squares on their edge. On an unmirrored
+macro they stand on an M5 track, and the detailed router then reached a
+whole column of them with stacked vias and left shorts there; an M5
+obstruction over each such column, laid after global routing, has these
+pins reached on M4 like those of the mirrored macros.
+
+A timing ECO on the routed database then extracts both corners and, where
+setup fails, hold keeps less than 5 ps, a slew is over its limit or an
+input port has lost its buffer, repairs and routes the changed nets
+again. The scan enable is held constant in both modes, so its tree is
+checked for slew with its case analysis lifted.
 
 Checks
 ------

@@ -9,7 +9,7 @@ foreach macro {fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64 fakeram7_256
 read_def $::env(RRB_DEF)
 
 # signal and clock wiring over the macros, without the supply grid
-save_image -width 1200 \
+save_image -width 800 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   $::env(RRB_PNG)
