@@ -21,6 +21,8 @@ module rrb_context (
   input  logic [7:0]   head_seg,
   output logic         admit,
 
+  output logic [6:0]   c2_set,
+
   output logic         c3_packet,
   output logic         c3_reclaim,
   output logic         c3_steer,
@@ -81,7 +83,6 @@ module rrb_context (
   logic [8:0]  c2_pay_len;
   logic [3:0]  c2_beats;
   logic [11:0] c2_msg_len_m1;
-  logic [6:0]  c2_set;
   logic        c2_way;
   logic [15:0] c2_onehot;
   logic [15:0] c2_full_mask;

@@ -123,6 +123,7 @@ module rrb_loop (
   logic        walk_free_valid;
   logic [7:0]  walk_free_seg;
 
+  logic [6:0]  c2_set;
   logic        c3_packet;
   logic        c3_reclaim;
   logic        c3_steer;
@@ -180,6 +181,7 @@ module rrb_loop (
     .admit_ok          (admit_ok),
     .head_seg          (head_seg),
     .admit             (admit),
+    .c2_set            (c2_set),
     .c3_packet         (c3_packet),
     .c3_reclaim        (c3_reclaim),
     .c3_steer          (c3_steer),
@@ -237,6 +239,7 @@ module rrb_loop (
     .c3_reclaim_done (c3_reclaim_done),
     .c3_refused_seg  (c3_refused_seg),
     .c3_refused_set  (c3_refused_set),
+    .c2_set          (c2_set),
     .c3_ctx          ({c3_way, c3_set}),
     .c3_prev         (c3_prev),
     .c3_bitmap       (c3_bitmap),

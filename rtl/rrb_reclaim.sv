@@ -13,6 +13,7 @@ module rrb_reclaim (
   input  logic         c3_reclaim_done,
   input  logic         c3_refused_seg,
   input  logic         c3_refused_set,
+  input  logic [6:0]   c2_set,
   input  logic [7:0]   c3_ctx,
   input  logic [7:0]   c3_prev,
   input  logic [15:0]  c3_bitmap,
@@ -44,7 +45,6 @@ module rrb_reclaim (
   logic       any_incomplete;
   logic [1:0] next_epoch;
 
-  assign ctx_epoch      = epoch_q[c3_ctx];
   assign next_epoch     = current_q + 2'd1;
   assign any_incomplete = (epoch_count_q[0] != 9'd0) | (epoch_count_q[1] != 9'd0) |
                           (epoch_count_q[2] != 9'd0) | (epoch_count_q[3] != 9'd0);
@@ -59,6 +59,37 @@ module rrb_reclaim (
     end
   end
 
+  // The epochs of both ways of the set in C2 are looked up a cycle early and
+  // registered, so the count update in C3 starts from a flop. An allocation
+  // of the same context in C3 is forwarded.
+  logic [1:0] c3_way_epoch_q [2];
+
+  always_ff @(posedge clk) begin
+    for (int w = 0; w < 2; w++) begin
+      if (c3_alloc && c3_ctx == {1'(w), c2_set}) begin
+        c3_way_epoch_q[w] <= current_q;
+      end else begin
+        c3_way_epoch_q[w] <= epoch_q[{1'(w), c2_set}];
+      end
+    end
+  end
+
+  assign ctx_epoch = c3_way_epoch_q[c3_ctx[7]];
+
+  // count enables, one step a cycle at most
+  logic       retire;
+  logic [3:0] count_up;
+  logic [3:0] count_down;
+
+  assign retire = ~c3_alloc & ((c3_keep & c3_complete) | c3_reclaim_done);
+
+  always_comb begin
+    for (int e = 0; e < 4; e++) begin
+      count_up[e]   = c3_alloc & ~c3_complete & (current_q == 2'(e));
+      count_down[e] = retire & (ctx_epoch == 2'(e));
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int e = 0; e < 4; e++) begin
@@ -67,20 +98,22 @@ module rrb_reclaim (
       current_q     <= 2'd0;
       alloc_count_q <= 7'd0;
     end else begin
-      if (c3_alloc) begin
-        if (!c3_complete) begin
-          epoch_count_q[current_q] <= epoch_count_q[current_q] + 9'd1;
+      for (int e = 0; e < 4; e++) begin
+        if (count_up[e]) begin
+          epoch_count_q[e] <= epoch_count_q[e] + 9'd1;
+        end else if (count_down[e]) begin
+          epoch_count_q[e] <= epoch_count_q[e] - 9'd1;
         end
+      end
 
-        // move on only into an empty epoch, otherwise stay and retry later
+      // move on only into an empty epoch, otherwise stay and retry later
+      if (c3_alloc) begin
         if (alloc_count_q >= 7'd63 && epoch_count_q[next_epoch] == 9'd0) begin
           current_q     <= next_epoch;
           alloc_count_q <= 7'd0;
         end else if (alloc_count_q < 7'd64) begin
           alloc_count_q <= alloc_count_q + 7'd1;
         end
-      end else if ((c3_keep && c3_complete) || c3_reclaim_done) begin
-        epoch_count_q[ctx_epoch] <= epoch_count_q[ctx_epoch] - 9'd1;
       end
     end
   end
