@@ -14,6 +14,42 @@ module rrb_buffer (
   output logic [255:0] rd_data
 );
 
+  // Bank port registers. The write and the read chosen in a cycle reach the
+  // banks in the next one, so the write data crosses the strip from a flop.
+  // Both move together, so the staging queue's choice against the read
+  // still holds.
+  logic         port_gclk;
+  logic [7:0]   write_here_q;
+  logic [7:0]   read_here_q;
+  logic [7:0]   wr_row_q;
+  logic [7:0]   rd_row_q;
+  logic [255:0] wr_data_q;
+
+  rrb_icg u_port_icg (
+    .clk     (clk),
+    .enable  (wr_valid),
+    .scan_en (scan_en),
+    .gclk    (port_gclk)
+  );
+
+  always_ff @(posedge port_gclk) begin
+    wr_row_q  <= wr_row;
+    wr_data_q <= wr_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_here_q <= '0;
+      read_here_q  <= '0;
+    end else begin
+      for (int p = 0; p < 8; p++) begin
+        write_here_q[p] <= wr_valid & (wr_pair == 3'(p));
+        read_here_q[p]  <= rd_valid & (rd_pair == 3'(p));
+      end
+    end
+    rd_row_q <= rd_row;
+  end
+
   logic [7:0]   read_sel;
   logic [255:0] pair_data [8];
 
@@ -24,9 +60,9 @@ module rrb_buffer (
     logic [7:0]   row;
     logic [255:0] bank_data;
 
-    assign write_here = wr_valid & (wr_pair == 3'(p));
-    assign read_here  = rd_valid & (rd_pair == 3'(p));
-    assign row        = write_here ? wr_row : rd_row;
+    assign write_here = write_here_q[p];
+    assign read_here  = read_here_q[p];
+    assign row        = write_here ? wr_row_q : rd_row_q;
 
     rrb_sram_buf u_low (
       .clk     (clk),
@@ -34,7 +70,7 @@ module rrb_buffer (
       .ce      (write_here | read_here),
       .we      (write_here),
       .addr    (row),
-      .wdata   (wr_data[127:0]),
+      .wdata   (wr_data_q[127:0]),
       .rdata   (bank_data[127:0])
     );
 
@@ -44,7 +80,7 @@ module rrb_buffer (
       .ce      (write_here | read_here),
       .we      (write_here),
       .addr    (row),
-      .wdata   (wr_data[255:128]),
+      .wdata   (wr_data_q[255:128]),
       .rdata   (bank_data[255:128])
     );
 

@@ -273,7 +273,7 @@ module rrb_readout (
   // beat issue, one beat or error beat a cycle
   logic [2:0] beat;
   logic [2:0] beat_next;
-  logic [1:0] outstanding;
+  logic [2:0] outstanding;
   logic       out_room;
   logic       error_issue;
   logic [2:0] head_last_beat;
@@ -282,7 +282,7 @@ module rrb_readout (
   logic [5:0] beat_bytes;
   logic [2:0] read_pair;
 
-  assign out_room       = outstanding != 2'd3;
+  assign out_room       = outstanding != 3'd4;
   assign error_issue    = sq_valid[0] & sq_error[0] & out_room;
   assign head_last_beat = sq_short[0] ? sq_len[0][7:5] : 3'd7;
   assign seg_end        = beat == head_last_beat;
@@ -405,13 +405,20 @@ module rrb_readout (
     end
   end
 
-  // beat fields, aligned with the gathered data
+  // beat fields, one stage for the bank port register (g) and one for the
+  // bank read (d), where they meet the gathered data
   logic       g_valid;
   logic       g_last;
   logic       g_error;
   logic [6:0] g_offset;
   logic [5:0] g_bytes;
   logic [7:0] g_ctx;
+  logic       d_valid;
+  logic       d_last;
+  logic       d_error;
+  logic [6:0] d_offset;
+  logic [5:0] d_bytes;
+  logic [7:0] d_ctx;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -421,6 +428,12 @@ module rrb_readout (
       g_offset    <= '0;
       g_bytes     <= '0;
       g_ctx       <= '0;
+      d_valid     <= 1'b0;
+      d_last      <= 1'b0;
+      d_error     <= 1'b0;
+      d_offset    <= '0;
+      d_bytes     <= '0;
+      d_ctx       <= '0;
       outstanding <= '0;
     end else begin
       g_valid     <= rd_valid | error_issue;
@@ -429,21 +442,27 @@ module rrb_readout (
       g_offset    <= error_issue ? 7'd0 : {sq_idx[0], beat};
       g_bytes     <= error_issue ? 6'd0 : beat_bytes;
       g_ctx       <= sq_ctx[0];
-      outstanding <= outstanding + 2'(rd_valid | error_issue) - 2'(accept);
+      d_valid     <= g_valid;
+      d_last      <= g_last;
+      d_error     <= g_error;
+      d_offset    <= g_offset;
+      d_bytes     <= g_bytes;
+      d_ctx       <= g_ctx;
+      outstanding <= outstanding + 3'(rd_valid | error_issue) - 3'(accept);
     end
   end
 
   // skid slots behind the port register, enough for the beats in flight
-  logic [1:0]   sk_valid;
-  logic         sk_wptr;
-  logic         sk_rptr;
-  logic [1:0]   sk_gclk;
-  logic [255:0] sk_data [2];
-  logic [1:0]   sk_last;
-  logic [1:0]   sk_error;
-  logic [6:0]   sk_offset [2];
-  logic [5:0]   sk_bytes [2];
-  logic [7:0]   sk_ctx [2];
+  logic [2:0]   sk_valid;
+  logic [1:0]   sk_wptr;
+  logic [1:0]   sk_rptr;
+  logic [2:0]   sk_gclk;
+  logic [255:0] sk_data [3];
+  logic [2:0]   sk_last;
+  logic [2:0]   sk_error;
+  logic [6:0]   sk_offset [3];
+  logic [5:0]   sk_bytes [3];
+  logic [7:0]   sk_ctx [3];
   logic         sk_any;
   logic         sk_push;
   logic         sk_pop;
@@ -452,14 +471,14 @@ module rrb_readout (
 
   assign out_free = ~dma_rd_valid | dma_rd_ready;
   assign sk_any   = |sk_valid;
-  assign out_load = out_free & (sk_any | g_valid);
+  assign out_load = out_free & (sk_any | d_valid);
   assign sk_pop   = out_free & sk_any;
-  assign sk_push  = g_valid & (~out_free | sk_any);
+  assign sk_push  = d_valid & (~out_free | sk_any);
 
-  for (genvar k = 0; k < 2; k++) begin : g_skid
+  for (genvar k = 0; k < 3; k++) begin : g_skid
     rrb_icg u_icg (
       .clk     (clk),
-      .enable  (sk_push & (sk_wptr == 1'(k))),
+      .enable  (sk_push & (sk_wptr == 2'(k))),
       .scan_en (scan_en),
       .gclk    (sk_gclk[k])
     );
@@ -473,11 +492,11 @@ module rrb_readout (
 
     always_ff @(posedge sk_gclk[k]) begin
       data_q   <= rd_data;
-      last_q   <= g_last;
-      error_q  <= g_error;
-      offset_q <= g_offset;
-      bytes_q  <= g_bytes;
-      ctx_q    <= g_ctx;
+      last_q   <= d_last;
+      error_q  <= d_error;
+      offset_q <= d_offset;
+      bytes_q  <= d_bytes;
+      ctx_q    <= d_ctx;
     end
 
     assign sk_data[k]   = data_q;
@@ -491,18 +510,22 @@ module rrb_readout (
   always_ff @(posedge clk) begin
     if (rst) begin
       sk_valid <= '0;
-      sk_wptr  <= 1'b0;
-      sk_rptr  <= 1'b0;
+      sk_wptr  <= '0;
+      sk_rptr  <= '0;
     end else begin
-      for (int k = 0; k < 2; k++) begin
-        if (sk_push & (sk_wptr == 1'(k))) begin
+      for (int k = 0; k < 3; k++) begin
+        if (sk_push & (sk_wptr == 2'(k))) begin
           sk_valid[k] <= 1'b1;
-        end else if (sk_pop & (sk_rptr == 1'(k))) begin
+        end else if (sk_pop & (sk_rptr == 2'(k))) begin
           sk_valid[k] <= 1'b0;
         end
       end
-      sk_wptr <= sk_wptr ^ sk_push;
-      sk_rptr <= sk_rptr ^ sk_pop;
+      if (sk_push) begin
+        sk_wptr <= (sk_wptr == 2'd2) ? 2'd0 : sk_wptr + 2'd1;
+      end
+      if (sk_pop) begin
+        sk_rptr <= (sk_rptr == 2'd2) ? 2'd0 : sk_rptr + 2'd1;
+      end
     end
   end
 
@@ -531,13 +554,13 @@ module rrb_readout (
       dma_rd_bytes <= '0;
       out_ctx      <= '0;
     end else begin
-      dma_rd_valid <= ~out_free | sk_any | g_valid;
+      dma_rd_valid <= ~out_free | sk_any | d_valid;
       if (out_load) begin
-        dma_rd_last  <= sk_any ? sk_last[sk_rptr] : g_last;
-        dma_rd_error <= sk_any ? sk_error[sk_rptr] : g_error;
-        out_offset   <= sk_any ? sk_offset[sk_rptr] : g_offset;
-        dma_rd_bytes <= sk_any ? sk_bytes[sk_rptr] : g_bytes;
-        out_ctx      <= sk_any ? sk_ctx[sk_rptr] : g_ctx;
+        dma_rd_last  <= sk_any ? sk_last[sk_rptr] : d_last;
+        dma_rd_error <= sk_any ? sk_error[sk_rptr] : d_error;
+        out_offset   <= sk_any ? sk_offset[sk_rptr] : d_offset;
+        dma_rd_bytes <= sk_any ? sk_bytes[sk_rptr] : d_bytes;
+        out_ctx      <= sk_any ? sk_ctx[sk_rptr] : d_ctx;
       end
     end
   end
@@ -574,8 +597,9 @@ module rrb_readout (
     in_flight = in_flight | (wk_active & (wk_ctx == rq_ctx));
     in_flight = in_flight | (ret_valid & ~ret_error & (ret_ctx == rq_ctx));
     in_flight = in_flight | (g_valid & ~g_error & (g_ctx == rq_ctx));
+    in_flight = in_flight | (d_valid & ~d_error & (d_ctx == rq_ctx));
     in_flight = in_flight | (dma_rd_valid & ~dma_rd_error & (out_ctx == rq_ctx));
-    for (int k = 0; k < 2; k++) begin
+    for (int k = 0; k < 3; k++) begin
       in_flight = in_flight | (sk_valid[k] & ~sk_error[k] & (sk_ctx[k] == rq_ctx));
     end
     for (int i = 0; i < 3; i++) begin
