@@ -103,6 +103,29 @@ module rrb_context (
   logic        c3_has_ctx;
   logic [12:0] c3_bytes;
 
+  // C0: state flops of both ways of the set, looked up here and registered
+  // as they will stand in C1, with the C3 write and the readout free of this
+  // cycle applied
+  logic [1:0] c1_state_valid;
+  logic [1:0] c1_state_complete;
+  logic [1:0] c1_state_gen [2];
+
+  for (genvar w = 0; w < 2; w++) begin : g_state
+    logic [7:0] ctx;
+    logic       written;
+    logic       freed;
+
+    assign ctx     = {1'(w), c0_set};
+    assign written = ({c3_way, c3_set} == ctx);
+    assign freed   = (c3_reclaim_done & written) | (ro_free_ctx_valid & (ro_free_ctx == ctx));
+
+    always_ff @(posedge clk) begin
+      c1_state_valid[w]    <= ~freed & ((c3_alloc & written) | valid_q[ctx]);
+      c1_state_complete[w] <= (c3_keep & written) ? c3_complete : complete_q[ctx];
+      c1_state_gen[w]      <= gen_q[ctx] + {1'b0, freed};
+    end
+  end
+
   // C1: memory data arrives; a read in the cycle of a C3 write to the same
   // set gets the written word from the wrapper's bypass (distance 3)
   logic [63:0] ctx_rdata [2];
@@ -210,9 +233,9 @@ module rrb_context (
     assign ahead = (c3_set == c1_set) & (c3_way == 1'(w));
     assign freed = ro_free_ctx_valid & (ro_free_ctx == ctx);
 
-    assign way_valid[w]    = (c3_alloc & ahead) | (valid_q[ctx] & ~(c3_reclaim_done & ahead) & ~freed);
-    assign way_complete[w] = (c3_keep & ahead) ? c3_complete : complete_q[ctx];
-    assign way_gen[w]      = gen_q[ctx] + {1'b0, (c3_reclaim_done & ahead) | freed};
+    assign way_valid[w]    = (c3_alloc & ahead) | (c1_state_valid[w] & ~(c3_reclaim_done & ahead) & ~freed);
+    assign way_complete[w] = (c3_keep & ahead) ? c3_complete : c1_state_complete[w];
+    assign way_gen[w]      = c1_state_gen[w] + {1'b0, (c3_reclaim_done & ahead) | freed};
 
     // the tag of a context allocated two slots ahead is not written yet; one
     // allocated one slot ahead is still invalid here, so its stale tag cannot hit
