@@ -55,6 +55,7 @@
       "tb/macros/fakeregfile_128x64.sv",
       "tb/macros/fakeregfile_64x64.sv",
       "tb/cells/ICGx1_ASAP7_75t_L.sv",
+      "tb/cells/AO22x1_ASAP7_75t_L.sv",
       "tb/rrb_tb_pkg.sv",
       "tb/rrb_tb_clock.sv",
       "tb/rrb_tb_ingress.sv",

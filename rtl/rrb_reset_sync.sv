@@ -19,7 +19,23 @@ module rrb_reset_sync (
     end
   end
 
-  // scan controls the reset from the pin
-  assign rst = scan_mode ? ~rst_n_in : ~stage2_n;
+  // Scan controls the reset from the pin. The select is a kit cell so that
+  // synthesis adds no consensus term, which would keep the pin on the
+  // reset tree's timing paths in mission mode.
+  logic scan_mode_n;
+  logic rst_pin;
+  logic rst_sync;
+
+  assign scan_mode_n = ~scan_mode;
+  assign rst_pin     = ~rst_n_in;
+  assign rst_sync    = ~stage2_n;
+
+  AO22x1_ASAP7_75t_L u_select (
+    .A1 (scan_mode),
+    .A2 (rst_pin),
+    .B1 (scan_mode_n),
+    .B2 (rst_sync),
+    .Y  (rst)
+  );
 
 endmodule
