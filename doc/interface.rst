@@ -217,7 +217,7 @@ of the chain, beats of a segment in increasing order. Beat b of the segment of p
 offset 256 i + 32 b and carries min(32, bytes left in the packet) bytes. The beat count is the sum
 of ceil(bytes/32) over the n segments, and the last beat carries ``dma_rd_last``.
 
-Responses leave in request order, error beats included. The first beat of a response comes 6
+Responses leave in request order, error beats included. The first beat of a response comes 7
 cycles after its request handshake at the earliest. Beats then follow one a cycle while
 ``dma_rd_ready`` is high and the payload has landed, with no gap between segments or between
 messages, except one cycle where a link read meets a write to another slot of its link word.

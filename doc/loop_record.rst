@@ -61,6 +61,25 @@ Record
        ``u_alloc.free_count_q[8]``; the worst path into the context unit's C3
        registers has +217.1
 
-At c2ec59d the block's worst path is outside the loop: the reclaim unit's
+   * - Epoch lookup moved to C2, bank ports registered
+     - 58a8aab
+     - detailed placement, no repair
+     - +144.4
+     - ``u_wpath.landed`` into ``u_alloc.free_count_q``; into the C3
+       registers +232.4
+   * - Context flops of both ways looked up in C0
+     - 021306b
+     - detailed placement, no repair
+     - +162.2
+     - into ``u_alloc.free_count_q``; into the C3 registers +206.5
+   * - Scan reset select as a kit cell
+     - dc2332a
+     - detailed placement, no repair
+     - +82.7
+     - ``u_context.c2_valid[1]`` to ``c3_complete``
+
+At c2ec59d the block's worst path was outside the loop: the reclaim unit's
 epoch counts, at -192.4 ps, from ``u_context.c3_set`` through the 256-way
-epoch lookup and an adder chain. It is being moved out of C3 in the RTL.
+epoch lookup and an adder chain. At 58a8aab the epoch of a C3 event is looked up in C2 and the
+counts step by separate +1 and -1 enables, and the banks' write and read ports are registered. At
+dc2332a the placed block meets 1.25 ns at SS with +49.3 ps before repair.

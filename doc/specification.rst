@@ -323,8 +323,10 @@ stream can lose that cycle.
 A segment is freed one cycle after its last beat is read, and the context in the cycle after the
 last beat of the message is accepted on the port.
 
-The gather is an AND-OR chain from pair 0 (westmost) to pair 3 and from pair 7 (eastmost) to pair
-4, and the two chains meet at the centre.
+The write and the read that are chosen in a cycle reach the banks one cycle later, from flops,
+because the banks span the strip and the write data would otherwise cross it in the cycle of the
+choice. The gather is an AND-OR chain from pair 0 (westmost) to pair 3 and from pair 7 (eastmost)
+to pair 4, and the two chains meet at the centre.
 
 Completion
 ----------
