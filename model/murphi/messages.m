@@ -75,6 +75,7 @@ var
   threshold : free_count_t;
 
   refused_for_segment : boolean;
+  set_full_request : boolean;
   reclaim : reclaim_t;
   victim : context_t;
   victim_lag : lag_t;
@@ -188,7 +189,7 @@ end;
 procedure free_context(c : context_t);
 begin
   context[c].valid := false;
-  context[c].complete := false;
+  undefine context[c].complete;
   undefine context[c].age;
   undefine context[c].key;
   undefine context[c].bitmap;
@@ -279,6 +280,38 @@ begin
   reclaim := RECLAIM_SLOT;
   victim := c;
   victim_lag := 0;
+end;
+
+-- An idle reclaim unit takes a waiting set-full request at once, and
+-- forgets a refusal while every message is complete. Both happen within a
+-- cycle in the design, so the model applies them at the end of each rule.
+procedure settle();
+var
+  older : context_t;
+begin
+  if reclaim = RECLAIM_IDLE & set_full_request then
+    set_full_request := false;
+    -- the older way, way 0 on a tie
+    if context[1].valid & (!context[0].valid | context[1].age > context[0].age) then
+      older := 1;
+    else
+      older := 0;
+    end;
+    if incomplete(older) & context[older].age != 0 then
+      start_reclaim(older);
+    end;
+  end;
+  if reclaim = RECLAIM_IDLE & refused_for_segment
+     & !exists c : context_t do incomplete(c) end then
+    refused_for_segment := false;
+  end;
+end;
+
+procedure end_reclaim();
+begin
+  reclaim := RECLAIM_IDLE;
+  undefine victim;
+  undefine victim_lag;
   refused_for_segment := false;
 end;
 
@@ -315,6 +348,7 @@ begin
   end;
 
   refused_for_segment := false;
+  set_full_request := false;
   reclaim := RECLAIM_IDLE;
   undefine victim;
   undefine victim_lag;
@@ -372,7 +406,6 @@ ruleset k : key_t; i : index_t do
   var
     found : boolean;
     c : context_t;
-    older : context_t;
   begin
     in_flight[k][i] := false;
 
@@ -396,15 +429,7 @@ ruleset k : key_t; i : index_t do
       end;
 
     elsif context[0].valid & context[1].valid then
-      -- full set; ties in age go to way 0
-      if context[1].age > context[0].age then
-        older := 1;
-      else
-        older := 0;
-      end;
-      if incomplete(older) & context[older].age != 0 & reclaim = RECLAIM_IDLE then
-        start_reclaim(older);
-      end;
+      set_full_request := true;
 
     elsif free_count >= admit_level() then
       if !context[0].valid then
@@ -419,6 +444,7 @@ ruleset k : key_t; i : index_t do
     else
       refused_for_segment := true;
     end;
+    settle();
   end;
 end;
 
@@ -437,7 +463,7 @@ end;
 
 -- reclaim
 
-rule "reclaim starts"
+rule "reclaim starts for pressure"
   reclaim = RECLAIM_IDLE
   & (free_count < threshold | refused_for_segment)
   & exists c : context_t do incomplete(c) end
@@ -455,9 +481,7 @@ begin
   c := victim;
   if FAULT != FAULT_RECLAIM_NO_CHECK
      & (!context[c].valid | context[c].complete | victim_lag != 0) then
-    reclaim := RECLAIM_IDLE;
-    undefine victim;
-    undefine victim_lag;
+    end_reclaim();
   else
     assert context[c].valid "reclaim of a free context";
     walk_remaining := popcount(c);
@@ -466,6 +490,7 @@ begin
     free_context(c);
     reclaim := RECLAIM_WALK;
   end;
+  settle();
 end;
 
 rule "reclaim walker frees a segment"
@@ -485,9 +510,8 @@ begin
   free_segment(s, victim, victim_lag);
   walk_remaining := walk_remaining - 1;
   if walk_remaining = 0 then
-    reclaim := RECLAIM_IDLE;
-    undefine victim;
-    undefine victim_lag;
+    end_reclaim();
+    settle();
   end;
 end;
 
@@ -511,17 +535,9 @@ begin
   end;
 end;
 
+-- the DMA engine keeps the handle of its last request and may repeat it
 ruleset c : context_t do
   rule "DMA requests a message"
-    !reading & descriptor[c].present
-  ==>
-  begin
-    request(descriptor[c]);
-    undefine descriptor[c];
-    descriptor[c].present := false;
-  end;
-
-  rule "DMA requests a message and keeps the handle"
     !reading & descriptor[c].present
   ==>
   begin
@@ -543,14 +559,6 @@ rule "DMA repeats an old request"
 ==>
 begin
   request(repeat);
-end;
-
-rule "DMA drops the old handle"
-  repeat.present
-==>
-begin
-  undefine repeat;
-  repeat.present := false;
 end;
 
 rule "readout streams a segment"
@@ -589,6 +597,7 @@ begin
     undefine read_lag;
     undefine read_seen;
     free_context(c);
+    settle();
   end;
 end;
 

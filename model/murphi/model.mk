@@ -32,4 +32,5 @@ model-variants:
 	$(MODEL_RUN) $(PIPELINE) $(MODEL_BUILD) pipeline_no_reclaim_check FAULT=7 --expect "segment freed by a message that does not own it"
 	$(MODEL_RUN) $(PIPELINE) $(MODEL_BUILD) pipeline_key_match_no_valid FAULT=8 --expect "packet joins a free context"
 	$(MODEL_RUN) $(PIPELINE) $(MODEL_BUILD) pipeline_key_match_no_cancel FAULT=9 --expect "packet joins the context of another message"
+	$(MODEL_RUN) $(PIPELINE) $(MODEL_BUILD) pipeline_no_flop_forward FAULT=11 --expect "packet misses the context of its message"
 	$(MODEL_RUN) $(PIPELINE) $(MODEL_BUILD) pipeline_links_no_retry $(PIPELINE_LINKS) FAULT=10 --expect "read of undefined value in read_segment"

@@ -26,6 +26,7 @@ const
   FAULT_KEY_MATCH_NO_VALID : 8;
   FAULT_KEY_MATCH_NO_CANCEL : 9;
   FAULT_LINK_NO_RETRY : 10;
+  FAULT_NO_FLOP_FORWARD : 11;
 
 type
   way_t : 0..WAYS-1;
@@ -97,6 +98,7 @@ type
     allocated : boolean;
     write : boolean;
     word : word_r;
+    clears : boolean;
     link : boolean;
     segment : segment_t;
     first : boolean;
@@ -121,6 +123,8 @@ type
   end;
 
   truth_r : record
+    live : boolean;
+    complete : boolean;
     key : key_t;
     word : word_r;
   end;
@@ -217,12 +221,58 @@ begin
   end;
 end;
 
-procedure free_context(w : way_t);
+-- the checker's side of a free, at the decision that makes it
+procedure retire(w : way_t);
+begin
+  undefine truth[w];
+  truth[w].live := false;
+  age_handles(w);
+end;
+
+-- complete is left as it was and means nothing once valid is clear
+procedure clear_flops(w : way_t);
 begin
   valid[w] := false;
-  complete[w] := false;
-  undefine truth[w];
-  age_handles(w);
+  undefine complete[w];
+end;
+
+-- the flops with the write of the slot in C3 applied, as C2 sees them
+function valid_after(w : way_t) : boolean;
+begin
+  if stage3.allocated & stage3.way = w then
+    return true;
+  end;
+  if stage3.clears & stage3.way = w then
+    return false;
+  end;
+  return valid[w];
+end;
+
+function complete_after(w : way_t) : boolean;
+begin
+  if stage3.completes & stage3.way = w then
+    return true;
+  end;
+  if stage3.allocated & stage3.way = w then
+    return false;
+  end;
+  return complete[w];
+end;
+
+function valid_now(w : way_t) : boolean;
+begin
+  if FAULT = FAULT_NO_FLOP_FORWARD then
+    return valid[w];
+  end;
+  return valid_after(w);
+end;
+
+function complete_now(w : way_t) : boolean;
+begin
+  if FAULT = FAULT_NO_FLOP_FORWARD then
+    return complete[w];
+  end;
+  return complete_after(w);
 end;
 
 procedure free_segment(s : segment_t; w : way_t; lag : lag_t);
@@ -314,6 +364,7 @@ begin
   next.key := k;
   next.holds := false;
   next.allocated := false;
+  next.clears := false;
   next.write := false;
   next.link := false;
   next.completes := false;
@@ -330,7 +381,7 @@ begin
       found := false;
     end;
   end;
-  if found & FAULT != FAULT_KEY_MATCH_NO_VALID & !valid[w] then
+  if found & FAULT != FAULT_KEY_MATCH_NO_VALID & !valid_now(w) then
     found := false;
   end;
 
@@ -342,7 +393,7 @@ begin
       if FAULT = FAULT_NO_STALE_TAG_CANCEL then
         stale := false;
       end;
-      if valid[x] & !stale & stage2.hit[x] then
+      if valid_now(x) & !stale & stage2.hit[x] then
         assert !found "key hits both ways";
         found := true;
         w := x;
@@ -351,33 +402,34 @@ begin
   end;
 
   if found then
-    assert valid[w] "packet joins a free context";
+    assert truth[w].live "packet joins a free context";
     assert truth[w].key = k "packet joins the context of another message";
     word := forwarded(w);
     assert same_word(word, truth[w].word) "C2 sees a stale context word";
     next.holds := true;
     next.way := w;
-    if complete[w] | word.bitmap[i] then
+    if complete_now(w) | word.bitmap[i] then
       return;
     end;
     if free_count = 0 then
       return;
     end;
   else
-    assert forall x : way_t do !valid[x] | truth[x].key != k end "packet misses the context of its message";
-    if valid[0] & valid[1] then
+    assert forall x : way_t do !truth[x].live | truth[x].key != k end "packet misses the context of its message";
+    if valid_now(0) & valid_now(1) then
       return;
     end;
     if free_count = 0 then
       return;
     end;
-    if !valid[0] then
+    if !valid_now(0) then
       w := 0;
     else
       w := 1;
     end;
-    valid[w] := true;
-    complete[w] := false;
+    assert !truth[w].live "allocation of a live context";
+    truth[w].live := true;
+    truth[w].complete := false;
     undefine word;
     for j : index_t do
       word.bitmap[j] := false;
@@ -418,7 +470,7 @@ begin
   next.word := word;
   truth[w].word := word;
   if forall j : index_t do word.bitmap[j] end then
-    complete[w] := true;
+    truth[w].complete := true;
     next.completes := true;
   end;
 end;
@@ -433,13 +485,14 @@ begin
   next.kind := RECLAIM;
   next.holds := false;
   next.allocated := false;
+  next.clears := false;
   next.write := false;
   next.link := false;
   next.completes := false;
-  if FAULT != FAULT_NO_RECLAIM_CHECK & (!valid[v] | complete[v] | stage2.lag != 0) then
+  if FAULT != FAULT_NO_RECLAIM_CHECK & (!valid_now(v) | complete_now(v) | stage2.lag != 0) then
     return;
   end;
-  assert valid[v] "reclaim of a free context";
+  assert truth[v].live "reclaim of a free context";
   word := forwarded(v);
   assert same_word(word, truth[v].word) "reclaim sees a stale context word";
   assert !walking "second reclaim walk";
@@ -448,7 +501,9 @@ begin
   walk_lag := 0;
   walk_segment := word.tail;
   walk_remaining := popcount(word);
-  free_context(v);
+  next.clears := true;
+  next.way := v;
+  retire(v);
 end;
 
 -- a link read collides with the C3 slot write into the same word, and the
@@ -483,6 +538,7 @@ var
   s : segment_t;
   done_way : way_t;
   read_done : boolean;
+  last : stage3_r;
 begin
   freed_count := 0;
   read_done := false;
@@ -579,6 +635,7 @@ begin
   next3.kind := BUBBLE;
   next3.holds := false;
   next3.allocated := false;
+  next3.clears := false;
   next3.write := false;
   next3.link := false;
   next3.completes := false;
@@ -607,6 +664,7 @@ begin
     descriptor[stage3.way] := true;
   end;
 
+  last := stage3;
   stage3 := next3;
   stage2 := next2;
   stage1 := next1;
@@ -624,7 +682,20 @@ begin
     undefine read_lag;
     undefine read_segment;
     undefine read_seen;
-    free_context(done_way);
+    retire(done_way);
+    clear_flops(done_way);
+  end;
+
+  -- flops written at the end of C3, after this cycle's segment frees
+  if last.allocated then
+    valid[last.way] := true;
+    complete[last.way] := false;
+  end;
+  if last.completes then
+    complete[last.way] := true;
+  end;
+  if last.clears then
+    clear_flops(last.way);
   end;
 end;
 
@@ -659,6 +730,7 @@ begin
   stage3.kind := BUBBLE;
   stage3.holds := false;
   stage3.allocated := false;
+  stage3.clears := false;
   stage3.write := false;
   stage3.link := false;
   stage3.completes := false;
@@ -692,7 +764,10 @@ begin
   read_remaining := 0;
   undefine read_seen;
 
-  undefine truth;
+  for w : way_t do
+    undefine truth[w];
+    truth[w].live := false;
+  end;
 end;
 
 -- one rule per choice of input slot, readout and walker action
@@ -756,7 +831,7 @@ begin
     if owner[s].held then
       held := held + 1;
       w := owner[s].way;
-      if valid[w] & owner[s].lag = 0 then
+      if truth[w].live & owner[s].lag = 0 then
         if !truth[w].word.bitmap[owner[s].index] | truth[w].key != owner[s].key then
           return false;
         end;
@@ -770,7 +845,7 @@ begin
     return false;
   end;
   for x : way_t do
-    if valid[x] then
+    if truth[x].live then
       if reading & read_way = x then
         if live[x] + (PACKETS - read_remaining) != popcount(truth[x].word) then
           return false;
@@ -787,11 +862,16 @@ invariant "segments are owned by live messages and the free list, bitmaps match"
   consistent();
 
 invariant "one context per key"
-  !(valid[0] & valid[1] & truth[0].key = truth[1].key);
+  !(truth[0].live & truth[1].live & truth[0].key = truth[1].key);
+
+invariant "flops and the C3 write register hold the valid and complete state"
+  forall w : way_t do
+    valid_after(w) = truth[w].live & (!truth[w].live | complete_after(w) = truth[w].complete)
+  end;
 
 invariant "memories and the C3 write register hold every live context"
   forall w : way_t do
-    !valid[w]
+    !truth[w].live
     | ((stage3.allocated & stage3.way = w) ? stage3.key : tag[w]) = truth[w].key
       & same_word((stage3.write & stage3.way = w) ? stage3.word : context_memory[w], truth[w].word)
   end;
