@@ -64,6 +64,10 @@
       "tb/rrb_tb_ahb.sv",
       "tb/rrb_tb_monitor.sv",
       "tb/rrb_tb_sequencer.sv",
+      "tb/plain/rrb_reclaim_plain.sv",
+      "tb/plain/rrb_context_plain.sv",
+      "tb/plain/rrb_loop_plain.sv",
+      "tb/plain/rrb_plain.sv",
       "tb/rrb_tb.sv"
     ],
     "inc": [],

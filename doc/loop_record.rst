@@ -13,17 +13,22 @@ compare in the accept term.
 Structure
 ---------
 
-The first RTL already keeps the C2 stage lean, so no plain version was
-written first and the testbench has no second model yet. C1 merges the
+The first RTL already keeps the C2 stage lean. C1 merges the
 distance-2 and distance-3 forwards into both ways' context words,
 precomputes the duplicate, length and completion flags and the byte sums of
 both ways, and compares the key with the packets in C2 and C3. C2 holds only
 the distance-1 forward from the C3 register, the choice of context and the
 decision. The allocator computes the admission flag and the counters' next
-values for both outcomes, and the decision only selects. If a later change
-restructures the loop, the version before it becomes the bench's second
-model and the sustained workload compares both designs' ports in every
-cycle.
+values for both outcomes, and the decision only selects.
+
+Two later changes restructure the loop, cycle-exact. Commit 102a625 looks
+up the epoch of a C3 event in C2 and steps the epoch counts by separate +1
+and -1 enables, and commit 021306b looks up the valid, complete and
+generation flops of both ways in C0 and registers them. The loop as it
+stood before both, at commit 7c42f35, is the testbench's second model
+(``tb/plain/``). Every run of the testbench, the sustained workload
+included, compares the ports of both designs in every cycle, and
+``dma_rd_data``, which has no reset, from its first beat.
 
 Record
 ------

@@ -3,6 +3,8 @@ module rrb_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
+  import rrb_tb_pkg::*;
+
   logic         clk;
   logic         hclk;
   logic         rst_n;
@@ -48,6 +50,24 @@ module rrb_tb;
   logic [31:0]  ahb_hrdata;
 
   logic [7:0]   scan_out;
+
+  // outputs of the second model
+  logic [7:0]   plain_scan_out;
+  logic         plain_ing_meta_ready;
+  logic         plain_ing_pay_ready;
+  logic         plain_dma_req_ready;
+  logic         plain_dma_rd_valid;
+  logic [255:0] plain_dma_rd_data;
+  logic         plain_dma_rd_last;
+  logic [11:0]  plain_dma_rd_offset;
+  logic [5:0]   plain_dma_rd_bytes;
+  logic         plain_dma_rd_error;
+  logic         plain_qm_desc_valid;
+  logic [3:0]   plain_qm_desc_core;
+  logic [63:0]  plain_qm_desc_data;
+  logic         plain_ahb_hreadyout;
+  logic         plain_ahb_hresp;
+  logic [31:0]  plain_ahb_hrdata;
 
   // clocks: hclk is offset so that no edges coincide
   rrb_tb_clock #(.PLUSARG("period_ns"), .DEFAULT_NS(1.25), .PHASE_NS(0.0)) u_clk (.clk(clk));
@@ -99,6 +119,101 @@ module rrb_tb;
     .ahb_hresp      (ahb_hresp),
     .ahb_hrdata     (ahb_hrdata)
   );
+
+  // second model: the loop before the restructuring, on the same inputs
+  rrb_plain plain (
+    .clk            (clk),
+    .hclk           (hclk),
+    .rst_n          (rst_n),
+    .hrst_n         (hrst_n),
+    .scan_en        (1'b0),
+    .scan_mode      (1'b0),
+    .scan_in        (8'h00),
+    .scan_out       (plain_scan_out),
+    .ing_meta_valid (ing_meta_valid),
+    .ing_meta_ready (plain_ing_meta_ready),
+    .ing_meta_data  (ing_meta_data),
+    .ing_pay_valid  (ing_pay_valid),
+    .ing_pay_ready  (plain_ing_pay_ready),
+    .ing_pay_data   (ing_pay_data),
+    .ing_pay_last   (ing_pay_last),
+    .dma_req_valid  (dma_req_valid),
+    .dma_req_ready  (plain_dma_req_ready),
+    .dma_req_ctx    (dma_req_ctx),
+    .dma_req_gen    (dma_req_gen),
+    .dma_req_tail   (dma_req_tail),
+    .dma_req_len    (dma_req_len),
+    .dma_rd_valid   (plain_dma_rd_valid),
+    .dma_rd_ready   (dma_rd_ready),
+    .dma_rd_data    (plain_dma_rd_data),
+    .dma_rd_last    (plain_dma_rd_last),
+    .dma_rd_offset  (plain_dma_rd_offset),
+    .dma_rd_bytes   (plain_dma_rd_bytes),
+    .dma_rd_error   (plain_dma_rd_error),
+    .qm_desc_valid  (plain_qm_desc_valid),
+    .qm_desc_core   (plain_qm_desc_core),
+    .qm_desc_data   (plain_qm_desc_data),
+    .qm_credit      (qm_credit),
+    .ahb_hsel       (ahb_hsel),
+    .ahb_haddr      (ahb_haddr),
+    .ahb_htrans     (ahb_htrans),
+    .ahb_hwrite     (ahb_hwrite),
+    .ahb_hsize      (ahb_hsize),
+    .ahb_hburst     (ahb_hburst),
+    .ahb_hprot      (ahb_hprot),
+    .ahb_hwdata     (ahb_hwdata),
+    .ahb_hready     (ahb_hreadyout),
+    .ahb_hreadyout  (plain_ahb_hreadyout),
+    .ahb_hresp      (plain_ahb_hresp),
+    .ahb_hrdata     (plain_ahb_hrdata)
+  );
+
+  // both designs' outputs are compared in every cycle, valid or not, from
+  // the first cycle after both resets have held their minimum length, at the
+  // falling edge once every input has settled. dma_rd_data has no reset, so
+  // from a random start it is compared from the first beat on.
+  bit compare_on = 0;
+  bit rd_data_on = 0;
+
+  always @(posedge clk or posedge hclk) begin
+    if (rst_n === 1'b1 && hrst_n === 1'b1) compare_on <= 1'b1;
+  end
+
+  task automatic compare_port(string port, logic [255:0] dut_value, logic [255:0] plain_value);
+    if (dut_value !== plain_value) begin
+      fail($sformatf("cycle %0d: %s is %0h, the second model's is %0h", cycle, port, dut_value,
+                     plain_value));
+      finish_run();
+    end
+  endtask
+
+  always @(negedge clk) begin
+    if (compare_on) begin
+      compare_port("scan_out", 256'(scan_out), 256'(plain_scan_out));
+      compare_port("ing_meta_ready", 256'(ing_meta_ready), 256'(plain_ing_meta_ready));
+      compare_port("ing_pay_ready", 256'(ing_pay_ready), 256'(plain_ing_pay_ready));
+      compare_port("dma_req_ready", 256'(dma_req_ready), 256'(plain_dma_req_ready));
+      compare_port("dma_rd_valid", 256'(dma_rd_valid), 256'(plain_dma_rd_valid));
+      if (dma_rd_valid === 1'b1) rd_data_on = 1'b1;
+      if (rd_data_on) compare_port("dma_rd_data", dma_rd_data, plain_dma_rd_data);
+      compare_port("dma_rd_last", 256'(dma_rd_last), 256'(plain_dma_rd_last));
+      compare_port("dma_rd_offset", 256'(dma_rd_offset), 256'(plain_dma_rd_offset));
+      compare_port("dma_rd_bytes", 256'(dma_rd_bytes), 256'(plain_dma_rd_bytes));
+      compare_port("dma_rd_error", 256'(dma_rd_error), 256'(plain_dma_rd_error));
+      compare_port("qm_desc_valid", 256'(qm_desc_valid), 256'(plain_qm_desc_valid));
+      compare_port("qm_desc_core", 256'(qm_desc_core), 256'(plain_qm_desc_core));
+      compare_port("qm_desc_data", 256'(qm_desc_data), 256'(plain_qm_desc_data));
+      compared_cycles++;
+    end
+  end
+
+  always @(negedge hclk) begin
+    if (compare_on) begin
+      compare_port("ahb_hreadyout", 256'(ahb_hreadyout), 256'(plain_ahb_hreadyout));
+      compare_port("ahb_hresp", 256'(ahb_hresp), 256'(plain_ahb_hresp));
+      compare_port("ahb_hrdata", 256'(ahb_hrdata), 256'(plain_ahb_hrdata));
+    end
+  end
 
   rrb_tb_sequencer u_sequencer (
     .clk        (clk),

@@ -96,7 +96,11 @@ package rrb_tb_pkg;
     end
   endfunction
 
+  // clk cycles in which the ports of both designs were compared
+  longint compared_cycles = 0;
+
   task automatic finish_run();
+    note($sformatf("second model: ports compared in %0d cycles", compared_cycles));
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
