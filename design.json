@@ -64,10 +64,26 @@
       "tb/rrb_tb_ahb.sv",
       "tb/rrb_tb_monitor.sv",
       "tb/rrb_tb_sequencer.sv",
-      "tb/plain/rrb_reclaim_plain.sv",
-      "tb/plain/rrb_context_plain.sv",
-      "tb/plain/rrb_loop_plain.sv",
-      "tb/plain/rrb_plain.sv",
+      "tb/plain/gen/rrb_alloc_plain.sv",
+      "tb/plain/gen/rrb_buffer_plain.sv",
+      "tb/plain/gen/rrb_completion_plain.sv",
+      "tb/plain/gen/rrb_context_plain.sv",
+      "tb/plain/gen/rrb_ctrl_plain.sv",
+      "tb/plain/gen/rrb_datapath_plain.sv",
+      "tb/plain/gen/rrb_handshake_plain.sv",
+      "tb/plain/gen/rrb_icg_plain.sv",
+      "tb/plain/gen/rrb_links_plain.sv",
+      "tb/plain/gen/rrb_lookup_plain.sv",
+      "tb/plain/gen/rrb_loop_plain.sv",
+      "tb/plain/gen/rrb_plain.sv",
+      "tb/plain/gen/rrb_readout_plain.sv",
+      "tb/plain/gen/rrb_reclaim_plain.sv",
+      "tb/plain/gen/rrb_reset_sync_plain.sv",
+      "tb/plain/gen/rrb_sram_buf_plain.sv",
+      "tb/plain/gen/rrb_sram_rf_plain.sv",
+      "tb/plain/gen/rrb_sram_steer_plain.sv",
+      "tb/plain/gen/rrb_sync2_plain.sv",
+      "tb/plain/gen/rrb_wpath_plain.sv",
       "tb/rrb_tb.sv"
     ],
     "inc": [],

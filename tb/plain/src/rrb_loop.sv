@@ -1,5 +1,4 @@
-// the loop before the restructuring, taken from commit 7c42f35, with it and its context and reclaim modules renamed _plain
-module rrb_loop_plain (
+module rrb_loop (
   input  logic         clk,
   input  logic         rst,
   input  logic         scan_en,
@@ -162,7 +161,7 @@ module rrb_loop_plain (
     .tag_key      (c3_key)
   );
 
-  rrb_context_plain u_context (
+  rrb_context u_context (
     .clk               (clk),
     .rst               (rst),
     .scan_en           (scan_en),
@@ -225,7 +224,7 @@ module rrb_loop_plain (
     .free_b_seg      (walk_free_seg)
   );
 
-  rrb_reclaim_plain u_reclaim (
+  rrb_reclaim u_reclaim (
     .clk             (clk),
     .rst             (rst),
     .ctx_valid       (ctx_valid),

@@ -1,5 +1,4 @@
-// the loop's reclaim unit before the restructuring, taken from commit 7c42f35, with the module renamed
-module rrb_reclaim_plain (
+module rrb_reclaim (
   input  logic         clk,
   input  logic         rst,
 

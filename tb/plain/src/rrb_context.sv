@@ -1,5 +1,4 @@
-// the loop's context unit before the restructuring, taken from commit 7c42f35, with the module renamed
-module rrb_context_plain (
+module rrb_context (
   input  logic         clk,
   input  logic         rst,
   input  logic         scan_en,
