@@ -229,6 +229,97 @@ for {set round 0} {$round < 2} {incr round} {
   }
   estimate_parasitics -placement
 }
+
+# Port budgets count from the mean clock arrival, and a port register may
+# stand at most 5% of the period (62.5 ps) from it. The branches to the far
+# north-east corner arrive 80 ps after the mean, and the descriptor output
+# registers stand there. Port registers more than 40 ps late move to a
+# copy of their leaf driver placed among them and fed from the first net up
+# the same branch whose driver output comes 30 ps (about the copy's own
+# delay) before the mean.
+set port_late 40.0
+set copy_delay 30.0
+proc driver_arrival {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+    }
+  }
+  return ""
+}
+set mean [mean_register_arrival clk]
+set port_registers [concat \
+  [get_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells] \
+  [get_fanin -to [all_outputs] -startpoints_only -only_cells]]
+set late [dict create]
+foreach cell [lsort -unique $port_registers] {
+  set inst [$block findInst [get_full_name $cell]]
+  if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set clock_iterm [$inst findITerm CLK]
+  if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL" || ![ungated_leaf [$clock_iterm getNet] clk]} {
+    continue
+  }
+  if {[get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise] - $mean > $port_late} {
+    dict lappend late [[$clock_iterm getNet] getName] $clock_iterm
+  }
+}
+set index 0
+dict for {name iterms} $late {
+  set leaf [$block findNet $name]
+  set source ""
+  set net $leaf
+  for {set level 0} {$level < 8} {incr level} {
+    set net [feeding_net $net]
+    if {$net eq ""} {
+      break
+    }
+    set arrival [driver_arrival $net]
+    if {$arrival ne "" && $arrival <= $mean - $copy_delay} {
+      set source $net
+      break
+    }
+  }
+  if {$source eq ""} {
+    continue
+  }
+  foreach driver [$leaf getITerms] {
+    if {[$driver isOutputSignal]} {
+      break
+    }
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set copy [odb::dbInst_create $block [[$driver getInst] getMaster] "clkbuf_port_$index"]
+  set copy_net [odb::dbNet_create $block "clknet_port_$index"]
+  $copy_net setSigType CLOCK
+  $copy setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+  $copy setPlacementStatus PLACED
+  foreach pin [$copy getITerms] {
+    if {[$pin isInputSignal]} {
+      $pin connect $source
+    } elseif {[$pin isOutputSignal]} {
+      $pin connect $copy_net
+    }
+  }
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  puts "[llength $iterms] late port registers of $name onto [$copy getName], fed from [$source getName]"
+  incr index
+}
+if {$index} {
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+}
 report_clock_latency -clock clk
 repair_timing_helper
 detailed_placement
