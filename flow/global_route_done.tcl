@@ -9,7 +9,7 @@
 # held back, one or two edges over the banks' pin edges stayed a track over
 # on every netlist tried, so the pass keeps no M6 in reserve. Where edges
 # still stay over, a second and a third pass open M4 to M7 and then a tenth
-# more of M2 and M3. The detailed router closed with each of them.
+# more of M2 and M3. The detailed router closed after the first two.
 set block [ord::get_db_block]
 set openings {{M6 0.0} {M4-M7 0.0} {M2-M3 0.10}}
 foreach opening $openings {
