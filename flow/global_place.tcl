@@ -37,10 +37,12 @@ if {[llength $files]} {
 
 # The readout gather leaves the bank row at the bottom of the channel of the
 # two pairs beside the center cluster, and turns toward the center in the
-# south band with the completion queues beside it. The band below those
-# channels is held at a lower density, so the turn finds free tracks.
-set gather_density 15
-set gather_half_width [expr {30 * [$block getDbUnitsPerMicron]}]
+# south band with the completion queues beside it; the registered write
+# data enters the same channels from the north band. The bands below and
+# above those channels are held at a lower density, so the turns find free
+# tracks.
+set gather_density 10
+set gather_half_width [expr {40 * [$block getDbUnitsPerMicron]}]
 set core [$block getCoreArea]
 set banks {}
 foreach inst [$block getInsts] {
@@ -52,9 +54,11 @@ set center_x [expr {([$core xMin] + [$core xMax]) / 2}]
 set west_edge ""
 set east_edge ""
 set bank_bottom ""
+set bank_top ""
 foreach bank $banks {
   set box [$bank getBBox]
   set bank_bottom [$box yMin]
+  set bank_top [$box yMax]
   if {[$box xMax] < $center_x && ($west_edge eq "" || [$box xMax] > $west_edge)} {
     set west_edge [$box xMax]
   }
@@ -67,12 +71,14 @@ if {[llength $banks]} {
   # the channel of a pair lies one bank width inside its edge toward the center
   set bank_width [[[lindex $banks 0] getMaster] getWidth]
   foreach channel [list [expr {$west_edge - $bank_width}] [expr {$east_edge + $bank_width}]] {
-    set blockage [odb::dbBlockage_create $block \
-      [expr {$channel - $gather_half_width}] [$core yMin] \
-      [expr {$channel + $gather_half_width}] $bank_bottom]
-    $blockage setSoft
-    $blockage setMaxDensity $gather_density
-    lappend ::gather_blockages $blockage
+    foreach {low high} [list [$core yMin] $bank_bottom $bank_top [$core yMax]] {
+      set blockage [odb::dbBlockage_create $block \
+        [expr {$channel - $gather_half_width}] $low \
+        [expr {$channel + $gather_half_width}] $high]
+      $blockage setSoft
+      $blockage setMaxDensity $gather_density
+      lappend ::gather_blockages $blockage
+    }
   }
-  puts "gather exits held at $gather_density% density"
+  puts "gather and write exits held at $gather_density% density"
 }

@@ -11,7 +11,7 @@
 # still stay over, a second and a third pass open M4 to M7 and then a tenth
 # more of M2 and M3. The detailed router closed after the first two.
 set block [ord::get_db_block]
-set openings {{M6 0.0} {M4-M7 0.0} {M2-M3 0.10}}
+set openings {{M6 0.0} {M4-M7 0.0} {M2-M3 0.10} {M2-M3 0.05}}
 foreach opening $openings {
   set markers [$block findMarkerCategory "Global route"]
   if {$markers ne "NULL"} {
