@@ -255,6 +255,10 @@ No run on the design finds an error.
      - murphi_link_retry
      - 46,813
 
+Every test case in the table is replayed on the RTL as a directed section of a testbench run
+(Testbench, Murphi counterexamples), and the design gives the reference model's outcome in
+each of them.
+
 The two key-match variants show that the key match of Decision item 2 needs both conditions: the
 context taken from a slot ahead must still be valid in C2, and a match with the slot two ahead must
 give way when the slot one ahead allocated the same context. Without either, a late copy of a

@@ -43,6 +43,7 @@ OP_END = 0x1F
 OP_BUBBLES = 0x20
 OP_EXPECT_RISE = 0x21
 OP_AHB_AT = 0x22
+OP_DMA_HOLD = 0x23
 
 # flags of OP_META
 META_MEASURE_META = 0x02
@@ -348,6 +349,43 @@ class CaseWriter:
         if self.pending:
             self.wait_read(self.pending[-1][0])
 
+    def read_held(self, record, delay, slots, free_before):
+        """Readout whose last beat the bench holds until `delay` cycles after
+        the handshake of the first of `slots`.  The slots are metadata words
+        (dicts of meta() arguments) sent once the last beat is offered; the
+        context is freed in the model before slot `free_before`, as the
+        slot timing fixes it.  Returns the outcome of each slot."""
+        self.sync_reads()
+        self.op(OP_READ, a1=record)
+        self.read_done.add(record)
+        self.op(OP_DMA_HOLD, a1=2, a2=delay, a3=0)
+        outcomes = []
+        for number, slot in enumerate(slots):
+            if number == free_before:
+                self.free_timed(record)
+            outcomes.append(self.meta(**slot))
+        if free_before >= len(slots):
+            self.free_timed(record)
+        self.op(OP_WAIT_READ, a1=record)
+        return outcomes
+
+    def free_timed(self, record):
+        """The model's free of a readout sent with read_timed or read_held."""
+        if self.model.readout(self.records[record]["handle"]) is None:
+            raise CaseError("%s: held readout cannot be read" % self.name)
+
+    def hold_request(self, delay):
+        """The next readout request is sent exactly `delay` cycles after the
+        handshake of the next metadata word."""
+        self.op(OP_DMA_HOLD, a1=1, a2=delay, a3=0)
+
+    def read_timed(self, record):
+        """Readout whose timing the case fixes with hold_request; the case
+        calls free_timed where the free falls among its packets."""
+        self.sync_reads()
+        self.op(OP_READ, a1=record)
+        self.read_done.add(record)
+
     def read_raw(self, handle):
         if self.model.readout(handle) is not None:
             raise CaseError("%s: raw handle %08x would stream" % (self.name, handle))
@@ -377,8 +415,12 @@ class CaseWriter:
         self.op(OP_EXPECT_RISE, a1=meta_edge, a2=request_edge)
 
     def mark(self, label):
-        text = label.encode()[:16].ljust(16, b" ")
-        self.op(OP_MARK, data=int.from_bytes(text, "big"))
+        text = label.encode()
+        text = text.ljust(max(16, -(-len(text) // 16) * 16), b" ")
+        parts = [text[start:start + 16] for start in range(0, len(text), 16)]
+        for number, part in enumerate(parts):
+            more = int(number < len(parts) - 1)
+            self.op(OP_MARK, flags=more, data=int.from_bytes(part, "big"))
 
     def wait_desc(self, record):
         self.op(OP_WAIT_DESC, a1=record)

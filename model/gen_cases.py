@@ -16,11 +16,11 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from case_writer import (  # noqa: E402
     AHB_ALLOW_ERROR, AHB_EXPECT_ERROR, AHB_NO_CHECK, AHB_NO_WAIT, META_MEASURE_META,
     META_MEASURE_PAY, OP_AHB_READ, OP_AHB_SYNC, OP_AHB_WRITE, OP_COUNT_ACCEPTED, OP_DMA_SYNC,
-    OP_EXPECT_READY, OP_READ_RAW, OP_REPORT, CaseError, CaseWriter,
+    OP_EXPECT_READY, OP_READ_RAW, OP_REPORT, OP_WAIT_READ, CaseError, CaseWriter,
 )
 from rrb_model import (  # noqa: E402
     ADDR_CREDITS, ADDR_CTRL, ADDR_STATUS, ADDR_STEER, ADDR_THRESH, COUNTERS, CQ_DEPTH, RESET_THRESH,
-    packet_count, packet_length,
+    packet_count, packet_length, set_index, steer_index,
 )
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -339,6 +339,8 @@ def packet_rules(w):
     w.quiet()
     w.check_counters()
 
+    murphi_messages_readout(w)
+
 
 # pipeline hazards
 
@@ -493,6 +495,340 @@ def pipeline_hazards(w):
     w.quiet()
     w.check_counters()
 
+    murphi_pipeline(w)
+
+
+# Murphi counterexamples.  Keys A, B and C share ID-table set 0x01, and each
+# section starts from a core reset, so that contexts, generations and
+# segments are numbered as in the traces (tests/cases/murphi_*.txt).
+
+MURPHI_A = (0x000001, 0)
+MURPHI_B = (0x000080, 0)
+MURPHI_C = (0x004081, 0)
+MURPHI_LEN = 288
+
+
+def murphi_start(w, name):
+    w.mark(name)
+    w.restart()
+    for conn, call in (MURPHI_A, MURPHI_B, MURPHI_C):
+        w.keys.add(conn | call << 24)
+        index = steer_index(conn)
+        if w.model.steer[index] is None:
+            w.write(ADDR_STEER + 4 * index, index % 16)
+
+
+def murphi_slot(key, index, msg_len=MURPHI_LEN, **options):
+    return dict(conn=key[0], call=key[1], index=index, msg_len=msg_len, **options)
+
+
+def murphi_send(w, key, index, msg_len=MURPHI_LEN, **options):
+    return w.meta(key[0], key[1], index, msg_len, **options)
+
+
+def murphi_context(w, key, number, generation=None):
+    """The case's expectation of the context that holds a key."""
+    found = w.model.find(key[0] | key[1] << 24)
+    if found != number or (generation is not None and w.model.ctx[number].gen != generation):
+        raise CaseError("%06x:%08x is in context %r, the Murphi case wants 0x%02x"
+                        % (key[0], key[1], found, number))
+
+
+def murphi_record(w, record, context, generation, tail):
+    desc = w.records[record]["desc"]
+    if (desc & 0xFF, desc >> 8 & 3, desc >> 10 & 0xFF) != (context, generation, tail):
+        raise CaseError("descriptor %016x differs from the Murphi case" % desc)
+
+
+def murphi_end(w, counters):
+    w.quiet()
+    for name, value in counters.items():
+        if w.model.counters[name] != value:
+            raise CaseError("%s is %d, the Murphi case wants %d"
+                            % (name, w.model.counters[name], value))
+    w.check_counters()
+
+
+def murphi_pipeline(w):
+    """Forwards, key compares, stale-tag cancel and link retry of the
+    pipeline model, replayed cycle by cycle."""
+    A, B = MURPHI_A, MURPHI_B
+
+    # second packet one slot behind; a duplicate copy between; a second new
+    # key of the set one slot behind
+    murphi_start(w, "murphi_distance_1")
+    murphi_send(w, A, 0, expect="admit")
+    _, record = murphi_send(w, A, 1, expect="complete")
+    murphi_record(w, record, 0x01, 0, 1)
+    w.read(record)
+    murphi_end(w, dict(duplicate=0, refused_seg=0, refused_set=0, completed=1))
+    w.restart()
+    murphi_send(w, A, 0, expect="admit")
+    murphi_send(w, A, 0, expect="duplicate")
+    _, record = murphi_send(w, A, 1, expect="complete")
+    w.read(record)
+    murphi_end(w, dict(duplicate=1, completed=1))
+    w.restart()
+    murphi_send(w, A, 0, expect="admit")
+    murphi_send(w, B, 0, expect="admit")
+    murphi_context(w, A, 0x01)
+    murphi_context(w, B, 0x81)
+    _, first = murphi_send(w, B, 1, expect="complete")
+    _, second = murphi_send(w, A, 1, expect="complete")
+    w.read(first)
+    w.read(second)
+    murphi_end(w, dict(duplicate=0, completed=2))
+
+    # second packet two and three slots behind
+    for distance in (2, 3):
+        murphi_start(w, "murphi_distance_%d" % distance)
+        murphi_send(w, A, 0, expect="admit")
+        _, record = murphi_send(w, A, 1, gap=distance - 1, expect="complete")
+        murphi_record(w, record, 0x01, 0, 1)
+        w.read(record)
+        murphi_end(w, dict(duplicate=0, completed=1))
+
+    # distance 1 ahead of distance 2: the trace's two-packet message with a
+    # duplicate, and a three-packet message where the priority decides
+    murphi_start(w, "murphi_forward_priority")
+    murphi_send(w, A, 0, expect="admit")
+    _, record = murphi_send(w, A, 1, expect="complete")
+    murphi_send(w, A, 0, expect="duplicate")
+    murphi_record(w, record, 0x01, 0, 1)
+    w.read(record)
+    murphi_end(w, dict(duplicate=1, completed=1))
+    w.restart()
+    murphi_send(w, A, 0, msg_len=544, expect="admit")
+    murphi_send(w, A, 1, msg_len=544, expect="admit")
+    _, record = murphi_send(w, A, 2, msg_len=544, expect="complete")
+    murphi_record(w, record, 0x01, 0, 2)
+    w.read(record)
+    murphi_end(w, dict(duplicate=0, completed=1))
+
+    # the readout's last beat is held so that it is taken in cycle L, and the
+    # context is freed in cycle L+1; the slots at L-2, L-1 and L count from
+    # the first of them
+    murphi_start(w, "murphi_key_match_cancel")
+    murphi_send(w, A, 0, expect="admit")
+    _, record = murphi_send(w, A, 1, expect="complete")
+    outcomes = w.read_held(record, 2, [murphi_slot(A, 0), murphi_slot(B, 0), murphi_slot(A, 0)],
+                           free_before=1)
+    if [outcome for outcome, _ in outcomes] != ["duplicate", "admit", "admit"]:
+        raise CaseError("murphi_key_match_cancel gives %r" % outcomes)
+    murphi_context(w, B, 0x01, 1)
+    murphi_context(w, A, 0x81, 0)
+    _, first = murphi_send(w, B, 1, expect="complete")
+    _, second = murphi_send(w, A, 1, expect="complete")
+    murphi_record(w, first, 0x01, 1, 4)
+    murphi_record(w, second, 0x81, 0, 5)
+    w.read(first)
+    w.read(second)
+    murphi_end(w, dict(duplicate=1, refused_seg=0, refused_set=0, completed=3))
+
+    murphi_start(w, "murphi_key_match_valid")
+    murphi_send(w, A, 0, expect="admit")
+    _, record = murphi_send(w, A, 1, expect="complete")
+    outcomes = w.read_held(record, 2, [murphi_slot(A, 0), murphi_slot(A, 0, gap=1)],
+                           free_before=1)
+    if [outcome for outcome, _ in outcomes] != ["duplicate", "admit"]:
+        raise CaseError("murphi_key_match_valid gives %r" % outcomes)
+    murphi_context(w, A, 0x01, 1)
+    _, record = murphi_send(w, A, 1, expect="complete")
+    murphi_record(w, record, 0x01, 1, 3)
+    w.read(record)
+    murphi_end(w, dict(duplicate=1, completed=2))
+
+    # the trace has a bubble at L-2; a single-beat message of set 0x02 takes
+    # it here, because the held beat counts from a handshake
+    murphi_start(w, "murphi_stale_tag")
+    murphi_send(w, A, 0, expect="admit")
+    _, record = murphi_send(w, A, 1, expect="complete")
+    filler = w.new_key(0x02)
+    slots = [dict(conn=filler[0], call=filler[1], index=0, msg_len=32),
+             murphi_slot(B, 0), murphi_slot(A, 0)]
+    outcomes = w.read_held(record, 2, slots, free_before=1)
+    if [outcome for outcome, _ in outcomes] != ["complete", "admit", "admit"]:
+        raise CaseError("murphi_stale_tag gives %r" % outcomes)
+    murphi_context(w, B, 0x01, 1)
+    murphi_context(w, A, 0x81, 0)
+    _, first = murphi_send(w, B, 1, expect="complete")
+    _, second = murphi_send(w, A, 1, expect="complete")
+    w.read(outcomes[0][1])
+    w.read(first)
+    w.read(second)
+    murphi_end(w, dict(duplicate=0, refused_seg=0, refused_set=0, completed=4))
+
+    # B idx 0 handshaken 3 cycles before to 8 cycles after the readout
+    # request of A, which is sent 10 cycles after A idx 1; B's segment 2
+    # shares link word 0 with A's segments 0 and 1
+    for offset in range(-3, 9):
+        murphi_start(w, "murphi_link_retry %d" % offset)
+        murphi_send(w, A, 0, expect="admit")
+        w.hold_request(10)
+        _, record = murphi_send(w, A, 1, expect="complete")
+        w.read_timed(record)
+        murphi_send(w, B, 0, gap=offset + 9, expect="admit")
+        murphi_context(w, B, 0x81, 0)
+        w.free_timed(record)
+        w.op(OP_WAIT_READ, a1=record)
+        murphi_end(w, dict(completed=1))
+    w.restart()
+
+
+def murphi_messages_readout(w):
+    """Readout handles of the message model: a request repeated after its
+    context was reused, up to the third reuse."""
+    A, B = MURPHI_A, MURPHI_B
+
+    murphi_start(w, "murphi_readout_generation")
+    old, _ = w.message(A[0], A[1], MURPHI_LEN, expect="admit|complete")
+    murphi_record(w, old, 0x01, 0, 1)
+    w.read(old)
+    w.wait_read(old)
+    record, _ = w.message(B[0], B[1], MURPHI_LEN, expect="admit|complete")
+    murphi_record(w, record, 0x01, 1, 3)
+    w.read_raw(w.records[old]["handle"])
+    w.read(record)
+    murphi_end(w, dict(read_error=1, completed=2))
+
+    murphi_start(w, "murphi_repeat_limit")
+    old, _ = w.message(A[0], A[1], MURPHI_LEN, expect="admit|complete")
+    w.read(old)
+    w.wait_read(old)
+    for reuse in (1, 2, 3):
+        key = B if reuse % 2 else A
+        record, _ = w.message(key[0], key[1], MURPHI_LEN, expect="admit|complete")
+        if w.records[record]["desc"] & 0x3FF != 0x01 | reuse << 8:
+            raise CaseError("murphi_repeat_limit: reuse %d not in context 0x01" % reuse)
+        w.read_raw(w.records[old]["handle"])
+        w.read(record)
+        w.wait_read(record)
+    murphi_end(w, dict(read_error=3, completed=4))
+    w.restart()
+
+
+def murphi_landing(w):
+    """Readout requested before any beat of the message has arrived."""
+    A = MURPHI_A
+    murphi_start(w, "murphi_free_before_landed")
+    w.pay_mode(0)
+    record, _ = w.message(A[0], A[1], MURPHI_LEN, expect="admit|complete")
+    murphi_record(w, record, 0x01, 0, 1)
+    w.read(record)
+    w.wait(60)
+    w.pay_mode(100)
+    w.wait_read(record)
+    later = w.new_key(0x02)
+    other, _ = w.message(later[0], later[1], MURPHI_LEN, expect="admit|complete")
+    w.read(other)
+    murphi_end(w, dict(completed=2))
+    w.restart()
+
+
+def murphi_reclaims(w):
+    """Threshold cap, admission at threshold 0, and reclaims of a message
+    that completes while the reclaim slot is on its way."""
+    A, B, C = MURPHI_A, MURPHI_B, MURPHI_C
+
+    # the largest message alone at the threshold's cap
+    murphi_start(w, "murphi_threshold_limit")
+    w.write(ADDR_THRESH, 0xFFFF)
+    record, _ = w.message(A[0], A[1], 4096, expect="admit|complete")
+    if w.must_settle:
+        raise CaseError("murphi_threshold_limit starts a reclaim")
+    w.read(record)
+    murphi_end(w, dict(reclaim=0, refused_seg=0, completed=1))
+    w.write(ADDR_THRESH, RESET_THRESH)
+
+    # threshold 0 with every segment held by incomplete messages; the
+    # continuing packet of the first message is refused and reclaims the
+    # lowest context of the epoch, which is not its own
+    murphi_start(w, "murphi_admit_empty")
+    w.write(ADDR_THRESH, 0xFF00)
+    first = open_message(w, 60, 4096, range(15))
+    for set_number in range(16, 31):
+        open_message(w, set_number, 4096, range(15))
+    for set_number in range(32, 48):
+        open_message(w, set_number, MURPHI_LEN, [0])
+    w.quiet()
+    if w.model.free_count():
+        raise CaseError("murphi_admit_empty leaves %d segments" % w.model.free_count())
+    w.meta(first[0], first[1], 15, 4096, expect="refused_seg")
+    victims = w.quiet()
+    if victims != [16]:
+        raise CaseError("murphi_admit_empty reclaimed %r" % victims)
+    _, record = w.meta(first[0], first[1], 15, 4096, expect="complete")
+    w.read(record)
+    murphi_end(w, dict(refused_seg=1, reclaim=1, completed=1))
+    w.drain()
+    w.check_counters()
+    w.write(ADDR_THRESH, RESET_THRESH)
+
+    # the free list ran empty, where the model may count a part-filled word
+    # later than the block, so the races below start from a reset
+    w.restart()
+
+    # set-full reclaims with the victim's last packet in the window; the
+    # reclaim slot falls before or after it, one set of expectations each
+    window_size = 10
+
+    def window_with(victim, index, msg_len, position, avoid):
+        packets = []
+        for slot in range(window_size):
+            if slot == position:
+                packets.append(dict(conn=victim[0], call=victim[1], index=index, msg_len=msg_len))
+            else:
+                while True:
+                    other = w.rng.randrange(128)
+                    if other not in avoid:
+                        break
+                conn, call = w.new_key(other)
+                packets.append(dict(conn=conn, call=call, index=0, msg_len=32))
+        return packets
+
+    def suffix(position):
+        w.mark("alternative %d" % position)
+        w.quiet()
+        w.check_counters()
+        w.drain()
+        w.count_probe()
+        w.check_counters()
+        w.restart()
+
+    # the victim, one epoch older than the other way, is chosen while
+    # incomplete; its completing packet is the first to follow the trigger
+    # that can come ahead of the reclaim slot
+    for position in range(2, window_size):
+        w.mark("murphi_reclaim_check %d" % position)
+        victim = open_message(w, 33, MURPHI_LEN, [0])
+        age(w, 63, avoid=[33])
+        open_message(w, 33, 600, [0])
+        w.quiet()
+        trigger = w.new_key(33)
+        window = window_with(victim, 1, MURPHI_LEN, position, [33])
+        w.race(dict(conn=trigger[0], call=trigger[1], index=0, msg_len=32), window, suffix)
+
+    # C and A fill set 0x01 and B's refusal reclaims C, the older; B then
+    # takes way 0 and C's late copy, refused, selects A, whose second packet
+    # is in the window
+    for position in range(2, window_size):
+        murphi_start(w, "murphi_reclaim_after_completion %d" % position)
+        murphi_send(w, C, 0, expect="admit")
+        age(w, 63, avoid=[1])
+        murphi_send(w, A, 0, expect="admit")
+        age(w, 64, avoid=[1])
+        murphi_context(w, C, 0x01)
+        murphi_context(w, A, 0x81)
+        murphi_send(w, B, 0, expect="refused_set")
+        victims = w.quiet()
+        if victims != [0x01]:
+            raise CaseError("murphi_reclaim_after_completion: first reclaim took %r" % victims)
+        murphi_send(w, B, 0, expect="admit")
+        murphi_context(w, B, 0x01)
+        w.quiet()
+        window = window_with(A, 1, MURPHI_LEN, position, [1])
+        w.race(murphi_slot(C, 0), window, suffix)
+
 
 # payload skew
 
@@ -568,6 +904,8 @@ def payload_skew(w):
     w.write(ADDR_THRESH, RESET_THRESH)
     w.quiet()
     w.check_counters()
+
+    murphi_landing(w)
 
 
 # stalled cores
@@ -1094,6 +1432,8 @@ def reclaim_race(w):
             set_number, victim, trigger = setup(packets_before)
             window = window_with(set_number, victim, index, position)
             w.race(dict(conn=trigger[0], call=trigger[1], index=0, msg_len=32), window, suffix)
+
+    murphi_reclaims(w)
 
 
 

@@ -132,6 +132,8 @@ module rrb_tb_dma (
       offered   = 0;
       state     = 0;
       read_busy = 0;
+      hold_kind = 0;
+      dma_holding = 0;
       expected.delete();
     end else begin
       // a beat that was offered and not taken stays as it was
@@ -174,8 +176,10 @@ module rrb_tb_dma (
         item = read_queue[0];
         if (!item.raw && rec_dead(item.record)) begin
           void'(read_queue.pop_front());
-        end else if (barrier_passed(item.barrier) && (item.raw || received[item.record])) begin
+        end else if (barrier_passed(item.barrier) && (item.raw || received[item.record])
+                     && (hold_kind != 1 || hold_due())) begin
           void'(read_queue.pop_front());
+          if (hold_kind == 1) hold_kind = 0;
           if (!item.raw) item.handle = rec_desc(item.record)[29:0];
           current = item;
           build_expected(item);
@@ -189,7 +193,14 @@ module rrb_tb_dma (
         end
       end
 
-      rd_ready <= dma_percent >= 100 || int'(next_random() % 100) < dma_percent;
+      // the last beat waits while a hold is set
+      dma_holding = hold_kind == 2 && read_busy && expected.size() == 1 && rd_valid === 1'b1;
+      if (hold_kind == 2 && read_busy && expected.size() == 1) begin
+        rd_ready <= hold_due();
+        if (hold_due()) hold_kind = 0;
+      end else begin
+        rd_ready <= dma_percent >= 100 || int'(next_random() % 100) < dma_percent;
+      end
     end
   end
 

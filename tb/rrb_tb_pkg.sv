@@ -35,6 +35,7 @@ package rrb_tb_pkg;
   localparam logic [7:0] OP_BUBBLES        = 8'h20;
   localparam logic [7:0] OP_EXPECT_RISE    = 8'h21;
   localparam logic [7:0] OP_AHB_AT         = 8'h22;
+  localparam logic [7:0] OP_DMA_HOLD       = 8'h23;
 
   localparam int OPS_MAX     = 65536;
   localparam int RECORDS_MAX = 16384;
@@ -172,6 +173,14 @@ package rrb_tb_pkg;
   bit  read_busy = 0;
   int  dma_percent = 100;
 
+  // a held readout: the next request (kind 1) or the last beat of the
+  // current one (kind 2) is taken exactly hold_delay cycles after the
+  // handshake of metadata word hold_anchor
+  int  hold_kind = 0;
+  int  hold_delay = 0;
+  int  hold_anchor = 0;
+  bit  dma_holding = 0;
+
   // queue manager
   int  credit_count [16];
   int  credit_limit [16];
@@ -246,6 +255,11 @@ package rrb_tb_pkg;
     race = rec_race(number);
     if (race != 0 && race_alt[race] >= 0 && race_alt[race] != rec_alt(number)) return 1;
     return 0;
+  endfunction
+
+  function automatic bit hold_due();
+    if (!meta_accepted_at.exists(hold_anchor)) return 0;
+    return cycle >= meta_accepted_at[hold_anchor] + hold_delay - 1;
   endfunction
 
   function automatic bit rec_open(int number);

@@ -18,6 +18,7 @@ module rrb_tb_sequencer (
   int    op_count;
   int    pending_race = 0;
   int    pending_race_left = 0;
+  string mark_text = "";
 
   // waits
 
@@ -373,7 +374,29 @@ module rrb_tb_sequencer (
         wait_clk(a1);
       end
 
-      OP_MARK: note($sformatf("op %0d: %s", pc, string'(data)));
+      OP_MARK: begin
+        mark_text = {mark_text, string'(data)};
+        if ((flags & 1) == 0) begin
+          note($sformatf("op %0d: %s", pc, mark_text));
+          mark_text = "";
+        end
+      end
+
+      OP_DMA_HOLD: begin
+        int waited;
+        hold_kind = a1;
+        hold_delay = a2;
+        hold_anchor = meta_pushed + a3;
+        waited = 0;
+        while (a1 == 2 && !dma_holding) begin
+          @(posedge clk);
+          waited++;
+          if (waited > WAIT_LIMIT) begin
+            fail($sformatf("op %0d: the last readout beat is never offered", pc));
+            finish_run();
+          end
+        end
+      end
 
       OP_BUBBLES: begin
         if (a1 == 0) begin
