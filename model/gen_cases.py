@@ -658,6 +658,25 @@ def murphi_pipeline(w):
     w.read(second)
     murphi_end(w, dict(duplicate=0, refused_seg=0, refused_set=0, completed=4))
 
+    # the same with A idx 0 two slots behind B idx 0, where B's C3 meets its C1
+    w.restart()
+    murphi_send(w, A, 0, expect="admit")
+    _, record = murphi_send(w, A, 1, expect="complete")
+    filler = w.new_key(0x02)
+    slots = [dict(conn=filler[0], call=filler[1], index=0, msg_len=32),
+             murphi_slot(B, 0), murphi_slot(A, 0, gap=1)]
+    outcomes = w.read_held(record, 2, slots, free_before=1)
+    if [outcome for outcome, _ in outcomes] != ["complete", "admit", "admit"]:
+        raise CaseError("murphi_stale_tag gives %r" % outcomes)
+    murphi_context(w, B, 0x01, 1)
+    murphi_context(w, A, 0x81, 0)
+    _, first = murphi_send(w, B, 1, expect="complete")
+    _, second = murphi_send(w, A, 1, expect="complete")
+    w.read(outcomes[0][1])
+    w.read(first)
+    w.read(second)
+    murphi_end(w, dict(duplicate=0, refused_seg=0, refused_set=0, completed=4))
+
     # B idx 0 handshaken 3 cycles before to 8 cycles after the readout
     # request of A, which is sent 10 cycles after A idx 1; B's segment 2
     # shares link word 0 with A's segments 0 and 1
