@@ -172,15 +172,18 @@ Findings on the plan
      - The central gather brings 1,024 read nets per side into a band of 21 um.
      - minor
      - The gather is an AND-OR chain, pair by pair toward the centre.
-     - trial global route of the first placement (run record First placement, Congestion)
-     - fails, 8,252 tracks of overflow, worst at the first bank pair east of the centre
+     - global route (run records First placement, Congestion, and Routing)
+     - passes: the first placement's trial route overflowed 8,252 tracks, the routed block has
+       none after the gather exits were held at a lower density (Routing)
    * - R18
      - A clock gate test enable on ``scan_mode`` leaves the gating enables untested in capture,
        and a shift drives the macro enables and overwrites the steering table.
      - minor
      - The test enable is on ``scan_en``, and ``scan_en`` holds every macro enable off.
-     - scan shift simulation, which checks the steering table after the shift
-     - not run yet, the simulation is not written
+     - scan shift simulation (``make scan-shift``), which checks the steering table and every
+       memory after the shift
+     - passes on the placed netlist: eight chains shifted, no memory word changed, steering
+       entries read back
    * - R19
      - The victim is the oldest message only to within one epoch.
      - minor
