@@ -106,5 +106,17 @@ set async_resets [get_ports {rst_n hrst_n}]
 # drive the domain resets directly), so they get a bound of one period of
 # the faster clock instead of a port delay.
 set_max_delay $crossing_bound -ignore_clock_latency -from $async_resets
-# reset inputs have no clock, so no hold check
-set_false_path -hold -from $async_resets
+# reset inputs have no clock in mission mode, so no hold check there
+if {!$test_mode} {
+  set_false_path -hold -from $async_resets
+}
+
+# In shift mode the reset pins drive the domain resets directly, with the
+# synchronizers bypassed, so the tester's resets are also timed as inputs
+# of the test clocks, with their hold checks.
+if {$test_mode} {
+  set_input_delay {*}$core_edge -max $scan_budget [get_ports rst_n]
+  set_input_delay {*}$core_edge -min 0 [get_ports rst_n]
+  set_input_delay {*}$fabric_edge -max $fabric_scan_budget [get_ports hrst_n]
+  set_input_delay {*}$fabric_edge -min 0 [get_ports hrst_n]
+}
