@@ -1,23 +1,30 @@
 Runs
-====
+=====
 
-Figures at the slow corner under ideal clocks, with wires estimated from the
-placement; hold at the fast corner. Overflow is that of a trial global route
-of the placement. Area is the placed cell and macro area.
+Setup (WNS, TNS) is at the slow corner and hold at the fast corner. Up to
+detailed placement the clocks are ideal and the wires estimated from the
+placement; after the clock tree the clocks are propagated, at global route
+the wires come from the global routes, and after detailed routing from
+extraction. Overflow is that of global routing (a trial route before the
+clock tree), in tracks, after its repairs. DRC counts the detailed router's
+violations. Area is the cell and macro area. The commit is that of the
+flow, with the netlist of the RTL named in the record.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 14 10 10 10 14 8 12
+   :widths: 22 10 14 9 9 9 11 7 10
 
    * - Run
+     - Commit
      - Stage
      - WNS (ps)
      - TNS (ps)
      - Hold (ps)
-     - Overflow (tracks)
+     - Overflow
      - DRC
      - Area (um2)
    * - ``first_placement``, first RTL
+     - 0b26599
      - detailed placement
      - -19.7
      - -31.4
@@ -26,6 +33,7 @@ of the placement. Area is the placed cell and macro area.
      - not run
      - 32,033
    * - ``first_placement``, second RTL
+     - 0b26599
      - detailed placement
      - -63.7
      - -281.2
@@ -33,3 +41,88 @@ of the placement. Area is the placed cell and macro area.
      - 8,252
      - not run
      - 32,083
+   * - ``routing``: density 0.50
+     - 0b26599
+     - global route
+     - +53.4
+     - 0
+     - +12.4
+     - 11,470
+     - not run
+     - 33,037
+   * - ``routing``: density 0.35
+     - 1c624f6 (part)
+     - global route
+     - +68.3
+     - 0
+     - +15.1
+     - 3,444
+     - not run
+     - 33,625
+   * - ``routing``: router's own layer adjustments
+     - 1c624f6 (part)
+     - global route
+     - +29.0
+     - 0
+     - +15.2
+     - 415
+     - not run
+     - 33,617
+   * - ``routing``: gather exits at 25%
+     - 1c624f6 (part)
+     - global route
+     - +31.9
+     - 0
+     - +15.1
+     - 202
+     - not run
+     - 33,792
+   * - ``routing``: gather exits at 15%, last full pass
+     - 1c624f6 (part)
+     - detailed route
+     - +28.0
+     - 0
+     - +15.1
+     - 0
+     - 755
+     - 33,399
+   * - ``routing``: M5 off the pin columns
+     - 1c624f6
+     - routed ECO
+     - +50.7
+     - 0
+     - +13.9
+     - 0
+     - 0
+     - 33,278
+   * - ``signoff_first``: clean build
+     - 8039148
+     - GDS
+     - +57.4
+     - 0
+     - +14.6
+     - 0
+     - 0
+     - 33,962
+   * - ``signoff_first``: clean build, newer RTL
+     - ebc28bd
+     - global route
+     - not reached
+     -
+     -
+     - 2
+     - not run
+     - 34,278
+   * - ``signoff_first``: all of M6 in the last pass
+     - 866d412
+     - GDS, sign-off
+     - +34.2
+     - 0
+     - +13.1
+     - 0
+     - 0
+     - 34,485
+
+The records are ``first_placement.rst``, ``clock_tree.rst`` (clock trees
+of all these runs), ``routing.rst`` and ``signoff_first.rst``. The routed
+block is drawn in ``rrb_routed.png`` (``make routed-picture``).

@@ -108,3 +108,40 @@ what = "constant_output"
 names = ["dma_rd_offset[0]", "dma_rd_offset[1]", "dma_rd_offset[2]", "dma_rd_offset[3]", "dma_rd_offset[4]",
   "qm_desc_data[54]", "qm_desc_data[55]", "qm_desc_data[56]", "qm_desc_data[57]", "qm_desc_data[58]", "qm_desc_data[59]", "qm_desc_data[60]", "qm_desc_data[61]", "qm_desc_data[62]", "qm_desc_data[63]"]
 reason = "dma_rd_offset is a multiple of 32 and qm_desc_data[63:54] is zero by the descriptor format"
+
+# Crossings between clk and hclk: the settings, counter and steering
+# handshake, the two status flags, and each domain's reset seen by the
+# other.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctrl.u_link.req", "u_ctrl.u_link.ack", "u_ctrl.ready_q", "u_loop.u_alloc.init_done_q"]
+reason = "request and acknowledge of the handshake, and the core-ready and free-list-filled status flags, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctrl.u_link.req_data"]
+to = ["u_ctrl.u_link.cmd_data"]
+reason = "request data held from the request until its acknowledge; captured when the synchronized request arrives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctrl.u_link.ack_data"]
+to = ["u_ctrl.u_link.resp_data"]
+reason = "response data held from the acknowledge until the next request; captured when the synchronized acknowledge arrives"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage1_n", "u_core_reset.stage2_n"]
+reason = "core reset synchronizer: asynchronous assertion, release after two clk edges"
+
+[[crossing]]
+scheme = "reset"
+from = ["hrst_n"]
+to = ["u_fabric_reset.stage1_n", "u_fabric_reset.stage2_n"]
+reason = "fabric reset synchronizer: asynchronous assertion, release after two hclk edges"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.stage2_n", "u_fabric_reset.stage2_n"]
+reason = "each domain's synchronized reset clears the other domain's end of every crossing through a two-flop synchronizer"
