@@ -138,10 +138,20 @@ views: build/final/$(TOP).gds flow/views.tcl
 	  $(PIN) $(PLACE_ROUTE) -exit flow/views.tcl
 	cp build/final/$(TOP).gds $(VIEWS)/$(TOP).gds
 
-# Sign-off of the layout built from this checkout (outside CI). The quick
-# run judges slack and the electrical limits only, between layouts.
+# Sign-off of the layout built from this checkout (outside CI), then the
+# project's own checks on the final layout and netlist: the scan shift, the
+# four-state run, the SLVT share and the floorplan targets. Every part runs
+# even when one before it fails; the target fails if any part did.
+# SIGNOFF_FLAGS may add --record. The quick run judges slack and the
+# electrical limits only, between layouts.
+SIGNOFF_FLAGS ?=
 signoff: build/final/$(TOP).gds
-	$(PIN) signoff run signoff/$(TOP).toml -j $(THREADS)
+	@status=0; \
+	$(PIN) signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory check-final NETLIST=build/final/$(TOP).v || status=1; \
+	$(MAKE) --no-print-directory -k checks NETLIST=build/final/$(TOP).v || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff: a part failed (see above)"; fi; \
+	exit $$status
 
 signoff-quick: build/final/$(TOP).gds
 	$(PIN) signoff run signoff/$(TOP).toml -j $(THREADS) --only slack,electrical --out build/signoff-quick
@@ -167,6 +177,12 @@ flow-ci: build/global/$(TOP).def
 check-floorplan: build/place/$(TOP).def
 	python3 scripts/check_floorplan.py --floorplan build/floorplan/$(TOP).def \
 	  --placed build/place/$(TOP).def --legal --lef $(LEFS)
+
+# the same targets on the final layout
+.PHONY: check-final
+check-final: build/final/$(TOP).gds
+	python3 scripts/check_floorplan.py --floorplan build/floorplan/$(TOP).def \
+	  --placed build/final/$(TOP).def --legal --lef $(LEFS)
 
 # the checks above must reject deliberately bad inputs
 test-flow-checks: build/global/$(TOP).def
