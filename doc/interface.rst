@@ -63,7 +63,8 @@ Ports
      - out
      - 8
      - ``shift`` only
-     - chain i output. 0 in the RTL, before the chains are stitched
+     - chain i output. 0 in the RTL, before the chains are stitched. Once stitched, it shows the
+       chain's last flop in every mode and means something only in shift
 
 .. list-table:: Ingress metadata (north edge)
    :header-rows: 1

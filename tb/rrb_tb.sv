@@ -189,7 +189,9 @@ module rrb_tb;
 
   always @(negedge clk) begin
     if (compare_on) begin
-      compare_port("scan_out", 256'(scan_out), 256'(plain_scan_out));
+      // scan_out is defined in shift only (Interface, Ports): on a
+      // netlist with stitched chains it carries each chain's last flop in
+      // mission mode too, so it is not compared here
       compare_port("ing_meta_ready", 256'(ing_meta_ready), 256'(plain_ing_meta_ready));
       compare_port("ing_pay_ready", 256'(ing_pay_ready), 256'(plain_ing_pay_ready));
       compare_port("dma_req_ready", 256'(dma_req_ready), 256'(plain_dma_req_ready));
