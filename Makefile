@@ -204,7 +204,7 @@ test-python:
 	python3 -m pytest -q tests
 
 bench-ci:
-	signoff run signoff/rrb.toml --only lock,design,bench,mutants --out build/signoff-ci -j $(SIGNOFF_CORES)
+	signoff run signoff/rrb.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci -j $(SIGNOFF_CORES)
 
 # Project checks that sign-off does not make: a scan shift through every
 # chain, a four-state run of the RTL, and the Vt share. NETLIST defaults to
