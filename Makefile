@@ -10,8 +10,8 @@ SDC_SHIFT := constraints/rrb_shift.sdc
 SDC_ALL := $(SDC_FUNC) $(SDC_SHIFT) constraints/rrb_common.sdc
 
 # threads and the cores they are pinned to
-THREADS ?= 6
-CPUS ?= 0-5
+THREADS ?= 8
+CPUS ?= 0-7
 PIN := taskset -c $(CPUS)
 export TMPDIR := /tmp
 

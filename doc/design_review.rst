@@ -152,7 +152,8 @@ Findings on the plan
        cancels. The skew of the port registers against the mean remains, and the clock tree
        bounds it.
      - sign-off port budget and port skew items
-     - not run yet
+     - passes: port skew at SS 52.3 ps (62.5 allowed), output setup +177 ps and output hold
+       +136 ps at SS (sign-off of e6068aa, run record First sign-off)
    * - R15
      - With inputs registered at the pins, C0 is the cycle after the handshake and C6 comes seven
        cycles after it, with no spare cycle.
@@ -167,7 +168,9 @@ Findings on the plan
      - Sparse M7 straps and via arrays, with pitches taken from a drop estimate made before the
        first placement.
      - sign-off static IR drop per rail
-     - not run yet
+     - passes: 1.53% on VDD and 1.50% on VSS (2% allowed), worst at the free-list register
+       file, with the supplies ideal at the M9 pins (sign-off of e6068aa, run record First
+       sign-off)
    * - R17
      - The central gather brings 1,024 read nets per side into a band of 21 um.
      - minor

@@ -82,9 +82,22 @@ Record
      - detailed placement, no repair
      - +82.7
      - ``u_context.c2_valid[1]`` to ``c3_complete``
+   * - Frozen RTL, clean build of the whole flow at eight threads
+     - dc2332a (flow e6068aa)
+     - detailed placement after repair
+     - +3.2
+     - ``u_alloc.free_count_q[6]`` to ``free_count_q[7]`` through the repair's buffers; at the
+       routed layout (final report, SS) +249.9 into C2 and +71.1 out of C2
 
 At c2ec59d the block's worst path was outside the loop: the reclaim unit's
 epoch counts, at -192.4 ps, from ``u_context.c3_set`` through the 256-way
 epoch lookup and an adder chain. At 58a8aab the epoch of a C3 event is looked up in C2 and the
 counts step by separate +1 and -1 enables, and the banks' write and read ports are registered. At
 dc2332a the placed block meets 1.25 ns at SS with +49.3 ps before repair.
+
+The last row's placement ran at eight threads, the earlier ones at six. Its
+global placement differed, and the free count's path, the block's worst,
+came out of repair at +3.2 ps through a chain of its buffers. The routed
+layout has +70.0 ps at SS by sign-off, and the loop's own paths keep more
+than the 50 ps needed for the ECO's compare (+71.1 ps out of C2 and
++249.9 ps into it, by the final report).

@@ -122,7 +122,18 @@ flow, with the netlist of the RTL named in the record.
      - 0
      - 0
      - 34,485
+   * - ``signoff_first``: clean build of the frozen RTL (dc2332a)
+     - e6068aa
+     - GDS, sign-off
+     - +70.0
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - 33,995
 
-The records are ``first_placement.rst``, ``clock_tree.rst`` (clock trees
+The last row's figures are sign-off's (setup at SS, hold at FF, cell area
+9,580.9 and macro area 24,414.5 um2); the rows before it are the flow's own
+reports. The records are ``first_placement.rst``, ``clock_tree.rst`` (clock trees
 of all these runs), ``routing.rst`` and ``signoff_first.rst``. The routed
 block is drawn in ``rrb_routed.png`` (``make routed-picture``).
