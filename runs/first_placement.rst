@@ -101,7 +101,8 @@ strip, so horizontal wires between the bands and the pins run on M6 or in
 the two logic bands.
 
 The placed design drawn with its density map is ``rrb_placed.png``
-(``make picture``).
+(``make picture``); the committed picture is now that of the clean build of
+the frozen RTL (flow of e6068aa), not of these first runs.
 
 Not done
 --------
