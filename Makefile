@@ -174,15 +174,16 @@ flow-ci: build/global/$(TOP).def
 	$(PIN) $(EQUIV_CHECK) build/global/$(TOP).v build/synth/stages build/equiv $(RTL)
 	$(PIN) signoff run signoff/rrb.toml --early build/global/$(TOP).def
 
-check-floorplan: build/place/$(TOP).def
-	python3 scripts/check_floorplan.py --floorplan build/floorplan/$(TOP).def \
-	  --placed build/place/$(TOP).def --legal --lef $(LEFS)
+# the floorplan targets on a legal layout: the placed one, or the final one
+check_legal = python3 scripts/check_floorplan.py --floorplan build/floorplan/$(TOP).def \
+  --placed $(1) --legal --lef $(LEFS)
 
-# the same targets on the final layout
+check-floorplan: build/place/$(TOP).def
+	$(call check_legal,$<)
+
 .PHONY: check-final
 check-final: build/final/$(TOP).gds
-	python3 scripts/check_floorplan.py --floorplan build/floorplan/$(TOP).def \
-	  --placed build/final/$(TOP).def --legal --lef $(LEFS)
+	$(call check_legal,build/final/$(TOP).def)
 
 # the checks above must reject deliberately bad inputs
 test-flow-checks: build/global/$(TOP).def
