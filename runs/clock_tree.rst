@@ -87,7 +87,8 @@ spread; building it without regard to the data paths did not help either,
 so the spread is that of the branches, not skew spent on purpose. Moving
 the late port registers onto higher nets of their branch loaded those nets
 with long wires and upset the whole tree (hold -118 ps at SS), so it was
-taken back. The port skew stays open in ``signoff/pending``.
+taken back. The port skew stayed open then; the later fix in ``post_cts.tcl``
+(``signoff_first.rst``) brought it to 52.3 ps at SS, within the 62.5 ps allowed.
 
 Hold
 ----
