@@ -1,6 +1,8 @@
 kind = "block"
 kit = "asap7"
-cells = 104000
+# ceiling for the size check: twice the estimate of about 39,500 cells,
+# since synthesis settings alone move the count by half
+cells = 79000
 
 [limits]
 ir_drop_pct = 2.0
@@ -68,3 +70,8 @@ min = 800.0
 [[goal]]
 figure = "bench_desc_latency_cycles"
 max = 7
+
+# outline of the frozen RTL at the starting utilization of 52%
+[[goal]]
+figure = "die_area_um2"
+max = 62100
