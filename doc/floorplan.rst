@@ -13,20 +13,40 @@ changes.
 Outline
 -------
 
-The core area is the synthesized cell area plus 24,415 um2 of macros,
-divided by the starting utilization of 0.52. The first full synthesis gives
-5,760 um2 of cells and ties, so
+The outline was derived from the synthesized netlist of the RTL frozen at
+commit dc2332a and is fixed from then on, so that chip integration can hold
+the block's outline while the RTL takes corrections. The cells and macros at
+the floorplan cover 30,931 um2 (24,415 um2 of it macros). At the starting
+utilization of 0.52 and an aspect ratio of 4:1 that asks for 59,483 um2, or
+487.7 um by 121.9 um, which is rounded down to whole sites (0.054 um) and rows
+(0.27 um):
 
-   (5,760 + 24,415) / 0.52 = 58,010 um2,
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
 
-a core of 481.7 um by 120.4 um at an aspect ratio of 4:1, inside a die of
-486.1 um by 124.8 um (a margin of 2.16 um, eight rows). The flow sets
-``CORE_UTILIZATION`` and ``CORE_ASPECT_RATIO``, so the outline follows the
-cell area of each new synthesis. The banks are 84 um tall and centered, which
-leaves a logic band of 18.2 um (67 rows) north and south of them.
+   * - Box
+     - Corners (um)
+     - Size
+   * - Core
+     - (2.160, 2.160) to (489.672, 123.930)
+     - 487.512 um by 121.770 um (9,028 sites, 451 rows), 59,364 um2
+   * - Die
+     - (0, 0) to (491.851, 126.203)
+     - 491.851 um by 126.203 um, 62,073 um2
 
-The scan swap after the floorplan adds 0.073 um2 to each of the 10,876 flops,
-and placement repair adds buffers, so the placed utilization is 55%.
+The core stands 2.16 um (eight rows) inside the die on the west and south
+edges and 2.18 um and 2.27 um inside it on the east and north edges. The flow
+sets ``DIE_AREA`` and ``CORE_AREA`` to these boxes, and the floorplan checks
+fail a layout whose die or rows differ from them. The die is held under the
+specification's limit of 62,100 um2. Utilization is measured against the fixed
+core, so an RTL change after the freeze shows as a change of utilization, which
+the checks hold to 52% within two points. The banks are 84 um tall and
+stand from y = 21.6 um to 105.6 um, which leaves a logic band of 19.4 um
+(72 rows) south of them and 18.3 um (68 rows) north.
+
+The scan swap after the floorplan adds 0.073 um2 to each flop, so the
+utilization read after it is 53.7%, and placement repair adds buffers.
 
 Macros
 ------

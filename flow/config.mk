@@ -28,10 +28,10 @@ export GDS_ALLOW_EMPTY = fake.*
 # placed by hand.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
 
-# floorplan
-export CORE_UTILIZATION = 52
-export CORE_ASPECT_RATIO = 0.25
-export CORE_MARGIN = 2.16
+# floorplan: the outline of the frozen RTL, held fixed for chip integration
+# (derived in doc/floorplan.rst)
+export DIE_AREA = 0 0 491.851 126.203
+export CORE_AREA = 2.16 2.16 489.672 123.93
 export POST_FLOORPLAN_TCL = $(RRB_ROOT)/flow/scan_swap.tcl
 
 # macros and keep-outs

@@ -200,8 +200,30 @@ def component_box(component, macro):
     return (component["x"], component["y"], component["x"] + macro.width, component["y"] + macro.height)
 
 
-def check_utilization(check, layout, macros):
-    x0, y0, x1, y1 = core_box(layout)
+def area_setting(check, settings, name):
+    try:
+        numbers = [float(word) for word in settings[name].split()]
+    except (KeyError, ValueError):
+        numbers = []
+    if len(numbers) != 4:
+        check.fault(f"{name} is not set to four numbers in the flow settings")
+        return None
+    return numbers
+
+
+def check_utilization(check, layout, macros, settings):
+    """Outline equal to the fixed die and core, utilization measured against that core."""
+    die = area_setting(check, settings, "DIE_AREA")
+    core = area_setting(check, settings, "CORE_AREA")
+    if die is None or core is None:
+        return
+    if any(abs(a - b) > 0.001 for a, b in zip(layout.die, die)):
+        check.fault(f"die is {' '.join(f'{v:.3f}' for v in layout.die)} um, not DIE_AREA {' '.join(f'{v:.3f}' for v in die)}")
+    rows = core_box(layout)
+    if any(abs(a - b) > 0.054 for a, b in zip(rows, core)):
+        check.fault(f"rows cover {' '.join(f'{v:.3f}' for v in rows)} um, not CORE_AREA {' '.join(f'{v:.3f}' for v in core)}")
+
+    x0, y0, x1, y1 = core
     core_area = (x1 - x0) * (y1 - y0)
     area = 0.0
     for name, component in layout.components.items():
@@ -213,7 +235,8 @@ def check_utilization(check, layout, macros):
             continue
         area += macro.width * macro.height
     utilization = area / core_area
-    print(f"floorplan: core {x1 - x0:.1f} x {y1 - y0:.1f} um, utilization {100 * utilization:.1f}%")
+    die_area = (die[2] - die[0]) * (die[3] - die[1])
+    print(f"floorplan: die {die_area:.0f} um2, core {x1 - x0:.1f} x {y1 - y0:.1f} um, utilization {100 * utilization:.1f}%")
     if abs(utilization - TARGET_UTILIZATION) > UTILIZATION_TOLERANCE:
         check.fault(f"utilization at the floorplan is {100 * utilization:.1f}%, "
                     f"not {100 * TARGET_UTILIZATION:.0f}% within {100 * UTILIZATION_TOLERANCE:.0f} points")
@@ -469,7 +492,7 @@ def main():
     pdn_text = open(args.pdn).read()
 
     floorplan = read_def(args.floorplan)
-    check_utilization(check, floorplan, macros)
+    check_utilization(check, floorplan, macros, settings)
 
     placed = read_def(args.placed)
     check_keepouts(check, placed, macros, args.legal)

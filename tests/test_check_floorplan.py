@@ -31,6 +31,8 @@ def test_bad_floorplan_is_rejected():
     result = run_check()
     assert result.returncode == 1, result.stdout + result.stderr
     expected = [
+        "die is 0.000 0.000 104.320 104.320 um, not DIE_AREA",
+        "rows cover 2.160 2.160 102.168 102.060 um, not CORE_AREA",
         "utilization at the floorplan",
         "core outline is 1.00:1",
         "macro u_bank_b has a halo of None",
