@@ -123,10 +123,11 @@ runs/$(TOP)_routed.png: build/final/$(TOP).gds flow/picture_routed.tcl
 	QT_QPA_PLATFORM=offscreen RRB_DEF=build/final/$(TOP).def RRB_PNG=$@ \
 	  $(PIN) openroad -exit flow/picture_routed.tcl
 
-# hand-off views: GDS, LEF, netlist, SDC, and SPEF and Liberty at each
-# corner, the models from constraints without the driving cell
-VIEWS := build/views
-views: build/final/$(TOP).gds flow/views.tcl
+# hand-off views: GDS, LEF, netlist, an SDC for each mode that stands alone,
+# and SPEF and Liberty at each corner, the models from constraints without
+# the driving cell
+VIEWS := build/views/base
+views: build/final/$(TOP).gds flow/views.tcl flow/handoff_sdc.tcl
 	@mkdir -p $(VIEWS)
 	grep -v set_driving_cell constraints/rrb_common.sdc > $(VIEWS)/rrb_common_model.sdc
 	sed 's|constraints/rrb_common.sdc|$(VIEWS)/rrb_common_model.sdc|' $(SDC_FUNC) > $(VIEWS)/rrb_func_model.sdc
@@ -134,8 +135,18 @@ views: build/final/$(TOP).gds flow/views.tcl
 	  RRB_CORNER=$$corner RRB_ODB=$(RESULTS)/6_final.odb RRB_SDC_FILE=$(VIEWS)/rrb_func_model.sdc RRB_VIEWS=$(VIEWS) \
 	    $(PIN) $(PLACE_ROUTE) -exit flow/views.tcl || exit 1; \
 	done
-	RRB_CORNER=slow RRB_HANDOFF=1 RRB_ODB=$(RESULTS)/6_final.odb RRB_SDC_FILE=$(SDC_FUNC) RRB_VIEWS=$(VIEWS) \
-	  $(PIN) $(PLACE_ROUTE) -exit flow/views.tcl
+	for mode in func shift; do \
+	  RRB_CORNER=slow RRB_HANDOFF=$$mode RRB_ODB=$(RESULTS)/6_final.odb RRB_SDC_FILE=constraints/rrb_$$mode.sdc \
+	    RRB_VIEWS=$(VIEWS) $(PIN) $(PLACE_ROUTE) -exit flow/views.tcl || exit 1; \
+	  tclsh flow/handoff_sdc.tcl constraints/rrb_$$mode.sdc $(VIEWS)/reference_$$mode.tcl > $(VIEWS)/rrb_$$mode.sdc || exit 1; \
+	  for sdc in constraints/rrb_$$mode.sdc $(VIEWS)/rrb_$$mode.sdc; do \
+	    RRB_CORNER=slow RRB_ODB=$(RESULTS)/6_final.odb RRB_SDC_FILE=$$sdc RRB_SPEF=$(VIEWS)/rrb_slow.spef \
+	      $(PIN) $(PLACE_ROUTE) -exit flow/sdc_slack.tcl | grep -E '^(max|min) ' > $(VIEWS)/slack_$$(basename $$(dirname $$sdc))_$$mode.txt; \
+	  done; \
+	  cmp $(VIEWS)/slack_constraints_$$mode.txt $(VIEWS)/slack_base_$$mode.txt || \
+	    { echo "the hand-off SDC of $$mode times the block differently"; exit 1; }; \
+	  test $$(wc -l < $(VIEWS)/slack_base_$$mode.txt) -eq 6 || exit 1; \
+	done
 	cp build/final/$(TOP).gds $(VIEWS)/$(TOP).gds
 
 # Sign-off of the layout built from this checkout (outside CI), then the

@@ -95,6 +95,41 @@ and chain 7 by ``hclk``. A shift leaves the buffer, the register files and the s
 they were, because ``scan_en`` holds every macro enable off. ``scan_en`` and ``scan_mode`` must be
 tied or driven to 0 in mission mode.
 
+Hand-off views
+--------------
+
+``make views`` writes the views of the routed block into ``build/views/base``. The constraints
+come as one SDC for each mode. Each file stands alone: it sources nothing, its times are plain
+numbers in ps, and the port delays count from the clock arrival at one named register clock pin of
+the hand-off netlist, the register nearest the mean arrival of that clock's tree, which is how
+the block was closed. ``make views`` times the routed block at the slow corner under each hand-off
+SDC and under the mode's own constraints, and fails unless the worst slacks agree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - File
+     - Use
+   * - ``rrb.gds``, ``rrb.lef``
+     - layout and abstract
+   * - ``rrb.v``
+     - netlist without fill and tap cells, for flat timing and gate-level simulation
+   * - ``rrb_func.sdc``
+     - mission mode (``scan_en`` and ``scan_mode`` at 0), read for flat timing of the block
+       inside the top and for the port budgets
+   * - ``rrb_shift.sdc``
+     - scan shift (``scan_en`` and ``scan_mode`` at 1, both clocks at 10 ns), read for flat
+       timing of the top's shift mode
+   * - ``rrb_slow.spef``, ``rrb_typical.spef``, ``rrb_fast.spef``
+     - parasitics at each corner
+   * - ``rrb_slow.lib``, ``rrb_typical.lib``, ``rrb_fast.lib``
+     - timing models of mission mode, each written in a session of its own from the mission-mode
+       constraints without ``set_driving_cell``
+
+The timing models cover mission mode only. Shift mode is timed flat, from the netlist, the SPEF
+and ``rrb_shift.sdc``.
+
 Software start-up
 -----------------
 

@@ -1,5 +1,5 @@
 # Hand-off views of the routed block at one corner (RRB_CORNER): its SPEF
-# and timing model, and with RRB_HANDOFF also its LEF, netlist and SDC.
+# and timing model.
 # Each corner is written in a session of its own, because with several
 # corners loaded the timing model of the fast corner took the slow
 # clock-to-output. The models are written from a copy of the SDC without
@@ -20,10 +20,22 @@ set ::clock_tree_built 1
 read_sdc $::env(RRB_SDC_FILE)
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 
+# The hand-off session of a mode (RRB_HANDOFF) records the register clock
+# pin that stands for each clock's mean arrival, from which
+# flow/handoff_sdc.tcl writes the mode's SDC. The func session also writes
+# the LEF and the netlist.
 if {[info exists ::env(RRB_HANDOFF)]} {
-  write_abstract_lef $out/rrb.lef
-  write_verilog -remove_cells {FILLER* TAPCELL* DECAP*} $out/rrb.v
-  write_sdc $out/rrb.sdc
+  set mode $::env(RRB_HANDOFF)
+  set pins [open $out/reference_$mode.tcl w]
+  foreach clock {clk hclk} {
+    set pin [lindex [at_mean_arrival $clock] 3]
+    puts $pins "set reference($clock) {[get_full_name $pin]}"
+  }
+  close $pins
+  if {$mode eq "func"} {
+    write_abstract_lef $out/rrb.lef
+    write_verilog -remove_cells {FILLER* TAPCELL* DECAP*} $out/rrb.v
+  }
 } else {
   write_spef $out/rrb_$corner.spef
   write_timing_model -library_name rrb_$corner $out/rrb_$corner.lib
