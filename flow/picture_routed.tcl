@@ -8,8 +8,37 @@ foreach macro {fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64 fakeram7_256
 }
 read_def $::env(RRB_DEF)
 
-# signal and clock wiring over the macros, without the supply grid
-save_image -width 800 \
+# The pins are far below a pixel, so each gets a marker 4 um deep on its
+# layer, drawn in this session only and never written back.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set depth 4000
+set half 300
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    set box [lindex [$bpin getBoxes] 0]
+    set layer [$box getTechLayer]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$y >= [$die yMax] - 1000} {
+      odb::dbObstruction_create $block $layer [expr {$x - $half}] [expr {[$die yMax] - $depth}] [expr {$x + $half}] [$die yMax]
+    } elseif {$y <= [$die yMin] + 1000} {
+      odb::dbObstruction_create $block $layer [expr {$x - $half}] [$die yMin] [expr {$x + $half}] [expr {[$die yMin] + $depth}]
+    } else {
+      odb::dbObstruction_create $block $layer [$die xMin] [expr {$y - $half}] [expr {[$die xMin] + $depth}] [expr {$y + $half}]
+    }
+  }
+}
+
+# cells, macros and pins, with the wiring, fill and supply grid hidden
+save_image -width 1000 \
+  -display_option {{Misc/Detailed view} true} \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
+  -display_option {Nets/Signal false} \
+  -display_option {Nets/Clock false} \
+  -display_option {{Instances/Physical/Fill cell} false} \
+  -display_option {{Layers/*} false} \
+  -display_option {{Layers/M4} true} \
+  -display_option {{Layers/M5} true} \
   $::env(RRB_PNG)
