@@ -219,16 +219,17 @@ bench-ci:
 	signoff run signoff/rrb.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci -j $(SIGNOFF_CORES)
 
 # Project checks that sign-off does not make: a scan shift through every
-# chain, a four-state run of the RTL, and the Vt share. NETLIST defaults to
-# the latest netlist with stitched chains.
+# chain, a four-state run of the RTL, the reset releases from drawn start
+# states, and the Vt share. NETLIST defaults to the latest netlist with
+# stitched chains.
 include tools/sim.mk
 
-.PHONY: checks scan-shift sim-x vt-share test-checks
+.PHONY: checks scan-shift sim-x sim-release vt-share test-checks
 CHECKS := build/checks
 NETLIST ?= $(firstword $(wildcard build/final/$(TOP).v) build/place/$(TOP).v)
 CHECK_PIN := $(if $(CHECK_CPUS),taskset -c $(CHECK_CPUS))
 
-checks: scan-shift sim-x vt-share
+checks: scan-shift sim-x sim-release vt-share
 
 scan-shift:
 	$(CHECK_PIN) python3 scripts/scan_shift.py --netlist $(NETLIST) --work $(CHECKS)/scan \
@@ -236,6 +237,9 @@ scan-shift:
 
 sim-x:
 	$(CHECK_PIN) python3 scripts/sim_x.py --work $(CHECKS)/sim_x --simulator "$(SIM_RTL)"
+
+sim-release:
+	$(CHECK_PIN) python3 scripts/sim_release.py --work $(CHECKS)/sim_release --simulator "$(SIM_START)"
 
 vt-share:
 	python3 scripts/vt_share.py $(NETLIST)
@@ -255,6 +259,12 @@ test-checks:
 	  scripts/expect_fault.sh $$case $(CHECKS)/sim_x_$$name.log \
 	    $(CHECK_PIN) python3 scripts/sim_x.py --work $(CHECKS)/sim_x_$$name \
 	    --simulator "$(SIM_RTL)" --bad $$case || exit 1; \
+	done
+	for case in tests/cases/release_bad/*.txt; do \
+	  name=$$(basename $$case .txt); \
+	  scripts/expect_fault.sh $$case $(CHECKS)/release_$$name.log \
+	    $(CHECK_PIN) python3 scripts/sim_release.py --work $(CHECKS)/release_$$name \
+	    --simulator "$(SIM_START)" --bad $$case || exit 1; \
 	done
 
 # worst slack of the accept, allocate and complete loop on the placed block

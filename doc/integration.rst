@@ -169,8 +169,6 @@ What the integrator must not do
   as the reserve floor.
 - Reset the block without resetting its neighbours in the same domain, or shorten either reset
   below its minimum length.
-- Access the block before the fabric leaves reset, two ``hclk`` rising edges after ``hrst_n``
-  rises. The access is not performed.
 - Depend on a narrow access. Every access is a 32-bit word access whatever ``ahb_hsize`` says.
 
 Estimated figures

@@ -257,6 +257,7 @@ module rrb #(
 
   rrb_ctrl u_ctrl (
     .hclk             (hclk),
+    .hrst_n           (hrst_n),
     .hrst             (hrst),
     .clk              (clk),
     .rst              (rst),

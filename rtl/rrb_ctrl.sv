@@ -1,5 +1,6 @@
 module rrb_ctrl (
   input  logic        hclk,
+  input  logic        hrst_n,
   input  logic        hrst,
   input  logic        clk,
   input  logic        rst,
@@ -121,6 +122,9 @@ module rrb_ctrl (
 
   // address phase decode
   logic       addr_phase;
+  logic       held_access;
+  logic       request;
+  logic       request_write;
   logic       low_page;
   logic [3:0] word;
   logic       is_ctrl;
@@ -131,18 +135,24 @@ module rrb_ctrl (
   logic       is_steer;
   logic       is_core;
   logic       core_down;
+  logic       access_write;
+  logic       access_steer;
+  logic [7:0] access_addr;
 
-  assign addr_phase = ahb_hsel & ahb_htrans[1] & ahb_hready;
-  assign low_page   = ahb_haddr[11:6] == 6'd0;
-  assign word       = ahb_haddr[5:2];
-  assign is_ctrl    = low_page & (word == 4'd0);
-  assign is_thresh  = low_page & (word == 4'd1);
-  assign is_credits = low_page & (word == 4'd2);
-  assign is_status  = low_page & (word == 4'd3);
-  assign is_counter = low_page & (word >= 4'd4) & (word <= 4'd12);
-  assign is_steer   = ahb_haddr[11:10] == 2'b01;
-  assign is_core    = is_counter | is_steer;
-  assign core_down  = core_rst_h | ~cfg_ready_h;
+  // A held access decodes from its captured address phase.
+  assign addr_phase    = ahb_hsel & ahb_htrans[1] & ahb_hready;
+  assign request       = addr_phase | held_access;
+  assign request_write = held_access ? access_write : ahb_hwrite;
+  assign low_page      = held_access ? ~access_steer & (access_addr[7:4] == 4'd0) : ahb_haddr[11:6] == 6'd0;
+  assign word          = held_access ? access_addr[3:0] : ahb_haddr[5:2];
+  assign is_steer      = held_access ? access_steer : ahb_haddr[11:10] == 2'b01;
+  assign is_ctrl       = low_page & (word == 4'd0);
+  assign is_thresh     = low_page & (word == 4'd1);
+  assign is_credits    = low_page & (word == 4'd2);
+  assign is_status     = low_page & (word == 4'd3);
+  assign is_counter    = low_page & (word >= 4'd4) & (word <= 4'd12);
+  assign is_core       = is_counter | is_steer;
+  assign core_down     = core_rst_h | ~cfg_ready_h;
 
   // fabric registers
   logic       reg_enable;
@@ -202,9 +212,6 @@ module rrb_ctrl (
   logic [31:0] hrdata_q;
   logic        access_pending;
   logic        access_sent;
-  logic        access_write;
-  logic        access_steer;
-  logic [7:0]  access_addr;
   logic        settings_dirty;
   logic        send_settings;
   logic        send_access;
@@ -240,7 +247,7 @@ module rrb_ctrl (
       end else begin
         hresp_q  <= 1'b0;
         hrdata_q <= 32'd0;
-        if (addr_phase) begin
+        if (request) begin
           if (is_core) begin
             hreadyout_q <= 1'b0;
             if (core_down) begin
@@ -249,7 +256,7 @@ module rrb_ctrl (
               access_pending <= 1'b1;
               access_sent    <= 1'b0;
             end
-          end else if (!ahb_hwrite) begin
+          end else if (!request_write) begin
             hrdata_q <= read_value;
           end else begin
             write_ctrl    <= is_ctrl;
@@ -261,15 +268,30 @@ module rrb_ctrl (
     end
   end
 
+  // Every address phase is captured, for a core-side access and for one held
+  // through the fabric reset release. A page above the steering table keeps a
+  // word bit above the low page set, so that it decodes as unmapped when held.
   always_ff @(posedge hclk) begin
-    if (addr_phase && hreadyout_q && is_core) begin
+    if (addr_phase && hreadyout_q) begin
       access_write <= ahb_hwrite;
       access_steer <= is_steer;
-      access_addr  <= ahb_haddr[9:2];
+      access_addr  <= {ahb_haddr[9] | ahb_haddr[11], ahb_haddr[8:2]};
     end
   end
 
-  assign ahb_hreadyout = hreadyout_q;
+  // The fabric leaves reset two edges after hrst_n rises, and the master may
+  // start a transfer at either. Such an address phase is held with wait states
+  // and performed at the first edge out of reset. The flop clears from the
+  // pin, as the synchronizer does, so that it already samples at edge 1.
+  always_ff @(posedge hclk or negedge hrst_n) begin
+    if (!hrst_n) begin
+      held_access <= 1'b0;
+    end else begin
+      held_access <= hrst & (held_access | addr_phase);
+    end
+  end
+
+  assign ahb_hreadyout = hreadyout_q & ~held_access;
   assign ahb_hresp     = hresp_q;
   assign ahb_hrdata    = hrdata_q;
 

@@ -258,6 +258,7 @@ module rrb_plain #(
 
   rrb_ctrl_plain u_ctrl (
     .hclk             (hclk),
+    .hrst_n           (hrst_n),
     .hrst             (hrst),
     .clk              (clk),
     .rst              (rst),
