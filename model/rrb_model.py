@@ -240,10 +240,9 @@ class Model:
         self._move_partial()
 
     def _move_partial(self):
-        # a part-filled word is handed on only once nothing else is left; the
-        # block may do so earlier (when its ring is empty but its prefetch is
-        # not), so cases keep thresholds of 2 and more out of that range
-        if not self.avail and self.partial:
+        # after every free and every hand-out, a count below one word takes
+        # the part-filled word
+        if len(self.avail) < WORD_ENTRIES and self.partial:
             self.avail.extend(self.partial)
             self.partial = []
 

@@ -111,6 +111,39 @@ def test_free_list_counts_whole_words():
     assert model.partial == [0]
 
 
+def test_part_filled_word_below_one_word():
+    model = fresh(threshold=0)
+    large = []
+    for serial in range(15):
+        conn, call = key_in_set(serial, serial)
+        large.append(send_message(model, conn, call, 4096, first_send=100 * serial)[1])
+    small = []
+    for serial in range(15, 23):
+        conn, call = key_in_set(serial, serial)
+        small.append(send(model, conn, call, 0, 32)[1])
+    assert model.free_count() == 8 and not model.partial
+    # frees at a count of 8 wait in a part-filled word
+    for record in small[:3]:
+        model.readout(record.handle)
+    assert model.free_count() == 8 and len(model.partial) == 3
+    # the hand-out that leaves 7 hands the word on with it
+    conn, call = key_in_set(30, 30)
+    assert send(model, conn, call, 0, 32)[0] == "complete"
+    assert model.free_count() == 10 and not model.partial
+    for serial in range(31, 34):
+        conn, call = key_in_set(serial, serial)
+        send(model, conn, call, 0, 32)
+    assert model.free_count() == 7
+    # below one word a freed segment counts at once, from 8 on it waits
+    model.readout(small[3].handle)
+    assert model.free_count() == 8 and not model.partial
+    model.readout(small[4].handle)
+    assert model.free_count() == 8 and len(model.partial) == 1
+    # eight waiting make a word at any count
+    model.readout(large[0].handle)
+    assert model.free_count() == 24 and len(model.partial) == 1
+
+
 def test_admission_threshold_and_refused_set():
     model = fresh(threshold=250)
     assert model.threshold == 232
@@ -246,9 +279,9 @@ def test_pressure_reclaim_at_threshold_zero():
     conn, call = key_in_set(22, 22)
     assert send(model, conn, call, 0, 32)[0] == "refused_seg"
     assert model.settle() == [0]
-    # the first freed segment is handed on at once, eight more as a word
-    assert model.free_count() == 9
-    assert len(model.partial) == 6
+    # below one word each freed segment is handed on at once, then the rest wait
+    assert model.free_count() == 8
+    assert len(model.partial) == 7
 
 
 def test_refusal_record_with_nothing_incomplete():

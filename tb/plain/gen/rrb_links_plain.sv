@@ -27,18 +27,22 @@ module rrb_links_plain (
   // slots of that word read back undefined
   logic ro_clash;
   logic rc_clash;
+  logic rc_waited_q;
 
-  assign ro_clash    = lnk_we & (lnk_seg[7:2] == ro_seg[7:2]);
-  assign rc_clash    = lnk_we & (lnk_seg[7:2] == rc_link_seg[7:2]);
-  assign ro_gnt      = ro_req & ~ro_clash;
-  assign rc_link_gnt = rc_link_req & ~ro_req & ~rc_clash;
+  assign ro_clash = lnk_we & (lnk_seg[7:2] == ro_seg[7:2]);
+  assign rc_clash = lnk_we & (lnk_seg[7:2] == rc_link_seg[7:2]);
+
+  // The readout reads first, but a walker read refused once goes ahead of
+  // it, so a readout that reads every cycle cannot hold a reclaim walk.
+  assign rc_link_gnt = rc_link_req & ~rc_clash & (rc_waited_q | ~ro_req);
+  assign ro_gnt      = ro_req & ~ro_clash & ~rc_link_gnt;
 
   logic [5:0]  read_word;
   logic [63:0] read_data;
   logic [63:0] write_mask;
   logic        rcollide_unused;
 
-  assign read_word  = ro_req ? ro_seg[7:2] : rc_link_seg[7:2];
+  assign read_word  = rc_link_gnt ? rc_link_seg[7:2] : ro_seg[7:2];
   assign write_mask = 64'hffff << {lnk_seg[1:0], 4'd0};
 
   rrb_sram_rf_plain #(
@@ -64,11 +68,13 @@ module rrb_links_plain (
     if (rst) begin
       ro_rvalid      <= 1'b0;
       rc_link_rvalid <= 1'b0;
+      rc_waited_q    <= 1'b0;
       slot           <= '0;
     end else begin
       ro_rvalid      <= ro_gnt;
       rc_link_rvalid <= rc_link_gnt;
-      slot           <= ro_req ? ro_seg[1:0] : rc_link_seg[1:0];
+      rc_waited_q    <= rc_link_req & ~rc_link_gnt;
+      slot           <= rc_link_gnt ? rc_link_seg[1:0] : ro_seg[1:0];
     end
   end
 
