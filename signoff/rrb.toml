@@ -14,6 +14,11 @@ sdc = ["constraints/rrb_func.sdc"]
 name = "shift"
 sdc = ["constraints/rrb_shift.sdc"]
 
+# The readout must keep up with the ingress rate, or the buffer fills.
+[[goal]]
+figure = "bench_readout_gbps"
+min = 204.8
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/macros/fakeram_256x128.sv"]

@@ -239,21 +239,22 @@ module rrb_tb;
   );
 
   rrb_tb_dma u_dma (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .req_valid (dma_req_valid),
-    .req_ready (dma_req_ready),
-    .req_ctx   (dma_req_ctx),
-    .req_gen   (dma_req_gen),
-    .req_tail  (dma_req_tail),
-    .req_len   (dma_req_len),
-    .rd_valid  (dma_rd_valid),
-    .rd_ready  (dma_rd_ready),
-    .rd_data   (dma_rd_data),
-    .rd_last   (dma_rd_last),
-    .rd_offset (dma_rd_offset),
-    .rd_bytes  (dma_rd_bytes),
-    .rd_error  (dma_rd_error)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .req_valid    (dma_req_valid),
+    .req_ready    (dma_req_ready),
+    .req_ctx      (dma_req_ctx),
+    .req_gen      (dma_req_gen),
+    .req_tail     (dma_req_tail),
+    .req_len      (dma_req_len),
+    .rd_valid     (dma_rd_valid),
+    .rd_ready     (dma_rd_ready),
+    .rd_data      (dma_rd_data),
+    .rd_last      (dma_rd_last),
+    .rd_offset    (dma_rd_offset),
+    .rd_bytes     (dma_rd_bytes),
+    .rd_error     (dma_rd_error),
+    .ingress_beat (ing_pay_valid & ing_pay_ready)
   );
 
   rrb_tb_qm u_qm (

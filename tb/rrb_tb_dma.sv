@@ -13,7 +13,8 @@ module rrb_tb_dma (
   input  logic         rd_last,
   input  logic [11:0]  rd_offset,
   input  logic [5:0]   rd_bytes,
-  input  logic         rd_error
+  input  logic         rd_error,
+  input  logic         ingress_beat
 );
 
   timeunit 1ns;
@@ -30,10 +31,15 @@ module rrb_tb_dma (
     bit  error;
   } expected_beat_t;
 
+  // beats of every request taken, in response order, and the requests
   expected_beat_t expected [$];
-  read_item_t     current;
-  int             state = 0;
+  read_item_t     issued [$];
+  read_item_t     offering;
+  bit             requesting = 0;
+  int             offering_beats = 0;
+  longint         request_taken_at = -1;
   int             beat_number = 0;
+  bit             want_last = 1'b1;
   int unsigned    random_state = 32'h8765_4321;
   bit             offered = 0;
   logic [276:0]   offered_beat;
@@ -55,7 +61,6 @@ module rrb_tb_dma (
     int msg_len;
     int length;
     int index;
-    expected.delete();
     if (item.raw) begin
       beat.offset = 0;
       beat.bytes = 0;
@@ -90,13 +95,17 @@ module rrb_tb_dma (
 
   function automatic void check_beat();
     expected_beat_t want;
+    read_item_t current;
     logic [255:0] mask;
     logic [255:0] data;
+    current = issued[0];
+    want_last = 1'b1;
     if (expected.size() == 0) begin
       fail($sformatf("%s: beat after the last one", describe(current)));
       return;
     end
     want = expected.pop_front();
+    want_last = want.last;
     if (want.error) begin
       data = '0;
       mask = '1;
@@ -112,6 +121,36 @@ module rrb_tb_dma (
                      (((rd_data ^ data) & mask) !== '0) ? ", data differs" : ""));
     end
     beat_number++;
+  endfunction
+
+  // end of the oldest response: beats it still owed are dropped
+  function automatic void end_response();
+    read_item_t done;
+    int missing;
+    done = issued.pop_front();
+    missing = 0;
+    while (!want_last && expected.size() != 0) begin
+      want_last = expected.pop_front().last;
+      missing++;
+    end
+    if (missing != 0) begin
+      fail($sformatf("%s: last beat with %0d beats missing", describe(done), missing));
+    end
+    if (!done.raw) read_done[done.record] = 1'b1;
+    beat_number = 0;
+  endfunction
+
+  // readout rate of the messages measured at ingress
+  function automatic void measure_beat();
+    int window;
+    if (issued[0].raw) return;
+    window = send_window[rec_last_send(issued[0].record)];
+    if (window == 0) return;
+    if (read_bits[window] == 0) read_window_first[window] = cycle;
+    read_window_last[window] = cycle;
+    read_bits[window] += 8 * longint'(rd_bytes);
+    read_beats[window]++;
+    if (ingress_beat) read_overlap[window]++;
   endfunction
 
   function automatic bit barrier_passed(int barrier);
@@ -130,11 +169,14 @@ module rrb_tb_dma (
       req_len   <= '0;
       rd_ready  <= 1'b0;
       offered   = 0;
-      state     = 0;
+      requesting = 0;
+      request_taken_at = -1;
+      beat_number = 0;
       read_busy = 0;
       hold_kind = 0;
       dma_holding = 0;
       expected.delete();
+      issued.delete();
     end else begin
       // a beat that was offered and not taken stays as it was
       if (offered && {rd_valid, rd_data, rd_last, rd_offset, rd_bytes, rd_error} !== offered_beat) begin
@@ -143,55 +185,64 @@ module rrb_tb_dma (
       offered = (rd_valid === 1'b1 && !rd_ready);
       offered_beat = {rd_valid, rd_data, rd_last, rd_offset, rd_bytes, rd_error};
 
-      // response beats
+      // response beats, in request order
       if (rd_valid === 1'b1 && rd_ready) begin
-        if (state != 2) begin
+        if (issued.size() == 0) begin
           fail("readout beat with no request outstanding");
         end else begin
           check_beat();
-          if (rd_last === 1'b1) begin
-            if (expected.size() != 0) begin
-              fail($sformatf("%s: last beat with %0d beats missing", describe(current),
-                             expected.size()));
-            end
-            if (!current.raw) read_done[current.record] = 1'b1;
-            state = 0;
-            read_busy = 0;
-          end
+          measure_beat();
+          if (rd_last === 1'b1) end_response();
         end
       end else if (started && rd_valid !== 1'b0 && rd_valid !== 1'b1) begin
         fail("dma_rd_valid is unknown");
+      end else if (rd_valid === 1'b1 && issued.size() != 0 && !issued[0].raw
+                   && send_window[rec_last_send(issued[0].record)] != 0) begin
+        read_stalls[send_window[rec_last_send(issued[0].record)]]++;
       end
 
       // request handshake
-      if (state == 1 && req_ready === 1'b1) begin
+      if (requesting && req_ready === 1'b1) begin
+        // a request placed after the one before it
+        if (offering.distance != 0) begin
+          note($sformatf("%s taken %0d cycles after the request before it, %0d beats of earlier responses to come",
+                         describe(offering), cycle - request_taken_at, expected.size() - offering_beats));
+          if (cycle - request_taken_at != longint'(offering.distance)) begin
+            fail($sformatf("%s taken %0d cycles after the request before it, want %0d",
+                           describe(offering), cycle - request_taken_at, offering.distance));
+          end
+        end
         req_valid <= 1'b0;
-        state = 2;
-        beat_number = 0;
+        requesting = 0;
+        request_taken_at = cycle;
+        issued.push_back(offering);
       end
 
-      // next request
-      if (state == 0 && read_queue.size() != 0) begin
+      // next request, up to dma_depth outstanding
+      if (!requesting && issued.size() < dma_depth && read_queue.size() != 0) begin
         read_item_t item;
         item = read_queue[0];
         if (!item.raw && rec_dead(item.record)) begin
           void'(read_queue.pop_front());
         end else if (barrier_passed(item.barrier) && (item.raw || received[item.record])
-                     && (hold_kind != 1 || hold_due())) begin
+                     && (hold_kind != 1 || hold_due())
+                     && (item.distance == 0 || cycle >= request_taken_at + item.distance - 1)) begin
           void'(read_queue.pop_front());
           if (hold_kind == 1) hold_kind = 0;
           if (!item.raw) item.handle = rec_desc(item.record)[29:0];
-          current = item;
+          offering = item;
+          offering_beats = expected.size();
           build_expected(item);
+          offering_beats = expected.size() - offering_beats;
           req_valid <= 1'b1;
           req_ctx   <= item.handle[7:0];
           req_gen   <= item.handle[9:8];
           req_tail  <= item.handle[17:10];
           req_len   <= item.handle[29:18];
-          state = 1;
-          read_busy = 1;
+          requesting = 1;
         end
       end
+      read_busy = requesting || issued.size() != 0;
 
       // the last beat waits while a hold is set
       dma_holding = hold_kind == 2 && read_busy && expected.size() == 1 && rd_valid === 1'b1;

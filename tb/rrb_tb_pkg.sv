@@ -73,6 +73,7 @@ package rrb_tb_pkg;
     int          record;
     logic [29:0] handle;
     int          barrier;
+    int          distance;
   } read_item_t;
 
   typedef struct {
@@ -172,6 +173,7 @@ package rrb_tb_pkg;
   read_item_t read_queue [$];
   bit  read_busy = 0;
   int  dma_percent = 100;
+  int  dma_depth = 1;
 
   // a held readout: the next request (kind 1) or the last beat of the
   // current one (kind 2) is taken exactly hold_delay cycles after the
@@ -206,6 +208,17 @@ package rrb_tb_pkg;
   longint pay_window_first  [256];
   longint pay_window_last [256];
   longint pay_bits   [256];
+  longint read_window_first [256];
+  longint read_window_last  [256];
+  longint read_bits  [256];
+  int     read_beats [256];
+  int     read_overlap [256];
+  int     read_stalls [256];
+
+  // measured window of each packet whose payload is measured (0: none),
+  // from flag 4 of its metadata operation
+  localparam int MEASURED_PAYLOAD = 4;
+  int      send_window [SENDS_MAX];
 
   // record fields
   function automatic logic [63:0] rec_desc(int number);

@@ -26,9 +26,9 @@ module rrb_tb_sequencer (
     repeat (cycles) @(posedge clk);
   endtask
 
-  function automatic bit drained(int records_before);
+  function automatic bit drained(int records_before, bit reading);
     if (meta_queue.size() != 0 || beat_queue.size() != 0) return 0;
-    if (read_queue.size() != 0 || read_busy) return 0;
+    if (!reading && (read_queue.size() != 0 || read_busy)) return 0;
     for (int number = 0; number < records_before; number++) begin
       if (!received[number] && !rec_dead(number) && !rec_lossy(number)) return 0;
     end
@@ -47,13 +47,14 @@ module rrb_tb_sequencer (
     end
     return $sformatf("%0d metadata words, %0d beats, %0d readouts%s, %0d descriptors missing%s",
                      meta_queue.size(), beat_queue.size(), read_queue.size(),
-                     read_busy ? " and one running" : "", missing, text);
+                     read_busy ? " and requests outstanding" : "", missing, text);
   endfunction
 
-  task automatic quiet(int extra, int records_before, int pc);
+  // with reading set, readouts may still run
+  task automatic quiet(int extra, int records_before, bit reading, int pc);
     int waited;
     waited = 0;
-    while (!drained(records_before)) begin
+    while (!drained(records_before, reading)) begin
       @(posedge clk);
       waited++;
       if (waited > WAIT_LIMIT) begin
@@ -151,11 +152,28 @@ module rrb_tb_sequencer (
     real    words;
     real    pay_ns;
     real    meta_ns;
+    real    read_bits_all;
+    real    read_ns;
+    int     beats;
+    int     overlap;
+    int     stalls;
     bits = 0.0;
     words = 0.0;
     pay_ns = 0.0;
     meta_ns = 0.0;
+    read_bits_all = 0.0;
+    read_ns = 0.0;
+    beats = 0;
+    overlap = 0;
+    stalls = 0;
     for (int window = 1; window < 256; window++) begin
+      if (read_bits[window] != 0) begin
+        read_bits_all += real'(read_bits[window]);
+        read_ns += real'(read_window_last[window] - read_window_first[window] + 1) * clk_period_ns;
+        beats += read_beats[window];
+        overlap += read_overlap[window];
+        stalls += read_stalls[window];
+      end
       if (pay_bits[window] != 0) begin
         bits += real'(pay_bits[window]);
         pay_ns += real'(pay_window_last[window] - pay_window_first[window] + 1) * clk_period_ns;
@@ -171,9 +189,12 @@ module rrb_tb_sequencer (
       if (pay_ns > 0.0) $display("FIGURE ingress_gbps %.1f", bits / pay_ns);
       if (meta_ns > 0.0) $display("FIGURE meta_mpps %.1f", 1000.0 * words / meta_ns);
       if (latency_count > 0) $display("FIGURE desc_latency_cycles %0d", latency_max);
+      if (read_ns > 0.0) $display("FIGURE readout_gbps %.1f", read_bits_all / read_ns);
     end
     note($sformatf("measured %0.0f payload bits in %.1f ns, %0.0f metadata words in %.1f ns, %0d latencies",
                    bits, pay_ns, words, meta_ns, latency_count));
+    note($sformatf("measured %0.0f readout bits in %.1f ns, %0d beats, %0d of them with an ingress beat in the same cycle, %0d cycles with a beat offered and not taken",
+                   read_bits_all, read_ns, beats, overlap, stalls));
   endtask
 
   // operations
@@ -214,11 +235,12 @@ module rrb_tb_sequencer (
           pending_race_left--;
         end
         item.order = meta_pushed;
+        if ((item.flags & MEASURED_PAYLOAD) != 0) send_window[int'(data[96:81])] = item.window;
         meta_pushed++;
         meta_queue.push_back(item);
       end
 
-      OP_QUIET: quiet(a1, int'(a4), pc);
+      OP_QUIET: quiet(a1, int'(a4), flags[0], pc);
 
       OP_WAIT: wait_clk(a1);
 
@@ -230,6 +252,7 @@ module rrb_tb_sequencer (
         item.record = a1;
         item.handle = data[29:0];
         item.barrier = meta_pushed;
+        item.distance = a2;
         read_queue.push_back(item);
       end
 
@@ -311,7 +334,10 @@ module rrb_tb_sequencer (
         credit_loaded = 1;
       end
 
-      OP_DMA_MODE: dma_percent = a1;
+      OP_DMA_MODE: begin
+        dma_percent = a1;
+        dma_depth = (a2 == 0) ? 1 : a2;
+      end
 
       OP_PAY_MODE: pay_percent = a1;
 
