@@ -2,7 +2,8 @@ Interface
 =========
 
 The block `rrb` has one parameter, ``CQ_DEPTH`` (completion queue depth, 2 to 5, default 5). Every
-ready and valid output comes straight from a flop, and every input is captured in a flop before
+ready and valid output comes straight from a flop, except ``ahb_hreadyout``, which is the AND of
+two flops (section Resets at the ports), and every input is captured in a flop before
 any logic uses it. A transfer on a valid and ready pair takes place at a rising edge where both are
 high. Once the block asserts a valid output that has a ready, it keeps the valid and the data
 stable until the transfer. The block does not need the sender to hold valid.
@@ -149,6 +150,8 @@ Ports
      - 550 ps
      - Registered. High when the free list is filled, the settings have arrived since ``rst_n``
        and at most two requests will be held, so one request a cycle is taken without a gap
+       while the responses keep pace. Requests whose responses are long can fill the check
+       queue, and ready is then low until a response ends
    * - ``dma_req_ctx``
      - in
      - 8
@@ -221,7 +224,8 @@ of ceil(bytes/32) over the n segments, and the last beat carries ``dma_rd_last``
 Responses leave in request order, error beats included. The first beat of a response comes 7
 cycles after its request handshake at the earliest. Beats then follow one a cycle while
 ``dma_rd_ready`` is high and the payload has landed, with no gap between segments or between
-messages, except one cycle where a link read meets a write to another slot of its link word.
+messages, except one cycle where a link read meets a write to another slot of its link word, and
+at most one cycle in four while a reclaim walk reads links.
 
 .. list-table:: Descriptor and credits (south edge)
    :header-rows: 1
@@ -316,7 +320,8 @@ queue is empty and the core holds a credit.
      - out
      - 1
      - 1.0 ns
-     - low during wait states and the first cycle of an ERROR response, high in reset
+     - low during wait states and the first cycle of an ERROR response, high while ``hrst_n`` is
+       low
    * - ``ahb_hresp``
      - out
      - 1
@@ -557,13 +562,14 @@ Resets at the ports
      - The core leaves reset two ``clk`` edges later. The free list fill (32 cycles) and the
        settings transfer follow. Core-side accesses get ERROR until STATUS[0] reads 1.
    * - ``hrst_n`` asserted
-     - ``ahb_hreadyout`` is 1 and ``ahb_hresp`` 0 while the fabric is in reset. The core keeps
-       running on its current settings until the transfer that follows the reset.
+     - ``ahb_hreadyout`` is 1 and ``ahb_hresp`` 0 from the first ``hclk`` edge after ``hrst_n``
+       falls until it rises. The core keeps running on its current settings until the transfer
+       that follows the reset.
    * - ``hrst_n`` released
      - The fabric logic leaves reset two ``hclk`` rising edges after ``hrst_n`` rises. A transfer
-       whose address phase comes earlier is not performed (a write has no effect, a read returns 0
-       with OKAY). The first access after the fabric reset is the one whose address phase is in
-       the first cycle after that release. The reset values are then sent to the core, and the
+       whose address phase is sampled at either of these edges is held with wait states
+       (``ahb_hreadyout`` 0, ``ahb_hresp`` 0) and performed at the third edge, with the outcome
+       of an address phase at that edge. The reset values are then sent to the core, and the
        metadata channel stops when enable 0 arrives.
 
 Requests on one resource
@@ -637,8 +643,8 @@ slots one at a time in that order, except where the table says otherwise.
        cycle.
    * - link word
      - readout walk and reclaim walk
-     - The readout reads first, and the walker reads only in a cycle in which the readout does
-       not.
+     - The readout reads first, but a walker read that was refused in one cycle goes ahead of the
+       readout in the next, and the readout repeats its read.
    * - steering table
      - bus access and completion
      - They never meet, because the access uses the C3 of its own empty slot. Completions of

@@ -235,24 +235,28 @@ that takes up to two freed segments a cycle, the readout's before the walker's. 
 the ring is filled with segments 0 to 255 in order, eight a cycle in 32 word writes, and ingress
 and readout are not ready until the fill ends. Segments are handed out first in, first out.
 
-The free count F counts the segments that can be handed out. In each cycle, with F taken at the
-start of the cycle, c the number of segments in the word buffer and k the number freed in the
-cycle:
+The free count F counts the segments that can be handed out. A freed segment joins the word
+buffer, and the segments in the buffer are counted and join the free list when the buffer holds
+eight (a full word) and whenever F is below 8 (a part-filled word). Within a cycle the rule is
+applied after each event in this order: the readout's free, the walker's free, and the segment
+handed out to an admitted packet. It follows that:
 
-- if F < 8 and c > 0, the c buffered segments go to the free list and are counted, and the buffer
-  keeps the cycle's frees;
-- otherwise, if c + k >= 8, the first eight go to the ring as one word and are counted, and the
-  rest stay in the buffer;
-- otherwise the cycle's frees join the buffer.
+- while F is below 8, a freed segment is counted at once;
+- from 8 on, freed segments wait in the buffer until it holds eight;
+- the hand-out that takes F from 8 to 7 hands on the part-filled word in the same cycle, so the
+  next packet sees 7 plus the segments that were waiting;
+- when the readout's free takes F from 7 to 8, the walker's free of the same cycle waits.
 
-Up to seven freed segments can therefore wait uncounted.
+F at the start of a cycle includes every event of the cycles before, so a segment freed in cycle
+t can be handed out from cycle t+1. At most seven freed segments wait uncounted, and only while F
+is at least 8.
 
 The threshold T is min(THRESH[7:0], 232), held in a register, so a new value takes effect one
-cycle after it reaches the core. Its legal range is 0 to 232. Besides the 16 segments of the
-largest message, the bound keeps a whole word of eight in hand for the segments that can wait
-uncounted, so 256 - 16 - 8 = 232 is the largest threshold at which a lone 16-packet message always
-completes. In the base revision a packet that needs a segment, first or continuing, is admitted
-only while::
+cycle after it reaches the core. Its legal range is 0 to 232. The bound is 256 - 16 - 8: besides
+the 16 segments of the largest message it keeps a word of eight in hand for the segments that can
+wait uncounted. A lone 16-packet message therefore finds F of at least 256 - 7 - 15 = 234 at its
+last packet and always completes. In the base revision a packet that needs a segment, first or
+continuing, is admitted only while::
 
    F >= max(T, 1)
 
@@ -286,8 +290,20 @@ has another generation than the one captured. Otherwise it clears valid (the gen
 increments), decrements the epoch count, counts ``reclaims`` and hands the tail and the number of
 set bitmap bits to the walker. Packets ahead of the slot are in the chain that the walker follows,
 and packets behind it miss. The walker follows the chain backward from the tail and frees each
-segment once it has landed, at most one a cycle. Its free reaches the allocator one cycle after
-the segment has landed.
+segment once it has landed. Its free reaches the allocator one cycle after the segment has landed.
+For every segment but the last it reads the segment's link, takes the link in the next cycle and
+frees the segment in the cycle after, so each of them takes at least three cycles.
+
+The walker and the readout share the read port of the link memory. The readout reads first, but a
+walker read that was refused in one cycle goes ahead of the readout in the next. A write to another
+slot of the word also holds a read for one cycle (see Memories). A link slot is written only when
+its segment is allocated, and a segment cannot be read out, freed and allocated again within four
+cycles, so the other three slots of the walker's word hold its read for at most three cycles in a
+row. Each link read of the walker therefore waits at most four cycles, one for the readout and
+three for writes, under any readout pattern. A walk of n segments whose payload has landed ends
+within 7(n - 1) + 1 cycles, counted from the cycle after the reclaim's C3 to its last free, and
+within 4(n - 1) + 1 cycles when no link is written meanwhile. A reclaimed message is incomplete and
+holds at most 15 segments, so no walk takes more than 99 cycles once its payload has landed.
 
 Write path
 ----------
@@ -318,7 +334,9 @@ The chain walk takes a message from the check queue and reads its tail link in t
 then the next link each time one returns, into a segment queue of three entries. A segment is
 read only once it has landed and no beat of it waits in the staging queue. A link read whose word
 is written in the same cycle at another slot is repeated in the next cycle (see Memories), and the
-stream can lose that cycle.
+stream can lose that cycle. A link read refused for a reclaim walk is repeated in the same way.
+The walker takes at most one link read cycle in four, so while a walk runs a stream of single-beat
+messages, which needs one link read per beat, can fall to three beats in four cycles.
 
 A segment is freed one cycle after its last beat is read, and the context in the cycle after the
 last beat of the message is accepted on the port.
@@ -475,7 +493,9 @@ accesses share one such handshake, with a 24-bit command and a 32-bit response.
 
 Each domain has a reset synchronizer (``rrb_reset_sync``) that asserts asynchronously and releases
 after two clock edges. All other flops, the ready and valid outputs included, reset synchronously
-from it. Each domain also sees the other domain's reset through a synchronizer, and each end of
+from it, except one flop of the AHB slave (``held_access``), which ``hrst_n`` clears
+asynchronously, as it does the synchronizer, so that it samples at the first ``hclk`` edge after
+``hrst_n`` rises. Each domain also sees the other domain's reset through a synchronizer, and each end of
 every crossing is cleared by either reset.
 
 .. list-table::
@@ -507,7 +527,10 @@ No port accepts a transfer while the logic behind it is in reset. Counting ``clk
 first one after ``rst_n`` rises, the core leaves reset at edge 2, the free list is written at edges
 3 to 34, and ``ing_meta_ready`` and ``dma_req_ready`` are first high in the cycle that ends at edge
 36, provided the settings transfer has completed by then. Counting ``hclk`` edges after ``hrst_n``
-rises, a bus address phase at edge 1 or 2 is not performed, and edge 3 is the first that is. What
+rises, the fabric leaves reset at edge 2. A bus address phase at edge 1 or 2 is held with wait
+states (``ahb_hreadyout`` low in its data phase) and performed at edge 3, as if it had come then.
+``held_access`` can capture at edge 1 only an address phase that the manager started after seeing
+``hrst_n`` high, so its input equals its reset value whenever the release falls near that edge. What
 each port shows in and after a reset is given in the Interface, Resets at the ports.
 
 Modes, clock gating and scan

@@ -169,18 +169,23 @@ class CaseWriter:
         if ADDR_STEER <= addr & 0xFFC < ADDR_STEER + 0x400:
             self.steer_slots += 1
 
-    def write_at(self, addr, data, edge):
+    def write_at(self, addr, data, edge, flags=0):
         """Bus write whose address phase is sampled at hclk edge `edge` after
-        hrst_n rises; queued while the fabric is in reset.  Edges 1 and 2 are
-        before the fabric leaves reset, and the write is lost."""
-        self.op(OP_AHB_AT, flags=AHB_WRITE_AT, a3=edge, a4=addr, a5=0xFFFFFFFF, data=data)
-        if edge >= 3:
+        hrst_n rises; queued while the fabric is in reset.  At edges 1 and 2
+        the fabric is still in reset, and the block holds the transfer with
+        wait states until it can perform it."""
+        self.op(OP_AHB_AT, flags=AHB_WRITE_AT | flags, a3=edge, a4=addr, a5=0xFFFFFFFF, data=data)
+        if not flags & AHB_EXPECT_ERROR:
+            self._count_slot(addr)
             self.model.write(addr & 0xFFC, data)
 
-    def read_at(self, addr, edge):
-        """Bus read timed like write_at; a lost read returns 0 with OKAY."""
-        value = self.model.read(addr) if edge >= 3 else 0
-        self.op(OP_AHB_AT, a3=edge, a4=addr, a5=0xFFFFFFFF, data=value)
+    def read_at(self, addr, edge, value=None, flags=0):
+        """Bus read timed like write_at."""
+        if value is None:
+            value = self.model.read(addr)
+        if not flags & AHB_EXPECT_ERROR:
+            self._count_slot(addr)
+        self.op(OP_AHB_AT, flags=flags, a3=edge, a4=addr, a5=0xFFFFFFFF, data=value)
 
     def poll_ready(self, tries=400):
         self.op(OP_POLL, a1=tries, a4=ADDR_STATUS, a5=3, data=3)
@@ -601,7 +606,7 @@ class CaseWriter:
             held.append(record)
         self.quiet()
         count = self.model.free_count()
-        if self.model.incomplete() or self.model.partial and count < 16:
+        if self.model.incomplete():
             raise CaseError("%s: count probe needs complete messages only" % self.name)
         saved = self.model.thresh_reg
         conn, call = self.new_key()

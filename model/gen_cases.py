@@ -51,17 +51,45 @@ def rotation_steering():
     return {index: index for index in range(16)}
 
 
+# readout requester and reserved bits
+
+def dma_pipelined(w, percent, depth):
+    """Readout requester with up to `depth` requests outstanding."""
+    from case_writer import OP_DMA_MODE
+    w.op(OP_DMA_MODE, a1=percent, a2=depth)
+
+
+def ingress_quiet(w, extra=4):
+    """Waits until every packet queued so far has been taken and every
+    descriptor has come, while readouts go on."""
+    from case_writer import OP_QUIET
+    if w.model.reclaim_wanted():
+        raise CaseError("%s: a reclaim is pending" % w.name)
+    w.op(OP_QUIET, flags=1, a1=extra, a4=len(w.records))
+
+
+def reserved_bit(w):
+    """Sets the reserved bit 68 of the metadata word just queued.  The model
+    decides the packet from the word without it."""
+    from case_writer import OP_META
+    if w.ops[-1] >> 248 != OP_META:
+        raise CaseError("no metadata word to mark")
+    w.ops[-1] |= 1 << 68
+
+
 # sustained traffic
 
 def sustained(w, windows, bus=None, notes=False):
     """Line-rate traffic in windows that alternate between two halves of the ID
     table.  A window uses each set for at most two messages, and its readouts
     start after its last metadata word, so no set ever holds three live
-    messages and the way choice never depends on readout timing."""
+    messages and the way choice never depends on readout timing.  A window
+    starts once the packets before it have been taken, and the readouts of
+    the window before run on while its packets arrive."""
     rng = w.rng
     w.init(steering=rotation_steering())
     w.credit_mode(0, delay=2)
-    w.dma_mode(100)
+    dma_pipelined(w, 100, 16)
     w.skew = 8
     w.latency = True
     halves = [list(range(0, 128, 2)), list(range(1, 128, 2))]
@@ -71,8 +99,8 @@ def sustained(w, windows, bus=None, notes=False):
         half = number % 2
         if previous[half]:
             w.wait_read(previous[half][-1])
-        if number >= 2:
-            w.quiet(extra=4)
+        if number >= 1:
+            ingress_quiet(w)
         usage = {set_number: 0 for set_number in halves[half]}
         records = []
         w.window = number + 1
@@ -339,7 +367,120 @@ def packet_rules(w):
     w.quiet()
     w.check_counters()
 
+    second_requests(w)
+    reserved_metadata_bit(w)
+
     murphi_messages_readout(w)
+
+
+def repeat_request(w, record, distance):
+    """The handle of a record that is already being read, sent again exactly
+    `distance` cycles after the request before it."""
+    handle = w.records[record]["handle"]
+    if w.model.readout(handle) is not None:
+        raise CaseError("%s: record %d is not in the readout" % (w.name, record))
+    w.op(OP_READ_RAW, a2=distance, data=handle)
+
+
+def second_requests(w):
+    """A second request for a context whose readout is running gets an error
+    beat, from the cycle after the first request to past the free."""
+    w.mark("second request")
+    dma_pipelined(w, 100, 8)
+    sweeps = (
+        (32, range(1, 15)),
+        (600, list(range(1, 34)) + [40]),
+        (4096, list(range(1, 13)) + list(range(16, 128, 16)) + list(range(128, 150)) + [160]),
+    )
+    for msg_len, distances in sweeps:
+        for distance in distances:
+            conn, call = w.new_key(steer=w.rng.randrange(16))
+            record, _ = w.message(conn, call, msg_len, expect="admit|complete")
+            w.quiet(extra=4)
+            w.read(record)
+            repeat_request(w, record, distance)
+            w.op(OP_DMA_SYNC)
+            w.wait_read(record)
+
+    # two contexts, each asked for twice, one request a cycle
+    w.mark("second request interleaved")
+    records = []
+    for msg_len in (32, 64):
+        conn, call = w.new_key(steer=w.rng.randrange(16))
+        record, _ = w.message(conn, call, msg_len, expect="admit|complete")
+        records.append(record)
+    w.quiet(extra=4)
+    w.read(records[0])
+    repeat_request(w, records[0], 1)
+    w.read(records[1])
+    repeat_request(w, records[0], 1)
+    repeat_request(w, records[1], 1)
+    w.op(OP_DMA_SYNC)
+    w.wait_read(records[1])
+
+    # with back-pressure
+    w.mark("second request back-pressure")
+    dma_pipelined(w, 40, 8)
+    for distance in (1, 2, 5, 9, 30, 80, 150, 250):
+        conn, call = w.new_key(steer=w.rng.randrange(16))
+        record, _ = w.message(conn, call, 2048, expect="admit|complete")
+        w.quiet(extra=4)
+        w.read(record)
+        repeat_request(w, record, distance)
+        w.op(OP_DMA_SYNC)
+        w.wait_read(record)
+    w.dma_mode(70)
+    w.quiet()
+    w.check_counters()
+
+
+def reserved_metadata_bit(w):
+    """Bit 68 of the metadata word is reserved and ignored.  It is set on
+    packets of every kind, and the outcome must be the one with it clear.  A
+    length field of 0xFF with it set would read as 512 bytes, 16 beats, if
+    the bit were taken as part of the length."""
+    w.mark("reserved bit 68")
+
+    def send(conn, call, index, msg_len, marked=True, **options):
+        outcome, record = w.meta(conn, call, index, msg_len, **options)
+        if marked:
+            reserved_bit(w)
+        if record is not None:
+            w.read(record)
+        return outcome
+
+    # single-packet messages
+    for msg_len in (1, 32, 33, 255, 256):
+        conn, call = w.new_key(steer=w.rng.randrange(16))
+        send(conn, call, 0, msg_len, expect="complete")
+
+    # first, middle and last packets, in order and out of order
+    conn, call = w.new_key(steer=w.rng.randrange(16))
+    for index in range(3):
+        send(conn, call, index, 600, expect="admit|complete")
+    conn, call = w.new_key(steer=w.rng.randrange(16))
+    order = list(range(16))
+    w.rng.shuffle(order)
+    for index in order:
+        send(conn, call, index, 4096, expect="admit|complete")
+
+    # one marked packet among clear ones
+    conn, call = w.new_key(steer=w.rng.randrange(16))
+    for index in range(4):
+        send(conn, call, index, 1000, marked=index == 2, expect="admit|complete")
+
+    # duplicate and malformed packets, each followed by a clear packet
+    conn, call = w.new_key(steer=w.rng.randrange(16))
+    send(conn, call, 0, 300, marked=False, expect="admit")
+    send(conn, call, 0, 300, expect="duplicate")
+    send(conn, call, 1, 300, pay_len=256, expect="malformed")
+    send(conn, call, 2, 300, pay_len=256, expect="malformed")
+    send(conn, call, 1, 300, marked=False, expect="complete")
+    conn, call = w.new_key(steer=w.rng.randrange(16))
+    send(conn, call, 0, 32, pay_len=256, expect="malformed")
+    send(conn, call, 0, 32, marked=False, expect="complete")
+    w.quiet()
+    w.check_counters()
 
 
 # pipeline hazards
@@ -783,10 +924,6 @@ def murphi_reclaims(w):
     w.check_counters()
     w.write(ADDR_THRESH, RESET_THRESH)
 
-    # the free list ran empty, where the model may count a part-filled word
-    # later than the block, so the races below start from a reset
-    w.restart()
-
     # set-full reclaims with the victim's last packet in the window; the
     # reclaim slot falls before or after it, one set of expectations each
     window_size = 10
@@ -1031,21 +1168,29 @@ def stall(w):
 
 # pressure and reclaim
 
-def set_free_count(w, target, held):
+def set_free_count(w, target, held, parked=None):
     """Brings the free count to `target` with complete single-segment
-    messages: new ones lower it, reading held ones raises it a word of eight
-    at a time.  Every message is complete, so no reclaim starts."""
-    while w.model.free_count() != target:
-        if w.model.free_count() > target:
+    messages: new ones lower it, reading held ones raises it, one at a time
+    below a count of 8 and a word of eight at a time from there.  With
+    `parked` given, that many freed segments also wait in a part-filled word
+    (target 8 or more).  Every message is complete, so no reclaim starts."""
+    while True:
+        count = w.model.free_count()
+        unread = [record for record in held if record not in w.read_done]
+        reparking = parked is not None and len(w.model.partial) != parked
+        if unread and (count < target or reparking):
+            held.remove(unread[0])
+            w.read(unread[0])
+        elif count > target or reparking:
+            # an admission must not depend on when a readout frees
+            w.sync_reads()
             conn, call = w.new_key()
             record, _ = w.message(conn, call, 32, expect="complete")
             held.append(record)
+        elif count < target:
+            raise CaseError("free count %d: nothing held to read back" % count)
         else:
-            while True:
-                record = held.pop(0)
-                if record not in w.read_done:
-                    break
-            w.read(record)
+            break
     w.quiet()
 
 
@@ -1103,6 +1248,155 @@ def fill_open(w, segments, sets, msg_len=4096):
     if segments > 0:
         raise CaseError("not enough sets to fill")
     return messages
+
+
+# register values whose admission boundary is taken with a part-filled word
+PART_FILLED = (255, 233, 232, 231, 9, 8, 7, 2, 1, 0)
+
+
+def hold_bulk(w, held, bulk):
+    """Reads back sixteen held single-segment messages and takes their
+    segments again in one message of 16 packets, so that the held segments
+    use fewer contexts."""
+    for _ in range(16):
+        while True:
+            record = held.pop(0)
+            if record not in w.read_done:
+                break
+        w.read(record)
+    w.sync_reads()
+    conn, call = w.new_key()
+    record, _ = w.message(conn, call, 4096, expect="admit|complete")
+    bulk.append(record)
+
+
+def threshold_sweep(w):
+    """Every register value from 255 down to 0 at its admission boundary:
+    single-segment messages are taken down to a count of one below the
+    threshold in effect, and the next one is refused.  At the values of
+    PART_FILLED freed segments wait in a part-filled word, from a count equal
+    to the threshold, or from 8 where the threshold is lower, so that the
+    word is handed on when the count falls below 8."""
+    w.mark("threshold sweep")
+    w.restart()
+    w.write(ADDR_THRESH, 0xFF00)
+    held = []
+    bulk = []
+    for value in range(255, -1, -1):
+        limit = max(min(value, 232), 1)
+        if len(held) - len(w.read_done.intersection(held)) >= 40:
+            hold_bulk(w, held, bulk)
+        if value in PART_FILLED:
+            w.mark("threshold %d, part-filled word" % value)
+            parked = 7 if value >= 231 else w.rng.randint(1, 7)
+            set_free_count(w, max(limit, 8), held, parked)
+        else:
+            parked = 0
+            if w.model.free_count() != limit:
+                set_free_count(w, limit, held)
+        start = w.model.free_count()
+        w.write(ADDR_THRESH, 0xFF00 | value)
+        taken = 0
+        while True:
+            conn, call = w.new_key()
+            record, outcomes = w.message(conn, call, 32)
+            if outcomes == ["refused_seg"]:
+                break
+            held.append(record)
+            taken += 1
+        # below 8 the count takes the part-filled word
+        want = start - limit + 1 + (parked if limit <= 8 else 0)
+        if taken != want:
+            raise CaseError("threshold %d: %d taken from %d, want %d" % (value, taken, start, want))
+    w.write(ADDR_THRESH, 0xFF00)
+    w.check_counters()
+    for record in held + bulk:
+        if record not in w.read_done:
+            w.read(record)
+    w.quiet()
+    w.check_counters()
+
+
+def lone_message(w):
+    """A lone message of 16 packets at the largest threshold, with seven freed
+    segments waiting uncounted: every packet is taken."""
+    w.mark("lone message")
+    w.restart()
+    w.write(ADDR_THRESH, 0xFF00)
+    fillers(w, 7)
+    w.quiet()
+    for value in (232, 233, 255):
+        if w.model.free_count() != 249 or len(w.model.partial) != 7:
+            raise CaseError("lone message: count %d with %d waiting"
+                            % (w.model.free_count(), len(w.model.partial)))
+        w.write(ADDR_THRESH, 0xFF00 | value)
+        conn, call = w.new_key()
+        record, _ = w.message(conn, call, 4096, expect="admit|complete")
+        if record is None:
+            raise CaseError("lone message at %d did not complete" % value)
+        w.read(record)
+        w.quiet()
+    w.write(ADDR_THRESH, 0xFF00)
+    w.check_counters()
+
+
+# cycles from queueing a set-full trigger to its reclaim slot's low
+# ing_meta_ready (handshake, C3, request register, select, slot), from a slot
+# to the first cycle of its walk (C3 four cycles later), and from the last
+# cycle of a walk to the next slot (idle, select, slot)
+TRIGGER_TO_SLOT = 9
+SLOT_TO_WALK = 5
+WALK_TO_SLOT = 4
+
+
+def walk_bound(segments):
+    """Longest reclaim walk of `segments` segments under any readout, from the
+    specification: each link read waits at most one cycle for the readout and
+    three for link writes."""
+    return 7 * (segments - 1) + 1
+
+
+def walk_under_readout(w):
+    """A reclaim walk of 15 segments while the readout takes a single-beat
+    message in every cycle it can.  Two set-full requests reclaim two
+    messages of 15 segments one after the other, and the second reclaim slot
+    must come within the bound of the first walk."""
+    from case_writer import OP_DMA_MODE
+    w.mark("walk under readout")
+    w.restart()
+    w.write(ADDR_THRESH, 0xFF00)
+    sets = (40, 80)
+    victims = [open_message(w, set_number, 4096, range(15)) for set_number in sets]
+    age(w, 64, avoid=sets)
+    newer = []
+    for set_number in sets:
+        conn, call = w.new_key(set_number)
+        record, _ = w.message(conn, call, 32, expect="complete")
+        newer.append(record)
+    held = fillers(w, 150, avoid=sets, read=False)
+    w.quiet()
+    w.op(OP_DMA_MODE, a1=100, a2=16)
+    steer_before = w.bubbles_start()
+    first = w.new_key(sets[0])
+    w.meta(first[0], first[1], 0, 32, expect="refused_set")
+    # the first reclaim is selected before the second request reaches C3
+    numbers = [w.model.find(conn | call << 24) for conn, call in victims]
+    if w.model.reclaim_step() != numbers[0]:
+        raise CaseError("walk under readout: first victim not taken")
+    w.must_settle = False
+    second = w.new_key(sets[1])
+    w.meta(second[0], second[1], 0, 32, gap=4, expect="refused_set")
+    for record in held:
+        w.read(record)
+    w.wait(TRIGGER_TO_SLOT + SLOT_TO_WALK + walk_bound(15) - 1 + WALK_TO_SLOT + 1)
+    w.bubbles_check(steer_before, numbers)
+    if w.quiet() != numbers[1:]:
+        raise CaseError("walk under readout: second victim not taken")
+    w.op(OP_DMA_MODE, a1=100, a2=1)
+    for record in newer:
+        w.read(record)
+    w.quiet()
+    w.check_counters()
 
 
 @case
@@ -1390,6 +1684,11 @@ def pressure(w):
     w.drain()
     w.check_counters()
 
+    threshold_sweep(w)
+    lone_message(w)
+    walk_under_readout(w)
+    w.restart()
+
     # nothing lost: every context and segment still usable
     w.mark("capacity sweep")
     w.capacity_sweep()
@@ -1533,26 +1832,78 @@ def credit_check(w, core, credits):
 
 def first_accesses(w, stale, bus_addr, bus_value=None, bus_error=False):
     """A packet, a readout request and a bus access from the first cycle after
-    a reset ends."""
+    a reset ends.  Without a stale handle the first readout request after the
+    reset is the one that the caller sends for the returned record."""
     # the request goes first, so that it does not wait for the packet
-    w.op(OP_READ_RAW, data=stale)
-    if w.model.readout(stale) is not None:
-        raise CaseError("stale handle streams")
+    if stale is not None:
+        w.op(OP_READ_RAW, data=stale)
+        if w.model.readout(stale) is not None:
+            raise CaseError("stale handle streams")
     conn, call = w.new_key()
     record, _ = w.message(conn, call, 32, expect="complete")
     if bus_error:
         w.expect(bus_addr, 0, flags=AHB_EXPECT_ERROR)
     else:
         w.expect(bus_addr, bus_value)
-    w.op(OP_DMA_SYNC)
+    if stale is not None:
+        w.op(OP_DMA_SYNC)
     return record
+
+
+def early_kinds(edge, core_down=False):
+    """Bus transfers tried with the address phase at one hclk edge after
+    hrst_n rises: a write and a read of each fabric register that the core
+    uses, an unmapped page, and a steering write or a counter read."""
+    kinds = ["write_thresh", "write_credits", "read_thresh"]
+    if edge == 1:
+        kinds += ["write_unmapped", "read_unmapped"]
+    kinds.append("read_counter" if core_down else "write_steer")
+    return kinds
+
+
+def early_access(w, kind, edge, core_down):
+    """One transfer of early_kinds, queued while the fabric is in reset."""
+    value = 0x30 + edge
+    if kind == "write_thresh":
+        w.write_at(ADDR_THRESH, 0xFF00 | value, edge)
+    elif kind == "write_credits":
+        w.write_at(ADDR_CREDITS, 0xFFFFFFF0 | (edge + 5), edge)
+    elif kind == "read_thresh":
+        w.read_at(ADDR_THRESH, edge)
+    elif kind == "write_unmapped":
+        # decoded as CTRL, it would set enable
+        w.write_at(0x800, 0xFFFFFFFF, edge)
+    elif kind == "read_unmapped":
+        w.read_at(0x804, edge)
+    elif kind == "write_steer":
+        w.write_at(ADDR_STEER + 4 * 7, 12 + edge, edge)
+    elif kind == "read_counter":
+        w.read_at(0x030, edge, value=0, flags=AHB_EXPECT_ERROR)
+    else:
+        raise CaseError("unknown early access %s" % kind)
+
+
+def early_check(w, kind):
+    """Reads back what early_access changed, and undoes a steering write."""
+    if kind in ("write_unmapped", "read_unmapped"):
+        w.expect(ADDR_CTRL)
+        w.expect(ADDR_THRESH)
+    elif kind == "write_credits":
+        w.expect(ADDR_CREDITS)
+    elif kind == "write_steer":
+        w.expect(ADDR_STEER + 4 * 7)
+        w.steer(7, 7)
+    else:
+        w.expect(ADDR_THRESH)
 
 
 @case
 def resets(w):
     """R3, R5: rst_n alone in mid-traffic, hrst_n alone, both together, each at
     the minimum length of 16 ns from a random phase; the first access on the
-    ingress, readout and bus ports after each; accesses cut by a reset."""
+    ingress, readout and bus ports after each; bus transfers whose address
+    phase falls in each of the first three hclk cycles after hrst_n rises;
+    accesses cut by a reset."""
     rng = w.rng
     credits = 3
     thresh = 0xFF18
@@ -1573,7 +1924,8 @@ def resets(w):
         w.wait(rng.randint(40, 200))
         w.reset(core=True, phase_ps=rng.randint(0, 1999))
         w.credit_load()
-        record = first_accesses(w, stale, 0x01C, bus_error=True)
+        # the last trial's first readout request is a full message
+        record = first_accesses(w, stale if trial < 2 else None, 0x01C, bus_error=True)
         w.poll_ready()
         w.read(record)
         w.expect(ADDR_THRESH, thresh)
@@ -1590,7 +1942,6 @@ def resets(w):
     records = traffic(w, 30)
     w.wait(rng.randint(10, 60))
     w.reset(core=False, fabric=True, phase_ps=rng.randint(0, 1999))
-    w.expect(ADDR_THRESH, 0)
     w.expect(ADDR_THRESH, RESET_THRESH)
     w.expect(ADDR_CREDITS, 4)
     w.expect(ADDR_CTRL, 0)
@@ -1614,7 +1965,7 @@ def resets(w):
         traffic(w, 30)
         w.wait(rng.randint(40, 200))
         w.reset(core=True, fabric=True, phase_ps=rng.randint(0, 1999))
-        record = first_accesses(w, stale, ADDR_THRESH, 0)
+        record = first_accesses(w, stale if trial == 0 else None, ADDR_THRESH)
         w.poll_ready()
         w.write(ADDR_CREDITS, credits, sync=False)
         w.write(ADDR_THRESH, thresh, sync=False)
@@ -1632,8 +1983,7 @@ def resets(w):
     # edges 3 to 34, and ing_meta_ready and dma_req_ready are first high in
     # the cycle that ends at edge 36, which takes the packet and the request
     # waiting since the reset.  After hrst_n rises the fabric leaves reset at
-    # hclk edge 2: an address phase at edge 1 or 2 is lost, one at edge 3 is
-    # the first access performed.
+    # hclk edge 2, and an address phase at edge 1 or 2 is held until edge 3.
     w.mark("release timing")
     length = RESET_MIN_PS
     for phase in (7, 137, 267, 397, 527):
@@ -1654,34 +2004,33 @@ def resets(w):
         w.read(record)
         w.quiet()
     for edge in (1, 2, 3, 4):
-        for write in (True, False):
+        for kind in early_kinds(edge):
             w.wait(3)
             w.wait_ns(edge * 131 + 7)
             w.reset_edge(fabric=True)
             # queued an hclk period before the release, for the bus agent to see it in reset
             w.wait_ns(length - 2500)
-            if write:
-                w.write_at(ADDR_THRESH, 0xFF00 | (0x20 + edge), edge)
-            else:
-                w.read_at(ADDR_THRESH, edge)
+            early_access(w, kind, edge, core_down=False)
             w.wait_ns(2500)
             w.reset_edge(fabric=True, release=True)
             w.op(OP_AHB_SYNC)
-            w.expect(ADDR_THRESH)
-    for edge in (2, 3):
-        w.wait(3)
-        w.wait_ns(edge * 211 + 7)
-        w.reset_edge(core=True, fabric=True)
-        w.wait_ns(length - 2500)
-        w.read_at(ADDR_THRESH, edge)
-        w.op(OP_READ_RAW, data=stale)
-        w.model.readout(stale)
-        w.wait_ns(2500)
-        w.reset_edge(core=True, fabric=True, release=True)
-        w.expect_rise(0, READY_EDGE)
-        w.op(OP_AHB_SYNC)
-        w.op(OP_DMA_SYNC)
-        w.poll_ready()
+            early_check(w, kind)
+    for edge in (1, 2, 3):
+        for kind in early_kinds(edge, core_down=True):
+            w.wait(3)
+            w.wait_ns(edge * 211 + 7)
+            w.reset_edge(core=True, fabric=True)
+            w.wait_ns(length - 2500)
+            early_access(w, kind, edge, core_down=True)
+            w.op(OP_READ_RAW, data=stale)
+            w.model.readout(stale)
+            w.wait_ns(2500)
+            w.reset_edge(core=True, fabric=True, release=True)
+            w.expect_rise(0, READY_EDGE)
+            w.op(OP_AHB_SYNC)
+            early_check(w, kind)
+            w.op(OP_DMA_SYNC)
+            w.poll_ready()
     w.write(ADDR_CREDITS, credits, sync=False)
     w.write(ADDR_THRESH, thresh, sync=False)
     w.write(ADDR_CTRL, 1, sync=False)
@@ -1870,12 +2219,12 @@ def ahb(w):
 
     w.mark("fabric reset")
     w.reset(fabric=True, core=False)
-    w.write(ADDR_CREDITS, 9, lost=True)
-    w.expect(ADDR_CREDITS, 4)
+    w.write(ADDR_CREDITS, 9, sync=False)
+    w.expect(ADDR_CREDITS, 9)
     w.expect(ADDR_CTRL, 0)
     w.reset(fabric=True, core=False)
-    w.expect(ADDR_THRESH, 0)
     w.expect(ADDR_THRESH, RESET_THRESH)
+    w.expect(ADDR_CREDITS, 4)
     w.poll_ready()
     w.write(ADDR_CTRL, 1, sync=False)
     w.check_counters()
