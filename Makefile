@@ -111,8 +111,12 @@ build/route/$(TOP).def: $(STAMPS)/route.key
 DONT_USE := $(shell sed -n 's/^override export DONT_USE_CELLS = //p' flow/config.mk)
 build/final/$(TOP).gds: $(STAMPS)/finish.key
 	@mkdir -p build/final
-	RRB_ODB=$(RESULTS)/5_route.odb RRB_SDC_FILE=$(SDC_FUNC) RRB_DONT_USE="$(DONT_USE)" \
-	  $(PIN) $(PLACE_ROUTE) -exit flow/eco.tcl 2>&1 | tee build/final/eco.log
+	for sdc in $(SDC_FUNC) $(SDC_SHIFT); do \
+	  log=build/final/eco_$$(basename $$sdc .sdc).log; \
+	  RRB_ODB=$(RESULTS)/5_route.odb RRB_SDC_FILE=$$sdc RRB_DONT_USE="$(DONT_USE)" \
+	    $(PIN) $(PLACE_ROUTE) -exit flow/eco.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	  grep -E '^(routed|after the ECO)' $$log; \
+	done
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	cp $(RESULTS)/6_final.def build/final/$(TOP).def
 	cp $(RESULTS)/6_final.v build/final/$(TOP).v

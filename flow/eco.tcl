@@ -1,9 +1,11 @@
-# Timing ECO on the routed database: extracted parasitics at both corners,
-# then, only where setup fails, hold keeps less than its margin, a slew is
-# over its limit or an input port lacks its buffer, a repair whose changed
-# nets are routed again incrementally. The database is written back in
-# place. The hold margin of 5 ps covers the difference between this
-# extraction and sign-off's.
+# Timing ECO on the routed database under one mode's constraints:
+# extracted parasitics at both corners, then, only where setup fails, hold
+# keeps less than its margin, a slew is over its limit or an input port
+# lacks its buffer, a repair whose changed nets are routed again
+# incrementally. The database is written back in place. The flow runs it in
+# mission mode and then in shift mode, where the reset inputs have their
+# removal checks. The margin of 15 ps is the flow's hold margin: at 10 ps,
+# sign-off read 11.7 ps on a bus input where this extraction read 12.4.
 
 set platform $::env(PLATFORM_DIR)
 define_corners slow fast
@@ -60,7 +62,7 @@ foreach port [all_inputs -no_clocks] {
 }
 puts "routed: [llength $unbuffered] input ports without a buffer: [lmap port $unbuffered {get_full_name $port}]"
 
-set hold_margin 5
+set hold_margin 15
 if {$setup >= 0 && $hold >= $hold_margin && !$slew_faults && ![llength $unbuffered]} {
   puts "routed: no repair needed"
   exit
