@@ -1399,6 +1399,106 @@ def walk_under_readout(w):
     w.check_counters()
 
 
+# cycles from a set-full trigger's handshake to the walker's free of a landed
+# one-segment victim, which comes in the first cycle of its walk, and from a
+# readout request's handshake to the free of a single-beat message
+TRIGGER_TO_WALK_FREE = TRIGGER_TO_SLOT - 1 + SLOT_TO_WALK
+REQUEST_TO_FREE = 5
+
+
+def walk_free_timing(w):
+    """The walker's free of a one-segment victim timed against a readout's
+    free at a count of 7, and against the hand-out that passes on a
+    part-filled word, alone and with a readout's free.  The order of the
+    frees shows in the next descriptors and the count in the packet that is
+    refused, so the trials on either side of each boundary prove the cycle
+    that they share."""
+    w.mark("walk free timing")
+    w.restart()
+    w.write(ADDR_THRESH, 0xFF00)
+    set_number = 33
+    walk = TRIGGER_TO_WALK_FREE
+    bulk = []
+
+    def trial(label, target, parked=None, delay=None, hand_on=None):
+        w.mark("walk free %s" % label)
+        first = len(w.records)
+        victim = open_message(w, set_number, 600, [0])
+        age(w, 64, avoid=[set_number])
+        other = w.new_key(set_number)
+        w.message(other[0], other[1], 32, expect="complete")
+        reader = w.new_key()
+        readout, _ = w.message(reader[0], reader[1], 32, expect="complete")
+        while w.model.free_count() >= 16 + 8:
+            conn, call = w.new_key()
+            record, _ = w.message(conn, call, 4096, expect="admit|complete")
+            if len(bulk) < 12:
+                bulk.append(record)
+        w.quiet()
+        set_free_count(w, target, [], parked)
+        if w.model.free_count() != target or len(w.model.partial) != (parked or 0):
+            raise CaseError("walk free %s: count %d with %d waiting"
+                            % (label, w.model.free_count(), len(w.model.partial)))
+        number = w.model.find(victim[0] | victim[1] << 24)
+        trigger = w.new_key(set_number)
+
+        # the model takes the events in cycle order, and within a cycle the
+        # readout's free, the walker's free and the hand-out in that order
+        events = [(walk, 1, "walk")]
+        if delay is not None:
+            events.append((delay + REQUEST_TO_FREE, 0, "read"))
+            w.hold_request(delay)
+            w.read_timed(readout)
+        if hand_on is not None:
+            events.append((hand_on + 3, 2, "hand"))
+            reader_set = set_index(reader[0] | reader[1] << 24)
+            late = w.new_key(empty_set(w, avoid=[set_number, reader_set]))
+        w.meta(trigger[0], trigger[1], 0, 32, expect="refused_set")
+        for _, _, event in sorted(events):
+            if event == "read":
+                w.free_timed(readout)
+            elif event == "walk":
+                if w.model.reclaim_step() != number:
+                    raise CaseError("walk free %s: victim not taken" % label)
+                w.must_settle = False
+            else:
+                w.meta(late[0], late[1], 0, 32, gap=hand_on - 1, expect="complete", force=True)
+        if delay is not None:
+            w.op(OP_WAIT_READ, a1=readout)
+        w.quiet()
+
+        # single-segment messages until one is refused
+        while True:
+            conn, call = w.new_key()
+            _, outcomes = w.message(conn, call, 32)
+            if outcomes == ["refused_seg"]:
+                break
+        w.quiet()
+        for record in range(first, len(w.records)):
+            if record not in bulk and record not in w.read_done:
+                w.read(record)
+        w.quiet()
+
+    # the readout's free takes the count from 7 to 8 in the walker's cycle
+    # (delay 8), and one to three cycles before and after it
+    for delay in range(walk - REQUEST_TO_FREE - 3, walk - REQUEST_TO_FREE + 4):
+        trial("readout %d" % delay, 7, delay=delay)
+
+    # a packet handshaken hand_on cycles after the trigger takes the count
+    # from 8 to 7 in its C2 and passes on the waiting word in the next cycle,
+    # the walker's cycle at 9; the reclaim slot leaves no handshake at 8
+    for hand_on in range(walk - 8, walk - 1):
+        if hand_on == TRIGGER_TO_SLOT - 1:
+            continue
+        for delay in (None, walk - REQUEST_TO_FREE):
+            trial("hand-on %d%s" % (hand_on, "" if delay is None else " with readout"),
+                  8, parked=w.rng.randint(1, 5), delay=delay, hand_on=hand_on)
+    for record in bulk:
+        w.read(record)
+    w.quiet()
+    w.check_counters()
+
+
 @case
 def pressure(w):
     """R2: thresholds 0, 1 and 240 with the buffer full of incomplete
@@ -1687,6 +1787,7 @@ def pressure(w):
     threshold_sweep(w)
     lone_message(w)
     walk_under_readout(w)
+    walk_free_timing(w)
     w.restart()
 
     # nothing lost: every context and segment still usable
