@@ -296,9 +296,10 @@ Writing the RTL against the plan found four more cases.
        never completes.
      - serious
      - The threshold acts as at most 232 = 256 - 16 - 8 (Specification, Admission and reclaim).
-     - pressure, sections threshold 240 (the register value 240 acts as 232) and threshold cap
-       (values 229 to 236, 240, 248 and 255, each at its admission boundary). A lone 16-packet
-       message at 232 with a part-filled word is not run.
+     - pressure, sections threshold 240 (the register value 240 acts as 232), threshold cap
+       (values 229 to 236, 240, 248 and 255, each at its admission boundary), threshold sweep
+       and lone message (a 16-packet message at 232, 233 and 255 with seven segments waiting in
+       a part-filled word).
      - bench, all runs pass
    * - P2
      - A packet is refused for lack of a segment while every message held is complete and waits
@@ -318,9 +319,10 @@ Writing the RTL against the plan found four more cases.
        three and a chain walk that reads the tail link as a message leaves the queue. One request
        and one beat a cycle, responses in request order. A request for a context already in the
        readout gets an error beat, so no context is read or freed twice.
-     - workload and ahb_workload read every message back to back; packet_rules, section stale
-       handles, puts error beats among the responses. No run measures the readout rate or sends
-       a second request for a context in the readout.
+     - workload (``FIGURE readout_gbps``, 16 requests outstanding while the next window
+       arrives) and ahb_workload; packet_rules, sections stale handles, second request (1 to 160
+       cycles after the first, before its first beat, during the stream, at the last beat and
+       around the free), second request interleaved and second request back-pressure.
      - bench, all runs pass
    * - P4
      - A 9-bit payload length field ([68:60]) can state up to 512 bytes. A malformed packet with
@@ -330,8 +332,111 @@ Writing the RTL against the plan found four more cases.
      - The field is [67:60], 8 bits, and bit 68 is reserved and ignored, so a packet never has
        more than eight beats.
      - packet_rules, sections malformed and random mix, with lengths of 1 to 256 bytes that do
-       not fit their index. No run sets bit 68.
+       not fit their index, and reserved bit 68 (set on single, first, middle and last packets,
+       in and out of order, on a duplicate and on malformed packets).
      - bench, all runs pass
+
+Findings on the signed-off base
+-------------------------------
+
+A read of the signed-off base found eight more cases. C1 to C3 changed the RTL, which was frozen
+again afterwards (README, Status).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 26 8 25 24 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Result
+   * - C1
+     - An AHB transfer with its address phase at ``hclk`` edge 1 or 2 after ``hrst_n`` rises was
+       answered OKAY with ``ahb_hreadyout`` high and dropped, so a write was lost and a read
+       returned 0, while AHB-Lite lets a manager start in the first cycle after reset.
+     - serious
+     - ``held_access``, cleared from the pin, holds such a transfer with wait states until the
+       fabric leaves reset and performs it at edge 3 (Specification, Clocks and resets).
+     - resets, release timing (writes and read-backs at edges 1 to 4 after ``hrst_n`` alone and 1
+       to 3 after both, the unmapped page, core-side accesses), ahb (a write at edge 2), and
+       ``make sim-release`` (30 runs from all-zero, all-one and drawn start states). The first
+       packet and readout request after ``rst_n`` are whole messages that must be read out.
+     - bench and sim-release pass; both fail on the unfixed RTL
+   * - C2
+     - Threshold 8, a free count of 9 and five freed segments waiting. The block counted the
+       part-filled word a cycle late, so the packet behind the hand-out from 8 to 7 saw 7 and was
+       refused where the model admits it, and the dip could start a reclaim. The case generator
+       kept thresholds away from this.
+     - moderate
+     - The specification states when a part-filled word is counted and handed on, the model
+       follows it, and ``rrb_alloc`` counts the waiting segments with the hand-out
+       (``counted_q``). The avoidance in the generator is removed.
+     - pressure, threshold sweep (every value from 255 to 0, ten of them at a part-filled word),
+       lone message, and walk free timing (a walker's free in the cycle where the readout's free
+       takes the count from 7 to 8, and in the cycle after a hand-on, which the first mutant run
+       of the corrected allocator left untested); the model test of a part-filled word below one
+       word
+     - bench passes; the unfixed allocator fails at threshold 8
+   * - C3
+     - Back-to-back single-beat readouts hold the link read port every cycle, and a reclaim walk
+       waits for as long as they run (over 150 cycles in the directed run).
+     - moderate
+     - A walker read refused once goes ahead of the readout in the next cycle (``rrb_links``).
+       A walk of n landed segments ends within 7(n - 1) + 1 cycles, at most 99.
+     - pressure, walk under readout (150 single-beat readouts with up to 16 outstanding while
+       two set-full reclaims take 15-segment messages; both reclaim slots within 117 cycles).
+       The three-cycle part of the bound for link writes is argued, not run.
+     - bench passes; the unfixed arbitration fails
+   * - C4
+     - No run measured the readout rate, sent a second request for a context in the readout or
+       set metadata bit 68.
+     - moderate
+     - Rows P3 and P4 above. The sign-off configuration holds ``bench_readout_gbps`` to at least
+       204.8.
+     - workload and packet_rules
+     - readout 204.8 Gb/s, bench passes
+   * - C5
+     - The outline was derived from each synthesis, so any RTL change after the freeze moved the
+       die that integration holds.
+     - moderate
+     - ``DIE_AREA`` and ``CORE_AREA`` hold the outline of the RTL frozen at dc2332a (Floorplan,
+       Outline). The floorplan checks fail another die or core and measure utilization against
+       the fixed core.
+     - floorplan checks in CI and ``make signoff``; the bad floorplan case
+     - same floorplan DEF, byte for byte; die 62,073 um2
+   * - C6
+     - The hand-off SDC covered mission mode only and dropped the case analysis of ``scan_en``
+       and ``scan_mode`` and the global derates, and the mode files source the sign-off's helper
+       from its installation path.
+     - moderate
+     - One SDC for each mode that stands alone, with every time a plain number and the mean
+       clock arrival resolved to a register clock pin (Integration notes, Hand-off views).
+     - ``make views`` times the block under each hand-off SDC and the mode's own constraints and
+       fails unless the worst slacks agree
+     - equal slacks in both modes; a copy with one budget changed by 200 ps was caught
+   * - C7
+     - The README's picture showed every signal wire, under which the banks, the loop cluster,
+       the logic bands and the pin regions could not be seen.
+     - minor
+     - The routed picture hides wiring, fill and grid, and marks the pins.
+     - ``runs/rrb_routed.png``
+     - drawn from the re-frozen build
+   * - C8
+     - Sign-off's rtl check leaves six compare points to 20,000 random cycles: the next states of
+       ``u_completion.error_backlog[1]`` to ``[4]`` and ``u_loop.u_reclaim.walk_left_q[1]`` and
+       ``[2]``.
+     - minor
+     - No fault. Each is a sum of a 16-bit population count (the credit errors of the 16 cores,
+       the set bits of a context's bitmap), which synthesis builds as another adder tree than
+       the RTL's. The check's SAT step stops at 3,000 conflicts on such carry bits, while the
+       lowest bit of each sum, a parity, is proved. All 12,667 registers are matched by name.
+       The project's equivalence run proves every output and macro input equal with registers
+       free; it makes no proof register by register, so the six next states are proved only
+       through what they drive.
+     - sign-off rtl (points.txt), the project's equivalence run (runs/signoff_refreeze.rst)
+     - listed; not proved register by register
 
 Lesser doubts
 -------------
