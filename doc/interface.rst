@@ -454,7 +454,9 @@ THRESH[15:8].
    * - [15:8]
      - floor
      - In the base revision it reads 0xFF and must be written as 0xFF. In the ECO revision it is
-       the reserve floor for continuing packets, reset value 0xFF.
+       the reserve floor for continuing packets, reads back as written and resets to 0xFF. A
+       continuing packet is then admitted while F >= max(min(floor, T), 1) (Specification, ECO
+       revision).
    * - [31:16]
      - reserved
      - 0

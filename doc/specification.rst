@@ -619,16 +619,32 @@ to the admission term.
 ECO revision
 ------------
 
-In the ECO revision a continuing packet (one that finds a context, and so belongs to a message that
-already holds segments) is admitted down to a reserve floor, while first packets keep the
-threshold. The floor is THRESH[15:8], which resets to 255. A continuing packet is admitted while::
+In the ECO revision a continuing packet is admitted down to a reserve floor, while first packets
+keep the threshold. A continuing packet is one that holds a context at the decision in C2 (Decision,
+item 2), and so belongs to a message that already holds segments. A packet whose context was
+freed, reclaimed or allocated again by a slot ahead is a first packet. The floor is THRESH[15:8],
+which resets to 0xFF. A continuing packet is admitted only while::
 
-   F >= min(floor, T) and F >= 1
+   F >= max(min(floor, T), 1)
 
-A first packet keeps the rule of the base revision. With the floor at 255 the ECO revision behaves
-as the base. The base revision reads THRESH[15:8] as 0xFF and software must write it as 0xFF, so
-base software that writes the register back as it read it keeps the ECO revision's behaviour equal
-to the base until it lowers the floor. The reclaim start rule does not change.
+A first packet keeps the rule of the base revision, F >= max(T, 1). A floor of 0 admits continuing
+packets while F is at least 1, and a floor of T or more, 255 included, gives the base rule. The
+continuing limit never exceeds T, so it meets the cap of 232 and the part-filled free-list word as
+the threshold does: F counts only segments that can be handed out, and up to seven freed segments
+wait uncounted only while F is at least 8. The base revision reads THRESH[15:8] as 0xFF and
+software must write it as 0xFF, so base software that writes the register back as it read it keeps
+the ECO revision's behaviour equal to the base until it lowers the floor.
+
+The floor crosses to the core in the settings transfer with the other settings, in the command's
+address field (bits [20:13]), which settings do not otherwise use. Its fabric register is reset
+to 0xFF by ``hrst_n`` and its core copy by ``rst_n``, as THRESH[7:0] is. The core copy is compared
+directly, so a new floor is in effect from the first decision after the transfer reaches the core
+and a new threshold one cycle later.
+
+The reclaim start rule does not change. While continuing packets hold F below T, reclaims start and
+take the oldest incomplete message, which can be one that the floor lets grow. The trigger keeps T
+free for first packets, and a first packet refused below T would start the same reclaim through the
+refusal record. The design of the change is given in the Reserve floor ECO document.
 
 The change is a patch applied to a copy of the RTL and a scripted stage on the routed database of
 the base. Macros, power grid and clock tree are frozen, at most 300 instances are added or moved,
