@@ -44,7 +44,8 @@ KEY_global = build/floorplan/$(TOP).def $(PLACE_HOOKS) tools/tools.mk $(SDC_ALL)
 KEY_detail = build/global/$(TOP).def flow/config.mk flow/report_placed.tcl tools/tools.mk $(SDC_ALL)
 KEY_cts = build/place/$(TOP).def flow/config.mk flow/cts_macros.tcl flow/post_cts.tcl tools/tools.mk $(SDC_ALL)
 KEY_route = build/cts/$(TOP).def flow/config.mk flow/global_route.tcl flow/global_route_done.tcl tools/tools.mk $(SDC_ALL)
-KEY_finish = build/route/$(TOP).def flow/config.mk flow/eco.tcl flow/final_report.tcl tools/tools.mk $(SDC_ALL)
+KEY_finish = build/route/$(TOP).def flow/config.mk flow/clock_slew.tcl flow/via_rc.tcl flow/eco.tcl \
+  flow/final_report.tcl tools/tools.mk $(SDC_ALL)
 
 .SECONDEXPANSION:
 $(STAMPS)/%.key: $$(KEY_$$*) FORCE
@@ -105,12 +106,18 @@ build/route/$(TOP).def: $(STAMPS)/route.key
 	  echo "global routing overflows: $(REPORTS)/congestion_final.rpt"; exit 1; fi
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	RRB_ODB=$(RESULTS)/5_route.odb RRB_DEF=$@ $(PIN) $(PLACE_ROUTE) -exit flow/write_def.tcl
+	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_routed.odb
 
-# timing repair on the routed database, then the final report and the GDS;
-# the repair keeps to the cells that the flow may use
+# clock slew and timing repair on the routed database, which they change in
+# place from the router's copy, then the final report and the GDS; the
+# repair keeps to the cells that the flow may use
 DONT_USE := $(shell sed -n 's/^override export DONT_USE_CELLS = //p' flow/config.mk)
 build/final/$(TOP).gds: $(STAMPS)/finish.key
 	@mkdir -p build/final
+	cp $(RESULTS)/5_route_routed.odb $(RESULTS)/5_route.odb
+	RRB_ODB=$(RESULTS)/5_route.odb RRB_SDC_FILE=$(SDC_FUNC) \
+	  $(PIN) $(PLACE_ROUTE) -exit flow/clock_slew.tcl > build/final/clock_slew.log 2>&1 || { tail -20 build/final/clock_slew.log; exit 1; }
+	grep '^clock slew' build/final/clock_slew.log
 	for sdc in $(SDC_FUNC) $(SDC_SHIFT); do \
 	  log=build/final/eco_$$(basename $$sdc .sdc).log; \
 	  RRB_ODB=$(RESULTS)/5_route.odb RRB_SDC_FILE=$$sdc RRB_DONT_USE="$(DONT_USE)" \

@@ -6,6 +6,8 @@
 # mission mode and then in shift mode, where the reset inputs have their
 # removal checks. The margin of 15 ps is the flow's hold margin: at 10 ps,
 # sign-off read 11.7 ps on a bus input where this extraction read 12.4.
+# Setup is repaired to 40 ps, since the clock slew repair before this step
+# delays the clock of the registers it moves to a new buffer by about 30 ps.
 
 set platform $::env(PLATFORM_DIR)
 define_corners slow fast
@@ -20,6 +22,7 @@ foreach macro {fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64 fakeram7_256
   read_liberty -corner fast $platform/lib/NLDM/$macro.lib
 }
 read_db $::env(RRB_ODB)
+source [file dirname [info script]]/via_rc.tcl
 set ::clock_tree_built 1
 read_sdc $::env(RRB_SDC_FILE)
 source $platform/setRC.tcl
@@ -63,7 +66,8 @@ foreach port [all_inputs -no_clocks] {
 puts "routed: [llength $unbuffered] input ports without a buffer: [lmap port $unbuffered {get_full_name $port}]"
 
 set hold_margin 15
-if {$setup >= 0 && $hold >= $hold_margin && !$slew_faults && ![llength $unbuffered]} {
+set setup_margin 40
+if {$setup >= $setup_margin && $hold >= $hold_margin && !$slew_faults && ![llength $unbuffered]} {
   puts "routed: no repair needed"
   exit
 }
@@ -87,7 +91,7 @@ foreach port $unbuffered {
 }
 repair_design -slew_margin 10
 set_case_analysis 0 $scan_ports
-repair_timing -setup_margin 0 -hold_margin $hold_margin
+repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc [file rootname $::env(RRB_ODB)]_eco_drc.rpt -verbose 0
