@@ -467,3 +467,179 @@ Lesser doubts
    * - slack to reserve in the loop for the ECO's admission term
      - The base loop keeps about 50 ps at the slow corner (Specification, Derived figures and
        margins).
+
+Review of the ECO design
+------------------------
+
+The design of the reserve floor ECO (Reserve floor ECO document, Specification, ECO revision) was
+reviewed by a reviewer who had only the requirements and that design. Its fourteen findings are
+below. The runs named are those of the ECO copy (``make -f eco/eco.mk eco-src eco-bench``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 26 8 25 24 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Result
+   * - F1
+     - The method cut each changed register's fan-in only at nets proved equal to base nets. No
+       net between the new admission term and the registers of the accept term can be, so the
+       stage would bring in the free-count update, the prefetch pointer and the C3 controls from
+       a netlist that differs from the base throughout, several hundred cells, and moved
+       neighbours in the packed loop region count against the 300.
+     - serious
+     - Single-point rectification. The stage keeps every base cell after ``admit_ok_q`` and
+       drives the loads of its output net (clones and repair buffers included, a scan input
+       excepted) with ``admit_ok | (found & floor_ok)``. Only ``found``, ``floor_ok``, the new
+       flops and the registers whose next state the patch changes get cones. New cells go into
+       free sites with a displacement limit, and the stage fails above 300 instances. The
+       budget is about 135 (Reserve floor ECO, ECO method and Instance budget).
+     - the ECO stage's instance count and its equivalence proof against the patched RTL
+     - method and budget corrected; the stage is not run yet
+   * - F2
+     - T 20, floor 10, F 15. A first packet X.0 is refused, and X.1 one slot behind matches its
+       key. If the key match did not require that the slot ahead holds a context, X.1 would be
+       continuing, be admitted through the floor and take a segment into a context that was
+       never allocated.
+     - not reachable
+     - The base RTL answers it. Both key matches are qualified by ``c3_has_ctx`` (``match_1``
+       in C2, ``match_2`` in C1), which is ``found | alloc`` and so 0 for a refused first
+       packet. The way that a refused first packet names is also the free way of its set, which
+       is not live, so ``cand_live`` keeps X.1 out as well.
+     - ``pressure``: refused first packet at F 19 (floor 10, T 20), its message's next packet
+       1, 2 and 3 slots behind, each refused as a first packet
+     - pass; a copy with ``match_1`` unqualified passes too, because of ``cand_live``
+   * - F3
+     - T 20, floor 4, F 19, a reclaim of A pending. A packet of A admitted one slot ahead of the
+       reclaim slot writes its chain in C3 while the slot reads A's context and the walk reads
+       links. If its segment is missed, it is never freed. The floor makes such packets common.
+     - serious
+     - No change. A packet ahead of the slot is admitted and its segment freed by the walk, one
+       behind it finds no context and is a first packet (Interface, Requests on one resource;
+       Reserve floor ECO, Reclaim below the threshold).
+     - ``pressure``: floor victim -3 to +3, the victim's packet 3, 2 and 1 slots ahead of the
+       slot and 1, 2 and 3 behind it at floor 170, T 200, every slot position with its own
+       outcome, then a drain and the exact free-count probe
+     - pass, the slot after window packet 6 in all six trials
+   * - F4
+     - The model frees the victim at the reclaim slot and the block some cycles later, so a
+       floor window must be decided before the slot. The slot position was only printed, and a
+       timing change that moves it ahead of a window packet would still pass.
+     - moderate
+     - A case can rule slot positions out, and the bench fails when the slot falls there
+       (``eco/tb.patch``, ``eco/model.patch``). Every floor window rules out the positions
+       before its end.
+     - every floor section of ``pressure`` and ``reset_crossing``
+     - pass; a copy with a nine-packet window (floor 14, T 20) fails with the slot after
+       packet 6
+   * - F5
+     - ``u_ctrl.floor_q`` sits at the fabric end. Its wire to the allocator, a 9-bit compare,
+       the AND with ``found``, the OR and ``admit`` into the allocator's registers must fit one
+       cycle, and the path cannot be a multicycle one.
+     - moderate
+     - The allocator loads its own floor copy (8 flops) from ``u_ctrl.floor_q`` in every cycle,
+       as ``thr_q`` is loaded, so both inputs of the compare are local flops. It is not
+       precomputed into a flop: the compare settles early in C2, while ``found`` is late, and
+       after ``found`` the new term adds one AND and one OR beside ``want`` (Reserve floor ECO,
+       Loop impact).
+     - the ECO stage's sign-off slack, the loop's worst slack at SS and FF in both modes
+     - reasoned; no timing run in this review
+   * - F6
+     - Floor 4, T 30, then one write of floor 20 and T 10. The first decision after the transfer
+       paired floor 20 with T 30, and refused a continuing packet at F 15 that both settings
+       admit.
+     - minor
+     - The allocator's floor copy (F5) makes a new floor and a new threshold take effect in the
+       same decision, one cycle after the transfer reaches the core.
+     - ``pressure``: floor and threshold in one write, floor 4 with T 30 changed to floor 28
+       with T 10 while continuing packets at counts from 30 down to 11 are decided in every
+       cycle, compared with the second model, which loads its own copies as the allocator does
+     - pass; a copy with the direct compare fails it (``qm_desc_valid`` differs from the second
+       model's)
+   * - F7
+     - Base software that writes 0x0014, or clears THRESH, sets a floor of 0, which gave a limit
+       of 1 on the ECO revision. A byte store repeated on every lane loads the floor with the
+       threshold.
+     - moderate
+     - A floor of 0 switches the floor off and leaves the base rule. Floors 0 and 1 gave the same
+       limit, so nothing is lost. Every access is a 32-bit word access (Interface, AHB-Lite),
+       so the byte lanes need no change. The revision is told by a THRESH[15:8] write other than
+       0xFF, which the base reads back as 0xFF.
+     - ``pressure``: floor 0 with T 0, 1, 2 and 3; ``ahb``: 0x00000010 and a narrow write read
+       back
+     - pass
+   * - F8
+     - T 20, floor 4. The oldest message A holds 14 of 16 packets and a younger one lost a
+       packet. Continuing packets bring F to 19, a reclaim takes A, and A's last packets are
+       then refused as first packets.
+     - moderate
+     - Decision: the reclaim start rule and the choice of victim stay. The floor protects from
+       refusal, not from reclaim, because the trigger keeps T free for first packets, a first
+       packet refused below T would start the same reclaim, and the reclaim unit stays as it is
+       (Specification, ECO revision).
+     - the floor sections, in which the victim is reclaimed under the floor
+     - decided; no new run
+   * - F9
+     - A first packet admitted without taking a segment (zero payload) would leave a context
+       without a segment, which the definition of a continuing packet assumes cannot be.
+     - not reachable
+     - Every admitted packet takes a segment (Specification, Decision, item 5), and a payload
+       has 1 to 256 bytes (Specification, Packets and messages). The ECO revision section says
+       so.
+     - the specification
+     - stated
+   * - F10
+     - The tests the requirements ask for were missing: ``hrst_n`` during a settings transfer
+       carrying a floor, ``rst_n`` in its capture cycle, each at the minimum length.
+     - moderate
+     - No change to the design. The floor travels in the existing settings transfer, whose ends
+       are cleared by either reset, and the settings are sent again after either reset.
+     - ``reset_crossing``: each reset alone and both at 16.25 ns, started 0 to 19 ns after a
+       THRESH write carrying floor 228 or 227 (T 230), then the value read back and the boundary
+       of what the core holds; ``pressure``: each reset alone in mid-traffic
+     - pass, 60 sections
+   * - F11
+     - The plan named no sign-off check for the ECO: crossings with ``floor_q`` as a new
+       destination, clock skew and slew at the leaves that gain sinks, hold on new scan hops,
+       scan shift through the longer chains, the four-state run and a netlist bench.
+     - moderate
+     - Sign-off makes crossings, clocks and electrical (skew, slew), slack (hold at FF in both
+       modes, scan hops included), gatesim (the bench on the ECO netlist), equiv, rtl and
+       frozen. The project's own checks make the scan shift simulation and the four-state run.
+       Not made: a proof of the ECO netlist against the base netlist with the floor held at 0
+       or 0xFF. No new check is written for this finding.
+     - the ECO revision's sign-off run and the project's checks on its netlist
+     - listed; not run in this review
+   * - F12
+     - The admission tests lacked the slot-ahead path (a first packet at F = T, its next packet
+       at T - 1), floor 1, T - 1 and T + 1, T 0 and 1 with floor 0 and 255, and floor 232 and
+       233 with THRESH[7:0] 240. No mutant was aimed at the ECO logic.
+     - moderate
+     - Sections added for each, and the counters are read before each floor boundary, so that
+       a floor loaded by a counter command shows. Not added: an 8 to 7 hand-out in the same
+       cycle as a readout's or a walker's free at the floor.
+     - ``pressure``: floors 1 (T 3), 19 and 21 (T 20), T 0 and 1 with floor 0 and 255, floors
+       232 and 233 with THRESH[7:0] 240, the trigger's next packet 1 and 2 slots behind at
+       F = T - 1 (floor 18 and 20); sign-off mutants, none of which fell in the ECO's logic, and
+       eight changes to that logic run by hand (Reserve floor ECO, Verification)
+     - pass; six of the eight changes caught, and the THRESH read without the forward of a
+       write in its data phase is not, since the bus master makes single transfers only
+   * - F13
+     - "Down to a reserve floor" can be read as F > floor, and with a floor of 8 or more freed
+       segments waiting in the part-filled word are not counted.
+     - minor
+     - The rule stays F >= floor. The Specification, ECO revision, gives a worked example.
+     - the floor boundary sections, whose last admitted continuing packet is at F = floor
+     - pass
+   * - F14
+     - A second model built from the RTL patch compares the change with itself.
+     - minor
+     - The second model's change is written from the rule in ``tb/plain/src``. Its context
+       selects the limit by the kind of packet, and its loop forms max(min(floor, T), 1), with
+       floor 0 off, from its own copies of floor and threshold.
+     - every run compares both designs' ports in every cycle
+     - pass, 12 runs

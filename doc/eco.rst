@@ -4,11 +4,11 @@ Reserve floor ECO
 The ECO revision admits the packets of a message that already holds segments down to a reserve
 floor, while first packets keep the threshold. The floor is the 8-bit field THRESH[15:8], which
 the base revision reads as 0xFF and which software must write as 0xFF there. In the ECO revision
-the field is a register that resets to 0xFF, so the block behaves as the base until software
-lowers it. The change is a patch to a copy of the frozen RTL (``eco/rtl.patch``) and a scripted
-stage on the routed database of the base. It adds 16 flops and a compare of the free count with
-the floor to the accept term of the loop. Nothing else in the block changes, the reclaim unit
-included.
+the field is a register that resets to 0xFF, and a floor of 0 switches it off, so the block
+behaves as the base until software sets a floor below the threshold. The change is a patch to a
+copy of the frozen RTL (``eco/rtl.patch``) and a scripted stage on the routed database of the
+base. It adds 24 flops and a compare of the free count with the floor to the accept term of the
+loop. Nothing else in the block changes, the reclaim unit included.
 
 Admission rule
 --------------
@@ -26,29 +26,34 @@ A packet that needs a segment is admitted while F is at least its limit.
    * - first packet
      - max(T, 1)
      - as in the base revision
-   * - continuing packet
+   * - continuing packet, floor 0
+     - max(T, 1)
+     - the floor is off
+   * - continuing packet, floor 1 to 255
      - max(min(floor, T), 1)
      - equal to max(T, 1) when the floor is at least T
 
 A continuing packet is one that holds a context at the decision in C2, that is, one that found
 its context by a key match with a slot ahead or by a live tag hit (Specification, Decision, item
-2). Every valid context holds at least one segment, because a context is allocated only by an
-admitted first packet. A packet whose context was freed, reclaimed or allocated again by a slot
-ahead finds no context, and it is a first packet. Malformed and duplicate packets are dropped
-before the limit is applied, as in the base.
+2). A slot ahead holds a context only when it found or allocated one (``c3_has_ctx``), and both key
+matches of C1 and C2 are qualified by it, so the packets behind a refused first packet of the
+same message are first packets too. Every valid context holds at least one segment, because a
+context is allocated only by an admitted first packet and every admitted packet takes a segment.
+A packet whose context was freed, reclaimed or allocated again by a slot ahead finds no context,
+and it is a first packet. Malformed and duplicate packets are dropped before the limit is applied,
+as in the base.
 
-A floor of 0 gives a limit of 1, so a continuing packet is admitted while any segment can be
-handed out. A floor of T or more, 255 included, gives the base revision's rule. The floor needs no
-bound of its own, because the continuing limit never exceeds T, and T is at most 232. A lone
-message of 16 packets whose first packet was admitted therefore completes under any floor, as in
-the base revision.
+A floor of 1 admits continuing packets while any segment can be handed out. A floor of 0, or of T
+or more, gives the base revision's rule. The floor needs no bound of its own, because the
+continuing limit never exceeds T, and T is at most 232. A lone message of 16 packets whose first
+packet was admitted therefore completes under any floor, as in the base revision.
 
 The implementation computes the continuing limit as an OR of two compares::
 
-   F >= max(min(floor, T), 1)  =  (F >= max(T, 1))  or  (F >= floor and F >= 1)
+   F >= max(T, 1)  or  (floor != 0 and F >= floor)
 
-The first term is the allocator's existing admission flag. The second is a compare of the free
-count flop with the floor's core register.
+The first term is the allocator's existing admission flag (``admit_ok_q``). The second
+(``floor_ok``) compares the free count flop with the allocator's own copy of the floor.
 
 Free count and the part-filled word
 -----------------------------------
@@ -65,21 +70,23 @@ threshold of that value refuses a first packet.
 Reclaim below the threshold
 ---------------------------
 
-The reclaim start rule is that of the base revision: a reclaim starts when some message is
-incomplete and F < T, or when the refusal record is set. While continuing packets take F below T,
-reclaims run one at a time and each takes the oldest incomplete message, which can be a message
-that the floor lets grow. The ECO revision keeps this rule for three reasons:
+The reclaim start rule and the choice of victim are those of the base revision: a reclaim starts
+when some message is incomplete and F < T, or when the refusal record is set, and it takes the
+lowest-numbered incomplete message of the oldest epoch. The floor protects the messages it lets
+grow from refusal, not from reclaim. While continuing packets take F below T, reclaims run one at a
+time, and the oldest incomplete message can be one that the floor lets grow. The ECO revision
+keeps this rule for three reasons:
 
 - First packets keep the threshold, and the trigger restores T for them. Without it a buffer held
   between the floor and T by stale messages refuses every new message until a packet is refused,
   and the first refusal starts the same reclaim through the refusal record.
-- The victim is the lowest-numbered incomplete message of the oldest epoch, which is the one
-  most likely to have lost a packet. The floor protects the other messages from refusal, not from
-  reclaim. In the base revision every message with a packet that arrives while F < T loses that
-  packet and is later reclaimed as well.
+- The oldest incomplete message is the one most likely to have lost a packet. In the base revision
+  every message with a packet that arrives while F < T loses that packet and is later reclaimed
+  as well.
 - The reclaim unit and its walk are not changed, so the ECO adds no logic there and no new race
-  with the pipeline. A continuing packet of the victim behind the reclaim slot finds no context
-  and is handled as a first packet, as in the base (Interface, Requests on one resource).
+  with the pipeline. A continuing packet of the victim ahead of the reclaim slot is admitted and
+  its segment is freed by the walk. One behind the slot finds no context and is handled as a
+  first packet, as in the base (Interface, Requests on one resource).
 
 Software that wants messages to finish below T sets the floor well below T, so that the reclaims
 that F < T starts free the oldest messages before the growing ones reach the floor.
@@ -133,38 +140,39 @@ accesses use, and a settings command carries the floor there, so the crossing ga
      - ``clk``
      - 0xFF by ``rst_n``
      - by every settings transfer, from command bits [20:13]
+   * - ``u_loop.u_alloc.floor_q[7:0]``
+     - ``clk``
+     - 0 by ``rst_n``
+     - in every cycle, from ``u_ctrl.floor_q``
 
-A THRESH read returns the fabric register, so the field reads back as written. The floor follows
-the threshold through both resets. After ``rst_n`` alone the core copy is 0xFF until the settings
-transfer that follows the reset brings the programmed value, and ingress waits for that transfer.
-After ``hrst_n`` alone the fabric register returns to 0xFF and the transfer that follows sends it
-to the core.
+A THRESH read returns the fabric register, so the field reads back as written. Every bus access
+is a 32-bit word access (Interface, AHB-Lite), so a write always loads the floor and the threshold
+together. The floor follows the threshold through both resets. After ``rst_n`` alone the core copy
+is 0xFF until the settings transfer that follows the reset brings the programmed value, and
+ingress waits for that transfer. After ``hrst_n`` alone the fabric register returns to 0xFF and the
+transfer that follows sends it to the core.
 
-The core copy is compared directly, while the threshold reaches the admission flag through a
-register of the allocator. A new floor is therefore in effect from the first decision after the
-transfer reaches the core, and a new threshold one cycle later. For that one decision the
-continuing limit pairs the new floor with the old threshold.
+The allocator loads its floor copy in every cycle from the core register, as it loads the
+threshold, so a new floor and a new threshold take effect in the same decision, one cycle after
+the transfer reaches the core.
 
 Loop impact
 -----------
 
 The accept term in C2 (``admit`` in ``rrb_context``) takes one new input, ``floor_ok``, which
-``rrb_alloc`` forms from ``free_count_q`` and ``u_ctrl.floor_q``::
+``rrb_alloc`` forms from ``free_count_q`` and its floor copy::
 
    admit = want & (admit_ok | (found & floor_ok))
 
-No register is added to the loop. The registers that the accept term drives get a new term in
-their input cones: ``c3_keep``, ``c3_alloc``, ``c3_has_ctx``, ``c3_complete`` and
-``c3_refused_seg`` in the context unit, and through the allocator's pop ``pf_rd_q``,
-``pf_count_q``, ``free_count_q``, ``counted_q`` and ``admit_ok_q``.
-
-The compare runs from flops in parallel with the context selection of C2. Because ``want`` is
-already a selection on ``found``, the new term joins the continuing leg of that selection, and
-the path after ``found`` gains no gate level once the compare has settled. The new path of the
-loop runs from ``free_count_q`` through a 9-bit compare into ``admit`` and back into the
-allocator's registers. Its delay adds to that of the base's path from ``admit_ok_q`` only where the
-compare settles after ``found``. The base layout keeps +71.1 ps out of C2 at SS against the 50 ps
-reserved for this compare (Loop restructuring record).
+No register is added to the loop. The compare runs from two local flops of the allocator and
+settles within the first part of C2, while ``found`` is one of the last signals of C2, because it
+waits for the forwards and the live flags of the slot ahead. The new path after ``found`` is an
+AND and an OR into the load of ``admit_ok``, beside the selection of ``want`` that ``found``
+already drives, so it adds at most one gate level to the path from ``found`` through ``admit`` to
+the allocator's registers. The compare is therefore not precomputed into a flop. The base layout
+keeps +71.1 ps out of C2 at SS against the 50 ps reserved for this term (Loop restructuring
+record). The loop's worst slack after the ECO stage, at SS and FF in both modes, is taken from its
+sign-off.
 
 ECO method
 ----------
@@ -173,24 +181,29 @@ The frozen RTL and scripts stay as they are, so that the build of the base revis
 repeated. ``make eco-src`` copies ``rtl/``, ``tb/``, ``model/`` and ``tests/`` to
 ``build/eco/src``, applies the patches of ``eco/``, regenerates the second model and the cases
 there, and writes a design file whose paths point into the copy. The ECO stage then runs on the
-routed database of the base:
+routed database of the base, and it changes the logic at one point, the output of
+``u_loop.u_alloc.admit_ok_q``. In the RTL that flop is read only by ``admit`` and by the next
+state of ``c3_refused_seg``, so replacing its value with ``admit_rule`` gives the patched RTL,
+and every base cell after it is kept as it is:
 
 1. The patched copy is synthesized with the base's synthesis settings, which keep every register
-   and its RTL name.
-2. The registers of the two netlists are matched by name. The new ones are the 16 flops above.
-   The changed ones are those whose input cone differs: the THRESH read data
-   (``hrdata_q[15:8]``), the settings data (``u_link.req_data[20:13]``) and the registers of the
-   accept term listed under Loop impact.
-3. The fan-in cone of each changed register is taken from the new netlist, cut at nets that are
-   proved equal to nets of the base database (flop outputs first, then internal nets of the C2
-   decision), and only the logic above the cut is brought in.
+   and its RTL name. It gives the new flops and the cones of ``found``, ``floor_ok`` and the
+   registers whose next state the patch changes: the THRESH read data (``hrdata_q[15:8]``) and
+   the settings data (``u_link.req_data[20:13]``).
+2. A net of the base database equal to ``found`` is looked for by the equivalence checker. Where
+   none exists, the cone of ``found`` is taken from the new netlist and cut at base flops.
+3. The Q pin of ``admit_ok_q``, and of every clone of it, is moved to a new net. The old net, with
+   the buffers and loads that repair gave it, is driven by a new gate for
+   ``admit_ok | (found & floor_ok)``. A scan input fed from that net goes back to the Q pin, so
+   the chain is not changed.
 4. The new flops are scan flops. ``reg_floor`` joins the ``hclk`` clock leaf of
-   ``reg_threshold`` and fabric chain 7, and ``floor_q`` joins the ``clk`` leaf of
-   ``threshold_q`` and the core chain that holds it, each inserted after its neighbour in the
-   chain.
-5. Only the new cells are placed, beside the cells they connect to. The routes are repaired
-   incrementally and the timing repaired at the same targets. The result is proved equivalent to
-   the patched RTL.
+   ``reg_threshold`` and fabric chain 7, ``u_ctrl.floor_q`` joins the ``clk`` leaf of
+   ``threshold_q``, and the allocator's ``floor_q`` the leaf of its ``thr_q``, each in the core
+   chain that holds its neighbour and inserted after it.
+5. Only the new cells are placed, in free sites beside the cells they connect to, with a limit on
+   displacement. The routes are repaired incrementally and the timing repaired at the same
+   targets. The stage fails when more than 300 instances are added or moved. The result is proved
+   equivalent to the patched RTL.
 
 Instance budget
 ---------------
@@ -211,71 +224,96 @@ Instance budget
    * - settings command [20:13]
      - 8
      - was ``access_addr`` gated by the settings select
-   * - core register ``floor_q``, with its load
+   * - core register ``u_ctrl.floor_q``, with its load
      - 16
      - 8 flops, 8 selects
-   * - compare F >= floor and F >= 1
+   * - allocator copy ``floor_q``
+     - 8
+     - 8 flops, loaded in every cycle
+   * - compare, floor not 0 and F >= floor
      - about 20
      - 9-bit compare from flops
-   * - accept term and refusal count
-     - about 4
-     - 
+   * - ``admit_rule`` at the output of ``admit_ok_q``
+     - 2
+     - one AND and one OR, or one AOI gate and an inverter
+   * - ``found``, where the base holds no equal net
+     - about 25
+     - the priority selection of C2 from its flops
    * - timing and hold repair
      - about 30
      - allowance
    * - total
-     - about 100
+     - about 135
      - of the 300 allowed
 
-The figures are an estimate before the ECO stage. A whole synthesis of the patched copy with the
-base's settings has 16 registers more than the base (12,686 against 12,670). By unit the control
-gains 60 cells (1,462 against 1,402, the 16 flops included) and the loop's units 42 (16,464
-against 16,422), while the whole block comes out 187 cells smaller, because synthesis does not
-repeat its choices elsewhere. The count of the change is therefore about 100 cells, and only the
-ECO stage gives the exact one. It holds only where the cone copy can stop at nets of the C2
-decision that the base database already holds. A copy that stops at flop outputs alone brings in
-the whole decision of C2, which is far larger than the allowance.
+The figures are an estimate before the ECO stage, and only the stage gives the exact count. The
+accept-term registers of the loop (``c3_*``, ``pf_rd_q``, ``pf_count_q``, ``free_count_q``,
+``counted_q`` and ``admit_ok_q``) keep their base logic, which reads the redriven net.
 
 Verification
 ------------
 
 ``make eco-bench`` runs the testbench, coverage and mutants on the copy with
 ``signoff/rrb_eco.toml``, which takes the same limits, modes and macros as ``signoff/rrb.toml``.
-The model has the floor (``eco/model.patch``), and the second model is built in the copy from the
-same patch of ``tb/plain/src``, so every run still compares both designs' ports in every cycle.
-The bench reads the cases of the copy (``+cases``, ``eco/tb.patch``). The floor sections are part
-of the run ``pressure``, since the bench has its twelve runs.
+The model has the floor (``eco/model.patch``). The second model's change (``eco/tb.patch``) is
+written apart from the RTL patch: its context selects the limit by the kind of packet, and its
+loop forms the continuing limit max(min(floor, T), 1), with floor 0 off, from its own copies of
+floor and threshold and the allocator's count flop, which it reads by name. It shares no compare
+with ``floor_ok``, so every run compares both forms of the rule at the ports in every cycle. The
+bench reads the cases of the copy (``+cases``).
 
 Each boundary section brings F to max(T, 1) with an open message in context 0, which a reclaim
 takes first, and an open message M. A first packet there is admitted and opens a message, which
 starts a reclaim. The packets that follow, back to back, take F down one at a time with
 continuing packets of M until one is refused, with a first packet one below T and at the
 continuing limit. The model frees the victim at the reclaim slot and the block some cycles later,
-so these packets must be decided before the slot. Each window holds at most six packets, and the
-bench prints the slot's position, which fell after the last of them in every section run.
+so these packets must be decided before the slot. Each window holds at most six packets, and a
+slot before the window's end fails the bench. The counters are read before each trigger, because
+a counter read's command carries its address in the field where a settings command carries the
+floor.
 
-.. list-table:: Floor sections (run ``pressure``)
+.. list-table:: Floor sections (run ``pressure``, and ``reset_crossing`` for the resets)
    :header-rows: 1
    :widths: 40 60
 
    * - Section
      - Floor and threshold
-   * - floor above, equal to and below T
-     - 40, 20 and 18 with T 20
-   * - floor 0
-     - T 2 and T 3 (limit 1)
+   * - floor above, equal to and below T, one above and one below
+     - 40, 20, 18, 21 and 19 with T 20
+   * - floor 1
+     - T 3 (limit 1)
+   * - floor 0 (off)
+     - T 2 and T 3
+   * - threshold 0 and 1
+     - floor 0 and 255 with T 0 and with T 1, a continuing packet at F 1 taken, a first
+       packet and a continuing packet at F 0 refused
    * - a write of 0xFF
      - 255 with T 20, after a lower floor
    * - the cap
-     - 230 and 255 with THRESH[7:0] 240 (T 232)
+     - 230, 232, 233 and 255 with THRESH[7:0] 240 (T 232)
    * - part-filled word
      - 7 with T 9 and one segment waiting, 10 with T 12 and five waiting
+   * - slot-ahead path
+     - the trigger's own next packet 1 and 2 slots behind it at F = T - 1, with floor 18 and
+       20 and T 20
+   * - refused first packet
+     - at floor 10 and T 20, F 19, its message's next packet 1, 2 and 3 slots behind, refused
+       as a first packet
+   * - victim around the reclaim slot
+     - floor 170 and T 200, the victim's packet 3, 2 and 1 slots ahead of the slot and 1, 2
+       and 3 behind it, every slot position with its outcome, then the exact free count
+   * - floor and threshold in one write
+     - floor 4 with T 30 changed to floor 28 with T 10 while continuing packets are decided in
+       every cycle at counts from 30 down to 11, all taken under either setting
    * - floor change in mid-traffic
      - 16 to 255 and 255 to 17 with T 20, written while traffic runs, then a boundary
    * - ``rst_n`` alone in mid-traffic
      - 18 with T 20 programmed, read back and in effect after the reset
    * - ``hrst_n`` alone in mid-traffic
      - the reset value 0xFF10 read back and in effect after the reset
+   * - each reset alone and both, at 16.25 ns, 0 to 19 ns after a THRESH write
+     - 228 and 227 with T 230, then the boundary of what the core holds (run
+       ``reset_crossing``)
 
 .. list-table:: Runs on the ECO copy
    :header-rows: 1
@@ -288,6 +326,32 @@ bench prints the slot's position, which fell after the last of them in every sec
    * - coverage
      - lines 99.91 %, branches 99.38 %
    * - mutants
-     - 30 of 30 caught, control 20 of 20
+     - 30 of 30 caught, control 20 of 20, none of them in the ECO's logic
    * - the same cases on the base RTL
-     - ``pressure`` and ``ahb`` fail, as they must
+     - ``pressure``, ``reset_crossing`` and ``ahb`` fail, as they must
+
+Because the drawn mutants missed the ECO's logic, eight changes to it were each run through the
+bench by hand.
+
+.. list-table:: Changes to the ECO logic, bench only
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Change
+     - Result
+   * - ``floor_ok`` with > for >=
+     - caught (``pressure``, ``reset_crossing``)
+   * - ``floor_ok`` without the test of floor 0
+     - caught (``pressure``)
+   * - ``admit_rule`` without ``found``
+     - caught (``pressure``, ``reset_crossing``)
+   * - ``u_ctrl.floor_q`` loaded by counter and steering commands too
+     - caught (``pressure``, ``reset_crossing``)
+   * - floor reset value 0x00
+     - caught (``ahb``, ``resets``, ``reset_crossing``, ``pressure``)
+   * - compare with ``u_ctrl.floor_q`` and no allocator copy
+     - caught (``pressure``, floor and threshold in one write)
+   * - ``match_1`` without ``c3_has_ctx``
+     - not caught, ``cand_live`` gives the same outcome
+   * - THRESH read without the forward of a write in its data phase
+     - not caught, the bench's bus master makes single transfers only

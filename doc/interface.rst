@@ -454,9 +454,9 @@ THRESH[15:8].
    * - [15:8]
      - floor
      - In the base revision it reads 0xFF and must be written as 0xFF. In the ECO revision it is
-       the reserve floor for continuing packets, reads back as written and resets to 0xFF. A
-       continuing packet is then admitted while F >= max(min(floor, T), 1) (Specification, ECO
-       revision).
+       the reserve floor for continuing packets, reads back as written and resets to 0xFF, and 0
+       switches it off. A continuing packet is then admitted while F >= max(T, 1), or the floor
+       is not 0 and F >= floor (Specification, ECO revision).
    * - [31:16]
      - reserved
      - 0

@@ -621,30 +621,44 @@ ECO revision
 
 In the ECO revision a continuing packet is admitted down to a reserve floor, while first packets
 keep the threshold. A continuing packet is one that holds a context at the decision in C2 (Decision,
-item 2), and so belongs to a message that already holds segments. A packet whose context was
-freed, reclaimed or allocated again by a slot ahead is a first packet. The floor is THRESH[15:8],
-which resets to 0xFF. A continuing packet is admitted only while::
+item 2), and so belongs to a message that already holds segments, because every admitted packet
+takes a segment (Decision, item 5) and every payload has 1 to 256 bytes. A packet whose context was
+freed, reclaimed or allocated again by a slot ahead is a first packet, and so is a packet behind a
+refused first packet of its message, because a refused first packet holds no context. The floor
+is THRESH[15:8], which resets to 0xFF, and a floor of 0 switches it off. A continuing packet is
+admitted only while::
 
-   F >= max(min(floor, T), 1)
+   F >= max(T, 1), or floor != 0 and F >= floor
 
-A first packet keeps the rule of the base revision, F >= max(T, 1). A floor of 0 admits continuing
-packets while F is at least 1, and a floor of T or more, 255 included, gives the base rule. The
-continuing limit never exceeds T, so it meets the cap of 232 and the part-filled free-list word as
-the threshold does: F counts only segments that can be handed out, and up to seven freed segments
-wait uncounted only while F is at least 8. The base revision reads THRESH[15:8] as 0xFF and
-software must write it as 0xFF, so base software that writes the register back as it read it keeps
-the ECO revision's behaviour equal to the base until it lowers the floor.
+A first packet keeps the rule of the base revision, F >= max(T, 1). The continuing limit is
+therefore max(min(floor, T), 1) for a floor of 1 to 255, and a floor of 0 or of T or more gives the
+base rule. The continuing limit never exceeds T, so it meets the cap of 232 and the part-filled
+free-list word as the threshold does: F counts only segments that can be handed out, and up to
+seven freed segments wait uncounted only while F is at least 8. The base revision reads
+THRESH[15:8] as 0xFF and software must write it as 0xFF, so base software that writes the
+register back as it read it, or clears the field, keeps the ECO revision's behaviour equal to the
+base.
+
+As an example, take THRESH at 0x0814 (floor 8, T 20), an open message M and F at 21, with no
+segment freed and no reclaim of M meanwhile. First packets are admitted at F = 21 and 20 and
+refused from 19 down. M's packets are admitted at every F from 21 down to 8, and the one admitted
+at 8 leaves 7, so M's next packet is refused. The floor therefore leaves floor - 1 segments free, 7 here, which continuing packets
+cannot take. Segments freed while F was 8 or more and still waiting in the part-filled word are
+counted by the hand-out that takes F from 8 to 7, so M's next packet then sees 7 plus those.
 
 The floor crosses to the core in the settings transfer with the other settings, in the command's
 address field (bits [20:13]), which settings do not otherwise use. Its fabric register is reset
-to 0xFF by ``hrst_n`` and its core copy by ``rst_n``, as THRESH[7:0] is. The core copy is compared
-directly, so a new floor is in effect from the first decision after the transfer reaches the core
-and a new threshold one cycle later.
+to 0xFF by ``hrst_n`` and its core copy by ``rst_n``, as THRESH[7:0] is. The allocator loads its
+own copy of the floor in every cycle, as it loads the threshold, so a new floor and a new threshold
+take effect in the same decision, one cycle after the transfer reaches the core.
 
-The reclaim start rule does not change. While continuing packets hold F below T, reclaims start and
-take the oldest incomplete message, which can be one that the floor lets grow. The trigger keeps T
-free for first packets, and a first packet refused below T would start the same reclaim through the
-refusal record. The design of the change is given in the Reserve floor ECO document.
+The floor protects the messages it lets grow from refusal, not from reclaim. The reclaim start
+rule and the choice of victim do not change: while continuing packets hold F below T, reclaims
+start and take the lowest-numbered incomplete message of the oldest epoch, which can be one that
+the floor lets grow. This was decided because the trigger keeps T free for first packets, because
+a first packet refused below T would start the same reclaim through the refusal record, and
+because the reclaim unit and its walk then stay as they are. The design of the change is given
+in the Reserve floor ECO document.
 
 The change is a patch applied to a copy of the RTL and a scripted stage on the routed database of
 the base. Macros, power grid and clock tree are frozen, at most 300 instances are added or moved,
