@@ -426,16 +426,16 @@ again afterwards (README, Status).
    * - C8
      - Sign-off's rtl check leaves six compare points to 20,000 random cycles: the next states of
        ``u_completion.error_backlog[1]`` to ``[4]`` and ``u_loop.u_reclaim.walk_left_q[1]`` and
-       ``[2]``.
+       ``[2]`` (five on the re-frozen RTL, without ``error_backlog[4]``).
      - minor
      - No fault. Each is a sum of a 16-bit population count (the credit errors of the 16 cores,
        the set bits of a context's bitmap), which synthesis builds as another adder tree than
        the RTL's. The check's SAT step stops at 3,000 conflicts on such carry bits, while the
        lowest bit of each sum, a parity, is proved. All 12,667 registers are matched by name.
        The project's equivalence run proves every output and macro input equal with registers
-       free; it makes no proof register by register, so the six next states are proved only
+       free; it makes no proof register by register, so these next states are proved only
        through what they drive.
-     - sign-off rtl (points.txt), the project's equivalence run (runs/signoff_refreeze.rst)
+     - sign-off rtl (points.txt), the project's equivalence run (``runs/signoff_refreeze.rst``)
      - listed; not proved register by register
 
 Lesser doubts

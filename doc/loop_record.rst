@@ -88,6 +88,13 @@ Record
      - +3.2
      - ``u_alloc.free_count_q[6]`` to ``free_count_q[7]`` through the repair's buffers; at the
        routed layout (final report, SS) +249.9 into C2 and +71.1 out of C2
+   * - Re-frozen RTL (findings C1 to C3), clean build
+     - 26166df
+     - detailed placement after repair; routed (final report, SS)
+     - +122.6; +100.2
+     - placed: ``u_context.c3_alloc`` to ``c3_complete``; routed:
+       ``u_reclaim.walk_seg_q[7]`` to ``u_alloc.free_count_q[2]``, +94.6 into C2 and +125.8
+       out of C2
 
 At c2ec59d the block's worst path was outside the loop: the reclaim unit's
 epoch counts, at -192.4 ps, from ``u_context.c3_set`` through the 256-way
@@ -101,3 +108,8 @@ came out of repair at +3.2 ps through a chain of its buffers. The routed
 layout has +70.0 ps at SS by sign-off, and the loop's own paths keep more
 than the 50 ps needed for the ECO's compare (+71.1 ps out of C2 and
 +249.9 ps into it, by the final report).
+
+The re-frozen RTL counts the part-filled free-list word with the hand-out
+(C2), which adds the ``counted_q`` select to the free count's next value.
+The loop keeps +100.2 ps at the routed layout, twice the 50 ps that the
+ECO's compare needs.

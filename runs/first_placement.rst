@@ -102,7 +102,7 @@ the two logic bands.
 
 The placed design drawn with its density map is ``rrb_placed.png``
 (``make picture``); the committed picture is now that of the clean build of
-the frozen RTL (flow of e6068aa), not of these first runs.
+the re-frozen RTL (commit 26166df), not of these first runs.
 
 Not done
 --------

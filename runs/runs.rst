@@ -131,9 +131,28 @@ flow, with the netlist of the RTL named in the record.
      - 0
      - 0
      - 33,995
+   * - ``signoff_refreeze``: clean build of the re-frozen RTL, clock slew failed
+     - a9f333b
+     - GDS, sign-off
+     - +59.1
+     - 0
+     - +17.9
+     - 0
+     - 0
+     - 34,308
+   * - ``signoff_refreeze``: clock leaf split, vias extracted
+     - 26166df
+     - GDS, sign-off
+     - +57.5
+     - 0
+     - +18.2
+     - 0
+     - 0
+     - 34,325
 
-The last row's figures are sign-off's (setup at SS, hold at FF, cell area
-9,580.9 and macro area 24,414.5 um2); the rows before it are the flow's own
-reports. The records are ``first_placement.rst``, ``clock_tree.rst`` (clock trees
-of all these runs), ``routing.rst`` and ``signoff_first.rst``. The routed
+The ``signoff_first`` row of e6068aa and the ``signoff_refreeze`` rows are
+sign-off's figures (setup at SS, hold at FF, cell area plus 24,414.5 um2 of
+macros); the rows before them are the flow's own reports. The records are ``first_placement.rst``, ``clock_tree.rst`` (clock trees
+of the runs up to e6068aa), ``routing.rst``, ``signoff_first.rst`` and
+``signoff_refreeze.rst``. The routed
 block is drawn in ``rrb_routed.png`` (``make routed-picture``).

@@ -2,16 +2,17 @@ name,figure,value
 rrb,bench_desc_latency_cycles,7
 rrb,bench_ingress_gbps,204.8
 rrb,bench_meta_mpps,800
-rrb,cell_area_um2,9580.93
+rrb,bench_readout_gbps,204.8
+rrb,cell_area_um2,9910.71
 rrb,core_area_um2,59364.3
 rrb,die_area_um2,62073.1
-rrb,excepted_endpoints,3691
+rrb,excepted_endpoints,3697
 rrb,exceptions,8
-rrb,hold_slack_ns,0.012532
+rrb,hold_slack_ns,0.018203
 rrb,max_delays_ns,11.25
 rrb,period_ns,1.25
-rrb,power_mw,171.332
-rrb,setup_slack_ns,0.070043
-rrb,synth_cells,39442
-rrb,timed_endpoints,56428
-rrb,wire_length_um,1.32897e+06
+rrb,power_mw,173.407
+rrb,setup_slack_ns,0.057466
+rrb,synth_cells,39897
+rrb,timed_endpoints,56440
+rrb,wire_length_um,1.24917e+06
