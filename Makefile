@@ -172,7 +172,22 @@ signoff: build/final/$(TOP).gds
 	$(PIN) signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory check-final NETLIST=build/final/$(TOP).v || status=1; \
 	$(MAKE) --no-print-directory -k checks NETLIST=build/final/$(TOP).v || status=1; \
+	$(MAKE) --no-print-directory -k eco-signoff || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a part failed (see above)"; fi; \
+	exit $$status
+
+# The ECO revision: its layout stage on the routed base and the stage's own
+# checks (count against the base, equivalence, scan shift, loop slack), its
+# sign-off, and the project's checks on its layout and RTL.
+.PHONY: eco-signoff
+eco-signoff: build/final/$(TOP).gds
+	@status=0; \
+	$(MAKE) --no-print-directory -k eco-layout ECO_CPUS=$(CPUS) ECO_CORES=$(THREADS) || status=1; \
+	$(PIN) signoff run signoff/$(TOP)_eco.toml -D eco=$(ECO_DIR) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(call check_legal,$(ECO_DIR)/final/$(TOP).def) || status=1; \
+	$(CHECK_PIN) python3 scripts/sim_x.py --work $(ECO_DIR)/checks/sim_x --simulator "$(SIM_RTL)" \
+	  --design $(ECO_DIR)/src/design.json || status=1; \
+	python3 scripts/vt_share.py $(ECO_DIR)/final/$(TOP).v || status=1; \
 	exit $$status
 
 signoff-quick: build/final/$(TOP).gds
@@ -283,6 +298,8 @@ test-checks:
 loop-slack: build/place/$(TOP).def
 	RRB_ODB=$(RESULTS)/3_place.odb RRB_SDC_FILE=$(SDC_FUNC) \
 	  $(PIN) $(PLACE_ROUTE) -exit flow/report_loop.tcl | tee build/place/loop.rpt | grep "loop worst slack"
+
+include eco/eco.mk
 
 # the testbench's runs in the four-state simulator (sign-off runs them in
 # two states)

@@ -4,7 +4,8 @@ the resets have acted.
 
 Usage: sim_x.py --work DIR --simulator COMMAND [--bad CASE] [--timeout SECONDS]
 
-The RTL files are those of design.json. With --bad, the run is made on a
+The RTL files are those of design.json, or of the design file that --design
+names. With --bad, the run is made on a
 copy of the RTL under DIR from which the line that the CASE file names is
 removed.
 """
@@ -28,12 +29,14 @@ def main():
                         help="command that takes a file list, a top and plusargs")
     parser.add_argument("--bad", help="case file naming a line to remove from a copy of the RTL")
     parser.add_argument("--timeout", type=int, default=600)
+    parser.add_argument("--design", default=str(ROOT / "design.json"),
+                        help="design file naming the RTL (the ECO revision's copy has its own)")
     args = parser.parse_args()
 
     started = time.time()
     work = pathlib.Path(args.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
-    design = json.loads((ROOT / "design.json").read_text())
+    design = json.loads(pathlib.Path(args.design).read_text())
     rtl = [ROOT / name for name in design["files"]]
 
     if args.bad:
