@@ -134,31 +134,41 @@ runs/$(TOP)_routed.png: build/final/$(TOP).gds flow/picture_routed.tcl
 	QT_QPA_PLATFORM=offscreen RRB_DEF=build/final/$(TOP).def RRB_PNG=$@ \
 	  $(PIN) openroad -exit flow/picture_routed.tcl
 
-# hand-off views: GDS, LEF, netlist, an SDC for each mode that stands alone,
-# and SPEF and Liberty at each corner, the models from constraints without
-# the driving cell
-VIEWS := build/views/base
-views: build/final/$(TOP).gds flow/views.tcl flow/handoff_sdc.tcl
-	@mkdir -p $(VIEWS)
-	grep -v set_driving_cell constraints/rrb_common.sdc > $(VIEWS)/rrb_common_model.sdc
-	sed 's|constraints/rrb_common.sdc|$(VIEWS)/rrb_common_model.sdc|' $(SDC_FUNC) > $(VIEWS)/rrb_func_model.sdc
+# hand-off views of each revision: GDS, LEF, netlist, an SDC for each mode
+# that stands alone, and SPEF and Liberty at each corner, the models from
+# constraints without the driving cell; $(1) database, $(2) GDS, $(3) folder
+define write_views
+	@mkdir -p $(3)
+	grep -v set_driving_cell constraints/rrb_common.sdc > $(3)/rrb_common_model.sdc
+	sed 's|constraints/rrb_common.sdc|$(3)/rrb_common_model.sdc|' $(SDC_FUNC) > $(3)/rrb_func_model.sdc
 	for corner in slow typical fast; do \
-	  RRB_CORNER=$$corner RRB_ODB=$(RESULTS)/6_final.odb RRB_SDC_FILE=$(VIEWS)/rrb_func_model.sdc RRB_VIEWS=$(VIEWS) \
+	  RRB_CORNER=$$corner RRB_ODB=$(1) RRB_SDC_FILE=$(3)/rrb_func_model.sdc RRB_VIEWS=$(3) \
 	    $(PIN) $(PLACE_ROUTE) -exit flow/views.tcl || exit 1; \
 	done
 	for mode in func shift; do \
-	  RRB_CORNER=slow RRB_HANDOFF=$$mode RRB_ODB=$(RESULTS)/6_final.odb RRB_SDC_FILE=constraints/rrb_$$mode.sdc \
-	    RRB_VIEWS=$(VIEWS) $(PIN) $(PLACE_ROUTE) -exit flow/views.tcl || exit 1; \
-	  tclsh flow/handoff_sdc.tcl constraints/rrb_$$mode.sdc $(VIEWS)/reference_$$mode.tcl > $(VIEWS)/rrb_$$mode.sdc || exit 1; \
-	  for sdc in constraints/rrb_$$mode.sdc $(VIEWS)/rrb_$$mode.sdc; do \
-	    RRB_CORNER=slow RRB_ODB=$(RESULTS)/6_final.odb RRB_SDC_FILE=$$sdc RRB_SPEF=$(VIEWS)/rrb_slow.spef \
-	      $(PIN) $(PLACE_ROUTE) -exit flow/sdc_slack.tcl | grep -E '^(max|min) ' > $(VIEWS)/slack_$$(basename $$(dirname $$sdc))_$$mode.txt; \
+	  RRB_CORNER=slow RRB_HANDOFF=$$mode RRB_ODB=$(1) RRB_SDC_FILE=constraints/rrb_$$mode.sdc \
+	    RRB_VIEWS=$(3) $(PIN) $(PLACE_ROUTE) -exit flow/views.tcl || exit 1; \
+	  tclsh flow/handoff_sdc.tcl constraints/rrb_$$mode.sdc $(3)/reference_$$mode.tcl > $(3)/rrb_$$mode.sdc || exit 1; \
+	  for sdc in constraints/rrb_$$mode.sdc $(3)/rrb_$$mode.sdc; do \
+	    RRB_CORNER=slow RRB_ODB=$(1) RRB_SDC_FILE=$$sdc RRB_SPEF=$(3)/rrb_slow.spef \
+	      $(PIN) $(PLACE_ROUTE) -exit flow/sdc_slack.tcl | grep -E '^(max|min) ' > $(3)/slack_$$(basename $$(dirname $$sdc))_$$mode.txt; \
 	  done; \
-	  cmp $(VIEWS)/slack_constraints_$$mode.txt $(VIEWS)/slack_base_$$mode.txt || \
+	  cmp $(3)/slack_constraints_$$mode.txt $(3)/slack_$$(basename $(3))_$$mode.txt || \
 	    { echo "the hand-off SDC of $$mode times the block differently"; exit 1; }; \
-	  test $$(wc -l < $(VIEWS)/slack_base_$$mode.txt) -eq 6 || exit 1; \
+	  test $$(wc -l < $(3)/slack_constraints_$$mode.txt) -eq 6 || exit 1; \
 	done
-	cp build/final/$(TOP).gds $(VIEWS)/$(TOP).gds
+	cp $(2) $(3)/$(TOP).gds
+endef
+
+.PHONY: views views-base views-eco
+views: views-base views-eco
+
+views-base: build/final/$(TOP).gds flow/views.tcl flow/handoff_sdc.tcl
+	$(call write_views,$(RESULTS)/6_final.odb,build/final/$(TOP).gds,build/views/base)
+
+views-eco: flow/views.tcl flow/handoff_sdc.tcl
+	$(MAKE) --no-print-directory eco-layout ECO_CPUS=$(CPUS) ECO_CORES=$(THREADS)
+	$(call write_views,$(ECO_DIR)/final/$(TOP).odb,$(ECO_DIR)/final/$(TOP).gds,build/views/eco)
 
 # Sign-off of the layout built from this checkout (outside CI), then the
 # project's own checks on the final layout and netlist: the scan shift, the

@@ -98,7 +98,8 @@ tied or driven to 0 in mission mode.
 Hand-off views
 --------------
 
-``make views`` writes the views of the routed block into ``build/views/base``. The constraints
+``make views`` writes the views of each revision into ``build/views/base`` and
+``build/views/eco``. The constraints
 come as one SDC for each mode. Each file stands alone: it sources nothing, its times are plain
 numbers in ps, and the port delays count from the clock arrival at one named register clock pin of
 the hand-off netlist, the register nearest the mean arrival of that clock's tree, which is how
@@ -129,6 +130,46 @@ SDC and under the mode's own constraints, and fails unless the worst slacks agre
 
 The timing models cover mission mode only. Shift mode is timed flat, from the netlist, the SPEF
 and ``rrb_shift.sdc``.
+
+Revisions
+---------
+
+The block comes in two revisions with the same ports, outline, pins, macros, power grid and clock
+tree. The ECO revision adds the reserve floor: a continuing packet is admitted down to the floor
+in THRESH[15:8] while first packets keep the threshold (Specification, ECO revision). It is the
+base's routed layout with 177 cells added and 20 removed and no cell moved, built by
+``make eco-layout`` from the base's database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - Base revision
+     - ECO revision
+   * - Views (``make views``)
+     - ``build/views/base``
+     - ``build/views/eco``
+   * - THRESH[15:8] on read
+     - always 0xFF
+     - the floor as written, 0xFF after ``hrst_n``
+   * - THRESH[15:8] on write
+     - ignored; software must write 0xFF
+     - the floor; 0 switches it off, and 0xFF or any value of T or more gives the base rule
+   * - Registers added
+     - none
+     - ``u_ctrl.reg_floor`` (``hclk``), ``u_ctrl.floor_q`` and ``u_loop.u_alloc.floor_q``
+       (``clk``), 24 flops in scan chains 2 and 7
+   * - Scan chain lengths
+     - 1,790 or 1,791 (chains 0 to 6), 129 (chain 7)
+     - chain 2 has 1,807 and chain 7 has 137
+
+Software for either revision writes THRESH[15:8] as 0xFF, or as 0, unless it means to set a
+floor on the ECO revision. Software that writes the register back as it read it keeps the base
+behaviour on both. A floor takes effect with the threshold written in the same transfer, and
+software that lowers the floor below T should expect reclaims to go on taking the oldest
+incomplete messages while F stays below T. Software can tell the revisions apart by writing
+THRESH with a floor below 0xFF and reading it back: the base revision returns 0xFF.
 
 Software start-up
 -----------------
@@ -166,7 +207,7 @@ What the integrator must not do
   returns are counted as errors and dropped.
 - Program CREDITS to 0, which stops every descriptor.
 - Write THRESH[15:8] with anything but 0xFF on the base revision. The ECO revision takes the field
-  as the reserve floor.
+  as the reserve floor (section Revisions).
 - Reset the block without resetting its neighbours in the same domain, or shorten either reset
   below its minimum length.
 - Depend on a narrow access. Every access is a 32-bit word access whatever ``ahb_hsize`` says.

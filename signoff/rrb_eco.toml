@@ -157,6 +157,19 @@ from = ["rst_n"]
 to = ["u_core_reset.stage1_n", "u_core_reset.stage2_n"]
 reason = "core reset synchronizer: asynchronous assertion, release after two clk edges"
 
+# A bus transfer that starts at the first or second hclk edge after hrst_n
+# rises is held until the fabric leaves reset, so its flag must sample at
+# edge 1, before the synchronizer releases. hrst_n clears it asynchronously
+# and releases it unsynchronized. It can capture only an address phase that
+# the manager started after seeing hrst_n high, so its input equals its
+# reset value whenever the release falls near an edge (Specification,
+# Clocks and resets).
+[[crossing]]
+scheme = "other"
+from = ["hrst_n"]
+to = ["u_ctrl.held_access"]
+reason = "bus transfer flag cleared by the raw fabric reset; its input is 0 when the release is near an hclk edge"
+
 [[crossing]]
 scheme = "reset"
 from = ["hrst_n"]
