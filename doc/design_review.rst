@@ -643,3 +643,63 @@ below. The runs named are those of the ECO copy (``make -f eco/eco.mk eco-src ec
        floor 0 off, from its own copies of floor and threshold.
      - every run compares both designs' ports in every cycle
      - pass, 12 runs
+
+Findings of the ECO stage
+-------------------------
+
+Building the ECO stage on the routed base found six more cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 26 8 25 24 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Result
+   * - E1
+     - A cone script found the registers that the patch changes by random patterns alone. Only a
+       read of THRESH reaches ``hrdata_q[15:8]``, which the patterns missed, so the floor's
+       read-back was left out.
+     - moderate
+     - The THRESH read data and settings command bits are named as targets in ``eco/eco.mk``.
+     - equivalence of every ECO netlist with the patched RTL
+     - EQUIVALENT; the script without the targets gave NOT-EQUIVALENT at ``ahb_hrdata[10]``
+   * - E2
+     - The new flops on their neighbours' scan-enable net took its slew to 369 ps at SS against
+       the 320 ps limit.
+     - moderate
+     - One scan-enable buffer for each group of new flops (three).
+     - sign-off electrical on the ECO layout
+     - pass
+   * - E3
+     - ``ahb_hwdata[15:8]``, unread in the base, feed logic in the ECO revision without a port
+       buffer.
+     - minor
+     - A port buffer beside each of these pins.
+     - sign-off electrical (port buffers)
+     - pass
+   * - E4
+     - A hold repair over the whole ECO layout padded 2,978 narrowly met endpoints with 2,549
+       buffers, far over the 300 allowed.
+     - serious for the budget
+     - Repair only where the ECO makes the worst slack worse, without cell moves or hold
+       padding of the base.
+     - ``scripts/eco_compare.py`` count
+     - 177 added, none moved
+   * - E5
+     - The new nets had no wires when the new cells were sized, so sizing skipped them, and an
+       INVx1 drove 26 fF in the new admission path.
+     - moderate
+     - Parasitics estimated from the placement, then sizing of the new cells only.
+     - loop path through the new cells
+     - +166.8 ps with propagated clocks (trial)
+   * - E6
+     - The sign-off configuration's frozen exceptions name generated gates of the base, so they
+       change when the base is synthesized again.
+     - minor
+     - None; the list is taken from the stage's ``cones.json`` whenever the base changes.
+     - sign-off frozen on the ECO layout
+     - pass on the present names

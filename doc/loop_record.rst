@@ -95,6 +95,13 @@ Record
      - placed: ``u_context.c3_alloc`` to ``c3_complete``; routed:
        ``u_reclaim.walk_seg_q[7]`` to ``u_alloc.free_count_q[2]``, +94.6 into C2 and +125.8
        out of C2
+   * - ECO revision (reserve floor), the ECO stage on the routed base of 26166df
+     - b6e1964
+     - routed (ECO stage's report, SS)
+     - +100.2
+     - ``u_reclaim.walk_seg_q[7]`` to ``u_alloc.free_count_q[2]``, as in the base; the path
+       through the new admission gates (``c3_alloc`` to ``c3_complete``) read +166.8 ps with
+       propagated clocks in a trial of the stage
 
 At c2ec59d the block's worst path was outside the loop: the reclaim unit's
 epoch counts, at -192.4 ps, from ``u_context.c3_set`` through the 256-way
@@ -102,7 +109,7 @@ epoch lookup and an adder chain. At 58a8aab the epoch of a C3 event is looked up
 counts step by separate +1 and -1 enables, and the banks' write and read ports are registered. At
 dc2332a the placed block meets 1.25 ns at SS with +49.3 ps before repair.
 
-The last row's placement ran at eight threads, the earlier ones at six. Its
+The row of e6068aa ran its placement at eight threads, the earlier ones at six. Its
 global placement differed, and the free count's path, the block's worst,
 came out of repair at +3.2 ps through a chain of its buffers. The routed
 layout has +70.0 ps at SS by sign-off, and the loop's own paths keep more
@@ -113,3 +120,8 @@ The re-frozen RTL counts the part-filled free-list word with the hand-out
 (C2), which adds the ``counted_q`` select to the free count's next value.
 The loop keeps +100.2 ps at the routed layout, twice the 50 ps that the
 ECO's compare needs.
+
+The ECO revision's continuing-packet rule enters the decision as an AND-OR
+after ``found``, fed by a compare of the free count with the allocator's
+own copy of the floor. The loop's worst path is unchanged by it (+100.2 ps
+at SS beside the base's +100.2 ps).
