@@ -149,10 +149,19 @@ flow, with the netlist of the RTL named in the record.
      - 0
      - 0
      - 34,325
+   * - ``eco_stage``: ECO revision on the routed base of 26166df
+     - 66b577d
+     - ECO stage, sign-off
+     - +57.5
+     - 0
+     - +17.1
+     - 0
+     - 0
+     - 34,344
 
-The ``signoff_first`` row of e6068aa and the ``signoff_refreeze`` rows are
+The ``signoff_first`` row of e6068aa, the ``signoff_refreeze`` rows and the ``eco_stage`` row are
 sign-off's figures (setup at SS, hold at FF, cell area plus 24,414.5 um2 of
 macros); the rows before them are the flow's own reports. The records are ``first_placement.rst``, ``clock_tree.rst`` (clock trees
-of the runs up to e6068aa), ``routing.rst``, ``signoff_first.rst`` and
-``signoff_refreeze.rst``. The routed
+of the runs up to e6068aa), ``routing.rst``, ``signoff_first.rst``,
+``signoff_refreeze.rst`` and ``eco_stage.rst``. The routed
 block is drawn in ``rrb_routed.png`` (``make routed-picture``).

@@ -16,3 +16,20 @@ rrb,setup_slack_ns,0.057466
 rrb,synth_cells,39897
 rrb,timed_endpoints,56440
 rrb,wire_length_um,1.24917e+06
+rrb_eco,bench_desc_latency_cycles,7
+rrb_eco,bench_ingress_gbps,204.8
+rrb_eco,bench_meta_mpps,800
+rrb_eco,bench_readout_gbps,204.8
+rrb_eco,cell_area_um2,9929.32
+rrb_eco,core_area_um2,59364.3
+rrb_eco,die_area_um2,62073.1
+rrb_eco,excepted_endpoints,3721
+rrb_eco,exceptions,8
+rrb_eco,hold_slack_ns,0.017063
+rrb_eco,max_delays_ns,11.25
+rrb_eco,period_ns,1.25
+rrb_eco,power_mw,173.435
+rrb_eco,setup_slack_ns,0.057466
+rrb_eco,synth_cells,40110
+rrb_eco,timed_endpoints,56536
+rrb_eco,wire_length_um,1.253e+06
