@@ -2,9 +2,11 @@ ECO stage: the reserve floor
 ============================
 
 ``make eco-layout`` built the ECO revision on the routed base of commit
-26166df (the layout of its clean build) in about five minutes at eight
-threads: synthesis of the patched copy, the cone script, the layout stage
-and its checks. The run recorded here is that of ``make eco-signoff`` in
+26166df in about five minutes at eight threads: synthesis of the patched
+copy, the cone script, the layout stage and its checks. The base was the
+build in the project's folder, made from the same inputs as the clean build
+of 26166df and reporting the same flow figures (setup +43.2 ps, hold
++19.2 ps). The run recorded here is that of ``make eco-signoff`` in
 the project's folder on commit b6e1964, which rebuilt the stage from the
 base's database and then ran sign-off on it.
 
