@@ -195,9 +195,8 @@ eco-signoff: build/final/$(TOP).gds
 	$(MAKE) --no-print-directory -k eco-layout ECO_CPUS=$(CPUS) ECO_CORES=$(THREADS) || status=1; \
 	$(PIN) signoff run signoff/$(TOP)_eco.toml -D eco=$(ECO_DIR) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(call check_legal,$(ECO_DIR)/final/$(TOP).def) || status=1; \
-	$(CHECK_PIN) python3 scripts/sim_x.py --work $(ECO_DIR)/checks/sim_x --simulator "$(SIM_RTL)" \
-	  --design $(ECO_DIR)/src/design.json || status=1; \
-	python3 scripts/vt_share.py $(ECO_DIR)/final/$(TOP).v || status=1; \
+	$(MAKE) --no-print-directory sim-x DESIGN=$(ECO_DIR)/src/design.json CHECKS=$(ECO_DIR)/checks || status=1; \
+	$(MAKE) --no-print-directory vt-share NETLIST=$(ECO_DIR)/final/$(TOP).v || status=1; \
 	exit $$status
 
 signoff-quick: build/final/$(TOP).gds
@@ -264,6 +263,7 @@ include tools/sim.mk
 CHECKS := build/checks
 NETLIST ?= $(firstword $(wildcard build/final/$(TOP).v) build/place/$(TOP).v)
 CHECK_PIN := $(if $(CHECK_CPUS),taskset -c $(CHECK_CPUS))
+DESIGN ?= design.json
 
 checks: scan-shift sim-x sim-release vt-share
 
@@ -272,7 +272,7 @@ scan-shift:
 	  --simulator "$(SIM_GATE)"
 
 sim-x:
-	$(CHECK_PIN) python3 scripts/sim_x.py --work $(CHECKS)/sim_x --simulator "$(SIM_RTL)"
+	$(CHECK_PIN) python3 scripts/sim_x.py --work $(CHECKS)/sim_x --simulator "$(SIM_RTL)" --design $(DESIGN)
 
 sim-release:
 	$(CHECK_PIN) python3 scripts/sim_release.py --work $(CHECKS)/sim_release --simulator "$(SIM_START)"

@@ -11,7 +11,6 @@ of the RTL under DIR from which the line that the CASE file names is removed.
 """
 
 import argparse
-import json
 import pathlib
 import re
 import shlex
@@ -19,38 +18,14 @@ import subprocess
 import sys
 import time
 
+from rtl_copy import rtl_sources
+
 ROOT = pathlib.Path(__file__).resolve().parents[1]
 TOP = "rrb_release_tb"
 DUT = "rrb"
 STARTS = ["0", "1", "random:1", "random:2", "random:3"]
 ORDERS = ["together", "fabric_last"]
 EDGES = [1, 2, 3]
-
-
-def rtl_sources(work, bad):
-    design = json.loads((ROOT / "design.json").read_text())
-    rtl = [ROOT / name for name in design["files"]]
-    if not bad:
-        return rtl
-    case = dict(line.split("=", 1) for line in pathlib.Path(bad).read_text().splitlines() if "=" in line)
-    changed = ROOT / case["file"]
-    if changed not in rtl:
-        raise ValueError(f"{case['file']} is not an RTL file of design.json")
-    copy_dir = work / "rtl"
-    copy_dir.mkdir(exist_ok=True)
-    copies = []
-    for path in rtl:
-        text = path.read_text()
-        if path == changed:
-            lines = text.splitlines(keepends=True)
-            kept = [line for line in lines if line.rstrip("\n") != case["line"]]
-            if len(lines) - len(kept) != 1:
-                raise ValueError(f"the line '{case['line']}' is in {case['file']} {len(lines) - len(kept)} times, not once")
-            text = "".join(kept)
-            print(f"sim-release: bad copy {copy_dir / path.name}: removed '{case['line'].strip()}'")
-        (copy_dir / path.name).write_text(text)
-        copies.append(copy_dir / path.name)
-    return copies
 
 
 def main():
@@ -65,7 +40,7 @@ def main():
     work = pathlib.Path(args.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
     try:
-        rtl = rtl_sources(work, args.bad)
+        rtl = rtl_sources(ROOT / "design.json", work, args.bad, "sim-release")
     except ValueError as error:
         print(f"sim-release: {error}")
         return 2

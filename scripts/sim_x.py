@@ -11,13 +11,14 @@ removed.
 """
 
 import argparse
-import json
 import pathlib
 import re
 import shlex
 import subprocess
 import sys
 import time
+
+from rtl_copy import rtl_sources
 
 ROOT = pathlib.Path(__file__).resolve().parents[1]
 
@@ -36,31 +37,11 @@ def main():
     started = time.time()
     work = pathlib.Path(args.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
-    design = json.loads(pathlib.Path(args.design).read_text())
-    rtl = [ROOT / name for name in design["files"]]
-
-    if args.bad:
-        case = dict(line.split("=", 1) for line in pathlib.Path(args.bad).read_text().splitlines() if "=" in line)
-        copy_dir = work / "rtl"
-        copy_dir.mkdir(exist_ok=True)
-        changed = ROOT / case["file"]
-        if changed not in rtl:
-            print(f"sim-x: {case['file']} is not an RTL file of design.json")
-            return 2
-        copies = []
-        for path in rtl:
-            text = path.read_text()
-            if path == changed:
-                lines = text.splitlines(keepends=True)
-                kept = [line for line in lines if line.rstrip("\n") != case["line"]]
-                if len(lines) - len(kept) != 1:
-                    print(f"sim-x: the line '{case['line']}' is in {case['file']} {len(lines) - len(kept)} times, not once")
-                    return 2
-                text = "".join(kept)
-                print(f"sim-x: bad copy {copy_dir / path.name}: removed '{case['line'].strip()}'")
-            (copy_dir / path.name).write_text(text)
-            copies.append(copy_dir / path.name)
-        rtl = copies
+    try:
+        rtl = rtl_sources(args.design, work, args.bad, "sim-x")
+    except ValueError as error:
+        print(f"sim-x: {error}")
+        return 2
 
     sources = sorted((ROOT / "tb" / "cells").glob("*.sv")) + sorted((ROOT / "tb" / "macros").glob("*.sv"))
     sources += rtl + [ROOT / "tb" / "rrb_check_ahb.sv", ROOT / "tb" / "rrb_xcheck_tb.sv"]
