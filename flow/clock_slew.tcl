@@ -25,39 +25,32 @@ read_spef $spef
 # register clock pins over the limit, by leaf net, with 10 ps in hand
 # (sign-off holds the macros' clock pins to their own limits)
 set limit 50.0
-set over {}
-foreach pin [all_registers -clock_pins] {
-  if {[get_property [get_cells -of_objects $pin] is_memory]} {
-    continue
+proc register_slews {} {
+  set slews {}
+  foreach pin [all_registers -clock_pins] {
+    if {![get_property [get_cells -of_objects $pin] is_memory]} {
+      lappend slews [list $pin [get_property $pin slew_max]]
+    }
   }
-  set slew [get_property $pin slew_max]
+  return $slews
+}
+set over {}
+set worst 0.0
+foreach entry [register_slews] {
+  lassign $entry pin slew
+  set worst [expr {max($worst, $slew)}]
   if {$slew > $limit} {
     dict lappend over [get_full_name [get_nets -of_objects $pin]] $pin
   }
 }
-proc worst_register_slew {} {
-  set worst 0.0
-  foreach pin [all_registers -clock_pins] {
-    if {![get_property [get_cells -of_objects $pin] is_memory]} {
-      set worst [expr {max($worst, [get_property $pin slew_max])}]
-    }
-  }
-  return $worst
-}
-set worst [worst_register_slew]
 puts [format "clock slew: worst %.1f ps at the typical corner, %d leaf nets with sinks over %.0f ps" \
   $worst [dict size $over] $limit]
 if {![dict size $over]} {
   exit
 }
 
-set fillers {}
-foreach inst [[ord::get_db_block] getInsts] {
-  set master [$inst getMaster]
-  if {[$master getType] eq "CORE_SPACER" && [$master getName] ni $fillers} {
-    lappend fillers [$master getName]
-  }
-}
+source [file dirname [info script]]/fillers.tcl
+set fillers [filler_masters]
 remove_fillers
 global_route -start_incremental
 
@@ -90,4 +83,8 @@ write_db $::env(RRB_ODB)
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $spef
 read_spef $spef
-puts [format "clock slew: worst %.1f ps at the typical corner after the split" [worst_register_slew]]
+set worst 0.0
+foreach entry [register_slews] {
+  set worst [expr {max($worst, [lindex $entry 1])}]
+}
+puts [format "clock slew: worst %.1f ps at the typical corner after the split" $worst]

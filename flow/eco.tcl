@@ -74,13 +74,8 @@ if {$setup >= $setup_margin && $hold >= $hold_margin && !$slew_faults && ![lleng
 
 # repair round, with the fillers of the routed database put back after it
 file copy -force $::env(RRB_ODB) [file rootname $::env(RRB_ODB)]_before_eco.odb
-set fillers {}
-foreach inst [[ord::get_db_block] getInsts] {
-  set master [$inst getMaster]
-  if {[$master getType] eq "CORE_SPACER" && [$master getName] ni $fillers} {
-    lappend fillers [$master getName]
-  }
-}
+source [file dirname [info script]]/fillers.tcl
+set fillers [filler_masters]
 remove_fillers
 global_route -start_incremental
 set index 0

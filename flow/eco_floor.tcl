@@ -39,13 +39,8 @@ foreach inst [$block getInsts] {
 }
 
 # fillers go, and come back after the routes are repaired
-set fillers {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getType] eq "CORE_SPACER" && [$master getName] ni $fillers} {
-    lappend fillers [$master getName]
-  }
-}
+source [file dirname [info script]]/fillers.tcl
+set fillers [filler_masters]
 remove_fillers
 global_route -start_incremental
 
