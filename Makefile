@@ -44,8 +44,8 @@ KEY_global = build/floorplan/$(TOP).def $(PLACE_HOOKS) tools/tools.mk $(SDC_ALL)
 KEY_detail = build/global/$(TOP).def flow/config.mk flow/report_placed.tcl tools/tools.mk $(SDC_ALL)
 KEY_cts = build/place/$(TOP).def flow/config.mk flow/cts_macros.tcl flow/post_cts.tcl tools/tools.mk $(SDC_ALL)
 KEY_route = build/cts/$(TOP).def flow/config.mk flow/global_route.tcl flow/global_route_done.tcl tools/tools.mk $(SDC_ALL)
-KEY_finish = build/route/$(TOP).def flow/config.mk flow/clock_slew.tcl flow/via_rc.tcl flow/eco.tcl \
-  flow/final_report.tcl tools/tools.mk $(SDC_ALL)
+KEY_finish = build/route/$(TOP).def flow/config.mk flow/clock_slew.tcl flow/via_rc.tcl flow/fillers.tcl \
+  flow/eco.tcl flow/final_report.tcl tools/tools.mk $(SDC_ALL)
 
 .SECONDEXPANSION:
 $(STAMPS)/%.key: $$(KEY_$$*) FORCE
