@@ -196,6 +196,7 @@ eco-signoff: build/final/$(TOP).gds
 	$(PIN) signoff run signoff/$(TOP)_eco.toml -D eco=$(ECO_DIR) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(call check_legal,$(ECO_DIR)/final/$(TOP).def) || status=1; \
 	$(MAKE) --no-print-directory sim-x DESIGN=$(ECO_DIR)/src/design.json CHECKS=$(ECO_DIR)/checks || status=1; \
+	$(MAKE) --no-print-directory sim-release DESIGN=$(ECO_DIR)/src/design.json CHECKS=$(ECO_DIR)/checks || status=1; \
 	$(MAKE) --no-print-directory vt-share NETLIST=$(ECO_DIR)/final/$(TOP).v || status=1; \
 	exit $$status
 
@@ -275,7 +276,7 @@ sim-x:
 	$(CHECK_PIN) python3 scripts/sim_x.py --work $(CHECKS)/sim_x --simulator "$(SIM_RTL)" --design $(DESIGN)
 
 sim-release:
-	$(CHECK_PIN) python3 scripts/sim_release.py --work $(CHECKS)/sim_release --simulator "$(SIM_START)"
+	$(CHECK_PIN) python3 scripts/sim_release.py --work $(CHECKS)/sim_release --simulator "$(SIM_START)" --design $(DESIGN)
 
 vt-share:
 	python3 scripts/vt_share.py $(NETLIST)

@@ -3,7 +3,7 @@
 first hclk cycles after a reset must be performed, and so must the first
 packet and readout request after rst_n.
 
-Usage: sim_release.py --work DIR --simulator COMMAND [--bad CASE] [--timeout SECONDS]
+Usage: sim_release.py --work DIR --simulator COMMAND [--design FILE] [--bad CASE] [--timeout SECONDS]
 
 The simulator command takes a file list, a top, the module to start in two
 states, the start value and plusargs. With --bad, the runs are made on a copy
@@ -32,6 +32,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--work", required=True)
     parser.add_argument("--simulator", required=True)
+    parser.add_argument("--design", default=str(ROOT / "design.json"),
+                        help="design file naming the RTL (the ECO revision's copy has its own)")
     parser.add_argument("--bad", help="case file naming a line to remove from a copy of the RTL")
     parser.add_argument("--timeout", type=int, default=120, help="seconds for each run")
     args = parser.parse_args()
@@ -40,7 +42,7 @@ def main():
     work = pathlib.Path(args.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
     try:
-        rtl = rtl_sources(ROOT / "design.json", work, args.bad, "sim-release")
+        rtl = rtl_sources(args.design, work, args.bad, "sim-release")
     except ValueError as error:
         print(f"sim-release: {error}")
         return 2

@@ -172,7 +172,7 @@ module rrb_release_tb;
     if (ahb_hreadyout !== 1'b1) fail($sformatf("%s: hreadyout %b before the access", when, ahb_hreadyout));
     address_phase(1'b1, ADDR_THRESH);
     @(negedge hclk);
-    data_phase(1'b1, {24'd0, value}, when);
+    data_phase(1'b1, {16'd0, 8'hFF, value}, when);
     if (read_error !== 1'b0) fail($sformatf("%s: write answered ERROR", when));
     expect_read(ADDR_THRESH, {16'd0, 8'hFF, value}, when);
   endtask
