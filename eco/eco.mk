@@ -120,3 +120,12 @@ eco-loop: $(ECO_FINAL)/rrb.def
 	RRB_ODB=$(ECO_FINAL)/rrb.odb RRB_SDC_FILE=constraints/rrb_func.sdc RRB_SPEF=$(ECO_FINAL)/rrb.spef \
 	  $(ECO_PIN) $(PLACE_ROUTE) -exit flow/report_loop.tcl > $(ECO_FINAL)/loop.rpt
 	grep "loop worst slack" $(ECO_FINAL)/loop.rpt
+
+# the ECO revision's routed picture, the added instances marked
+.PHONY: eco-picture
+eco-picture: runs/rrb_eco_routed.png
+
+runs/rrb_eco_routed.png: $(ECO_FINAL)/rrb.def flow/picture_routed.tcl scripts/eco_compare.py
+	python3 scripts/eco_compare.py --base $(ECO_BASE)/6_final.def --eco $< --added $(ECO_DIR)/added.txt
+	QT_QPA_PLATFORM=offscreen RRB_DEF=$< RRB_HIGHLIGHT=$(ECO_DIR)/added.txt RRB_PNG=$@ \
+	  $(ECO_PIN) openroad -exit flow/picture_routed.tcl

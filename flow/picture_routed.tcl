@@ -30,6 +30,32 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# RRB_HIGHLIGHT, if set, names a file of instance names (the ECO stage's
+# added instances). Each gets a marker 3 um square on M6, which only these
+# markers show, drawn in this session only.
+set marked {}
+if {[info exists ::env(RRB_HIGHLIGHT)]} {
+  set handle [open $::env(RRB_HIGHLIGHT)]
+  set names [split [string trim [read $handle]] "\n"]
+  close $handle
+  if {[llength $names] == 0 || [lindex $names 0] eq ""} {
+    error "no instance named in $::env(RRB_HIGHLIGHT)"
+  }
+  set marker_layer [[ord::get_db_tech] findLayer M6]
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "instance $name of $::env(RRB_HIGHLIGHT) is not in the layout"
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    odb::dbObstruction_create $block $marker_layer [expr {$x - 1500}] [expr {$y - 1500}] [expr {$x + 1500}] [expr {$y + 1500}]
+  }
+  puts "marked [llength $names] instances"
+  set marked [list -display_option {{Layers/M6} true}]
+}
+
 # cells, macros and pins, with the wiring, fill and supply grid hidden
 save_image -width 1000 \
   -display_option {{Misc/Detailed view} true} \
@@ -41,4 +67,5 @@ save_image -width 1000 \
   -display_option {{Layers/*} false} \
   -display_option {{Layers/M4} true} \
   -display_option {{Layers/M5} true} \
+  {*}$marked \
   $::env(RRB_PNG)

@@ -2,7 +2,10 @@
 """Holds an ECO layout to its base: instances added, removed, moved and
 resized, macros, the supply grid and the clock tree.
 
-Usage: eco_compare.py --base BASE.def --eco ECO.def [--limit 300]
+Usage: eco_compare.py --base BASE.def --eco ECO.def [--limit 300] [--added FILE]
+
+With --added, the names of the added instances are written to FILE, one a
+line, for the ECO revision's picture.
 """
 
 import argparse
@@ -112,6 +115,7 @@ def main():
     parser.add_argument("--base", required=True)
     parser.add_argument("--eco", required=True)
     parser.add_argument("--limit", type=int, default=300)
+    parser.add_argument("--added", help="file for the names of the added instances")
     options = parser.parse_args()
 
     base = sections(options.base)
@@ -140,6 +144,9 @@ def main():
             moved.append(name)
         if base_master != eco_master:
             resized.append(name)
+    if options.added:
+        with open(options.added, "w") as handle:
+            handle.write("".join(name + "\n" for name in added))
     print("instances: %d added, %d removed, %d moved, %d resized" % (
         len(added), len(removed), len(moved), len(resized)))
     print("added and moved: %d of %d" % (len(added) + len(moved), options.limit))
