@@ -102,6 +102,11 @@ Record
      - ``u_reclaim.walk_seg_q[7]`` to ``u_alloc.free_count_q[2]``, as in the base; the path
        through the new admission gates (``c3_alloc`` to ``c3_complete``) read +166.8 ps with
        propagated clocks in a trial of the stage
+   * - Release 1.0, both revisions from a clean checkout
+     - 70fc48c
+     - routed (loop report, SS, the ECO stage's extraction of each layout)
+     - +100.2 (base); +100.2 (ECO revision)
+     - ``u_reclaim.walk_seg_q[7]`` to ``u_alloc.free_count_q[2]`` in both
 
 At c2ec59d the block's worst path was outside the loop: the reclaim unit's
 epoch counts, at -192.4 ps, from ``u_context.c3_set`` through the 256-way

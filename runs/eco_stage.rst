@@ -117,8 +117,12 @@ checks (verdict lines in ``signoff_eco_pass.txt``), its figures written to
 
 The project's checks on the ECO layout and RTL passed: the floorplan
 targets (0 faults, utilization 53.7 %), the four-state run of the patched
-RTL and the SLVT share (1.87 %). Not run on the ECO revision: the reset
-releases from drawn start states (``sim-release``), whose testbench writes
-THRESH[15:8] as the base reads it, and a sign-off run on a clean checkout
-of both revisions in one ``make signoff``.
+RTL and the SLVT share (1.87 %). The reset releases from drawn start
+states (``sim-release``) were not run on the ECO revision then: their
+testbench wrote THRESH[15:8] as 0, which the ECO revision takes as a floor
+of 0. It now writes 0xFF there, as the interface asks of software, and
+``make eco-signoff`` runs the check on the patched RTL (commit b3df4cb; 30
+runs pass, and a patched copy without the held-transfer flag's update
+fails). The clean-checkout runs of both revisions in one ``make signoff``,
+at the release bars too, are in ``release.rst``.
 
