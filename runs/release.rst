@@ -38,7 +38,8 @@ empty folder, at eight threads pinned to cores 0 to 7. Three runs of
 A first start on commit b3df4cb was ended during routing (by its process
 group) when the picture script of 70fc48c was committed, so that the run
 would stand on the release's code. Commits after 70fc48c change only
-records and documents.
+records, documents and the landing test's install of pytest (ad67651); the
+release 1.0 commit is bc4c539, on which the landing test is green.
 
 Figures
 -------
