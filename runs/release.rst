@@ -35,6 +35,17 @@ empty folder, at eight threads pinned to cores 0 to 7. Three runs of
        revision SIGNOFF PASS, 30 checks; nothing open, project checks
        passed on both. Verdict lines in ``signoff_release.txt``.
 
+In the first run the sign-off command printed, for each revision, only::
+
+   SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+Before the release commit, the landing test (``.ci/run``) on a fresh clone
+of d02ffec, with an empty ``HOME`` and only the system folders on ``PATH``,
+failed before its first test: that ``python3`` is externally managed and
+its pip refused to install pytest (``error: externally-managed-environment``).
+Commit ad67651 falls back to the distribution's package; the landing test
+then passed on ad67651, on bc4c539 and on d47c6fe.
+
 A first start on commit b3df4cb was ended during routing (by its process
 group) when the picture script of 70fc48c was committed, so that the run
 would stand on the release's code. Commits after 70fc48c change only
