@@ -338,7 +338,8 @@ Registers
 
 Fabric-side registers and STATUS are accessed without wait states. Core-side registers (the
 counters and the steering table) are reached through the handshake to the core. A counter access
-takes 7 wait states and a steering access 13. A core-side access made while the core is in reset,
+takes 6 or 7 wait states and a steering access 12 or 13 when the handshake is idle (section
+Transfers in sequence). A core-side access made while the core is in reset,
 or before the fabric side has seen the settings arrive since ``rst_n``, or in progress or waiting
 when the fabric side sees the core reset, ends with the two-cycle ERROR response
 (``ahb_hreadyout`` low with ``ahb_hresp`` high, then both high). Unmapped addresses read 0, ignore
@@ -544,6 +545,63 @@ Every write to CTRL, THRESH or CREDITS, and the end of either reset, starts a se
 to the core. A transfer carries all three registers as they stand when it starts, and goes ahead
 of a waiting counter or steering access. Ingress waits for the first transfer after ``rst_n`` and
 for enable. The readout waits for the first transfer after ``rst_n``.
+
+Transfers in sequence
+---------------------
+
+The block is an AHB-Lite subordinate behind an interconnect. ``ahb_hready`` is the ready of the
+subordinate whose data phase is in progress, and the block samples an address phase only in a
+cycle where ``ahb_hready`` and ``ahb_hsel`` are high and ``ahb_htrans`` is NONSEQ or SEQ. A
+manager normally places the next address phase in the data phase of the last transfer and holds
+it through the wait states. While the block has no data phase of its own, ``ahb_hreadyout`` is 1
+and ``ahb_hresp`` 0, whatever the other subordinates do. ``ahb_hrdata`` is valid only in the last
+cycle of the block's own read data phase.
+
+The wait states of a core-side access depend on the handshake to the core. With the handshake
+idle, at the bench's clocks (``clk`` 1.25 ns, ``hclk`` 2.0 ns), a counter access takes 6 or 7
+wait states and a steering access 12 or 13, depending on the phase of the two clocks. After a
+transfer the handshake needs two more ``hclk`` cycles to become idle, so an access that follows
+another core-side access at once takes up to 2 more. An access that finds settings transfers
+waiting or in progress goes after them and takes up to 10 more for each. At most two can be ahead
+of it, one in progress and one waiting after a second write, so no core-side access takes more
+than 35 wait states while the core is out of reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Sequence
+     - Outcome
+   * - read of CTRL, THRESH or CREDITS in the data phase of a write to the same register
+     - The read returns the written value, through the register's read mask. THRESH[15:8]
+       reads 0xFF in the base revision and the written floor in the ECO revision.
+   * - read of another register in the data phase of a write
+     - The read returns the other register's value, which the write does not change.
+   * - read of STATUS in the data phase of a write
+     - The read returns STATUS as the synchronizers give it in that cycle. The write does not
+       change it.
+   * - write after write to one register
+     - The register holds the second value from the end of its data phase. The core receives the
+       second value in the last settings transfer. Whether the first value also reaches the core
+       depends on whether a transfer starts between the two (section Requests on one resource).
+   * - counter or steering access in the data phase of a write to CTRL, THRESH or CREDITS
+     - The settings transfer that the write starts goes to the core first, and the access
+       follows with the extra wait states above. The access sees the core with the new settings.
+   * - core-side access after a core-side access
+     - The second address phase is sampled in the last cycle of the first access, and the second
+       access starts when the handshake is idle. Each is performed once, in order.
+   * - transfer presented in the first cycle of an ERROR response
+     - It is not sampled, because ``ahb_hready`` is low. The manager can change it to IDLE in
+       that cycle, and then nothing is performed. A transfer kept into the second cycle is
+       sampled there.
+   * - transfer presented in the second cycle of an ERROR response
+     - It is sampled and performed as if no ERROR had come before it.
+   * - address phase with ``ahb_hsel`` high while ``ahb_hready`` is low
+     - It is not sampled. The block samples the phase that the manager holds in the first cycle
+       with ``ahb_hready`` high.
+   * - transfers to other subordinates (``ahb_hsel`` low) between the block's own
+     - They have no effect on the block. Their wait states only delay the block's next address
+       phase.
 
 Resets at the ports
 -------------------
