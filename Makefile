@@ -59,6 +59,19 @@ build/synth/$(TOP).v: $(STAMPS)/synth.key
 	$(PIN) $(SYNTHESIZER) $(SYNTHESIS_SCRIPT) build/synth $(SDC_FUNC) $(TOP) $(RTL) 2>&1 | tee build/synth/synth.log
 	@test -s $@
 
+# The RTL gained assertions after its freeze. Synthesis of the frozen RTL
+# must give the same netlist, byte for byte.
+FROZEN_RTL := 26166df
+.PHONY: frozen-netlist
+frozen-netlist: build/synth/$(TOP).v
+	rm -rf build/frozen
+	mkdir -p build/frozen
+	git archive $(FROZEN_RTL) rtl | tar -x -C build/frozen
+	$(PIN) $(SYNTHESIZER) $(SYNTHESIS_SCRIPT) build/frozen/synth $(SDC_FUNC) $(TOP) \
+	  $$(ls build/frozen/rtl/*.sv | sort) > build/frozen/synth.log 2>&1 || { tail -20 build/frozen/synth.log; exit 1; }
+	cmp build/frozen/synth/$(TOP).v build/synth/$(TOP).v
+	@echo "frozen-netlist: synthesis of $(FROZEN_RTL) gives build/synth/$(TOP).v"
+
 # floorplan: outline, macros, taps, grid and the scan flops
 build/floorplan/$(TOP).def: $(STAMPS)/floorplan.key
 	@mkdir -p build/floorplan
@@ -302,6 +315,12 @@ test-checks:
 	  scripts/expect_fault.sh $$case $(CHECKS)/release_$$name.log \
 	    $(CHECK_PIN) python3 scripts/sim_release.py --work $(CHECKS)/release_$$name \
 	    --simulator "$(SIM_START)" --bad $$case || exit 1; \
+	done
+	for case in tests/cases/bound_bad/*.txt; do \
+	  name=$$(basename $$case .txt); \
+	  scripts/expect_fault.sh $$case $(CHECKS)/bound_$$name.log \
+	    $(CHECK_PIN) python3 scripts/run_bench.py "$(SIM_RTL)" $(CHECKS)/bound_$$name \
+	    --run "$$(sed -n 's/^run=//p' $$case)" --bad $$case || exit 1; \
 	done
 
 # worst slack of the accept, allocate and complete loop on the placed block

@@ -129,3 +129,15 @@ runs/rrb_eco_routed.png: $(ECO_FINAL)/rrb.def flow/picture_routed.tcl scripts/ec
 	python3 scripts/eco_compare.py --base $(ECO_BASE)/6_final.def --eco $< --added $(ECO_DIR)/added.txt
 	QT_QPA_PLATFORM=offscreen RRB_DEF=$< RRB_HIGHLIGHT=$(ECO_DIR)/added.txt RRB_PNG=$@ \
 	  $(ECO_PIN) openroad -exit flow/picture_routed.tcl
+
+# the patched frozen RTL must synthesize to the revision's netlist
+.PHONY: eco-frozen-netlist
+eco-frozen-netlist: $(ECO_DIR)/synth/rrb.v
+	rm -rf $(ECO_DIR)/frozen
+	mkdir -p $(ECO_DIR)/frozen
+	git archive $(FROZEN_RTL) rtl | tar -x -C $(ECO_DIR)/frozen
+	patch -p1 -s --no-backup-if-mismatch -d $(ECO_DIR)/frozen < eco/rtl.patch
+	SYNTH_THREADS=$(ECO_CORES) $(ECO_PIN) $(SYNTHESIZER) $(SYNTHESIS_SCRIPT) $(ECO_DIR)/frozen/synth $(ECO_SDC) rrb \
+	  $$(ls $(ECO_DIR)/frozen/rtl/*.sv | sort) > $(ECO_DIR)/frozen/synth.log 2>&1 || { tail -20 $(ECO_DIR)/frozen/synth.log; exit 1; }
+	cmp $(ECO_DIR)/frozen/synth/rrb.v $(ECO_DIR)/synth/rrb.v
+	@echo "eco-frozen-netlist: the patched RTL of $(FROZEN_RTL) gives $(ECO_DIR)/synth/rrb.v"

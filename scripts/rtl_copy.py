@@ -1,5 +1,5 @@
-"""The RTL files of a design file, or a copy of them with one line removed,
-for the project's checks that must be seen to fail on a bad input."""
+"""The RTL files of a design file, or a copy of them with one line removed or
+replaced, for the project's checks that must be seen to fail on a bad input."""
 
 import json
 import pathlib
@@ -8,8 +8,9 @@ ROOT = pathlib.Path(__file__).resolve().parents[1]
 
 
 def rtl_sources(design, work, bad, tag):
-    """RTL files of DESIGN; with BAD, copies under WORK/rtl from which the line
-    that the BAD case file names is removed. Raises ValueError on a bad case."""
+    """RTL files of DESIGN; with BAD, copies under WORK/rtl in which the line
+    that the BAD case file names is removed, or replaced by its with= line.
+    Raises ValueError on a bad case."""
     rtl = [ROOT / name for name in json.loads(pathlib.Path(design).read_text())["files"]]
     if not bad:
         return rtl
@@ -27,8 +28,12 @@ def rtl_sources(design, work, bad, tag):
             kept = [line for line in lines if line.rstrip("\n") != case["line"]]
             if len(lines) - len(kept) != 1:
                 raise ValueError(f"the line '{case['line']}' is in {case['file']} {len(lines) - len(kept)} times, not once")
-            text = "".join(kept)
-            print(f"{tag}: bad copy {copy_dir / path.name}: removed '{case['line'].strip()}'")
+            if "with" in case:
+                text = "".join(case["with"] + "\n" if line.rstrip("\n") == case["line"] else line for line in lines)
+                print(f"{tag}: bad copy {copy_dir / path.name}: '{case['line'].strip()}' replaced by '{case['with'].strip()}'")
+            else:
+                text = "".join(kept)
+                print(f"{tag}: bad copy {copy_dir / path.name}: removed '{case['line'].strip()}'")
         (copy_dir / path.name).write_text(text)
         copies.append(copy_dir / path.name)
     return copies

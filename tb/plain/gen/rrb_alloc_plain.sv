@@ -229,6 +229,10 @@ module rrb_alloc_plain (
   assign same_ge     = free_count_q >= thr_wide;
   assign same_gt     = free_count_q > thr_wide;
 
+  // The frees of a cycle add at most two, and low_keep takes one back only
+  // when there are two, so low_step never reaches the missing fourth entry.
+  low_step_bound: assert property (@(posedge clk) disable iff (rst || scan_en) low_step != 2'd3);
+
   always_comb begin
     for (int j = 0; j < 3; j++) begin
       low_sum[j]  = low_base + 4'(j);
