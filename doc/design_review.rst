@@ -703,3 +703,30 @@ Building the ECO stage on the routed base found six more cases.
      - None; the list is taken from the stage's ``cones.json`` whenever the base changes.
      - sign-off frozen on the ECO layout
      - pass on the present names
+
+Findings on release 1.0
+-----------------------
+
+A read of release 1.0 found three gaps in its verification. None changed the RTL's logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 26 8 25 24 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Result
+   * - D2
+     - Synthesis warns that nine reads of three-entry arrays, indexed by ``low_step`` in the
+       allocator and by ``sk_rptr`` in the readout's skid buffer, could pass the end at index 3.
+       Only a reading of the RTL argued that neither index reaches 3.
+     - minor
+     - Assertions in the RTL hold ``low_step``, ``sk_rptr`` and ``sk_wptr`` below 3 while
+       neither reset nor ``scan_en`` is high. Synthesis ignores them, and the RTL with them
+       gives the netlist of the frozen RTL byte for byte in both revisions.
+     - every bench run of both revisions, the four-state runs; ``make test-checks`` (a bad copy
+       for each bound); ``make frozen-netlist`` and ``make eco-frozen-netlist``
+     - no assertion fails; each bad copy fails on its own assertion; same netlists
