@@ -338,7 +338,7 @@ Registers
 
 Fabric-side registers and STATUS are accessed without wait states. Core-side registers (the
 counters and the steering table) are reached through the handshake to the core. A counter access
-takes 6 or 7 wait states and a steering access 12 or 13 when the handshake is idle (section
+takes 6 or 7 wait states and a steering access 11 or 12 when the handshake is idle (section
 Transfers in sequence). A core-side access made while the core is in reset,
 or before the fabric side has seen the settings arrive since ``rst_n``, or in progress or waiting
 when the fabric side sees the core reset, ends with the two-cycle ERROR response
@@ -559,7 +559,7 @@ cycle of the block's own read data phase.
 
 The wait states of a core-side access depend on the handshake to the core. With the handshake
 idle, at the bench's clocks (``clk`` 1.25 ns, ``hclk`` 2.0 ns), a counter access takes 6 or 7
-wait states and a steering access 12 or 13, depending on the phase of the two clocks. After a
+wait states and a steering access 11 or 12, depending on the phase of the two clocks. After a
 transfer the handshake needs two more ``hclk`` cycles to become idle, so an access that follows
 another core-side access at once takes up to 2 more. An access that finds settings transfers
 waiting or in progress goes after them and takes up to 10 more for each. At most two can be ahead
