@@ -1,7 +1,7 @@
 diff --git a/model/case_writer.py b/model/case_writer.py
 --- a/model/case_writer.py
 +++ b/model/case_writer.py
-@@ -445,11 +445,11 @@
+@@ -496,11 +496,11 @@
  
      # races
  
@@ -15,7 +15,7 @@ diff --git a/model/case_writer.py b/model/case_writer.py
          self.sync_reads()
          if self.must_settle:
              raise CaseError("%s: settle before a race" % self.name)
-@@ -462,7 +462,9 @@
+@@ -513,7 +513,9 @@
          base = self.model
          base_read_done = set(self.read_done)
          saved_ops = self.ops
@@ -26,7 +26,7 @@ diff --git a/model/case_writer.py b/model/case_writer.py
              self.model = base.clone()
              self.read_done = set(base_read_done)
              self.scope = (race_id, position)
-@@ -568,7 +570,9 @@
+@@ -619,7 +621,9 @@
              if entry["race"] and entry["alt"] != self.scope[1]:
                  continue
              context = self.model.ctx[entry["desc"] & 0xFF]
@@ -40,7 +40,7 @@ diff --git a/model/case_writer.py b/model/case_writer.py
 diff --git a/model/gen_cases.py b/model/gen_cases.py
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -20,7 +20,7 @@
+@@ -21,7 +21,7 @@
  )
  from rrb_model import (  # noqa: E402
      ADDR_CREDITS, ADDR_CTRL, ADDR_STATUS, ADDR_STEER, ADDR_THRESH, COUNTERS, CQ_DEPTH, RESET_THRESH,
@@ -49,7 +49,7 @@ diff --git a/model/gen_cases.py b/model/gen_cases.py
  )
  
  ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-@@ -1340,6 +1340,313 @@
+@@ -1341,6 +1341,313 @@
      w.check_counters()
  
  
@@ -363,7 +363,7 @@ diff --git a/model/gen_cases.py b/model/gen_cases.py
  # cycles from queueing a set-full trigger to its reclaim slot's low
  # ing_meta_ready (handshake, C3, request register, select, slot), from a slot
  # to the first cycle of its walk (C3 four cycles later), and from the last
-@@ -1784,6 +2091,7 @@
+@@ -1785,6 +2092,7 @@
      w.drain()
      w.check_counters()
  
@@ -371,7 +371,7 @@ diff --git a/model/gen_cases.py b/model/gen_cases.py
      threshold_sweep(w)
      lone_message(w)
      walk_under_readout(w)
-@@ -2203,6 +2511,8 @@
+@@ -2204,6 +2512,8 @@
              credit_check(w, step % 16, credits)
              w.check_counters()
  
@@ -380,7 +380,7 @@ diff --git a/model/gen_cases.py b/model/gen_cases.py
      for step in range(8):
          w.mark("count read %d" % step)
          w.op(OP_AHB_READ, flags=AHB_ALLOW_ERROR | AHB_NO_WAIT | AHB_NO_CHECK, a4=0x030, a5=0xFFFFFFFF)
-@@ -2215,6 +2525,31 @@
+@@ -2216,6 +2526,31 @@
          w.check_counters()
  
  
@@ -409,10 +409,10 @@ diff --git a/model/gen_cases.py b/model/gen_cases.py
 +            floor_boundary(w, w.model.floor, w.model.thresh_reg & 0xFF, write=False, restart=False)
 +
 +
- # bus
+ # transfers in sequence
  
- @case
-@@ -2235,9 +2570,9 @@
+ SETTINGS = (ADDR_CTRL, ADDR_THRESH, ADDR_CREDITS)
+@@ -2494,9 +2829,9 @@
      w.write(ADDR_CTRL, 0xFFFFFFFE)
      w.expect(ADDR_CTRL, 0)
      w.write(ADDR_THRESH, 0x12345678)
@@ -424,7 +424,7 @@ diff --git a/model/gen_cases.py b/model/gen_cases.py
      w.write(ADDR_THRESH, 0xFFFFFFFF)
      w.expect(ADDR_THRESH, 0x0000FFFF)
      w.write(ADDR_CREDITS, 0xFFFFFFF7)
-@@ -2254,7 +2589,7 @@
+@@ -2513,7 +2848,7 @@
      w.expect(ADDR_CREDITS + 1, 5)
      w.expect(ADDR_CREDITS, 5)
      w.write(ADDR_THRESH, 0x20, size=0)

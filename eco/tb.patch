@@ -104,7 +104,7 @@ diff --git a/tb/plain/src/rrb_loop.sv b/tb/plain/src/rrb_loop.sv
 diff --git a/tb/rrb_tb_sequencer.sv b/tb/rrb_tb_sequencer.sv
 --- a/tb/rrb_tb_sequencer.sv
 +++ b/tb/rrb_tb_sequencer.sv
-@@ -303,6 +303,11 @@
+@@ -321,6 +321,11 @@
              finish_run();
            end
          end
@@ -116,7 +116,7 @@ diff --git a/tb/rrb_tb_sequencer.sv b/tb/rrb_tb_sequencer.sv
          if (race_alt[a1] != a2) pc += a3;
        end
  
-@@ -466,6 +471,7 @@
+@@ -484,6 +489,7 @@
    initial begin
      string ops_file;
      string records_file;
@@ -124,7 +124,7 @@ diff --git a/tb/rrb_tb_sequencer.sv b/tb/rrb_tb_sequencer.sv
      op_t   header;
      real   reset_ns;
      int    pc;
-@@ -475,8 +481,9 @@
+@@ -493,8 +499,9 @@
      for (int race = 0; race < 256; race++) race_alt[race] = -1;
      if (!$value$plusargs("test=%s", test)) test = "workload";
      if (!$value$plusargs("period_ns=%f", clk_period_ns)) clk_period_ns = 1.25;

@@ -44,6 +44,8 @@ OP_BUBBLES = 0x20
 OP_EXPECT_RISE = 0x21
 OP_AHB_AT = 0x22
 OP_DMA_HOLD = 0x23
+OP_AHB_MODE = 0x24
+OP_AHB_OTHER = 0x25
 
 # flags of OP_META
 META_MEASURE_META = 0x02
@@ -56,6 +58,15 @@ AHB_EXPECT_ERROR = 0x02
 AHB_NO_WAIT = 0x04
 AHB_NO_CHECK = 0x08
 AHB_WRITE_AT = 0x10
+AHB_CANCEL = 0x20
+AHB_AFTER_ERROR = 0x40
+AHB_OVER_ERROR = 0x80
+
+# wait-state classes of a core-side access, as the bench checks them
+WAIT_IDLE = 1
+WAIT_AFTER = 2
+WAIT_SETTINGS = 3
+WAIT_TWO = 4
 
 # flags of OP_RESET
 RESET_CORE = 0x01
@@ -186,6 +197,46 @@ class CaseWriter:
         if not flags & AHB_EXPECT_ERROR:
             self._count_slot(addr)
         self.op(OP_AHB_AT, flags=flags, a3=edge, a4=addr, a5=0xFFFFFFFF, data=value)
+
+    def transfer(self, write, addr, data=0, flags=0, gap=None, wait_class=0, mask=0xFFFFFFFF,
+                 value=None):
+        """Bus transfer queued without waiting, so that the next one can take
+        its address phase in this one's data phase.  gap is the number of
+        IDLE cycles ahead of its address phase (None: drawn by the bench).  A
+        write that is cancelled or answered with ERROR changes nothing."""
+        a1 = 0 if gap is None else gap + 1
+        flags |= AHB_NO_WAIT
+        performed = not flags & (AHB_EXPECT_ERROR | AHB_CANCEL)
+        if write:
+            self.op(OP_AHB_WRITE, flags=flags, a1=a1, a2=wait_class, a4=addr, a5=2, data=data)
+            if performed:
+                self._count_slot(addr)
+                self.model.write(addr & 0xFFC, data)
+                if self.model.reclaim_wanted():
+                    self.must_settle = True
+        else:
+            if value is None:
+                value = self.model.read(addr & 0xFFC) if performed else 0
+            if value is None:
+                raise CaseError("no fixed value at 0x%03x" % addr)
+            if performed:
+                self._count_slot(addr)
+            self.op(OP_AHB_READ, flags=flags, a1=a1, a2=wait_class, a4=addr, a5=mask,
+                    data=value & mask)
+
+    def other(self, write, addr, data=0, gap=None, waits=None):
+        """Transfer to the second subordinate (ahb_hsel low), queued without
+        waiting; waits None is drawn by the bench."""
+        self.op(OP_AHB_OTHER, flags=int(write) | AHB_NO_WAIT, a1=0 if gap is None else gap + 1,
+                a2=0 if waits is None else waits + 1, a4=addr, data=data)
+
+    def bus_sync(self):
+        self.op(OP_AHB_SYNC)
+
+    def bus_mode(self, zero_percent=50, gap_max=3, other_percent=0, other_waits=4):
+        """Draws of the bench's manager: IDLE gaps, and transfers of the second
+        subordinate ahead of queued ones with a drawn gap."""
+        self.op(OP_AHB_MODE, a1=zero_percent, a2=gap_max, a3=other_percent, a4=other_waits)
 
     def poll_ready(self, tries=400):
         self.op(OP_POLL, a1=tries, a4=ADDR_STATUS, a5=3, data=3)

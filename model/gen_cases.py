@@ -14,9 +14,10 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from case_writer import (  # noqa: E402
-    AHB_ALLOW_ERROR, AHB_EXPECT_ERROR, AHB_NO_CHECK, AHB_NO_WAIT, META_MEASURE_META,
-    META_MEASURE_PAY, OP_AHB_READ, OP_AHB_SYNC, OP_AHB_WRITE, OP_COUNT_ACCEPTED, OP_DMA_SYNC,
-    OP_EXPECT_READY, OP_READ_RAW, OP_REPORT, OP_WAIT_READ, CaseError, CaseWriter,
+    AHB_AFTER_ERROR, AHB_ALLOW_ERROR, AHB_CANCEL, AHB_EXPECT_ERROR, AHB_NO_CHECK, AHB_NO_WAIT,
+    AHB_OVER_ERROR, META_MEASURE_META, META_MEASURE_PAY, OP_AHB_READ, OP_AHB_SYNC, OP_AHB_WRITE,
+    OP_COUNT_ACCEPTED, OP_DMA_SYNC, OP_EXPECT_READY, OP_READ_RAW, OP_REPORT, OP_WAIT_READ,
+    WAIT_AFTER, WAIT_IDLE, WAIT_SETTINGS, WAIT_TWO, CaseError, CaseWriter,
 )
 from rrb_model import (  # noqa: E402
     ADDR_CREDITS, ADDR_CTRL, ADDR_STATUS, ADDR_STEER, ADDR_THRESH, COUNTERS, CQ_DEPTH, RESET_THRESH,
@@ -2215,6 +2216,264 @@ def reset_crossing(w):
         w.check_counters()
 
 
+# transfers in sequence
+
+SETTINGS = (ADDR_CTRL, ADDR_THRESH, ADDR_CREDITS)
+
+
+def counter_addr(w):
+    return w.rng.choice(COUNTERS)[1]
+
+
+def steer_entry(w):
+    """A steering entry that no packet of the case uses."""
+    return ADDR_STEER + 4 * w.rng.randrange(16, 256)
+
+
+def settled(w, cycles=40):
+    """Lets the settings transfers of the writes just made reach the core."""
+    w.bus_sync()
+    w.wait(cycles)
+
+
+def reads_in_write(w):
+    """A read in the data phase of a write: of the same register, of another
+    and of STATUS.  Every register ends as it started."""
+    w.mark("read in the data phase of a write")
+    start = {addr: w.model.read(addr) for addr in SETTINGS}
+    values = {ADDR_CTRL: (0xFFFFFFFE, 0x00000001, 0x80000000, start[ADDR_CTRL]),
+              ADDR_THRESH: (0x12345678, 0xA5C3FF20, 0x000000E8, 0x0000FFFF, start[ADDR_THRESH]),
+              ADDR_CREDITS: (0xFFFFFFF7, 0x5A5A5A53, 0x00000010, start[ADDR_CREDITS])}
+    for addr in SETTINGS:
+        for value in values[addr]:
+            w.transfer(True, addr, value)
+            w.transfer(False, addr, gap=0)
+    for addr in SETTINGS:
+        for other_addr in SETTINGS + (ADDR_STATUS, 0x0FC, 0x800):
+            if other_addr == addr:
+                continue
+            w.transfer(True, addr, w.rng.getrandbits(32))
+            w.transfer(False, other_addr, gap=0)
+            w.transfer(True, addr, start[addr], gap=0)
+            w.transfer(False, addr, gap=0)
+    settled(w)
+
+
+def write_pairs(w):
+    """Write after write to one register, read back in the data phase of the
+    second.  What the core takes is seen through admission (THRESH), the
+    metadata channel (CTRL) and the credits loaded at the next core reset
+    (CREDITS)."""
+    w.mark("write after write, THRESH")
+    held = []
+    while w.model.free_count() > w.model.threshold_max - 4:
+        conn, call = w.new_key()
+        record, _ = w.message(conn, call, 4096, expect="admit|complete")
+        held.append(record)
+    w.quiet()
+    count = w.model.free_count()
+    saved = w.model.thresh_reg
+    for first, second in ((count + 1, count), (count, count + 1), (count + 1, count + 1),
+                          (count, count)):
+        w.transfer(True, ADDR_THRESH, 0xFF00 | first)
+        w.transfer(True, ADDR_THRESH, 0xFF00 | second, gap=0)
+        w.transfer(False, ADDR_THRESH, gap=0)
+        settled(w)
+        conn, call = w.new_key()
+        outcome, record = w.meta(conn, call, 0, 32, expect="complete" if second <= count
+                                 else "refused_seg")
+        if record is not None:
+            held.append(record)
+        w.quiet()
+        count = w.model.free_count()
+    w.write(ADDR_THRESH, saved)
+    w.quiet()
+    for record in held:
+        w.read(record)
+    w.quiet()
+
+    w.mark("write after write, CTRL")
+    for first, second in ((0, 1), (1, 0), (0, 0), (1, 1)):
+        w.transfer(True, ADDR_CTRL, first)
+        w.transfer(True, ADDR_CTRL, second, gap=0)
+        w.transfer(False, ADDR_CTRL, gap=0)
+        settled(w)
+        w.op(OP_EXPECT_READY, a1=second, a2=40)
+    w.write(ADDR_CTRL, 1)
+    conn, call = w.new_key()
+    record, _ = w.message(conn, call, 32, expect="complete")
+    w.read(record)
+    w.quiet()
+
+    w.mark("write after write, CREDITS")
+    for first, second in ((6, 3), (2, 3)):
+        w.transfer(True, ADDR_CREDITS, first)
+        w.transfer(True, ADDR_CREDITS, second, gap=0)
+        w.transfer(False, ADDR_CREDITS, gap=0)
+        settled(w)
+    w.restart()
+    credit_check(w, 5, 3)
+
+
+def accesses_behind_settings(w):
+    """A counter or steering access in the data phase of one or two settings
+    writes goes after their transfers, and ends with the core holding the new
+    settings, which the metadata channel shows for CTRL."""
+    w.mark("core-side access behind settings writes")
+    for trial in range(4):
+        for access in ("counter", "steering read", "steering write"):
+            addr = counter_addr(w) if access == "counter" else steer_entry(w)
+            write = access == "steering write"
+            data = w.rng.randrange(16)
+
+            w.wait(70)
+            w.transfer(True, ADDR_CTRL, 0)
+            w.transfer(write, addr, data, gap=0, wait_class=WAIT_SETTINGS)
+            w.bus_sync()
+            w.op(OP_EXPECT_READY, a1=0, a2=8)
+            w.wait(70)
+            w.transfer(True, ADDR_CTRL, 1)
+            w.transfer(write, addr, data, gap=0, wait_class=WAIT_SETTINGS)
+            w.bus_sync()
+            w.op(OP_EXPECT_READY, a1=1, a2=8)
+
+            w.wait(70)
+            first, second = w.rng.sample(SETTINGS, 2)
+            w.transfer(True, first, w.model.read(first))
+            w.transfer(True, second, w.model.read(second), gap=0)
+            w.transfer(write, addr, data, gap=0, wait_class=WAIT_TWO)
+            w.transfer(False, addr, gap=0, wait_class=WAIT_AFTER)
+            w.bus_sync()
+
+            w.wait(70)
+            for register in SETTINGS:
+                w.transfer(True, register, w.model.read(register), gap=0)
+            w.transfer(write, addr, data, gap=0, wait_class=WAIT_TWO)
+            w.bus_sync()
+    w.wait(70)
+
+
+def core_accesses_in_sequence(w):
+    """Core-side accesses back to back, each address phase in the last cycle
+    of the access before it, after one with the handshake idle."""
+    w.mark("core-side accesses back to back")
+    for trial in range(8):
+        w.wait(70)
+        w.wait_ns(w.rng.randrange(10000))
+        entry = steer_entry(w)
+        w.transfer(False, counter_addr(w), wait_class=WAIT_IDLE)
+        w.transfer(False, counter_addr(w), gap=0, wait_class=WAIT_AFTER)
+        w.transfer(False, entry, gap=0, wait_class=WAIT_AFTER)
+        w.transfer(True, entry, trial, gap=0, wait_class=WAIT_AFTER)
+        w.transfer(False, entry, gap=0, wait_class=WAIT_AFTER)
+        w.transfer(True, entry, 15 - trial, gap=0, wait_class=WAIT_AFTER)
+        w.transfer(True, entry, trial + 1, gap=0, wait_class=WAIT_AFTER)
+        w.transfer(False, entry, gap=0, wait_class=WAIT_AFTER)
+        w.transfer(False, counter_addr(w), gap=0, wait_class=WAIT_AFTER)
+        w.transfer(False, ADDR_STATUS, gap=0)
+        w.transfer(False, counter_addr(w), gap=0)
+        w.bus_sync()
+
+    w.mark("core-side accesses, handshake idle")
+    for trial in range(12):
+        w.wait(4)
+        w.wait_ns(w.rng.randrange(10000))
+        w.transfer(False, counter_addr(w), wait_class=WAIT_IDLE)
+        w.bus_sync()
+        w.wait(4)
+        w.wait_ns(w.rng.randrange(10000))
+        entry = steer_entry(w)
+        if trial % 2:
+            w.transfer(True, entry, w.model.read(entry), wait_class=WAIT_IDLE)
+        else:
+            w.transfer(False, entry, wait_class=WAIT_IDLE)
+        w.bus_sync()
+
+
+def second_subordinate(w):
+    """Transfers to the second subordinate between the block's own, with the
+    block's address phase held while the second subordinate's wait states hold
+    ahb_hready low.  The second subordinate's writes go to the addresses of
+    the block's registers with data that the block would keep."""
+    w.mark("second subordinate")
+    entry = steer_entry(w)
+    for waits in range(6):
+        value = 0xFF00 | (0x11 + waits)
+        w.other(True, ADDR_THRESH, 0xFFFFFF00 | waits, waits=waits)
+        w.transfer(False, ADDR_THRESH, gap=0)
+        w.other(False, ADDR_CTRL, gap=0, waits=waits)
+        w.transfer(True, ADDR_THRESH, value, gap=0)
+        w.other(True, ADDR_CREDITS, 0xF, gap=0, waits=waits)
+        w.transfer(False, ADDR_THRESH, gap=0)
+        w.other(True, ADDR_CTRL, 0, gap=0, waits=waits)
+        w.transfer(False, counter_addr(w), gap=0)
+        w.other(True, entry, 0xF, gap=0, waits=waits)
+        w.transfer(True, entry, waits, gap=0)
+        w.other(False, entry, gap=0, waits=waits)
+        w.transfer(False, entry, gap=0)
+        w.other(True, ADDR_THRESH, 0xFFFFFFFF, gap=0, waits=waits)
+        w.transfer(False, ADDR_CTRL, gap=0)
+        w.bus_sync()
+        w.wait(70)
+
+    w.mark("both subordinates, drawn gaps and wait states")
+    w.bus_mode(other_percent=40)
+    for trial in range(80):
+        kind = w.rng.randrange(6)
+        if kind == 0:
+            w.transfer(True, ADDR_THRESH, 0xFF00 | w.rng.randrange(0x10, 0x20))
+        elif kind == 1:
+            w.transfer(False, w.rng.choice(SETTINGS + (ADDR_STATUS,)))
+        elif kind == 2:
+            w.transfer(False, counter_addr(w))
+        elif kind == 3:
+            entry = steer_entry(w)
+            w.transfer(True, entry, w.rng.randrange(16))
+            w.transfer(False, entry)
+        elif kind == 4:
+            w.other(w.rng.randrange(2), w.rng.randrange(0, 0x1000, 4), w.rng.getrandbits(32))
+        else:
+            w.transfer(False, steer_entry(w))
+    w.bus_sync()
+    w.bus_mode()
+    w.write(ADDR_THRESH, RESET_THRESH)
+
+
+def error_sequences(w):
+    """Transfers around the two-cycle ERROR of core-side accesses while the core
+    is held in reset: presented in the first cycle and kept, or cancelled to
+    IDLE there, and presented in the second cycle."""
+    w.mark("transfers around ERROR responses")
+    error = AHB_EXPECT_ERROR
+    w.transfer(False, 0x010, flags=error)
+    w.transfer(True, ADDR_THRESH, 0xFF21, gap=0, flags=AHB_OVER_ERROR)
+    w.transfer(False, ADDR_THRESH, gap=0)
+    w.transfer(False, 0x014, flags=error)
+    w.transfer(True, ADDR_THRESH, 0xFF22, gap=0, flags=AHB_CANCEL)
+    w.transfer(False, ADDR_THRESH)
+    w.transfer(False, 0x018, flags=error)
+    w.transfer(True, ADDR_THRESH, 0xFF23, flags=AHB_AFTER_ERROR)
+    w.transfer(False, ADDR_THRESH, gap=0)
+
+    w.transfer(True, ADDR_STEER + 4 * 9, 1, flags=error)
+    w.transfer(False, 0x030, gap=0, flags=error | AHB_OVER_ERROR)
+    w.transfer(True, ADDR_STEER, 0, flags=error | AHB_AFTER_ERROR)
+    w.transfer(False, 0x020, flags=error | AHB_AFTER_ERROR)
+    w.transfer(False, ADDR_STATUS, flags=AHB_AFTER_ERROR, value=0)
+    w.transfer(False, 0x02C, gap=0, flags=error)
+    w.transfer(False, 0x010, gap=0, flags=error | AHB_CANCEL)
+    w.transfer(True, ADDR_CREDITS, 9)
+    w.transfer(False, ADDR_STEER + 4 * 3, flags=error)
+    w.transfer(True, ADDR_CREDITS, 2, gap=0, flags=AHB_CANCEL)
+    w.transfer(False, ADDR_CREDITS)
+    w.transfer(False, 0x024, flags=error)
+    w.transfer(False, ADDR_STATUS, gap=0, flags=AHB_OVER_ERROR, value=0)
+    w.transfer(True, ADDR_THRESH, RESET_THRESH, gap=0)
+    w.transfer(True, ADDR_CREDITS, 4, gap=0)
+    w.transfer(False, ADDR_CREDITS, gap=0)
+    w.bus_sync()
+
+
 # bus
 
 @case
@@ -2302,6 +2561,13 @@ def ahb(w):
     w.read_all()
     w.check_counters()
 
+    reads_in_write(w)
+    write_pairs(w)
+    accesses_behind_settings(w)
+    core_accesses_in_sequence(w)
+    second_subordinate(w)
+    w.check_counters()
+
     w.mark("core reset held")
     w.reset_edge(core=True)
     w.wait_ns(8000)
@@ -2310,6 +2576,7 @@ def ahb(w):
     w.expect(0x030, 0, flags=AHB_EXPECT_ERROR)
     w.write(0x030, 0, flags=AHB_EXPECT_ERROR, lost=True)
     w.write(ADDR_STEER, 0, flags=AHB_EXPECT_ERROR, lost=True)
+    error_sequences(w)
     w.wait_ns(8000)
     w.reset_edge(core=True, release=True)
     w.expect(0x030, 0, flags=AHB_EXPECT_ERROR)
@@ -2337,19 +2604,25 @@ def ahb(w):
 
 
 def bus_during(w, number):
+    """Steering reads and writes, STATUS and the second subordinate, queued
+    with drawn gaps, so that they run pipelined while the packets arrive."""
     for index in range(4):
         entry = (number * 4 + index) % 16
-        w.expect(ADDR_STEER + 4 * entry, entry)
-        w.steer(entry, entry)
-    w.steer(200 + number, number % 16)
-    w.expect(ADDR_STEER + 4 * (200 + number), number % 16)
-    w.expect(ADDR_STATUS, 3)
+        w.transfer(False, ADDR_STEER + 4 * entry)
+        w.transfer(True, ADDR_STEER + 4 * entry, entry)
+        w.other(index % 2, 0x100 * index + 4 * number, number)
+    w.transfer(True, ADDR_STEER + 4 * (200 + number), number % 16)
+    w.transfer(False, ADDR_STEER + 4 * (200 + number), gap=0)
+    w.transfer(False, ADDR_STATUS, gap=0)
+    w.bus_sync()
 
 
 @case
 def ahb_workload(w):
-    """R9: steering reads and writes during the sustained workload; every
-    descriptor still comes 7 cycles after its metadata."""
+    """R9: steering reads and writes during the sustained workload, pipelined
+    with the second subordinate's transfers; every descriptor still comes 7
+    cycles after its metadata."""
+    w.bus_mode(other_percent=30)
     sustained(w, windows=6, bus=bus_during, notes=True)
 
 

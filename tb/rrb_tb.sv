@@ -49,6 +49,13 @@ module rrb_tb;
   logic         ahb_hresp;
   logic [31:0]  ahb_hrdata;
 
+  // bus as the manager sees it, and the second subordinate
+  logic         bus_hready;
+  logic         bus_hresp;
+  logic [31:0]  bus_hrdata;
+  logic         other_hreadyout;
+  logic [31:0]  other_hrdata;
+
   logic [7:0]   scan_out;
 
   // outputs of the second model
@@ -114,7 +121,7 @@ module rrb_tb;
     .ahb_hburst     (ahb_hburst),
     .ahb_hprot      (ahb_hprot),
     .ahb_hwdata     (ahb_hwdata),
-    .ahb_hready     (ahb_hreadyout),
+    .ahb_hready     (bus_hready),
     .ahb_hreadyout  (ahb_hreadyout),
     .ahb_hresp      (ahb_hresp),
     .ahb_hrdata     (ahb_hrdata)
@@ -162,11 +169,80 @@ module rrb_tb;
     .ahb_hburst     (ahb_hburst),
     .ahb_hprot      (ahb_hprot),
     .ahb_hwdata     (ahb_hwdata),
-    .ahb_hready     (ahb_hreadyout),
+    .ahb_hready     (bus_hready),
     .ahb_hreadyout  (plain_ahb_hreadyout),
     .ahb_hresp      (plain_ahb_hresp),
     .ahb_hrdata     (plain_ahb_hrdata)
   );
+
+  // interconnect: the subordinate whose data phase is in progress drives
+  // ready, response and read data, and none gives a ready OKAY
+  localparam int OWNER_NONE  = 0;
+  localparam int OWNER_BLOCK = 1;
+  localparam int OWNER_OTHER = 2;
+
+  int owner = OWNER_NONE;
+  int fabric_reset_edges = 0;
+
+  assign bus_hready = (owner == OWNER_BLOCK) ? ahb_hreadyout
+                    : (owner == OWNER_OTHER) ? other_hreadyout : 1'b1;
+  assign bus_hresp  = (owner == OWNER_BLOCK) ? ahb_hresp : 1'b0;
+  assign bus_hrdata = (owner == OWNER_BLOCK) ? ahb_hrdata
+                    : (owner == OWNER_OTHER) ? other_hrdata : 32'h0;
+
+  always @(posedge hclk or negedge hrst_n) begin
+    if (!hrst_n) begin
+      owner <= OWNER_NONE;
+      // the block answers ready and OKAY while the fabric is in reset
+      fabric_reset_edges++;
+      if (started && fabric_reset_edges >= 2 && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)) begin
+        fail($sformatf("fabric in reset: hreadyout %b, hresp %b", ahb_hreadyout, ahb_hresp));
+      end
+    end else begin
+      fabric_reset_edges = 0;
+      if (started && owner != OWNER_BLOCK && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)) begin
+        fail($sformatf("no data phase of the block: hreadyout %b, hresp %b", ahb_hreadyout,
+                       ahb_hresp));
+      end
+      if (bus_hready === 1'b1) begin
+        if (ahb_htrans[1] !== 1'b1) owner <= OWNER_NONE;
+        else owner <= ahb_hsel ? OWNER_BLOCK : OWNER_OTHER;
+      end
+    end
+  end
+
+  // second subordinate: OKAY after drawn or forced wait states
+  int          other_left = 0;
+  int unsigned other_random = 32'hBB67_AE85;
+
+  initial begin
+    int seed;
+    if ($value$plusargs("seed=%d", seed)) other_random = other_random ^ (32'(seed) * 32'h27D4_EB2F);
+  end
+
+  function automatic int other_draw();
+    other_random = other_random ^ (other_random << 13);
+    other_random = other_random ^ (other_random >> 17);
+    other_random = other_random ^ (other_random << 5);
+    if (other_random % 2 == 0 || other_waits_max == 0) return 0;
+    return 1 + int'((other_random >> 1) % 32'(other_waits_max));
+  endfunction
+
+  always @(posedge hclk or negedge hrst_n) begin
+    if (!hrst_n) begin
+      other_hreadyout <= 1'b1;
+      other_hrdata <= '0;
+      other_left = 0;
+    end else if (bus_hready === 1'b1 && ahb_htrans[1] === 1'b1 && ahb_hsel === 1'b0) begin
+      other_left = (other_waits.size() != 0) ? other_waits.pop_front() : -1;
+      if (other_left < 0) other_left = other_draw();
+      other_hreadyout <= (other_left == 0);
+      other_hrdata <= other_data(ahb_haddr);
+    end else if (other_left > 0) begin
+      other_left--;
+      if (other_left == 0) other_hreadyout <= 1'b1;
+    end
+  end
 
   // both designs' outputs are compared in every cycle, valid or not, from
   // the first cycle after both resets have held their minimum length, at the
@@ -269,6 +345,7 @@ module rrb_tb;
   rrb_tb_ahb u_ahb (
     .hclk   (hclk),
     .hrst_n (hrst_n),
+    .rst_n  (rst_n),
     .hsel   (ahb_hsel),
     .haddr  (ahb_haddr),
     .htrans (ahb_htrans),
@@ -277,9 +354,9 @@ module rrb_tb;
     .hburst (ahb_hburst),
     .hprot  (ahb_hprot),
     .hwdata (ahb_hwdata),
-    .hready (ahb_hreadyout),
-    .hresp  (ahb_hresp),
-    .hrdata (ahb_hrdata)
+    .hready (bus_hready),
+    .hresp  (bus_hresp),
+    .hrdata (bus_hrdata)
   );
 
   rrb_tb_monitor u_monitor (

@@ -36,6 +36,8 @@ package rrb_tb_pkg;
   localparam logic [7:0] OP_EXPECT_RISE    = 8'h21;
   localparam logic [7:0] OP_AHB_AT         = 8'h22;
   localparam logic [7:0] OP_DMA_HOLD       = 8'h23;
+  localparam logic [7:0] OP_AHB_MODE       = 8'h24;
+  localparam logic [7:0] OP_AHB_OTHER      = 8'h25;
 
   localparam int OPS_MAX     = 65536;
   localparam int RECORDS_MAX = 16384;
@@ -76,6 +78,22 @@ package rrb_tb_pkg;
     int          distance;
   } read_item_t;
 
+  // flags of a bus transfer, shared with model/case_writer.py
+  localparam int AHB_ALLOW_ERROR  = 1;
+  localparam int AHB_EXPECT_ERROR = 2;
+  localparam int AHB_NO_CHECK     = 8;
+  localparam int AHB_CANCEL       = 32;
+  localparam int AHB_AFTER_ERROR  = 64;
+  localparam int AHB_OVER_ERROR   = 128;
+
+  // wait-state classes of a core-side access
+  localparam int WAIT_AUTO     = 0;
+  localparam int WAIT_IDLE     = 1;
+  localparam int WAIT_AFTER    = 2;
+  localparam int WAIT_SETTINGS = 3;
+  localparam int WAIT_TWO      = 4;
+  localparam int WAIT_CLASSES  = 5;
+
   typedef struct {
     bit          write;
     logic [11:0] addr;
@@ -84,6 +102,12 @@ package rrb_tb_pkg;
     int          flags;
     int          size;
     int          at_edge;
+    bit          other;
+    int          gap;
+    int          waits;
+    int          wait_class;
+    bit          counted;
+    bit          error_seen;
   } ahb_item_t;
 
   // verdict
@@ -200,6 +224,62 @@ package rrb_tb_pkg;
   int  ahb_pushed = 0;
   logic [31:0] ahb_last_data;
   bit  ahb_last_error;
+
+  // IDLE gap before a queued transfer: 0 cycles in gap_zero_percent of the
+  // draws, else 1 to gap_max. A transfer of the second subordinate goes
+  // ahead of a queued one with a drawn gap in other_percent of the draws;
+  // the second subordinate answers with 0 wait states in half of its
+  // draws, else 1 to other_waits_max.
+  int  gap_zero_percent = 50;
+  int  gap_max = 3;
+  int  other_percent = 0;
+  int  other_waits_max = 4;
+
+  // read data of the second subordinate
+  function automatic logic [31:0] other_data(logic [11:0] addr);
+    return {8'hA5, 12'(~addr), addr};
+  endfunction
+
+  // wait states forced by the manager for the second subordinate's next
+  // transfers (-1: drawn)
+  int  other_waits [$];
+
+  // measured wait states of OKAY core-side accesses: [counter, steering] by class
+  int  waits_min [2][WAIT_CLASSES];
+  int  waits_max [2][WAIT_CLASSES];
+  int  waits_count [2][WAIT_CLASSES];
+
+  function automatic void waits_note(int kind, int wait_class, int waits);
+    if (waits_count[kind][wait_class] == 0 || waits < waits_min[kind][wait_class]) begin
+      waits_min[kind][wait_class] = waits;
+    end
+    if (waits_count[kind][wait_class] == 0 || waits > waits_max[kind][wait_class]) begin
+      waits_max[kind][wait_class] = waits;
+    end
+    waits_count[kind][wait_class]++;
+  endfunction
+
+  function automatic void waits_report();
+    string names [WAIT_CLASSES];
+    string kinds [2];
+    kinds[0] = "counter";
+    kinds[1] = "steering";
+    names[WAIT_AUTO] = "untagged";
+    names[WAIT_IDLE] = "idle handshake";
+    names[WAIT_AFTER] = "after a core-side access";
+    names[WAIT_SETTINGS] = "after one settings write";
+    names[WAIT_TWO] = "after two settings writes";
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int wait_class = 0; wait_class < WAIT_CLASSES; wait_class++) begin
+        if (waits_count[kind][wait_class] != 0) begin
+          note($sformatf("wait states, %s, %s: min %0d, max %0d over %0d accesses",
+                         kinds[kind], names[wait_class],
+                         waits_min[kind][wait_class], waits_max[kind][wait_class],
+                         waits_count[kind][wait_class]));
+        end
+      end
+    end
+  endfunction
 
   // measurement windows
   longint meta_window_first [256];

@@ -82,7 +82,8 @@ module rrb_tb_sequencer (
   // bus
 
   task automatic ahb(bit write, logic [11:0] addr, logic [31:0] data, logic [31:0] mask,
-                     int flags, bit block, int size = 2, int at_edge = 0);
+                     int flags, bit block, int size = 2, int at_edge = 0, int gap = -1,
+                     int wait_class = WAIT_AUTO, bit other = 0, int waits = -1);
     ahb_item_t item;
     item.write = write;
     item.addr = addr;
@@ -91,6 +92,12 @@ module rrb_tb_sequencer (
     item.flags = flags;
     item.size = size;
     item.at_edge = at_edge;
+    item.other = other;
+    item.gap = gap;
+    item.waits = waits;
+    item.wait_class = wait_class;
+    item.counted = 1;
+    item.error_seen = 0;
     ahb_queue.push_back(item);
     ahb_pushed++;
     if (block) ahb_sync();
@@ -268,9 +275,20 @@ module rrb_tb_sequencer (
         if (received[a1]) fail($sformatf("op %0d: record %0d came while it must wait", pc, a1));
       end
 
-      OP_AHB_WRITE: ahb(1'b1, a4[11:0], data[31:0], '1, int'(flags), (flags & 4) == 0, int'(a5[2:0]));
+      OP_AHB_WRITE: ahb(1'b1, a4[11:0], data[31:0], '1, int'(flags), (flags & 4) == 0, int'(a5[2:0]), 0,
+                        a1 - 1, a2);
 
-      OP_AHB_READ: ahb(1'b0, a4[11:0], data[31:0], a5, int'(flags), (flags & 4) == 0);
+      OP_AHB_READ: ahb(1'b0, a4[11:0], data[31:0], a5, int'(flags), (flags & 4) == 0, 2, 0, a1 - 1, a2);
+
+      OP_AHB_OTHER: ahb(flags[0], a4[11:0], data[31:0], '1, 0, (flags & 4) == 0, 2, 0, a1 - 1,
+                        WAIT_AUTO, 1'b1, a2 - 1);
+
+      OP_AHB_MODE: begin
+        gap_zero_percent = a1;
+        gap_max = a2;
+        other_percent = a3;
+        other_waits_max = int'(a4);
+      end
 
       OP_AHB_SYNC: ahb_sync();
 
@@ -518,6 +536,7 @@ module rrb_tb_sequencer (
 
     // end of the case
     ahb_sync();
+    waits_report();
     for (int number = 0; number < record_count; number++) begin
       if (!received[number] && !rec_dead(number) && !rec_lossy(number)) begin
         fail($sformatf("record %0d was never received", number));
