@@ -719,6 +719,22 @@ A read of release 1.0 found three gaps in its verification. None changed the RTL
      - Fix or reason for none
      - Covered by
      - Result
+   * - D1
+     - The bench's bus manager made single transfers only, and ``ahb_hready`` was the block's own
+       ``ahb_hreadyout``. No address phase met a data phase, no other subordinate stretched a
+       transfer, and the forward of a register write to a read in its data phase never ran.
+     - moderate
+     - The Interface, Transfers in sequence, gives the outcome of each pipelined case and the
+       wait states of core-side accesses. The bench's manager pipelines queued transfers with
+       drawn IDLE gaps, and a second subordinate with drawn wait states sits behind a model of
+       the interconnect that drives ``ahb_hready``. The first runs found the interface's figure
+       for an idle steering access one too high (12 or 13 stated, 11 or 12 at the ports), and
+       the figure was corrected. The RTL is unchanged.
+     - ahb, sections transfers in sequence (each row of that table, both subordinates, kept and
+       cancelled transfers around ERROR); ahb_workload (pipelined steering and STATUS traffic
+       with both subordinates); both revisions
+     - pass; before the correction pressure, reclaim_race, ahb and ahb_workload failed on the
+       steering range alone
    * - D2
      - Synthesis warns that nine reads of three-entry arrays, indexed by ``low_step`` in the
        allocator and by ``sk_rptr`` in the readout's skid buffer, could pass the end at index 3.
