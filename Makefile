@@ -330,6 +330,7 @@ loop-slack: build/place/$(TOP).def
 	  $(PIN) $(PLACE_ROUTE) -exit flow/report_loop.tcl | tee build/place/loop.rpt | grep "loop worst slack"
 
 include eco/eco.mk
+include tools/prove.mk
 
 # the testbench's runs in the four-state simulator (sign-off runs them in
 # two states)
