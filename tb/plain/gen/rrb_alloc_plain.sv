@@ -231,7 +231,9 @@ module rrb_alloc_plain (
 
   // The frees of a cycle add at most two, and low_keep takes one back only
   // when there are two, so low_step never reaches the missing fourth entry.
-  low_step_bound: assert property (@(posedge clk) disable iff (rst || scan_en) low_step != 2'd3);
+  // Checked from the edge after each attempt starts, so that a drawn start
+  // state is not judged before the first edge has loaded the reset.
+  low_step_bound: assert property (@(posedge clk) disable iff (rst || scan_en) ##1 low_step != 2'd3);
 
   always_comb begin
     for (int j = 0; j < 3; j++) begin

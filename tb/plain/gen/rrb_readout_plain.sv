@@ -531,8 +531,9 @@ module rrb_readout_plain (
   end
 
   // Both pointers wrap at 2. Only a scan load can set 3, which no slot has.
-  sk_wptr_bound: assert property (@(posedge clk) disable iff (rst || scan_en) sk_wptr != 2'd3);
-  sk_rptr_bound: assert property (@(posedge clk) disable iff (rst || scan_en) sk_rptr != 2'd3);
+  // Checked from the edge after each attempt starts, as in the allocator.
+  sk_wptr_bound: assert property (@(posedge clk) disable iff (rst || scan_en) ##1 sk_wptr != 2'd3);
+  sk_rptr_bound: assert property (@(posedge clk) disable iff (rst || scan_en) ##1 sk_rptr != 2'd3);
 
   // port registers, with the offset kept in beats
   logic       out_gclk;
