@@ -435,8 +435,9 @@ again afterwards (README, Status).
        The project's equivalence run proves every output and macro input equal with registers
        free; it makes no proof register by register, so these next states are proved only
        through what they drive.
-     - sign-off rtl (points.txt), the project's equivalence run (``runs/signoff_refreeze.rst``)
-     - listed; not proved register by register
+     - sign-off rtl (points.txt), the project's equivalence run (``runs/signoff_refreeze.rst``);
+       ``make prove-counters`` (D3)
+     - sign-off still leaves them to random cycles; proved register by register by D3
 
 Lesser doubts
 -------------
@@ -741,8 +742,24 @@ A read of release 1.0 found three gaps in its verification. None changed the RTL
        Only a reading of the RTL argued that neither index reaches 3.
      - minor
      - Assertions in the RTL hold ``low_step``, ``sk_rptr`` and ``sk_wptr`` below 3 while
-       neither reset nor ``scan_en`` is high. Synthesis ignores them, and the RTL with them
-       gives the netlist of the frozen RTL byte for byte in both revisions.
+       neither reset nor ``scan_en`` is high, judged from the edge after each attempt starts.
+       The first form judged at once, and failed the gate-level runs, whose second model starts
+       from drawn values before its reset synchronizer is loaded. Synthesis ignores them, and
+       the RTL with them gives the netlist of the frozen RTL byte for byte in both revisions.
      - every bench run of both revisions, the four-state runs; ``make test-checks`` (a bad copy
        for each bound); ``make frozen-netlist`` and ``make eco-frozen-netlist``
      - no assertion fails; each bad copy fails on its own assertion; same netlists
+   * - D3
+     - The five next states of C8 were proved only through what they drive, never register by
+       register.
+     - minor
+     - One attempt, which decided. The completion and reclaim units, each synthesized alone with
+       the block's script, are proved equal to their RTL with every register paired by name.
+       The five next states are also proved on the block's flat synthesized netlist: their cone,
+       cut at its registers, against the reference cut at its registers, paired by name with the
+       recorded polarity, on smtbmc with Z3, with every register and input free. The sign-off
+       command's own check is unchanged and still reports the five points as random.
+     - ``make prove-counters``; a netlist with ``walk_left_q[1]`` broken and a unit copy with
+       ``error_backlog[2]`` broken (``runs/release_1_1.rst``)
+     - proved: 5,221 and 609 registers of the units, the five points of the flat netlist; each
+       bad input fails

@@ -107,6 +107,11 @@ Record
      - routed (loop report, SS, the ECO stage's extraction of each layout)
      - +100.2 (base); +100.2 (ECO revision)
      - ``u_reclaim.walk_seg_q[7]`` to ``u_alloc.free_count_q[2]`` in both
+   * - Release 1.1, both revisions from a clean checkout
+     - 59bc541
+     - routed (loop report, SS, the ECO stage's extraction of each layout)
+     - +100.2 (base); +100.2 (ECO revision)
+     - ``u_reclaim.walk_seg_q[7]`` to ``u_alloc.free_count_q[2]`` in both
 
 At c2ec59d the block's worst path was outside the loop: the reclaim unit's
 epoch counts, at -192.4 ps, from ``u_context.c3_set`` through the 256-way

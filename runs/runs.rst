@@ -176,11 +176,29 @@ flow, with the netlist of the RTL named in the record.
      - 0
      - 0
      - 34,344
+   * - ``release_1_1``: base, clean checkout, release bars
+     - 59bc541
+     - GDS, sign-off
+     - +57.5
+     - 0
+     - +18.2
+     - 0
+     - 0
+     - 34,325
+   * - ``release_1_1``: ECO revision on that base, release bars
+     - 59bc541
+     - ECO stage, sign-off
+     - +57.5
+     - 0
+     - +17.1
+     - 0
+     - 0
+     - 34,344
 
-The ``signoff_first`` row of e6068aa, the ``signoff_refreeze`` rows, the ``eco_stage`` row and the ``release`` rows are
+The ``signoff_first`` row of e6068aa, the ``signoff_refreeze`` rows, the ``eco_stage`` row and the ``release`` and ``release_1_1`` rows are
 sign-off's figures (setup at SS, hold at FF, cell area plus 24,414.5 um2 of
 macros); the rows before them are the flow's own reports. The records are ``first_placement.rst``, ``clock_tree.rst`` (clock trees
 of the runs up to e6068aa), ``routing.rst``, ``signoff_first.rst``,
-``signoff_refreeze.rst``, ``eco_stage.rst`` and ``release.rst``. The routed
+``signoff_refreeze.rst``, ``eco_stage.rst``, ``release.rst`` and ``release_1_1.rst``. The routed
 block is drawn in ``rrb_routed.png`` (``make routed-picture``), the ECO
 revision in ``rrb_eco_routed.png`` (``make eco-picture``).
