@@ -9,17 +9,7 @@ work=$(realpath -m "$3")
 shift 3
 rtl=("$@")
 
-lib_dir=$PLATFORM_DIR/lib/NLDM
-libs=()
-for flavour in LVT RVT SLVT; do
-  for group in AO INVBUF OA SIMPLE; do
-    libs+=("$(ls $lib_dir/asap7sc7p5t_${group}_${flavour}_SS_nldm_2*.lib.gz | head -1)")
-  done
-  libs+=("$lib_dir/asap7sc7p5t_SEQ_${flavour}_SS_nldm_220123.lib")
-done
-for macro in fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64 fakeram7_256x32; do
-  libs+=("$lib_dir/$macro.lib")
-done
+. "$(dirname "$0")/slow_libs.sh"
 
 # eqcheck refuses inputs in its working folder and paths through links,
 # so it runs in the real folder with its inputs one folder below
@@ -27,10 +17,6 @@ rm -rf "$work"
 mkdir -p "$work/in"
 cp -r "$stages" "$work/in/stages"
 
-lib_args=()
-for lib in "${libs[@]}"; do
-  lib_args+=(--lib "$lib")
-done
 gatesyn ref --top rrb "${lib_args[@]}" --remove-port scan_out \
   --findings "$work/in/ref.found" -o "$work/in/ref.v" "${rtl[@]}"
 

@@ -9,20 +9,15 @@ mkdir -p "$work/lib"
 
 # Liberty of the cells and macros, unpacked for the open tools and read by
 # the reference in the order of synthesis
-lib_dir=$PLATFORM_DIR/lib/NLDM
+. "$(dirname "$0")/slow_libs.sh"
 lib_args=()
-for flavour in LVT RVT SLVT; do
-  for group in AO INVBUF OA SIMPLE; do
-    packed=$(ls $lib_dir/asap7sc7p5t_${group}_${flavour}_SS_nldm_2*.lib.gz | head -1)
-    gunzip -c "$packed" > "$work/lib/$(basename "$packed" .gz)"
-    lib_args+=(--lib "$work/lib/$(basename "$packed" .gz)")
-  done
-  cp "$lib_dir/asap7sc7p5t_SEQ_${flavour}_SS_nldm_220123.lib" "$work/lib"
-  lib_args+=(--lib "$work/lib/asap7sc7p5t_SEQ_${flavour}_SS_nldm_220123.lib")
-done
-for macro in fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64 fakeram7_256x32; do
-  cp "$lib_dir/$macro.lib" "$work/lib"
-  lib_args+=(--lib "$work/lib/$macro.lib")
+for lib in "${libs[@]}"; do
+  copy=$work/lib/$(basename "$lib" .gz)
+  case $lib in
+    *.gz) gunzip -c "$lib" > "$copy" ;;
+    *) cp "$lib" "$copy" ;;
+  esac
+  lib_args+=(--lib "$copy")
 done
 
 # reference of the RTL
