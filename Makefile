@@ -5,7 +5,28 @@ include tools/tools.mk
 
 TOP := rrb
 RTL := $(sort $(wildcard rtl/*.sv))
+
+# The level to build: the base (rrb) or the 900 MHz grade (rrb_900), each
+# with its own mission-mode constraints, flow settings and build folder.
+# Both shift alike.
+LEVEL ?= rrb
+ifeq ($(LEVEL),rrb)
+BUILD := build
+VIEWS := build/views/base
+DESIGN_FILE := design.json
 SDC_FUNC := constraints/rrb_func.sdc
+FLOW_CONFIG := flow/config.mk
+FLOW_SETTINGS := flow/config.mk
+else ifeq ($(LEVEL),rrb_900)
+BUILD := build/rrb_900
+VIEWS := build/views/rrb_900
+DESIGN_FILE := design_900.json
+SDC_FUNC := constraints/rrb_900_func.sdc
+FLOW_CONFIG := flow/rrb_900/config.mk
+FLOW_SETTINGS := flow/config.mk $(sort $(wildcard flow/rrb_900/*))
+else
+$(error LEVEL is rrb or rrb_900, not $(LEVEL))
+endif
 SDC_SHIFT := constraints/rrb_shift.sdc
 SDC_ALL := $(SDC_FUNC) $(SDC_SHIFT) constraints/rrb_common.sdc
 
@@ -18,33 +39,33 @@ export TMPDIR := /tmp
 FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 ORFS := $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/build/flow NUM_CORES=$(THREADS)
-RESULTS := build/flow/results/asap7/$(TOP)/base
+  DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(CURDIR)/$(BUILD)/flow NUM_CORES=$(THREADS)
+RESULTS := $(BUILD)/flow/results/asap7/$(TOP)/base
 
-STAMPS := build/stamps
-FLOOR_HOOKS := flow/config.mk flow/scan_swap.tcl flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl
-PLACE_HOOKS := flow/config.mk flow/scan_stitch.tcl flow/pins.tcl flow/global_place.tcl flow/global_place_done.tcl
+STAMPS := $(BUILD)/stamps
+FLOOR_HOOKS := $(FLOW_SETTINGS) flow/scan_swap.tcl flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl
+PLACE_HOOKS := $(FLOW_SETTINGS) flow/scan_stitch.tcl flow/pins.tcl flow/global_place.tcl flow/global_place_done.tcl
 
 .PHONY: synth floorplan place picture flow-ci check-floorplan test-flow-checks clean-flow FORCE
 .PHONY: cts route gds views signoff signoff-quick routed-picture
 
-synth: build/synth/$(TOP).v
-floorplan: build/floorplan/$(TOP).def
-place: build/place/$(TOP).def
+synth: $(BUILD)/synth/$(TOP).v
+floorplan: $(BUILD)/floorplan/$(TOP).def
+place: $(BUILD)/place/$(TOP).def
 picture: runs/$(TOP)_placed.png
-cts: build/cts/$(TOP).def
-route: build/route/$(TOP).def
-gds: build/final/$(TOP).gds
-routed-picture: runs/$(TOP)_routed.png
+cts: $(BUILD)/cts/$(TOP).def
+route: $(BUILD)/route/$(TOP).def
+gds: $(BUILD)/final/$(TOP).gds
+routed-picture: runs/$(LEVEL)_routed.png
 
 # content keys
 KEY_synth = $(RTL) $(SYNTHESIS_SCRIPT) tools/tools.mk $(SDC_ALL)
-KEY_floorplan = build/synth/$(TOP).v $(FLOOR_HOOKS) tools/tools.mk $(SDC_ALL)
-KEY_global = build/floorplan/$(TOP).def $(PLACE_HOOKS) tools/tools.mk $(SDC_ALL)
-KEY_detail = build/global/$(TOP).def flow/config.mk flow/report_placed.tcl tools/tools.mk $(SDC_ALL)
-KEY_cts = build/place/$(TOP).def flow/config.mk flow/cts_macros.tcl flow/post_cts.tcl tools/tools.mk $(SDC_ALL)
-KEY_route = build/cts/$(TOP).def flow/config.mk flow/global_route.tcl flow/global_route_done.tcl tools/tools.mk $(SDC_ALL)
-KEY_finish = build/route/$(TOP).def flow/config.mk flow/clock_slew.tcl flow/via_rc.tcl flow/fillers.tcl \
+KEY_floorplan = $(BUILD)/synth/$(TOP).v $(FLOOR_HOOKS) tools/tools.mk $(SDC_ALL)
+KEY_global = $(BUILD)/floorplan/$(TOP).def $(PLACE_HOOKS) tools/tools.mk $(SDC_ALL)
+KEY_detail = $(BUILD)/global/$(TOP).def $(FLOW_SETTINGS) flow/report_placed.tcl tools/tools.mk $(SDC_ALL)
+KEY_cts = $(BUILD)/place/$(TOP).def $(FLOW_SETTINGS) flow/cts_macros.tcl flow/post_cts.tcl tools/tools.mk $(SDC_ALL)
+KEY_route = $(BUILD)/cts/$(TOP).def $(FLOW_SETTINGS) flow/global_route.tcl flow/global_route_done.tcl tools/tools.mk $(SDC_ALL)
+KEY_finish = $(BUILD)/route/$(TOP).def $(FLOW_SETTINGS) flow/clock_slew.tcl flow/via_rc.tcl flow/fillers.tcl \
   flow/eco.tcl flow/final_report.tcl tools/tools.mk $(SDC_ALL)
 
 .SECONDEXPANSION:
@@ -54,9 +75,9 @@ $(STAMPS)/%.key: $$(KEY_$$*) FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # synthesis
-build/synth/$(TOP).v: $(STAMPS)/synth.key
-	@mkdir -p build/synth
-	$(PIN) $(SYNTHESIZER) $(SYNTHESIS_SCRIPT) build/synth $(SDC_FUNC) $(TOP) $(RTL) 2>&1 | tee build/synth/synth.log
+$(BUILD)/synth/$(TOP).v: $(STAMPS)/synth.key
+	@mkdir -p $(BUILD)/synth
+	$(PIN) $(SYNTHESIZER) $(SYNTHESIS_SCRIPT) $(BUILD)/synth $(SDC_FUNC) $(TOP) $(RTL) 2>&1 | tee $(BUILD)/synth/synth.log
 	@test -s $@
 
 # The RTL gained assertions after its freeze. Synthesis of the frozen RTL
@@ -73,29 +94,29 @@ frozen-netlist: build/synth/$(TOP).v
 	@echo "frozen-netlist: synthesis of $(FROZEN_RTL) gives build/synth/$(TOP).v"
 
 # floorplan: outline, macros, taps, grid and the scan flops
-build/floorplan/$(TOP).def: $(STAMPS)/floorplan.key
-	@mkdir -p build/floorplan
+$(BUILD)/floorplan/$(TOP).def: $(STAMPS)/floorplan.key
+	@mkdir -p $(BUILD)/floorplan
 	$(ORFS) do-yosys do-1_synth do-floorplan
 	RRB_ODB=$(RESULTS)/2_floorplan.odb RRB_DEF=$@ $(PIN) $(PLACE_ROUTE) -exit flow/write_def.tcl
 
 # global placement with stitched chains and placed pins
-build/global/$(TOP).def: $(STAMPS)/global.key
-	@mkdir -p build/global
+$(BUILD)/global/$(TOP).def: $(STAMPS)/global.key
+	@mkdir -p $(BUILD)/global
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
-	RRB_ODB=$(RESULTS)/3_3_place_gp.odb RRB_DEF=$@ RRB_NETLIST=build/global/$(TOP).v \
+	RRB_ODB=$(RESULTS)/3_3_place_gp.odb RRB_DEF=$@ RRB_NETLIST=$(BUILD)/global/$(TOP).v \
 	  $(PIN) $(PLACE_ROUTE) -exit flow/write_def.tcl
 
 # repair and detailed placement
-build/place/$(TOP).def: $(STAMPS)/detail.key
-	@mkdir -p build/place
+$(BUILD)/place/$(TOP).def: $(STAMPS)/detail.key
+	@mkdir -p $(BUILD)/place
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
-	RRB_ODB=$(RESULTS)/3_place.odb RRB_DEF=$@ RRB_NETLIST=build/place/$(TOP).v \
+	RRB_ODB=$(RESULTS)/3_place.odb RRB_DEF=$@ RRB_NETLIST=$(BUILD)/place/$(TOP).v \
 	  $(PIN) $(PLACE_ROUTE) -exit flow/write_def.tcl
 	RRB_ODB=$(RESULTS)/3_place.odb RRB_SDC_FILE=$(SDC_FUNC) \
-	  $(PIN) $(PLACE_ROUTE) -exit flow/report_placed.tcl > build/place/timing.rpt
+	  $(PIN) $(PLACE_ROUTE) -exit flow/report_placed.tcl > $(BUILD)/place/timing.rpt
 
 # timing of a stage at each corner, one corner a session
-REPORTS := build/flow/reports/asap7/$(TOP)/base
+REPORTS := $(BUILD)/flow/reports/asap7/$(TOP)/base
 define stage_report
 	for corner in slow fast; do \
 	  RRB_CORNER=$$corner RRB_ODB=$(1) RRB_SDC_FILE=$(SDC_FUNC) $(2) \
@@ -104,15 +125,15 @@ define stage_report
 endef
 
 # clock trees, with the macros on the register tree
-build/cts/$(TOP).def: $(STAMPS)/cts.key
-	@mkdir -p build/cts
+$(BUILD)/cts/$(TOP).def: $(STAMPS)/cts.key
+	@mkdir -p $(BUILD)/cts
 	$(ORFS) do-4_1_cts do-4_cts
 	RRB_ODB=$(RESULTS)/4_cts.odb RRB_DEF=$@ $(PIN) $(PLACE_ROUTE) -exit flow/write_def.tcl
-	$(call stage_report,$(RESULTS)/4_cts.odb) > build/cts/timing.rpt
+	$(call stage_report,$(RESULTS)/4_cts.odb) > $(BUILD)/cts/timing.rpt
 
 # Global routing must leave no overflow before detailed routing starts.
-build/route/$(TOP).def: $(STAMPS)/route.key
-	@mkdir -p build/route
+$(BUILD)/route/$(TOP).def: $(STAMPS)/route.key
+	@mkdir -p $(BUILD)/route
 	rm -f $(REPORTS)/congestion*.rpt
 	$(ORFS) do-5_1_grt
 	@if grep -qs "violation type" $(REPORTS)/congestion_final.rpt; then \
@@ -125,26 +146,26 @@ build/route/$(TOP).def: $(STAMPS)/route.key
 # place from the router's copy, then the final report and the GDS; the
 # repair keeps to the cells that the flow may use
 DONT_USE := $(shell sed -n 's/^override export DONT_USE_CELLS = //p' flow/config.mk)
-build/final/$(TOP).gds: $(STAMPS)/finish.key
-	@mkdir -p build/final
+$(BUILD)/final/$(TOP).gds: $(STAMPS)/finish.key
+	@mkdir -p $(BUILD)/final
 	cp $(RESULTS)/5_route_routed.odb $(RESULTS)/5_route.odb
 	RRB_ODB=$(RESULTS)/5_route.odb RRB_SDC_FILE=$(SDC_FUNC) \
-	  $(PIN) $(PLACE_ROUTE) -exit flow/clock_slew.tcl > build/final/clock_slew.log 2>&1 || { tail -20 build/final/clock_slew.log; exit 1; }
-	grep '^clock slew' build/final/clock_slew.log
+	  $(PIN) $(PLACE_ROUTE) -exit flow/clock_slew.tcl > $(BUILD)/final/clock_slew.log 2>&1 || { tail -20 $(BUILD)/final/clock_slew.log; exit 1; }
+	grep '^clock slew' $(BUILD)/final/clock_slew.log
 	for sdc in $(SDC_FUNC) $(SDC_SHIFT); do \
-	  log=build/final/eco_$$(basename $$sdc .sdc).log; \
+	  log=$(BUILD)/final/eco_$$(basename $$sdc .sdc).log; \
 	  RRB_ODB=$(RESULTS)/5_route.odb RRB_SDC_FILE=$$sdc RRB_DONT_USE="$(DONT_USE)" \
 	    $(PIN) $(PLACE_ROUTE) -exit flow/eco.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 	  grep -E '^(routed|after the ECO)' $$log; \
 	done
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
-	cp $(RESULTS)/6_final.def build/final/$(TOP).def
-	cp $(RESULTS)/6_final.v build/final/$(TOP).v
+	cp $(RESULTS)/6_final.def $(BUILD)/final/$(TOP).def
+	cp $(RESULTS)/6_final.v $(BUILD)/final/$(TOP).v
 	cp $(RESULTS)/6_final.gds $@
-	$(call stage_report,$(RESULTS)/6_final.odb,RRB_SPEF=$(RESULTS)/6_final.spef) > build/final/timing.rpt
+	$(call stage_report,$(RESULTS)/6_final.odb,RRB_SPEF=$(RESULTS)/6_final.spef) > $(BUILD)/final/timing.rpt
 
-runs/$(TOP)_routed.png: build/final/$(TOP).gds flow/picture_routed.tcl
-	QT_QPA_PLATFORM=offscreen RRB_DEF=build/final/$(TOP).def RRB_PNG=$@ \
+runs/$(LEVEL)_routed.png: $(BUILD)/final/$(TOP).gds flow/picture_routed.tcl
+	QT_QPA_PLATFORM=offscreen RRB_DEF=$(BUILD)/final/$(TOP).def RRB_PNG=$@ \
 	  $(PIN) openroad -exit flow/picture_routed.tcl
 
 # hand-off views of each revision: GDS, LEF, netlist, an SDC for each mode
@@ -158,11 +179,12 @@ define write_views
 	  RRB_CORNER=$$corner RRB_ODB=$(1) RRB_SDC_FILE=$(3)/rrb_func_model.sdc RRB_VIEWS=$(3) \
 	    $(PIN) $(PLACE_ROUTE) -exit flow/views.tcl || exit 1; \
 	done
-	for mode in func shift; do \
-	  RRB_CORNER=slow RRB_HANDOFF=$$mode RRB_ODB=$(1) RRB_SDC_FILE=constraints/rrb_$$mode.sdc \
+	for entry in func:$(SDC_FUNC) shift:$(SDC_SHIFT); do \
+	  mode=$${entry%%:*}; mode_sdc=$${entry#*:}; \
+	  RRB_CORNER=slow RRB_HANDOFF=$$mode RRB_ODB=$(1) RRB_SDC_FILE=$$mode_sdc \
 	    RRB_VIEWS=$(3) $(PIN) $(PLACE_ROUTE) -exit flow/views.tcl || exit 1; \
-	  tclsh flow/handoff_sdc.tcl constraints/rrb_$$mode.sdc $(3)/reference_$$mode.tcl > $(3)/rrb_$$mode.sdc || exit 1; \
-	  for sdc in constraints/rrb_$$mode.sdc $(3)/rrb_$$mode.sdc; do \
+	  tclsh flow/handoff_sdc.tcl $$mode_sdc $(3)/reference_$$mode.tcl > $(3)/rrb_$$mode.sdc || exit 1; \
+	  for sdc in $$mode_sdc $(3)/rrb_$$mode.sdc; do \
 	    RRB_CORNER=slow RRB_ODB=$(1) RRB_SDC_FILE=$$sdc RRB_SPEF=$(3)/rrb_slow.spef \
 	      $(PIN) $(PLACE_ROUTE) -exit flow/sdc_slack.tcl | grep -E '^(max|min) ' > $(3)/slack_$$(basename $$(dirname $$sdc))_$$mode.txt; \
 	  done; \
@@ -173,11 +195,27 @@ define write_views
 	cp $(2) $(3)/$(TOP).gds
 endef
 
-.PHONY: views views-base views-eco
-views: views-base views-eco
+.PHONY: views views-base views-eco views-900 views-level
+views: views-base views-eco views-900
 
-views-base: build/final/$(TOP).gds flow/views.tcl flow/handoff_sdc.tcl
-	$(call write_views,$(RESULTS)/6_final.odb,build/final/$(TOP).gds,build/views/base)
+views-base: views-level
+
+# The grade's LEF must swap for the base's: every pin the same.
+views-900: views-base
+	$(MAKE) --no-print-directory views-level LEVEL=rrb_900
+	python3 scripts/compare_pins.py build/views/base/$(TOP).lef build/views/rrb_900/$(TOP).lef
+
+# The grade places its pins where the base's pin placer put them. The file
+# is committed, so that the grade builds without the base's layout; this
+# writes it again from the base's placement.
+.PHONY: grade-pins
+grade-pins: build/global/$(TOP).def
+	{ echo "# generated by make grade-pins from the base's pin placement: the grade keeps"; \
+	  echo "# every pin's position, side and layer"; \
+	  grep '^place_pin' build/flow/results/asap7/$(TOP)/base/3_2_place_iop.tcl; } > flow/rrb_900/base_pins.tcl
+
+views-level: $(BUILD)/final/$(TOP).gds flow/views.tcl flow/handoff_sdc.tcl
+	$(call write_views,$(RESULTS)/6_final.odb,$(BUILD)/final/$(TOP).gds,$(VIEWS))
 
 views-eco: flow/views.tcl flow/handoff_sdc.tcl
 	$(MAKE) --no-print-directory eco-layout ECO_CPUS=$(CPUS) ECO_CORES=$(THREADS)
@@ -190,13 +228,20 @@ views-eco: flow/views.tcl flow/handoff_sdc.tcl
 # SIGNOFF_FLAGS may add --record. The quick run judges slack and the
 # electrical limits only, between layouts.
 SIGNOFF_FLAGS ?=
-signoff: build/final/$(TOP).gds
+.PHONY: level-signoff
+signoff:
 	@status=0; \
-	$(PIN) signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory check-final NETLIST=build/final/$(TOP).v || status=1; \
-	$(MAKE) --no-print-directory -k checks NETLIST=build/final/$(TOP).v || status=1; \
-	$(MAKE) --no-print-directory -k eco-signoff || status=1; \
+	$(MAKE) --no-print-directory level-signoff LEVEL=rrb || status=1; \
+	$(MAKE) --no-print-directory -k eco-signoff LEVEL=rrb || status=1; \
+	$(MAKE) --no-print-directory level-signoff LEVEL=rrb_900 || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a part failed (see above)"; fi; \
+	exit $$status
+
+level-signoff: $(BUILD)/final/$(TOP).gds
+	@status=0; \
+	$(PIN) signoff run signoff/$(LEVEL).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory check-final || status=1; \
+	$(MAKE) --no-print-directory -k checks NETLIST=$(BUILD)/final/$(TOP).v || status=1; \
 	exit $$status
 
 # The ECO revision: its layout stage on the routed base and the stage's own
@@ -213,8 +258,8 @@ eco-signoff: build/final/$(TOP).gds
 	$(MAKE) --no-print-directory vt-share NETLIST=$(ECO_DIR)/final/$(TOP).v || status=1; \
 	exit $$status
 
-signoff-quick: build/final/$(TOP).gds
-	$(PIN) signoff run signoff/$(TOP).toml -j $(THREADS) --only slack,electrical --out build/signoff-quick
+signoff-quick: $(BUILD)/final/$(TOP).gds
+	$(PIN) signoff run signoff/$(LEVEL).toml -j $(THREADS) --only slack,electrical --out $(BUILD)/signoff-quick
 
 runs/$(TOP)_placed.png: build/place/$(TOP).def flow/picture.tcl
 	@mkdir -p runs
@@ -225,25 +270,25 @@ runs/$(TOP)_placed.png: build/place/$(TOP).def flow/picture.tcl
 LEFS := $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
   $(foreach macro,fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64 fakeram7_256x32,$(PLATFORM_DIR)/lef/$(macro).lef)
 
-flow-ci: build/global/$(TOP).def
+flow-ci: $(BUILD)/global/$(TOP).def
 	RRB_ODB=$(RESULTS)/2_floorplan.odb $(PIN) $(PLACE_ROUTE) -exit flow/check_grid.tcl
 	RRB_ODB=$(RESULTS)/3_3_place_gp.odb RRB_SDC_FILES="$(SDC_FUNC) $(SDC_SHIFT)" \
 	  $(PIN) $(PLACE_ROUTE) -exit flow/check_placed.tcl
-	python3 scripts/check_floorplan.py --floorplan build/floorplan/$(TOP).def \
-	  --placed build/global/$(TOP).def --lef $(LEFS)
-	$(PIN) $(EQUIV_CHECK) build/global/$(TOP).v build/synth/stages build/equiv $(RTL)
-	$(PIN) signoff run signoff/rrb.toml --early build/global/$(TOP).def
+	python3 scripts/check_floorplan.py --floorplan $(BUILD)/floorplan/$(TOP).def \
+	  --placed $(BUILD)/global/$(TOP).def --lef $(LEFS) --config $(FLOW_CONFIG)
+	$(PIN) $(EQUIV_CHECK) $(BUILD)/global/$(TOP).v $(BUILD)/synth/stages $(BUILD)/equiv $(RTL)
+	$(PIN) signoff run signoff/$(LEVEL).toml --early $(BUILD)/global/$(TOP).def
 
 # the floorplan targets on a legal layout: the placed one, or the final one
-check_legal = python3 scripts/check_floorplan.py --floorplan build/floorplan/$(TOP).def \
-  --placed $(1) --legal --lef $(LEFS)
+check_legal = python3 scripts/check_floorplan.py --floorplan $(BUILD)/floorplan/$(TOP).def \
+  --placed $(1) --legal --lef $(LEFS) --config $(FLOW_CONFIG)
 
-check-floorplan: build/place/$(TOP).def
+check-floorplan: $(BUILD)/place/$(TOP).def
 	$(call check_legal,$<)
 
 .PHONY: check-final
-check-final: build/final/$(TOP).gds
-	$(call check_legal,build/final/$(TOP).def)
+check-final: $(BUILD)/final/$(TOP).gds
+	$(call check_legal,$(BUILD)/final/$(TOP).def)
 
 # the checks above must reject deliberately bad inputs
 test-flow-checks: build/global/$(TOP).def
@@ -252,7 +297,7 @@ test-flow-checks: build/global/$(TOP).def
 	  $(PIN) $(PLACE_ROUTE) -exit flow/check_placed.tcl
 
 clean-flow:
-	rm -rf build/flow build/floorplan build/global build/place $(STAMPS)
+	rm -rf $(BUILD)/flow $(BUILD)/floorplan $(BUILD)/global $(BUILD)/place $(STAMPS)
 
 # the landing test: model and check tests, the bench with its mutants, and
 # the flow through global placement
@@ -260,12 +305,19 @@ clean-flow:
 SIGNOFF_CORES ?= 8
 
 test: test-python bench-ci flow-ci
+	$(MAKE) --no-print-directory bench-ci flow-ci LEVEL=rrb_900
 
 test-python:
 	python3 -m pytest -q tests
 
+# The grade runs the same bench at its own period, on the same RTL, so
+# coverage and mutants are the base's.
 bench-ci:
+ifeq ($(LEVEL),rrb)
 	signoff run signoff/rrb.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci -j $(SIGNOFF_CORES)
+else
+	signoff run signoff/$(LEVEL).toml --only design,bench --out $(BUILD)/signoff-ci -j $(SIGNOFF_CORES)
+endif
 
 # Project checks that sign-off does not make: a scan shift through every
 # chain, a four-state run of the RTL, the reset releases from drawn start
@@ -274,10 +326,10 @@ bench-ci:
 include tools/sim.mk
 
 .PHONY: checks scan-shift sim-x sim-release vt-share test-checks
-CHECKS := build/checks
-NETLIST ?= $(firstword $(wildcard build/final/$(TOP).v) build/place/$(TOP).v)
+CHECKS := $(BUILD)/checks
+NETLIST ?= $(firstword $(wildcard $(BUILD)/final/$(TOP).v) $(BUILD)/place/$(TOP).v)
 CHECK_PIN := $(if $(CHECK_CPUS),taskset -c $(CHECK_CPUS))
-DESIGN ?= design.json
+DESIGN ?= $(DESIGN_FILE)
 
 checks: scan-shift sim-x sim-release vt-share
 
@@ -325,9 +377,9 @@ test-checks:
 
 # worst slack of the accept, allocate and complete loop on the placed block
 .PHONY: loop-slack
-loop-slack: build/place/$(TOP).def
+loop-slack: $(BUILD)/place/$(TOP).def
 	RRB_ODB=$(RESULTS)/3_place.odb RRB_SDC_FILE=$(SDC_FUNC) \
-	  $(PIN) $(PLACE_ROUTE) -exit flow/report_loop.tcl | tee build/place/loop.rpt | grep "loop worst slack"
+	  $(PIN) $(PLACE_ROUTE) -exit flow/report_loop.tcl | tee $(BUILD)/place/loop.rpt | grep "loop worst slack"
 
 include eco/eco.mk
 include tools/prove.mk

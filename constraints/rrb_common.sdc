@@ -1,5 +1,6 @@
-# Times are in ps, loads in fF. The mode files set clk_period, hclk_period
-# and test_mode before they read this file.
+# Times are in ps, loads in fF. The mode files set clk_period, hclk_period,
+# test_mode and the three core-clock port budgets before they read this
+# file.
 
 # clocks
 create_clock -name clk -period $clk_period [get_ports clk]
@@ -41,25 +42,25 @@ set fabric_edge [at_mean_arrival hclk]
 # ingress (transport receive engine)
 set ingress_in [get_ports {ing_meta_valid ing_meta_data[*] ing_pay_valid ing_pay_data[*] ing_pay_last}]
 set ingress_out [get_ports {ing_meta_ready ing_pay_ready}]
-set_input_delay {*}$core_edge -max 500 $ingress_in
+set_input_delay {*}$core_edge -max $ingress_budget $ingress_in
 set_input_delay {*}$core_edge -min 0 $ingress_in
-set_output_delay {*}$core_edge -max 500 $ingress_out
+set_output_delay {*}$core_edge -max $ingress_budget $ingress_out
 set_output_delay {*}$core_edge -min 0 $ingress_out
 
 # readout (host DMA engine)
 set readout_in [get_ports {dma_req_valid dma_req_ctx[*] dma_req_gen[*] dma_req_tail[*] dma_req_len[*] dma_rd_ready}]
 set readout_out [get_ports {dma_req_ready dma_rd_valid dma_rd_data[*] dma_rd_last dma_rd_offset[*] dma_rd_bytes[*] dma_rd_error}]
-set_input_delay {*}$core_edge -max 550 $readout_in
+set_input_delay {*}$core_edge -max $readout_budget $readout_in
 set_input_delay {*}$core_edge -min 0 $readout_in
-set_output_delay {*}$core_edge -max 550 $readout_out
+set_output_delay {*}$core_edge -max $readout_budget $readout_out
 set_output_delay {*}$core_edge -min 0 $readout_out
 
 # descriptors and credits (queue manager)
 set queue_in [get_ports {qm_credit[*]}]
 set queue_out [get_ports {qm_desc_valid qm_desc_core[*] qm_desc_data[*]}]
-set_input_delay {*}$core_edge -max 650 $queue_in
+set_input_delay {*}$core_edge -max $queue_budget $queue_in
 set_input_delay {*}$core_edge -min 0 $queue_in
-set_output_delay {*}$core_edge -max 650 $queue_out
+set_output_delay {*}$core_edge -max $queue_budget $queue_out
 set_output_delay {*}$core_edge -min 0 $queue_out
 
 # AHB-Lite slave

@@ -12,6 +12,7 @@ Prints one line for each fault and exits 1 if there is any.
 """
 
 import argparse
+import os
 import re
 import sys
 
@@ -172,7 +173,13 @@ def parse_statement(layout, section, words):
 
 def read_config(path):
     settings = {}
+    folder = os.path.dirname(path)
     for line in open(path):
+        # a level's settings that start from another's file, by its own folder
+        include = re.match(r"^\s*include\s+\$\(dir \$\(lastword \$\(MAKEFILE_LIST\)\)\)(\S+)\s*$", line)
+        if include:
+            settings.update(read_config(os.path.join(folder, include.group(1))))
+            continue
         match = re.match(r"^\s*(?:override\s+)?(?:export\s+)?([A-Z_]+)\s*[:?]?=\s*(.*?)\s*$", line)
         if match:
             settings[match.group(1)] = match.group(2)
