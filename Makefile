@@ -30,9 +30,11 @@ endif
 SDC_SHIFT := constraints/rrb_shift.sdc
 SDC_ALL := $(SDC_FUNC) $(SDC_SHIFT) constraints/rrb_common.sdc
 
-# threads and the cores they are pinned to
+# threads and the cores they are pinned to; the sign-off runs' own job
+# count does not change their figures
 THREADS ?= 8
 CPUS ?= 0-7
+SIGNOFF_JOBS ?= $(THREADS)
 PIN := taskset -c $(CPUS)
 export TMPDIR := /tmp
 
@@ -239,7 +241,7 @@ signoff:
 
 level-signoff: $(BUILD)/final/$(TOP).gds
 	@status=0; \
-	$(PIN) signoff run signoff/$(LEVEL).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(PIN) signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory check-final || status=1; \
 	$(MAKE) --no-print-directory -k checks NETLIST=$(BUILD)/final/$(TOP).v || status=1; \
 	exit $$status
@@ -251,7 +253,7 @@ level-signoff: $(BUILD)/final/$(TOP).gds
 eco-signoff: build/final/$(TOP).gds
 	@status=0; \
 	$(MAKE) --no-print-directory -k eco-layout ECO_CPUS=$(CPUS) ECO_CORES=$(THREADS) || status=1; \
-	$(PIN) signoff run signoff/$(TOP)_eco.toml -D eco=$(ECO_DIR) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(PIN) signoff run signoff/$(TOP)_eco.toml -D eco=$(ECO_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(call check_legal,$(ECO_DIR)/final/$(TOP).def) || status=1; \
 	$(MAKE) --no-print-directory sim-x DESIGN=$(ECO_DIR)/src/design.json CHECKS=$(ECO_DIR)/checks || status=1; \
 	$(MAKE) --no-print-directory sim-release DESIGN=$(ECO_DIR)/src/design.json CHECKS=$(ECO_DIR)/checks || status=1; \

@@ -763,3 +763,70 @@ A read of release 1.0 found three gaps in its verification. None changed the RTL
        ``error_backlog[2]`` broken (``runs/release_1_1.rst``)
      - proved: 5,221 and 609 registers of the units, the five points of the flat netlist; each
        bad input fails
+
+Review of the 900 MHz grade
+---------------------------
+
+The plan of the 900 MHz grade (900 MHz grade document) was reviewed once, by a reviewer who had
+no part in it and had only the requirements, the plan of the block, the grade's plan and its
+targets. The reviewer recomputed the period, port and IR-drop budgets, the flop and flavour
+figures from the kit's Liberty, the outline and utilization, the crossings' bound, the loop and
+the bench arithmetic, and found no fault in them. Five findings follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 26 8 25 24 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Result
+   * - G1
+     - The plan claimed readout at 230.4 Gb/s without naming what measures it. The plan of the
+       block names only three bench figures, so a readout that lost one cycle in N would show
+       nowhere.
+     - moderate
+     - The plan names the four figures of the sustained workload. The bench prints
+       ``FIGURE readout_gbps`` from the workload, and the grade's locked limits hold
+       ``bench_readout_gbps`` to at least 230.4.
+     - sign-off bench and goals on ``rrb_900``
+     - GRADE_G1
+   * - G2
+     - The port registers are balanced when the tree is built, but the routed slew repair runs
+       after that and can hang a register behind a buffer of its own, 70 ps after its leaf (as
+       it did to ``set_full_set_q`` in the base). A port register so moved would leave the
+       55.6 ps window, and only sign-off would show it.
+     - moderate
+     - No change to the flow. The window is judged on the final layout, after the slew repair
+       and the routed timing repair, by the flow's final report and by sign-off's clocks check
+       at every corner. The grade's tree kept its port registers inside the window, so the
+       fallback of the plan (the move threshold lowered to 30 ps for the grade) was not needed.
+     - flow's final report (port registers); sign-off clocks on ``rrb_900``
+     - GRADE_G2
+   * - G3
+     - The target allows a pin to move when a report shows it cannot stay, with its reason in
+       the integration notes, but the pin comparison fails on any difference and has no list
+       of allowed moves.
+     - minor
+     - No fix. No pin had to move: the grade closed with every pin at the base's position. A
+       move would need its reason in the integration notes and a change to the comparison, in
+       the same commit.
+     - ``make views`` (pin comparison of the two LEF views)
+     - GRADE_G3
+   * - G4
+     - The targets give the ingress budget as 444 ps, while the constraints set 445 ps.
+     - minor
+     - No fix. The limit is 40% of 1.111 ns, 444.4 ps, and sign-off's constraint check wants
+       the SDC's delay at least that, so 444 ps would fail it. The three budgets are rounded
+       up to the picosecond, 1 ps or less stricter than the share.
+     - sign-off sdc on ``rrb_900``
+     - GRADE_G4
+   * - G5
+     - Three figures of the plan did not add up: the bank read path's cell delay, the repeaters'
+       delay at a realistic input slew, and a count of classes that was one of endpoints.
+     - minor
+     - Corrected in the plan. None changed a conclusion.
+     - the 900 MHz grade document
+     - corrected

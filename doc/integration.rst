@@ -99,7 +99,7 @@ Hand-off views
 --------------
 
 ``make views`` writes the views of each revision into ``build/views/base`` and
-``build/views/eco``. The constraints
+``build/views/eco``, and those of the 900 MHz grade into ``build/views/rrb_900``. The constraints
 come as one SDC for each mode. Each file stands alone: it sources nothing, its times are plain
 numbers in ps, and the port delays count from the clock arrival at one named register clock pin of
 the hand-off netlist, the register nearest the mean arrival of that clock's tree, which is how
@@ -170,6 +170,40 @@ behaviour on both. A floor takes effect with the threshold written in the same t
 software that lowers the floor below T should expect reclaims to go on taking the oldest
 incomplete messages while F stays below T. Software can tell the revisions apart by writing
 THRESH with a floor below 0xFF and reading it back: the base revision returns 0xFF.
+
+900 MHz grade
+-------------
+
+The grade ``rrb_900`` is the base revision's function with the core clock at 900 MHz (1.111 ns),
+for a port of 230.4 Gb/s. It keeps the base's ports, outline, pins, macros and power grid, so its
+LEF swaps for the base's: every pin has the same position, side, layer and shape, and
+``make views`` fails if one differs. Its netlist, placement and clock tree are its own, built
+from the same RTL against its own constraints, so its Liberty, SPEF and netlist views are not the
+base's. The reserve floor of the ECO revision is not in the grade, which behaves as the base
+revision at the registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Base revision
+     - 900 MHz grade
+   * - Core clock ``clk``
+     - 1.25 ns
+     - 1.111 ns
+   * - Ingress, readout, queue manager budgets (mission mode)
+     - 500, 550 and 650 ps
+     - 445, 489 and 578 ps (40, 44 and 52% of the period)
+   * - Fabric clock, bus budget, shift mode
+     - 2.0 ns, 1.0 ns, 10 ns
+     - the same
+   * - Views (``make views``)
+     - ``build/views/base``
+     - ``build/views/rrb_900``
+
+The neighbouring blocks of the grade must meet the same share of the period as the base's. The
+wait states of a core-side bus access follow the core clock (Interface, Transfers in sequence).
 
 Software start-up
 -----------------

@@ -566,6 +566,44 @@ waiting or in progress goes after them and takes up to 10 more for each. At most
 of it, one in progress and one waiting after a second write, so no core-side access takes more
 than 35 wait states while the core is out of reset.
 
+The 900 MHz grade runs ``clk`` at 1.111 ns with ``hclk`` at 2.0 ns. The table gives the wait
+states that the bench's ahb and ahb_workload runs at 1.111 ns measured for that grade. At that
+period the bench checks only that every core-side access takes 0 to 35 wait states, and not the
+exact ranges above.
+
+.. list-table:: Wait states at the 900 MHz grade
+   :header-rows: 1
+   :widths: 40 18 21 21
+
+   * - Condition
+     - Run
+     - Counter access
+     - Steering access
+   * - with the handshake idle
+     - ahb
+     - 6 or 7
+     - 11
+   * - right after a core-side access
+     - ahb
+     - 7 or 8
+     - 12
+   * - with one settings transfer ahead
+     - ahb
+     - 14 or 15
+     - 19 or 20
+   * - with two settings transfers ahead
+     - ahb
+     - 21 to 24
+     - 26 to 28
+   * - during the sustained workload
+     - ahb_workload
+     - 6 or 7
+     - 11 or 12
+   * - largest in either run
+     - ahb, ahb_workload
+     - 24
+     - 28
+
 .. list-table::
    :header-rows: 1
    :widths: 36 64

@@ -113,6 +113,20 @@ Record
      - +100.2 (base); +100.2 (ECO revision)
      - ``u_reclaim.walk_seg_q[7]`` to ``u_alloc.free_count_q[2]`` in both
 
+   * - 900 MHz grade: the base's routed layout timed at 1.111 ns
+     - 59bc541 (constraints 98a8d51)
+     - routed (loop report, SS, the flow's extraction of the base)
+     - -38.8
+     - ``u_reclaim.walk_seg_q[7]`` to ``u_alloc.free_count_q[2]``, the base's path with 139 ps
+       less period (``runs/grade_900.rst``)
+   * - 900 MHz grade: the frozen RTL synthesized against 1.111 ns, the base's floorplan
+     - 98a8d51
+     - detailed placement after repair; routed (loop report, SS, the flow's extraction)
+     - +103.2; +133.9
+     - placed: ``u_alloc.pf_rd_q[0]`` to ``u_context.c3_prev[7]``; routed:
+       ``u_reclaim.walk_seg_q[5]`` to ``u_alloc.free_count_q[2]``, +123.6 into C2 and +70.9
+       out of C2
+
 At c2ec59d the block's worst path was outside the loop: the reclaim unit's
 epoch counts, at -192.4 ps, from ``u_context.c3_set`` through the 256-way
 epoch lookup and an adder chain. At 58a8aab the epoch of a C3 event is looked up in C2 and the
@@ -135,3 +149,10 @@ The ECO revision's continuing-packet rule enters the decision as an AND-OR
 after ``found``, fed by a compare of the free count with the allocator's
 own copy of the floor. The loop's worst path is unchanged by it (+100.2 ps
 at SS beside the base's +100.2 ps).
+
+The 900 MHz grade runs the same RTL at 1.111 ns and keeps no slack for the
+ECO's compare, since the reserve floor is not applied to it. On the base's
+layout the loop misses the grade by 38.8 ps. Synthesized against the
+grade's period, the same RTL closes the loop at +133.9 ps on the grade's
+routed layout, so the grade needs no restructuring and its loop stays one
+cycle.
