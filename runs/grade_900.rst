@@ -119,3 +119,54 @@ The SLVT share of the final netlist is 7.93% (5,914 of 74,547 cells). The
 project's checks on the final layout passed: floorplan targets (0 faults,
 utilization 53.9% at the floorplan), scan shift through all 12,665 scan
 flops, the four-state run and the reset releases.
+
+First sign-off
+--------------
+
+``signoff run signoff/rrb_900.toml`` on that layout (commit 98a8d51, eight
+jobs, 35 minutes) passed 28 checks and failed one, the record, because
+``runs/signoff.csv`` had no row of the grade yet::
+
+   PASS  slack        45 of 45 items passed, 607 s
+   PASS  clocks       16 of 16 items passed, 2110 s
+   PASS  ir           2 of 2 items passed, 1143 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for rrb_900: run once with --record, and commit it
+   SIGNOFF FAIL rrb_900 (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. list-table:: Sign-off figures of the first implementation against the grade's limits
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Limit
+     - Grade
+   * - Setup slack at SS, both modes
+     - at least 0
+     - +34.3 ps
+   * - Hold slack, worst at FF
+     - at least 0
+     - +18.1 ps
+   * - Port register skew (``clk``), worst corner
+     - at most 55.6 ps
+     - 34.8 ps (SS)
+   * - Clock slew at TT
+     - at most 60 ps
+     - 37.4 ps
+   * - Static IR drop, VDD and VSS
+     - at most 2%
+     - 1.72%, 1.69%
+   * - Bench: ingress, readout, metadata, latency
+     - 230.4 Gb/s, 230.4 Gb/s, 900 Mpps, 7 cycles
+     - 230.4, 230.4, 900.1, 7
+   * - Cells at synthesis
+     - at most 79,000
+     - 41,772
+
+The setup slack is sign-off's worst over both modes and three corners. The
+plan's estimate of the drop (1.73% and 1.69%) held. No class of the
+measurement remains, so the grade needed neither useful skew nor an RTL
+change: every path that the base had sized for 1.25 ns was sized for
+1.111 ns by synthesis and the repairs. ``make prove-flat`` proved the five
+compare points that sign-off's rtl check leaves to random cycles on the
+grade's flat netlist as well (5 points, 382 register bits paired, PASS).

@@ -194,11 +194,30 @@ flow, with the netlist of the RTL named in the record.
      - 0
      - 0
      - 34,344
+   * - ``grade_900``: the base of 59bc541 timed at 1.111 ns
+     - 98a8d51
+     - routed, flow's extraction
+     - -95.8
+     - -2,049
+     - not run
+     - 0
+     - 0
+     - 34,325
+   * - ``grade_900``: first implementation of the 900 MHz grade
+     - 98a8d51
+     - GDS, sign-off
+     - +34.3
+     - 0
+     - +18.1
+     - 0
+     - 0
+     - 34,678
 
-The ``signoff_first`` row of e6068aa, the ``signoff_refreeze`` rows, the ``eco_stage`` row and the ``release`` and ``release_1_1`` rows are
-sign-off's figures (setup at SS, hold at FF, cell area plus 24,414.5 um2 of
+The ``signoff_first`` row of e6068aa, the ``signoff_refreeze`` rows, the ``eco_stage`` row, the ``release`` and ``release_1_1`` rows and the
+grade's implementation row are sign-off's figures (setup at SS, hold at FF, cell area plus 24,414.5 um2 of
 macros); the rows before them are the flow's own reports. The records are ``first_placement.rst``, ``clock_tree.rst`` (clock trees
 of the runs up to e6068aa), ``routing.rst``, ``signoff_first.rst``,
-``signoff_refreeze.rst``, ``eco_stage.rst``, ``release.rst`` and ``release_1_1.rst``. The routed
-block is drawn in ``rrb_routed.png`` (``make routed-picture``), the ECO
-revision in ``rrb_eco_routed.png`` (``make eco-picture``).
+``signoff_refreeze.rst``, ``eco_stage.rst``, ``release.rst``, ``release_1_1.rst`` and
+``grade_900.rst``. The routed block is drawn in ``rrb_routed.png`` (``make routed-picture``), the
+ECO revision in ``rrb_eco_routed.png`` (``make eco-picture``) and the 900 MHz grade in
+``rrb_900_routed.png`` (``make routed-picture LEVEL=rrb_900``).
