@@ -792,7 +792,7 @@ the bench arithmetic, and found no fault in them. Five findings follow.
        ``FIGURE readout_gbps`` from the workload, and the grade's locked limits hold
        ``bench_readout_gbps`` to at least 230.4.
      - sign-off bench and goals on ``rrb_900``
-     - GRADE_G1
+     - pass: 230.4 Gb/s of readout on the workload
    * - G2
      - The port registers are balanced when the tree is built, but the routed slew repair runs
        after that and can hang a register behind a buffer of its own, 70 ps after its leaf (as
@@ -804,7 +804,7 @@ the bench arithmetic, and found no fault in them. Five findings follow.
        at every corner. The grade's tree kept its port registers inside the window, so the
        fallback of the plan (the move threshold lowered to 30 ps for the grade) was not needed.
      - flow's final report (port registers); sign-off clocks on ``rrb_900``
-     - GRADE_G2
+     - pass: 34.8 ps at SS, 23.5 at FF, against 55.6
    * - G3
      - The target allows a pin to move when a report shows it cannot stay, with its reason in
        the integration notes, but the pin comparison fails on any difference and has no list
@@ -814,7 +814,7 @@ the bench arithmetic, and found no fault in them. Five findings follow.
        move would need its reason in the integration notes and a change to the comparison, in
        the same commit.
      - ``make views`` (pin comparison of the two LEF views)
-     - GRADE_G3
+     - pass: 901 of 901 pins equal
    * - G4
      - The targets give the ingress budget as 444 ps, while the constraints set 445 ps.
      - minor
@@ -822,7 +822,7 @@ the bench arithmetic, and found no fault in them. Five findings follow.
        the SDC's delay at least that, so 444 ps would fail it. The three budgets are rounded
        up to the picosecond, 1 ps or less stricter than the share.
      - sign-off sdc on ``rrb_900``
-     - GRADE_G4
+     - pass
    * - G5
      - Three figures of the plan did not add up: the bank read path's cell delay, the repeaters'
        delay at a realistic input slew, and a count of classes that was one of endpoints.

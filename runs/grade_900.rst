@@ -120,6 +120,56 @@ project's checks on the final layout passed: floorplan targets (0 faults,
 utilization 53.9% at the floorplan), scan shift through all 12,665 scan
 flops, the four-state run and the reset releases.
 
+``flow/report_classes.tcl`` times the endpoints of each class of the
+measurement on both layouts, at SS with the grade's constraints and each
+layout's own extraction by the flow:
+
+.. list-table:: Worst slack of each class at 1.111 ns (ps)
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Class
+     - Endpoints
+     - Base layout
+     - Grade's layout
+   * - bank read data into ``dma_rd_data``
+     - 256
+     - -95.8
+     - +48.9
+   * - bank read data into the skid registers
+     - 768
+     - -33.2
+     - +70.3
+   * - set-full victim into ``victim_gen_q``
+     - 2
+     - -95.7
+     - +41.2
+   * - ``c0_key`` into the C1 context state
+     - 8
+     - -48.0
+     - +75.4
+   * - reclaim walk into the allocator
+     - 143
+     - -45.9
+     - +65.3
+   * - ``dma_rd_ready`` into the skid clock gates
+     - 3
+     - -27.2
+     - +78.3
+   * - ``dma_rd_ready`` into ``out_offset`` and ``dma_rd_bytes``
+     - 13
+     - -22.5
+     - +31.6
+   * - completion into ``desc_entry_q`` and ``error_backlog``
+     - 62
+     - -25.5
+     - +65.7
+
+On the grade's layout the read data of the easternmost bank reaches the
+gather through two repeaters (``BUFx3`` and ``BUFx4f``) that the repair
+placed along the wire, and the path that failed by 95.8 ps in the base
+keeps +222.5 ps.
+
 First sign-off
 --------------
 
