@@ -50,3 +50,29 @@ def test_bad_floorplan_is_rejected():
     ]
     for text in expected:
         assert text in result.stdout, f"missing fault: {text}\n{result.stdout}"
+
+
+def test_grade_settings_start_from_the_base():
+    sys.path.insert(0, str(ROOT / "scripts"))
+    import check_floorplan
+
+    base = check_floorplan.read_config(str(ROOT / "flow" / "config.mk"))
+    grade = check_floorplan.read_config(str(ROOT / "flow" / "rrb_900" / "config.mk"))
+    assert grade["DIE_AREA"] == base["DIE_AREA"]
+    assert grade["CORE_AREA"] == base["CORE_AREA"]
+    assert grade["SDC_FILE"].endswith("constraints/rrb_900_func.sdc")
+    assert base["SDC_FILE"].endswith("constraints/rrb_func.sdc")
+
+
+def test_missing_included_settings_fail(tmp_path):
+    sys.path.insert(0, str(ROOT / "scripts"))
+    import check_floorplan
+
+    config = tmp_path / "level" / "config.mk"
+    config.parent.mkdir()
+    config.write_text("include $(dir $(lastword $(MAKEFILE_LIST)))../config.mk\n")
+    try:
+        check_floorplan.read_config(str(config))
+    except FileNotFoundError:
+        return
+    raise AssertionError("an include of a missing file was read as empty settings")
