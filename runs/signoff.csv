@@ -16,6 +16,23 @@ rrb,setup_slack_ns,0.057466
 rrb,synth_cells,39897
 rrb,timed_endpoints,56440
 rrb,wire_length_um,1.24917e+06
+rrb_900,bench_desc_latency_cycles,7
+rrb_900,bench_ingress_gbps,230.4
+rrb_900,bench_meta_mpps,900.1
+rrb_900,bench_readout_gbps,230.4
+rrb_900,cell_area_um2,10263.7
+rrb_900,core_area_um2,59364.3
+rrb_900,die_area_um2,62073.1
+rrb_900,excepted_endpoints,3697
+rrb_900,exceptions,8
+rrb_900,hold_slack_ns,0.018071
+rrb_900,max_delays_ns,11.111
+rrb_900,period_ns,1.111
+rrb_900,power_mw,195.215
+rrb_900,setup_slack_ns,0.034318
+rrb_900,synth_cells,41772
+rrb_900,timed_endpoints,56440
+rrb_900,wire_length_um,1.29767e+06
 rrb_eco,bench_desc_latency_cycles,7
 rrb_eco,bench_ingress_gbps,204.8
 rrb_eco,bench_meta_mpps,800
