@@ -9,14 +9,11 @@ def test_grade_runs_the_base_bench():
     grade = json.loads((ROOT / "design_900.json").read_text())
 
     # the core clock and the flow are the grade's own
-    clock = grade["clocks"][0]
-    assert clock["port"] == "clk"
-    assert clock["period_ns"] == clock["target_ns"] == 1.111
-    assert grade["flow"] == {"config": "flow/rrb_900/config.mk", "sdc": ["constraints/rrb_900_func.sdc"]}
+    base_clock = base["clocks"].pop(0)
+    grade_clock = grade["clocks"].pop(0)
+    assert grade_clock == dict(base_clock, period_ns=1.111, target_ns=1.111)
+    assert grade.pop("flow") == {"config": "flow/rrb_900/config.mk", "sdc": ["constraints/rrb_900_func.sdc"]}
+    base.pop("flow")
 
-    for key in ("clocks", "flow"):
-        del base[key][0 if key == "clocks" else "config"]
-        del grade[key][0 if key == "clocks" else "config"]
-    del base["flow"]["sdc"]
-    del grade["flow"]["sdc"]
+    # the rest, bench files, data and runs included, is the base's
     assert grade == base
