@@ -126,6 +126,11 @@ Record
      - placed: ``u_alloc.pf_rd_q[0]`` to ``u_context.c3_prev[7]``; routed:
        ``u_reclaim.walk_seg_q[5]`` to ``u_alloc.free_count_q[2]``, +123.6 into C2 and +70.9
        out of C2
+   * - Release 1.2, the three levels from a clean checkout
+     - cd93408
+     - routed (loop report, SS, the flow's extraction of each layout)
+     - +100.2 (base, 1.25 ns); +133.9 (grade, 1.111 ns)
+     - ``u_reclaim.walk_seg_q[7]`` and ``walk_seg_q[5]`` to ``u_alloc.free_count_q[2]``
 
 At c2ec59d the block's worst path was outside the loop: the reclaim unit's
 epoch counts, at -192.4 ps, from ``u_context.c3_set`` through the 256-way

@@ -212,12 +212,39 @@ flow, with the netlist of the RTL named in the record.
      - 0
      - 0
      - 34,678
+   * - ``release_1_2``: base, clean checkout, release bars
+     - cd93408
+     - GDS, sign-off
+     - +57.5
+     - 0
+     - +18.2
+     - 0
+     - 0
+     - 34,325
+   * - ``release_1_2``: ECO revision on that base, release bars
+     - cd93408
+     - ECO stage, sign-off
+     - +57.5
+     - 0
+     - +17.1
+     - 0
+     - 0
+     - 34,344
+   * - ``release_1_2``: 900 MHz grade, clean checkout, release bars
+     - cd93408
+     - GDS, sign-off
+     - +34.3
+     - 0
+     - +18.1
+     - 0
+     - 0
+     - 34,678
 
-The ``signoff_first`` row of e6068aa, the ``signoff_refreeze`` rows, the ``eco_stage`` row, the ``release`` and ``release_1_1`` rows and the
+The ``signoff_first`` row of e6068aa, the ``signoff_refreeze`` rows, the ``eco_stage`` row, the ``release``, ``release_1_1`` and ``release_1_2`` rows and the
 grade's implementation row are sign-off's figures (setup at SS, hold at FF, cell area plus 24,414.5 um2 of
 macros); the rows before them are the flow's own reports. The records are ``first_placement.rst``, ``clock_tree.rst`` (clock trees
 of the runs up to e6068aa), ``routing.rst``, ``signoff_first.rst``,
-``signoff_refreeze.rst``, ``eco_stage.rst``, ``release.rst``, ``release_1_1.rst`` and
-``grade_900.rst``. The routed block is drawn in ``rrb_routed.png`` (``make routed-picture``), the
+``signoff_refreeze.rst``, ``eco_stage.rst``, ``release.rst``, ``release_1_1.rst``,
+``grade_900.rst`` and ``release_1_2.rst``. The routed block is drawn in ``rrb_routed.png`` (``make routed-picture``), the
 ECO revision in ``rrb_eco_routed.png`` (``make eco-picture``) and the 900 MHz grade in
 ``rrb_900_routed.png`` (``make routed-picture LEVEL=rrb_900``).
