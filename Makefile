@@ -54,7 +54,7 @@ PLACE_HOOKS := $(FLOW_SETTINGS) flow/scan_stitch.tcl flow/pins.tcl flow/global_p
 synth: $(BUILD)/synth/$(TOP).v
 floorplan: $(BUILD)/floorplan/$(TOP).def
 place: $(BUILD)/place/$(TOP).def
-picture: runs/$(TOP)_placed.png
+picture: runs/$(LEVEL)_placed.png
 cts: $(BUILD)/cts/$(TOP).def
 route: $(BUILD)/route/$(TOP).def
 gds: $(BUILD)/final/$(TOP).gds
@@ -261,9 +261,9 @@ eco-signoff: build/final/$(TOP).gds
 	exit $$status
 
 signoff-quick: $(BUILD)/final/$(TOP).gds
-	$(PIN) signoff run signoff/$(LEVEL).toml -j $(THREADS) --only slack,electrical --out $(BUILD)/signoff-quick
+	$(PIN) signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_JOBS) --only slack,electrical --out $(BUILD)/signoff-quick
 
-runs/$(TOP)_placed.png: build/place/$(TOP).def flow/picture.tcl
+runs/$(LEVEL)_placed.png: $(BUILD)/place/$(TOP).def flow/picture.tcl
 	@mkdir -p runs
 	QT_QPA_PLATFORM=offscreen RRB_DEF=$< RRB_PNG=$@ $(PIN) openroad -exit flow/picture.tcl
 
