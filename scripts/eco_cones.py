@@ -362,6 +362,45 @@ def scan_only(netlist, load):
     return bool(loads) and all(scan_only(netlist, entry) for entry in loads)
 
 
+def carries_scan(netlist, net):
+    """Whether a net feeds a scan input, directly or through buffers and
+    inverters."""
+    if net in netlist.outputs and re.match(r"scan_out", net):
+        return True
+    for cell, pin, _ in netlist.loads.get(net, []):
+        if pin == "SI":
+            return True
+        if netlist.cells[cell][0].startswith(("BUF", "HB", "INV")):
+            output = netlist.net_of(cell, "Y")
+            if output and carries_scan(netlist, output):
+                return True
+    return False
+
+
+def logic_loads(netlist, net, inverted=False):
+    """The logic loads of a net, each with the parity of the inverters on
+    the way. A buffer or inverter that also carries the scan chain on, or
+    that the flow put in, is looked through: it stays on its net for the
+    chain, or is left without loads."""
+    found = []
+    for load in netlist.loads.get(net, []):
+        if scan_only(netlist, load):
+            continue
+        cell = load[0]
+        master = netlist.cells[cell][0]
+        if master.startswith(("BUF", "HB", "INV")):
+            output = netlist.net_of(cell, "Y")
+            mixed = output and carries_scan(netlist, output)
+            inserted = re.search(r"(^|\.)_\d+_$", cell) is None
+            if output in netlist.outputs and re.match(r"scan_out", output):
+                sys.exit("%s drives %s and logic loads of %s" % (cell, output, net))
+            if output and output not in netlist.outputs and (mixed or inserted):
+                found.extend(logic_loads(netlist, output, inverted ^ master.startswith("INV")))
+                continue
+        found.append((load, inverted))
+    return found
+
+
 def clock_source(netlist, net):
     """The clock port behind a clock net, and whether a clock gate lies on the way."""
     gated = False
@@ -447,7 +486,9 @@ def main():
         base_cell = base_registers[key]
         pin = "QN" if "QN" in base.cells[base_cell][1] else "Q"
         base_net = base.net_of(base_cell, pin)
-        loads = [load for load in base.loads.get(base_net, []) if not scan_only(base, load)]
+        found = logic_loads(base, base_net)
+        loads = [load for load, _ in found]
+        inverted_loads = {load[:2] for load, inverted in found if inverted}
         reached = fanout_nets(base, base_net, loads)
         affected = [net for net in base.order if net in reached]
         eco_cell = eco_registers[key]
@@ -468,20 +509,25 @@ def main():
         for candidate in candidates:
             trial = dict(base_values)
             trial_net = "%s:moved" % base_net
+            trial_inverse = "%s:moved_inverse" % base_net
             polarity = eco_values[eco_net] ^ base_values[base_net]
             trial[trial_net] = eco_values[candidate] ^ polarity
+            trial[trial_inverse] = ~trial[trial_net] & MASK
             saved = base.cells
             overlay = {}
             for cell, load_pin, _ in loads:
-                master, pins = base.cells[cell]
-                overlay[cell] = (master, dict(pins, **{load_pin: [(trial_net, False)]}))
+                master, pins = overlay.get(cell, base.cells[cell])
+                net = trial_inverse if (cell, load_pin) in inverted_loads else trial_net
+                overlay[cell] = (master, dict(pins, **{load_pin: [(net, False)]}))
             base.cells = dict(saved, **overlay)
             base.driver[trial_net] = ("port", trial_net, 0)
+            base.driver[trial_inverse] = ("port", trial_inverse, 0)
             try:
                 evaluate(base, trial, affected)
             finally:
                 base.cells = saved
                 del base.driver[trial_net]
+                del base.driver[trial_inverse]
             differ = [name for name, cell in base_registers.items() if name not in named
                       and trial.get(base.net_of(cell, "D")) != eco_values.get(eco.net_of(eco_registers[name], "D"))]
             if not differ:
@@ -489,10 +535,11 @@ def main():
                 break
         if chosen is None:
             sys.exit("no net of the ECO netlist takes the place of %s" % key)
-        moves.append((key, base_cell, pin, base_net, loads, chosen))
+        moves.append((key, base_cell, pin, base_net, loads, inverted_loads, chosen))
         print("loads of %s/%s move to the ECO net %s%s" % (base_cell, pin, chosen[0], " inverted" if chosen[1] else ""))
         base_values = trial
         base_values.pop("%s:moved" % base_net, None)
+        base_values.pop("%s:moved_inverse" % base_net, None)
 
     # registers that change: those named, and those seen to change
     targets = set(named)
@@ -633,7 +680,7 @@ def main():
             base_cell = base_registers[key]
             lines.append("eco_move [eco_base_inst {%s}] D %s" % (odb_name(base_cell, True), source))
             rewired.append((base_cell, "D"))
-    for key, base_cell, pin, base_net, loads, (eco_net, inverted) in moves:
+    for key, base_cell, pin, base_net, loads, inverted_loads, (eco_net, inverted) in moves:
         root = eco.driver[eco_net][0]
         root_master = eco.cells[root][0]
         target = None
@@ -659,9 +706,17 @@ def main():
                 target = "[eco_new_net %s]" % net
         else:
             target = map_net(eco_net)
+
+        inverse_target = None
+        if inverted_loads:
+            inverse_target = "[eco_new_net %s]" % new_name("net")
+            inverter = new_name("inv")
+            lines.append("eco_cell %s INVx1_ASAP7_75t_R \"A %s\" \"Y %s\"" % (inverter, target, inverse_target))
+            copies[inverter] = "INVx1_ASAP7_75t_R"
         for cell, load_pin, _ in loads:
             lines.append("eco_move [eco_base_inst {%s}] %s %s" % (
-                odb_name(cell, base.escaped.get(cell, False)), load_pin, target))
+                odb_name(cell, base.escaped.get(cell, False)), load_pin,
+                inverse_target if (cell, load_pin) in inverted_loads else target))
             rewired.append((cell, load_pin))
 
     # base cells left without loads
