@@ -197,8 +197,8 @@ define write_views
 	cp $(2) $(3)/$(TOP).gds
 endef
 
-.PHONY: views views-base views-eco views-900 views-level
-views: views-base views-eco views-900
+.PHONY: views views-base views-eco views-900 views-900-eco views-level
+views: views-base views-eco views-900 views-900-eco
 
 views-base: views-level
 
@@ -221,7 +221,11 @@ views-level: $(BUILD)/final/$(TOP).gds flow/views.tcl flow/handoff_sdc.tcl
 
 views-eco: flow/views.tcl flow/handoff_sdc.tcl
 	$(MAKE) --no-print-directory eco-layout ECO_CPUS=$(CPUS) ECO_CORES=$(THREADS)
-	$(call write_views,$(ECO_DIR)/final/$(TOP).odb,$(ECO_DIR)/final/$(TOP).gds,build/views/eco)
+	$(call write_views,$(ECO_DIR)/final/$(TOP).odb,$(ECO_DIR)/final/$(TOP).gds,$(ECO_VIEWS))
+
+views-900-eco: views-base
+	$(MAKE) --no-print-directory views-eco LEVEL=rrb_900
+	python3 scripts/compare_pins.py build/views/base/$(TOP).lef build/views/rrb_900_eco/$(TOP).lef
 
 # Sign-off of the layout built from this checkout (outside CI), then the
 # project's own checks on the final layout and netlist: the scan shift, the
@@ -236,6 +240,7 @@ signoff:
 	$(MAKE) --no-print-directory level-signoff LEVEL=rrb || status=1; \
 	$(MAKE) --no-print-directory -k eco-signoff LEVEL=rrb || status=1; \
 	$(MAKE) --no-print-directory level-signoff LEVEL=rrb_900 || status=1; \
+	$(MAKE) --no-print-directory -k eco-signoff LEVEL=rrb_900 || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a part failed (see above)"; fi; \
 	exit $$status
 
@@ -246,14 +251,15 @@ level-signoff: $(BUILD)/final/$(TOP).gds
 	$(MAKE) --no-print-directory -k checks NETLIST=$(BUILD)/final/$(TOP).v || status=1; \
 	exit $$status
 
-# The ECO revision: its layout stage on the routed base and the stage's own
-# checks (count against the base, equivalence, scan shift, loop slack), its
-# sign-off, and the project's checks on its layout and RTL.
+# The ECO revision of the level: its layout stage on the level's routed
+# database and the stage's own checks (count against the level, equivalence,
+# scan shift, loop slack), its sign-off, and the project's checks on its
+# layout and RTL.
 .PHONY: eco-signoff
-eco-signoff: build/final/$(TOP).gds
+eco-signoff: $(BUILD)/final/$(TOP).gds
 	@status=0; \
 	$(MAKE) --no-print-directory -k eco-layout ECO_CPUS=$(CPUS) ECO_CORES=$(THREADS) || status=1; \
-	$(PIN) signoff run signoff/$(TOP)_eco.toml -D eco=$(ECO_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(PIN) signoff run signoff/$(ECO_LEVEL).toml -D eco=$(ECO_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(call check_legal,$(ECO_DIR)/final/$(TOP).def) || status=1; \
 	$(MAKE) --no-print-directory sim-x DESIGN=$(ECO_DIR)/src/design.json CHECKS=$(ECO_DIR)/checks || status=1; \
 	$(MAKE) --no-print-directory sim-release DESIGN=$(ECO_DIR)/src/design.json CHECKS=$(ECO_DIR)/checks || status=1; \
@@ -308,6 +314,8 @@ SIGNOFF_CORES ?= 8
 
 test: test-python bench-ci flow-ci
 	$(MAKE) --no-print-directory bench-ci flow-ci LEVEL=rrb_900
+	$(MAKE) --no-print-directory eco-bench-ci
+	$(MAKE) --no-print-directory eco-bench-ci LEVEL=rrb_900
 
 test-python:
 	python3 -m pytest -q tests

@@ -1,13 +1,31 @@
 # Functional ECO: the reserve floor. The frozen RTL, bench, model and tests
-# are copied to $(ECO_DIR)/src and the patches of eco/ applied there.
+# are copied to $(ECO_DIR)/src and the patches of eco/ applied there. The
+# stage runs on the routed database of the level that LEVEL names: the base
+# (rrb_eco) or the 900 MHz grade (rrb_900_eco).
 
 include tools/tools.mk
 include tools/sim.mk
 
+ifeq ($(LEVEL),rrb_900)
+ECO_LEVEL := rrb_900_eco
+ECO_DIR ?= build/rrb_900/eco
+ECO_DESIGN := design_900.json
+ECO_SDC := constraints/rrb_900_eco_synth.sdc
+ECO_FUNC_SDC := constraints/rrb_900_func.sdc
+ECO_FLOW_CONFIG := flow/rrb_900/config.mk
+ECO_VIEWS := build/views/rrb_900_eco
+else
+ECO_LEVEL := rrb_eco
 ECO_DIR ?= build/eco
+ECO_DESIGN := design.json
+ECO_SDC := constraints/rrb_eco_synth.sdc
+ECO_FUNC_SDC := constraints/rrb_func.sdc
+ECO_FLOW_CONFIG := flow/config.mk
+ECO_VIEWS := build/views/eco
+endif
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := eco/rtl.patch eco/tb.patch eco/model.patch
-ECO_FROZEN := design.json $(wildcard rtl/*.sv tb/*.sv tb/*/*.sv tb/plain/*.py model/*.py tests/*.py)
+ECO_FROZEN := $(ECO_DESIGN) $(wildcard rtl/*.sv tb/*.sv tb/*/*.sv tb/plain/*.py model/*.py tests/*.py)
 ECO_CORES ?= 8
 ECO_CPUS ?= 0-7
 ECO_PIN := taskset -c $(ECO_CPUS)
@@ -16,7 +34,7 @@ FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export TMPDIR := /tmp
 
-.PHONY: eco-src eco-bench eco-synth eco-layout eco-checks eco-compare eco-equiv eco-scan eco-loop
+.PHONY: eco-src eco-bench eco-bench-ci eco-synth eco-layout eco-checks eco-compare eco-equiv eco-scan eco-loop
 
 eco-src: $(ECO_SRC)/design.json
 
@@ -31,29 +49,33 @@ $(ECO_SRC)/design.json: $(ECO_PATCHES) eco/eco_design.py $(ECO_FROZEN)
 	done
 	python3 $(ECO_SRC)/tb/plain/make_plain.py
 	python3 $(ECO_SRC)/model/gen_cases.py
-	python3 eco/eco_design.py design.json $(ECO_SRC) > $@.new
+	python3 eco/eco_design.py $(ECO_DESIGN) $(ECO_SRC) > $@.new
 	mv $@.new $@
 
 eco-bench: $(ECO_SRC)/design.json
-	signoff run signoff/rrb_eco.toml -D eco=$(ECO_DIR) --only lock,design,bench,coverage,mutants \
+	signoff run signoff/$(ECO_LEVEL).toml -D eco=$(ECO_DIR) --only lock,design,bench,coverage,mutants \
 	  --out $(ECO_DIR)/signoff-ci -j $(ECO_CORES)
 
-# synthesis of the patched copy with the base's script and settings
-ECO_SDC := constraints/rrb_eco_synth.sdc
+# CI runs the revision's bench alone
+eco-bench-ci: $(ECO_SRC)/design.json
+	signoff run signoff/$(ECO_LEVEL).toml -D eco=$(ECO_DIR) --only lock,design,bench \
+	  --out $(ECO_DIR)/signoff-ci -j $(ECO_CORES)
+
+# synthesis of the patched copy with the level's script and settings
 eco-synth: $(ECO_DIR)/synth/rrb.v
 
 # The copy is remade when a bench or model patch changes; synthesis reruns
 # only for the RTL.
 $(ECO_DIR)/synth/rrb.v: eco/rtl.patch $(wildcard rtl/*.sv) $(SYNTHESIS_SCRIPT) $(ECO_SDC) \
-  constraints/rrb_func.sdc constraints/rrb_common.sdc | $(ECO_SRC)/design.json
+  $(ECO_FUNC_SDC) constraints/rrb_common.sdc | $(ECO_SRC)/design.json
 	@mkdir -p $(@D)
 	SYNTH_THREADS=$(ECO_CORES) $(ECO_PIN) $(SYNTHESIZER) $(SYNTHESIS_SCRIPT) $(ECO_DIR)/synth $(ECO_SDC) rrb \
 	  $$(ls $(ECO_SRC)/rtl/*.sv | sort) > $(ECO_DIR)/synth/synth.log 2>&1 || { tail -20 $(ECO_DIR)/synth/synth.log; exit 1; }
 	@test -s $@
 
-# the routed base, copied so that a rebuild of the base does not change it
-# under the stage
-BASE_RESULTS := build/flow/results/asap7/rrb/base
+# the level's routed database, copied so that a rebuild of the level does
+# not change it under the stage
+BASE_RESULTS := $(RESULTS)
 ECO_BASE := $(ECO_DIR)/base
 $(ECO_BASE)/6_final.odb: $(BASE_RESULTS)/6_final.odb $(BASE_RESULTS)/6_final.v $(BASE_RESULTS)/6_final.def
 	@mkdir -p $(@D)
@@ -79,10 +101,10 @@ $(ECO_DIR)/cones.tcl: $(ECO_DIR)/synth/rrb.v $(ECO_BASE)/6_final.odb scripts/eco
 # the stage on the routed base: odb, DEF and a netlist without fill
 ECO_FINAL := $(ECO_DIR)/final
 DONT_USE := $(shell sed -n 's/^override export DONT_USE_CELLS = //p' flow/config.mk)
-$(ECO_FINAL)/rrb.def: $(ECO_DIR)/cones.tcl flow/eco_floor.tcl flow/fillers.tcl flow/scan_swap.tcl constraints/rrb_func.sdc constraints/rrb_common.sdc
+$(ECO_FINAL)/rrb.def: $(ECO_DIR)/cones.tcl flow/eco_floor.tcl flow/fillers.tcl flow/scan_swap.tcl $(ECO_FUNC_SDC) constraints/rrb_common.sdc
 	@mkdir -p $(@D)
 	RRB_BASE_ODB=$(ECO_BASE)/6_final.odb RRB_ECO_CONES=$(ECO_DIR)/cones.tcl RRB_ROOT=$(CURDIR) \
-	  RRB_SDC_FILE=constraints/rrb_func.sdc RRB_DONT_USE="$(DONT_USE)" RRB_THREADS=$(ECO_CORES) \
+	  RRB_SDC_FILE=$(ECO_FUNC_SDC) RRB_DONT_USE="$(DONT_USE)" RRB_THREADS=$(ECO_CORES) \
 	  RRB_ECO_DIR=$(ECO_FINAL) RRB_ECO_ODB=$(ECO_FINAL)/rrb.odb RRB_ECO_NETLIST=$(ECO_FINAL)/rrb.v \
 	  RRB_ECO_DEF=$@.new $(ECO_PIN) $(PLACE_ROUTE) -exit flow/eco_floor.tcl > $(ECO_FINAL)/eco.log 2>&1 \
 	  || { tail -20 $(ECO_FINAL)/eco.log; exit 1; }
@@ -95,7 +117,7 @@ ECO_RESULTS := $(ECO_DIR)/flow/results/asap7/rrb/eco
 $(ECO_FINAL)/rrb.gds: $(ECO_FINAL)/rrb.def
 	@mkdir -p $(ECO_RESULTS) $(ECO_DIR)/flow/logs/asap7/rrb/eco
 	cp $< $(ECO_RESULTS)/6_final.def
-	$(ECO_PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	$(ECO_PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(ECO_FLOW_CONFIG) \
 	  WORK_HOME=$(abspath $(ECO_DIR))/flow FLOW_VARIANT=eco NUM_CORES=$(ECO_CORES) do-gds
 	cp $(ECO_RESULTS)/6_final.gds $@
 
@@ -106,7 +128,8 @@ eco-layout: $(ECO_FINAL)/rrb.gds eco-checks
 eco-checks: eco-compare eco-equiv eco-scan eco-loop
 
 eco-compare: $(ECO_FINAL)/rrb.def
-	python3 scripts/eco_compare.py --base $(ECO_BASE)/6_final.def --eco $<
+	python3 scripts/eco_compare.py --base $(ECO_BASE)/6_final.def --eco $< \
+	  --frozen signoff/$(ECO_LEVEL).toml --cones $(ECO_DIR)/cones.json
 
 eco-equiv: $(ECO_FINAL)/rrb.def
 	SYNTH_THREADS=$(ECO_CORES) $(ECO_PIN) $(EQUIV_CHECK) $(ECO_FINAL)/rrb.v $(ECO_DIR)/synth/stages $(ECO_DIR)/equiv \
@@ -117,15 +140,15 @@ eco-scan: $(ECO_FINAL)/rrb.def
 	  --simulator "$(SIM_GATE)"
 
 eco-loop: $(ECO_FINAL)/rrb.def
-	RRB_ODB=$(ECO_FINAL)/rrb.odb RRB_SDC_FILE=constraints/rrb_func.sdc RRB_SPEF=$(ECO_FINAL)/rrb.spef \
+	RRB_ODB=$(ECO_FINAL)/rrb.odb RRB_SDC_FILE=$(ECO_FUNC_SDC) RRB_SPEF=$(ECO_FINAL)/rrb.spef \
 	  $(ECO_PIN) $(PLACE_ROUTE) -exit flow/report_loop.tcl > $(ECO_FINAL)/loop.rpt
 	grep "loop worst slack" $(ECO_FINAL)/loop.rpt
 
 # the ECO revision's routed picture, the added instances marked
 .PHONY: eco-picture
-eco-picture: runs/rrb_eco_routed.png
+eco-picture: runs/$(ECO_LEVEL)_routed.png
 
-runs/rrb_eco_routed.png: $(ECO_FINAL)/rrb.def flow/picture_routed.tcl scripts/eco_compare.py
+runs/$(ECO_LEVEL)_routed.png: $(ECO_FINAL)/rrb.def flow/picture_routed.tcl scripts/eco_compare.py
 	python3 scripts/eco_compare.py --base $(ECO_BASE)/6_final.def --eco $< --added $(ECO_DIR)/added.txt
 	QT_QPA_PLATFORM=offscreen RRB_DEF=$< RRB_HIGHLIGHT=$(ECO_DIR)/added.txt RRB_PNG=$@ \
 	  $(ECO_PIN) openroad -exit flow/picture_routed.tcl

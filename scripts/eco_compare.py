@@ -3,14 +3,19 @@
 resized, macros, the supply grid and the clock tree.
 
 Usage: eco_compare.py --base BASE.def --eco ECO.def [--limit 300] [--added FILE]
+                      [--frozen CONFIG --cones CONES.json]
 
 With --added, the names of the added instances are written to FILE, one a
-line, for the ECO revision's picture.
+line, for the ECO revision's picture. With --frozen, the [frozen] exceptions
+of the sign-off configuration must be the stage's list: the new registers
+(by register name) and the gates that the new cones left without loads.
 """
 
 import argparse
+import json
 import re
 import sys
+import tomllib
 
 FILL = re.compile(r"^(FILLER|DECAP)")
 MACRO = re.compile(r"^fake")
@@ -110,13 +115,42 @@ def clock_tree(cells, nets):
     return tree, sinks
 
 
+def stage_exceptions(cones):
+    """The [frozen] exceptions that the stage's cone record calls for."""
+    with open(cones) as handle:
+        record = json.load(handle)
+    if not record.get("new_registers"):
+        raise SystemExit("%s: no new registers" % cones)
+    registers = sorted({re.sub(r"\[\d+\].*$", "*", name) for name in record["new_registers"]})
+    return registers + list(record["removed_cells"])
+
+
+def frozen_faults(config, cones):
+    with open(config, "rb") as handle:
+        listed = tomllib.load(handle).get("frozen", {}).get("except")
+    if listed is None:
+        return ["%s: no [frozen] except list" % config]
+    wanted = stage_exceptions(cones)
+    faults = []
+    for name in sorted(set(wanted) - set(listed)):
+        faults.append("%s is not excepted in %s" % (name, config))
+    for name in sorted(set(listed) - set(wanted)):
+        faults.append("%s is excepted in %s but not in the stage's list" % (name, config))
+    print("frozen exceptions: %d listed, %d in the stage's list" % (len(listed), len(wanted)))
+    return faults
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--base", required=True)
     parser.add_argument("--eco", required=True)
     parser.add_argument("--limit", type=int, default=300)
     parser.add_argument("--added", help="file for the names of the added instances")
+    parser.add_argument("--frozen", help="sign-off configuration with the [frozen] table")
+    parser.add_argument("--cones", help="the stage's cone record")
     options = parser.parse_args()
+    if bool(options.frozen) != bool(options.cones):
+        parser.error("--frozen and --cones go together")
 
     base = sections(options.base)
     eco = sections(options.eco)
@@ -190,6 +224,9 @@ def main():
             else:
                 new_sinks.append(instance)
     print("clock tree: %d cells, %d new sinks" % (len(eco_tree), len(new_sinks)))
+
+    if options.frozen:
+        faults.extend(frozen_faults(options.frozen, options.cones))
 
     for fault in faults:
         print("FAULT " + fault)

@@ -46,3 +46,29 @@ def test_missing_section_fails():
     result = run_check("no_nets.def")
     assert result.returncode != 0
     assert "no NETS section" in result.stdout + result.stderr
+
+
+def frozen_case(tmp_path, listed):
+    cones = tmp_path / "cones.json"
+    cones.write_text('{"new_registers": ["u_ctrl.floor_q[0]$_SDFFE_PP1P_", "u_ctrl.floor_q[1]$_SDFFE_PP1P_"], '
+                     '"removed_cells": ["u_ctrl._1597_"]}')
+    config = tmp_path / "level.toml"
+    config.write_text("[frozen]\nexcept = [%s]\n" % ", ".join('"%s"' % name for name in listed))
+    return run_check("good.def", "--frozen", str(config), "--cones", str(cones))
+
+
+def test_frozen_list_of_the_stage_passes(tmp_path):
+    result = frozen_case(tmp_path, ["u_ctrl.floor_q*", "u_ctrl._1597_"])
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "frozen exceptions: 2 listed, 2 in the stage's list" in result.stdout
+
+
+@pytest.mark.parametrize("listed, fault", [
+    (["u_ctrl.floor_q*"], "FAULT u_ctrl._1597_ is not excepted"),
+    (["u_ctrl.floor_q*", "u_ctrl._1597_", "u_ctrl._1599_"],
+     "FAULT u_ctrl._1599_ is excepted in"),
+])
+def test_frozen_list_unlike_the_stage_is_rejected(tmp_path, listed, fault):
+    result = frozen_case(tmp_path, listed)
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert fault in result.stdout, result.stdout
