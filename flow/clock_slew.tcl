@@ -6,12 +6,8 @@
 # The database is written back in place.
 
 set platform $::env(PLATFORM_DIR)
-foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_{L,R,SL}VT_TT_nldm_2[12]*.lib*] {
-  read_liberty $lib
-}
-foreach macro {fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64 fakeram7_256x32} {
-  read_liberty $platform/lib/NLDM/$macro.lib
-}
+source [file dirname [info script]]/corner_libs.tcl
+read_corner_libraries typical
 read_db $::env(RRB_ODB)
 source [file dirname [info script]]/via_rc.tcl
 set ::clock_tree_built 1

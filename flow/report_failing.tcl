@@ -3,12 +3,8 @@
 # RRB_SPEF the wires come from extraction, else from the placement.
 
 set platform $::env(PLATFORM_DIR)
-foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_{L,R,SL}VT_SS_nldm_2[12]*.lib*] {
-  read_liberty $lib
-}
-foreach macro {fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64 fakeram7_256x32} {
-  read_liberty $platform/lib/NLDM/$macro.lib
-}
+source [file dirname [info script]]/corner_libs.tcl
+read_corner_libraries slow
 read_db $::env(RRB_ODB)
 set ::clock_tree_built 1
 read_sdc $::env(RRB_SDC_FILE)

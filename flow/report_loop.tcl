@@ -3,12 +3,8 @@
 # count and head, at the slow corner.
 
 set platform $::env(PLATFORM_DIR)
-foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_{L,R,SL}VT_SS_nldm_2[12]*.lib*] {
-  read_liberty $lib
-}
-foreach macro {fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64 fakeram7_256x32} {
-  read_liberty $platform/lib/NLDM/$macro.lib
-}
+source [file dirname [info script]]/corner_libs.tcl
+read_corner_libraries slow
 read_db $::env(RRB_ODB)
 read_sdc $::env(RRB_SDC_FILE)
 source $platform/setRC.tcl

@@ -5,13 +5,8 @@
 
 set platform $::env(PLATFORM_DIR)
 set corner $::env(RRB_CORNER)
-set tag [dict get {slow SS fast FF typical TT} $corner]
-foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_{L,R,SL}VT_${tag}_nldm_2[12]*.lib*] {
-  read_liberty $lib
-}
-foreach macro {fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64 fakeram7_256x32} {
-  read_liberty $platform/lib/NLDM/$macro.lib
-}
+source [file dirname [info script]]/corner_libs.tcl
+read_corner_libraries $corner
 read_db $::env(RRB_ODB)
 set ::clock_tree_built 1
 read_sdc $::env(RRB_SDC_FILE)
