@@ -65,11 +65,11 @@ KEY_synth = $(RTL) $(SYNTHESIS_SCRIPT) tools/tools.mk $(SDC_ALL)
 KEY_floorplan = $(BUILD)/synth/$(TOP).v $(FLOOR_HOOKS) tools/tools.mk $(SDC_ALL)
 KEY_global = $(BUILD)/floorplan/$(TOP).def $(PLACE_HOOKS) tools/tools.mk $(SDC_ALL)
 KEY_detail = $(BUILD)/global/$(TOP).def $(FLOW_SETTINGS) flow/report_placed.tcl tools/tools.mk $(SDC_ALL)
-KEY_cts = $(BUILD)/place/$(TOP).def $(FLOW_SETTINGS) flow/cts_macros.tcl flow/post_cts.tcl flow/corner_libs.tcl \
-  tools/tools.mk $(SDC_ALL)
+KEY_cts = $(BUILD)/place/$(TOP).def $(FLOW_SETTINGS) flow/cts_macros.tcl flow/post_cts.tcl flow/report_stage.tcl \
+  flow/corner_libs.tcl tools/tools.mk $(SDC_ALL)
 KEY_route = $(BUILD)/cts/$(TOP).def $(FLOW_SETTINGS) flow/global_route.tcl flow/global_route_done.tcl tools/tools.mk $(SDC_ALL)
 KEY_finish = $(BUILD)/route/$(TOP).def $(FLOW_SETTINGS) flow/clock_slew.tcl flow/via_rc.tcl flow/fillers.tcl \
-  flow/eco.tcl flow/final_report.tcl flow/corner_libs.tcl tools/tools.mk $(SDC_ALL)
+  flow/eco.tcl flow/final_report.tcl flow/report_stage.tcl flow/corner_libs.tcl tools/tools.mk $(SDC_ALL)
 
 .SECONDEXPANSION:
 $(STAMPS)/%.key: $$(KEY_$$*) FORCE
@@ -217,10 +217,10 @@ grade-pins: build/global/$(TOP).def
 	  echo "# every pin's position, side and layer"; \
 	  grep '^place_pin' build/flow/results/asap7/$(TOP)/base/3_2_place_iop.tcl; } > flow/rrb_900/base_pins.tcl
 
-views-level: $(BUILD)/final/$(TOP).gds flow/views.tcl flow/handoff_sdc.tcl flow/corner_libs.tcl
+views-level: $(BUILD)/final/$(TOP).gds flow/views.tcl flow/handoff_sdc.tcl flow/sdc_slack.tcl flow/corner_libs.tcl
 	$(call write_views,$(RESULTS)/6_final.odb,$(BUILD)/final/$(TOP).gds,$(VIEWS))
 
-views-eco: flow/views.tcl flow/handoff_sdc.tcl flow/corner_libs.tcl
+views-eco: flow/views.tcl flow/handoff_sdc.tcl flow/sdc_slack.tcl flow/corner_libs.tcl
 	$(MAKE) --no-print-directory eco-layout ECO_CPUS=$(CPUS) ECO_CORES=$(THREADS)
 	$(call write_views,$(ECO_DIR)/final/$(TOP).odb,$(ECO_DIR)/final/$(TOP).gds,build/views/eco)
 
@@ -380,7 +380,7 @@ test-checks:
 
 # worst slack of the accept, allocate and complete loop on the placed block
 .PHONY: loop-slack
-loop-slack: $(BUILD)/place/$(TOP).def flow/corner_libs.tcl
+loop-slack: $(BUILD)/place/$(TOP).def flow/report_loop.tcl flow/corner_libs.tcl
 	RRB_ODB=$(RESULTS)/3_place.odb RRB_SDC_FILE=$(SDC_FUNC) \
 	  $(PIN) $(PLACE_ROUTE) -exit flow/report_loop.tcl | tee $(BUILD)/place/loop.rpt | grep "loop worst slack"
 
