@@ -337,9 +337,8 @@ Registers
 ---------
 
 Fabric-side registers and STATUS are accessed without wait states. Core-side registers (the
-counters and the steering table) are reached through the handshake to the core. A counter access
-takes 6 or 7 wait states and a steering access 11 or 12 when the handshake is idle (section
-Transfers in sequence). A core-side access made while the core is in reset,
+counters and the steering table) are reached through the handshake to the core, with the wait
+states that section Transfers in sequence gives. A core-side access made while the core is in reset,
 or before the fabric side has seen the settings arrive since ``rst_n``, or in progress or waiting
 when the fabric side sees the core reset, ends with the two-cycle ERROR response
 (``ahb_hreadyout`` low with ``ahb_hresp`` high, then both high). Unmapped addresses read 0, ignore
@@ -557,52 +556,111 @@ it through the wait states. While the block has no data phase of its own, ``ahb_
 and ``ahb_hresp`` 0, whatever the other subordinates do. ``ahb_hrdata`` is valid only in the last
 cycle of the block's own read data phase.
 
-The wait states of a core-side access depend on the handshake to the core. With the handshake
-idle, at the bench's clocks (``clk`` 1.25 ns, ``hclk`` 2.0 ns), a counter access takes 6 or 7
-wait states and a steering access 11 or 12, depending on the phase of the two clocks. After a
-transfer the handshake needs two more ``hclk`` cycles to become idle, so an access that follows
-another core-side access at once takes up to 2 more. An access that finds settings transfers
-waiting or in progress goes after them and takes up to 10 more for each. At most two can be ahead
-of it, one in progress and one waiting after a second write, so no core-side access takes more
-than 35 wait states while the core is out of reset.
+The wait states of a core-side access depend on the handshake to the core and on the periods of
+the two clocks. A request leaves the fabric side at an ``hclk`` edge. Because the clocks are
+asynchronous, the first ``clk`` edge after it, where the request's synchronizer takes it, comes
+anywhere from 0 to one ``clk`` period later. The core side answers B ``clk`` cycles after that
+edge, and the acknowledge's synchronizer takes the answer at the next ``hclk`` edge. Such a round
+trip takes n(B) ``hclk`` cycles:
 
-The 900 MHz grade runs ``clk`` at 1.111 ns with ``hclk`` at 2.0 ns. The table gives the wait
-states that the bench's ahb and ahb_workload runs at 1.111 ns measured for that grade. At that
-period the bench checks only that every core-side access takes 0 to 35 wait states, and not the
-exact ranges above.
+.. math::
 
-.. list-table:: Wait states at the 900 MHz grade
+   \left\lfloor \frac{B \, T_{clk}}{T_{hclk}} \right\rfloor + 1 \le n(B) \le
+   \left\lceil \frac{(B + 1) \, T_{clk}}{T_{hclk}} \right\rceil
+
+.. list-table:: Phases of the handshake
    :header-rows: 1
-   :widths: 40 18 21 21
+   :widths: 70 30
+
+   * - Phase
+     - Cycles
+   * - address phase sampled to request issued
+     - 1 ``hclk``
+   * - round trip of a counter access or a settings transfer (second synchronizer stage,
+       capture, answer)
+     - n(3) ``hclk``
+   * - round trip of a steering access (as above, with the slot request, the metadata slot, C0
+       to C3, the macro read and the result register between capture and answer)
+     - n(11) ``hclk``
+   * - answer taken to the access's last cycle (second synchronizer stage, request cleared,
+       ``ahb_hreadyout`` raised)
+     - 3 ``hclk``
+   * - request cleared to the next request (the core clears its answer one cycle after its
+       second synchronizer stage, then the fabric side's second stage takes it)
+     - n(2) + 2 ``hclk``
+
+.. list-table:: Round trips (``hclk`` 2.0 ns)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Round trip
+     - ``clk`` 1.25 ns
+     - ``clk`` 1.111 ns
+   * - n(2)
+     - 2
+     - 2
+   * - n(3)
+     - 2 or 3
+     - 2 or 3
+   * - n(11)
+     - 7 or 8
+     - 7
+
+A settings transfer keeps the handshake from its request to the next one for n(3) + n(2) + 4
+``hclk`` cycles, and starts one cycle after the data phase of the write that starts it. The next
+request after a core-side access can go n(2) cycles after the edge that ends that access. Each
+round trip is counted over every phase of the two clocks, independently of the others, so a run
+with fixed periods and a fixed offset between the clocks can show part of a range only.
+
+The conditions in the table are the state of the handshake at the ``hclk`` edge that samples the
+access's address phase. The handshake is idle when no settings transfer is waiting or in progress
+and no core-side access ends at that edge. Right after a core-side access, the address phase is
+sampled at the edge that ends that access. After settings writes, it is sampled in the data phase
+of the last of one, two or three writes to CTRL, THRESH or CREDITS in sequence, each address phase
+in the data phase of the write before it, the first made with the handshake idle. The first write
+starts a transfer, and the later writes share a second one. The access goes after both, and after
+three writes the first transfer has started one cycle earlier than after two.
+
+.. list-table:: Wait states of a core-side access (``hclk`` 2.0 ns)
+   :header-rows: 1
+   :widths: 22 26 13 13 13 13
 
    * - Condition
-     - Run
-     - Counter access
-     - Steering access
-   * - with the handshake idle
-     - ahb
+     - Wait states
+     - Counter, ``clk`` 1.25 ns
+     - Steering, ``clk`` 1.25 ns
+     - Counter, ``clk`` 1.111 ns
+     - Steering, ``clk`` 1.111 ns
+   * - handshake idle
+     - n(B) + 4
+     - 6 or 7
+     - 11 or 12
      - 6 or 7
      - 11
    * - right after a core-side access
-     - ahb
+     - n(2) + n(B) + 3
+     - 7 or 8
+     - 12 or 13
      - 7 or 8
      - 12
-   * - with one settings transfer ahead
-     - ahb
-     - 14 or 15
+   * - after one settings write
+     - n(3) + n(2) + n(B) + 8
+     - 14 to 16
+     - 19 to 21
+     - 14 to 16
      - 19 or 20
-   * - with two settings transfers ahead
-     - ahb
-     - 21 to 24
-     - 26 to 28
-   * - during the sustained workload
-     - ahb_workload
-     - 6 or 7
-     - 11 or 12
-   * - largest in either run
-     - ahb, ahb_workload
-     - 24
-     - 28
+   * - after two or three settings writes
+     - 2 (n(3) + n(2) + 4) + n(B) + 3 after two, one less after three
+     - 20 to 24
+     - 25 to 29
+     - 20 to 24
+     - 25 to 28
+
+B is 3 for a counter access and 11 for a steering access. At most two settings transfers can be
+ahead of an access, one in progress and one waiting, and the one in progress started no later than
+the access's address phase. No core-side access therefore takes more than 29 wait states at
+``clk`` 1.25 ns, or 28 at 1.111 ns, while the core is out of reset. Other periods give other
+counts by the same rule.
 
 .. list-table::
    :header-rows: 1
