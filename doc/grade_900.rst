@@ -541,8 +541,5 @@ Open
 - The reserve-floor ECO is not applied to the grade. Applying it later would
   need its own stage on the grade's routed layout, with no reserve kept in
   the loop for its compare.
-- At periods other than 1.25 ns the bench checks only that a core-side bus
-  access takes 0 to 35 wait states. The exact counts of the interface
-  (Interface, Transfers in sequence) are not checked at 1.111 ns.
 - The drop, the bank read paths and the macro part of every timing figure
   rest on the kit's typical-only memory views and remain estimates.

@@ -108,12 +108,32 @@ module rrb_tb_ahb (
     return item;
   endfunction
 
-  // wait states of an OKAY access against the Interface, Transfers in sequence
+  // wait states of a core-side access against the Interface, Transfers in
+  // sequence: [clk 1.25 ns, 1.111 ns][counter, steering][handshake idle,
+  // right after a core-side access, one settings write ahead, two]
+  localparam int WAITS_LEAST [2][2][4] = '{'{'{6, 7, 14, 20}, '{11, 12, 19, 25}},
+                                           '{'{6, 7, 14, 20}, '{11, 12, 19, 25}}};
+  localparam int WAITS_MOST  [2][2][4] = '{'{'{7, 8, 16, 24}, '{12, 13, 21, 29}},
+                                           '{'{7, 8, 16, 24}, '{11, 12, 20, 28}}};
+
+  bit period_failed = 0;
+
+  // the period as the clock applies it, to the picosecond
+  function automatic int period_index();
+    case (int'(clk_period_ns * 1000.0))
+      1250: return 0;
+      1111: return 1;
+      default: return -1;
+    endcase
+  endfunction
+
   function automatic void check_waits();
     int    waits;
     int    kind;
     int    wait_class;
     int    ahead;
+    int    period;
+    int    row;
     int    least;
     int    most;
     bit    after;
@@ -133,26 +153,32 @@ module rrb_tb_ahb (
     if (ahead > 2) ahead = 2;
     after = sample_at - core_end < 2;
     wait_class = data_item.wait_class;
-    least = kind == 1 ? 11 : 6;
-    most = kind == 1 ? 12 : 7;
-    case (wait_class)
-      WAIT_IDLE: ;
-      WAIT_AFTER: most += 2;
-      WAIT_SETTINGS: most += 10 + (after ? 2 : 0);
-      WAIT_TWO: most += 20 + (after ? 2 : 0);
-      default: most += 10 * ahead + (after ? 2 : 0);
-    endcase
     waits_note(kind, wait_class, waits);
-    // the counts of 6 to 12 hold at the bench's clocks only
-    if (clk_period_ns != 1.25) begin
-      least = 0;
-      most = 35;
+
+    period = period_index();
+    if (period < 0) begin
+      if (!period_failed) begin
+        fail($sformatf("%s: the interface gives no wait states at clk %.3f ns", what, clk_period_ns));
+      end
+      period_failed = 1;
+      return;
     end
-    if (waits < least || waits > most || waits > 35) begin
+
+    // an untagged access is held to the slowest class that it can be in
+    case (wait_class)
+      WAIT_IDLE: row = 0;
+      WAIT_AFTER: row = 1;
+      WAIT_SETTINGS: row = 2;
+      WAIT_TWO: row = 3;
+      default: row = (ahead == 0) ? (after ? 1 : 0) : ahead + 1;
+    endcase
+    least = (wait_class == WAIT_AUTO) ? WAITS_LEAST[period][kind][0] : WAITS_LEAST[period][kind][row];
+    most = WAITS_MOST[period][kind][row];
+    if (waits < least || waits > most) begin
       handshake = "handshake idle";
       if (after) handshake = "right after a core-side access";
-      fail($sformatf("%s: %0d wait states, want %0d to %0d (class %0d, %0d settings transfers ahead, %s)",
-                     what, waits, least, most, wait_class, ahead, handshake));
+      fail($sformatf("%s: %0d wait states, want %0d to %0d at clk %.3f ns (class %0d, %0d settings transfers ahead, %s)",
+                     what, waits, least, most, clk_period_ns, wait_class, ahead, handshake));
     end
   endfunction
 
