@@ -376,6 +376,25 @@ test-checks:
 	    $(CHECK_PIN) python3 scripts/run_bench.py "$(SIM_RTL)" $(CHECKS)/bound_$$name \
 	    --run "$$(sed -n 's/^run=//p' $$case)" --bad $$case || exit 1; \
 	done
+	$(MAKE) --no-print-directory test-waits
+
+# The bench's wait-state check passes on the design at both periods of the
+# interface, and rejects a handshake one hclk cycle slower and a period that
+# the interface does not give. A case without a file= line keeps the RTL.
+.PHONY: test-waits
+test-waits:
+	@mkdir -p $(CHECKS)
+	for period in 1.25 1.111; do \
+	  $(CHECK_PIN) python3 scripts/run_bench.py "$(SIM_RTL)" $(CHECKS)/waits_good_$$period \
+	    --run +test=ahb --period $$period || exit 1; \
+	done
+	for case in tests/cases/waits_bad/*.txt; do \
+	  name=$$(basename $$case .txt); \
+	  bad=$$(grep -q '^file=' $$case && echo "--bad $$case"); \
+	  scripts/expect_fault.sh $$case $(CHECKS)/waits_$$name.log \
+	    $(CHECK_PIN) python3 scripts/run_bench.py "$(SIM_RTL)" $(CHECKS)/waits_$$name \
+	    --run "$$(sed -n 's/^run=//p' $$case)" --period "$$(sed -n 's/^period=//p' $$case)" $$bad || exit 1; \
+	done
 
 # worst slack of the accept, allocate and complete loop on the placed block
 .PHONY: loop-slack
@@ -390,4 +409,4 @@ include tools/prove.mk
 # two states)
 .PHONY: bench-sim
 bench-sim:
-	python3 scripts/run_bench.py "$(SIM_RTL)" build/bench-sim
+	python3 scripts/run_bench.py "$(SIM_RTL)" $(BUILD)/bench-sim --design $(DESIGN_FILE)

@@ -1,12 +1,16 @@
 #!/usr/bin/env python3
 """Run every run of the testbench in the four-state simulator.
 
-Usage: run_bench.py SIMULATOR_COMMAND OUT_DIR [--run PLUSARGS] [--bad CASE]
+Usage: run_bench.py SIMULATOR_COMMAND OUT_DIR [--design FILE] [--period NS]
+                    [--run PLUSARGS] [--bad CASE]
 
-The file list and the runs come from design.json. A run passes when the
-simulator exits 0 and the last BENCH line it prints is BENCH PASS. --run
-keeps the one run with those plusargs. --bad runs on a copy of the RTL with
-the line that the CASE file names removed or replaced.
+The file list and the runs come from the design file (design.json). A run
+passes when the simulator exits 0 and the last BENCH line it prints is
+BENCH PASS. --period sets the clk period in place of the design file's.
+--run keeps the one run with those plusargs, and prints its log if it fails.
+--bad runs on a copy of the RTL with the line that the CASE file names
+removed or replaced. The second model is written from the RTL for every unit
+outside the loop, so its copy of such a unit takes the same change.
 """
 
 import argparse
@@ -16,13 +20,39 @@ import shlex
 import subprocess
 import sys
 
-from rtl_copy import rtl_sources
+from rtl_copy import ROOT, rtl_sources
+
+
+def second_model(files, work, bad):
+    """The bench's files, where the second model's copy of the unit that the
+    BAD case changes is replaced by a copy with the same change."""
+    if not bad:
+        return files
+    case = dict(line.split("=", 1) for line in pathlib.Path(bad).read_text().splitlines() if "=" in line)
+    plain = "tb/plain/gen/%s_plain.sv" % pathlib.Path(case["file"]).stem
+    if plain not in files:
+        return files
+    lines = (ROOT / plain).read_text().splitlines(keepends=True)
+    found = [index for index, line in enumerate(lines) if line.rstrip("\n") == case["line"]]
+    if len(found) != 1:
+        raise ValueError(f"the line '{case['line']}' is in {plain} {len(found)} times, not once")
+    if "with" in case:
+        lines[found[0]] = case["with"] + "\n"
+    else:
+        del lines[found[0]]
+    copy = work / "plain" / pathlib.Path(plain).name
+    copy.parent.mkdir(exist_ok=True)
+    copy.write_text("".join(lines))
+    print(f"bench: second model's copy {copy} takes the same change")
+    return [str(copy) if name == plain else name for name in files]
 
 
 def main():
     parser = argparse.ArgumentParser(usage=__doc__)
     parser.add_argument("simulator")
     parser.add_argument("out")
+    parser.add_argument("--design", default="design.json", help="design file, design.json by default")
+    parser.add_argument("--period", type=float, help="clk period in ns, in place of the design file's")
     parser.add_argument("--run", help="plusargs of the one run to make, as design.json gives them")
     parser.add_argument("--bad", help="case file naming a line of a copy of the RTL to change")
     args = parser.parse_args()
@@ -30,16 +60,17 @@ def main():
     out = pathlib.Path(args.out).resolve()
     out.mkdir(parents=True, exist_ok=True)
 
-    design = json.loads(pathlib.Path("design.json").read_text())
+    design = json.loads(pathlib.Path(args.design).read_text())
     bench = design["bench"]
     try:
-        rtl = rtl_sources("design.json", out, args.bad, "bench")
+        rtl = rtl_sources(args.design, out, args.bad, "bench")
+        bench_files = second_model(bench["files"], out, args.bad)
     except ValueError as error:
         print(f"bench: {error}")
         return 2
     files = out / "files.f"
-    files.write_text("\n".join([str(path) for path in rtl] + bench["files"]) + "\n")
-    period = design["clocks"][0]["period_ns"]
+    files.write_text("\n".join([str(path) for path in rtl] + bench_files) + "\n")
+    period = args.period if args.period is not None else design["clocks"][0]["period_ns"]
 
     runs = bench["plusargs"]
     if args.run is not None:
@@ -50,7 +81,7 @@ def main():
 
     failed = []
     for plusargs in runs:
-        name = plusargs.lstrip("+").replace(" +", ",").replace("=", "-")
+        name = plusargs.lstrip("+").replace(" +", ",").replace("=", "-").replace("/", "_")
         words = shlex.split(plusargs) + ["+period_ns=%s" % period]
         log = out / (name + ".log")
         with log.open("w") as handle:
@@ -63,7 +94,7 @@ def main():
         print("%-5s %s" % ("pass" if passed else "FAIL", name))
         if not passed:
             failed.append(name)
-            if args.bad:
+            if args.bad or args.run is not None:
                 print(text)
 
     print("%d passed, %d failed" % (len(runs) - len(failed), len(failed)))
