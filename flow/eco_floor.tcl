@@ -4,17 +4,8 @@
 
 set platform $::env(PLATFORM_DIR)
 set_thread_count $::env(RRB_THREADS)
-define_corners slow fast
-foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_{L,R,SL}VT_SS_nldm_2[12]*.lib*] {
-  read_liberty -corner slow $lib
-}
-foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_{L,R,SL}VT_FF_nldm_2[12]*.lib*] {
-  read_liberty -corner fast $lib
-}
-foreach macro {fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64 fakeram7_256x32} {
-  read_liberty -corner slow $platform/lib/NLDM/$macro.lib
-  read_liberty -corner fast $platform/lib/NLDM/$macro.lib
-}
+source [file dirname [info script]]/corner_libs.tcl
+read_corner_libraries {slow fast}
 read_db $::env(RRB_BASE_ODB)
 set ::clock_tree_built 1
 read_sdc $::env(RRB_SDC_FILE)
