@@ -29,6 +29,7 @@ points=(
   "u_completion/error_backlog[1]"
   "u_completion/error_backlog[2]"
   "u_completion/error_backlog[3]"
+  "u_completion/error_backlog[4]"
   "u_loop/u_reclaim/walk_left_q[1]"
   "u_loop/u_reclaim/walk_left_q[2]"
 )
