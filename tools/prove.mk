@@ -13,7 +13,7 @@ prove-counters: build/synth/$(TOP).v
 	  FLAT_WORK=build/rrb_900/prove/flat
 	$(MAKE) --no-print-directory LEVEL=rrb_900 eco-synth
 	$(MAKE) --no-print-directory prove-flat LEVEL=rrb_900 FLAT_NETLIST=build/rrb_900/eco/synth/$(TOP).v \
-	  FLAT_WORK=build/rrb_900/eco/prove/flat FLAT_RTL="$$(ls build/rrb_900/eco/src/rtl/*.sv | sort)"
+	  FLAT_WORK=build/rrb_900/eco/prove/flat FLAT_RTL="$$(ls build/rrb_900/eco/src/rtl/*.sv | sort | tr '\n' ' ')"
 
 FLAT_RTL ?= $(RTL)
 prove-flat: $(FLAT_NETLIST)
