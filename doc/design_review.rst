@@ -830,3 +830,150 @@ the bench arithmetic, and found no fault in them. Five findings follow.
      - Corrected in the plan. None changed a conclusion.
      - the 900 MHz grade document
      - corrected
+
+Review of the grade's ECO
+-------------------------
+
+The plan of the grade's ECO revision (Reserve floor ECO, The 900 MHz grade's revision) was
+reviewed once, by a reviewer who had no part in it and had only the requirements, the plan of the
+block, the ECO's plan and the revision's targets. The reviewer worked the loop budget, the chain
+lengths, the instance count, the admission rule at floors 0, 1 and 255 with T 0 and 1, and the
+reset values, and found them sound. Sixteen findings follow. The results are those of the first
+sign-off of the revision (``runs/eco_900.rst``) unless the row names another run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 26 8 25 24 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Result
+   * - H1
+     - The look-through rule named buffers and inverters alike. A load behind an odd count of
+       inverters needs the complement of the new admission value, and a chain hop that loses an
+       inverter flips every bit after it.
+     - fault in the plan
+     - The stage counts the inverters to each logic load. Loads behind an odd count take an
+       inverter of the new net, and the buffers that carry the chain stay on the flag with their
+       inverters. In the grade both loads sit behind two inverters.
+     - the stage's equivalence proof; scan shift through every chain
+     - pass: EQUIVALENT; every chain shifts, chain 6 at its old length
+   * - H2
+     - A buffer that drives a ``scan_out`` port and logic loads would move the port to the new
+       net, and a cell that drives a port must never be removed as unloaded.
+     - fault in the plan
+     - The cone script stops with an error on such a buffer, and its sweep of unloaded gates
+       never removes a cell that drives a port. Neither case occurs in either database.
+     - the cone script's record; scan shift through every chain
+     - pass
+   * - H3
+     - The [frozen] exceptions come from the stage's own run, so a change to the clock tree that
+       the stage made would be excepted too.
+     - moderate
+     - No change. The list holds only the new registers and the removed gates. The clock tree,
+       the macros, the grid and every cell's place are held by the ECO compare independently of
+       the list, which rejects an added clock buffer and a new sink that is not a new flop, and by
+       sign-off's [frozen] table, which keeps the tree and every placement.
+     - ``make eco-compare``; sign-off frozen on ``rrb_900_eco``
+     - pass: 0 changes to the tree, ports, pins and placement
+   * - H4
+     - Eight new flops on one leaf load it by about 10 fF, which can slow the leaf's other sinks by
+       10 to 20 ps and raise their slew, and ``reg_floor`` reads ports, so it becomes a port
+       register.
+     - moderate
+     - No change to the rule. Slew, port skew and the loop are judged on the final layout by
+       sign-off's clocks and slack checks.
+     - sign-off clocks and slack on ``rrb_900_eco``
+     - pass: clock slew 37.4 ps at TT, port skew 34.7 ps at SS
+   * - H5
+     - ``u_ctrl.floor_q`` is a new end of the ``hclk`` to ``clk`` crossing, and constraints that
+       named their ends would leave it unconstrained with a 1 ps window.
+     - fault if so
+     - No change. The crossing is constrained from clock to clock (a bound of the shorter period
+       and no hold check), so the new ends are covered.
+     - sign-off sdc, constrained and crossings on ``rrb_900_eco``
+     - pass
+   * - H6
+     - A copied cone may be cut at a net of the base that carries the right value far away, such
+       as the root of the reset tree.
+     - minor
+     - No change. The stage takes the base net whose value matches, and its timing and load are
+       judged after routing.
+     - sign-off slack and electrical on ``rrb_900_eco``
+     - pass
+   * - H7
+     - The plan does not say whether ``found`` was matched in the grade or copied, nor at which
+       period the patched copy is synthesized.
+     - omission
+     - The patched copy is synthesized against the grade's constraints (1.111 ns). The cone
+       script's record gives the copied cells (138).
+     - the ECO stage record
+     - stated
+   * - H8
+     - The loop budget's figures come from an ideal-clock report without derate, and the 50 ps
+       reserve is meant after the term here but before it in the block's plan.
+     - wording
+     - The budget is judged on the loop report, ideal clocks at SS, as every row of the loop
+       record, and sign-off judges the same paths with propagated clocks and 5% OCV.
+     - loop report; sign-off slack at SS
+     - pass: loop +124.3 ps, setup +32.4 ps
+   * - H9
+     - +18.1 ps is the grade's worst hold slack, not its skew, and ``reg_floor`` is fed from a port,
+       ``u_alloc.floor_q`` from another leaf, and the chain hop after the flag gets faster.
+     - wording
+     - The plan's wording is corrected. Hold is judged at FF in both modes by sign-off.
+     - sign-off slack (hold) on ``rrb_900_eco``
+     - pass: +17.1 ps worst hold
+   * - H10
+     - The chain lengths change, so the chain description handed to test must follow, and a new
+       flop after a chain's last flop must drive ``scan_out``.
+     - omission
+     - The new lengths are in the integration notes. A new flop after a chain's last flop takes
+       the port on, as in the base's revision.
+     - scan shift through every chain at its new length
+     - pass
+   * - H11
+     - The plan gives no bench figures at 1.111 ns, and ``reset_crossing`` applies its reset at
+       16.25 ns, 14.6 core cycles at the grade's period.
+     - omission
+     - The revision's sign-off runs the bench at 1.111 ns with the floor cases. The reset case is
+       the bench's, unchanged.
+     - sign-off bench and goals on ``rrb_900_eco``
+     - pass: 230.4 Gb/s in and out, 900.1 Mpps, latency 7
+   * - H12
+     - ``ahb_hwdata[15:8]`` become read and timed inputs, so the revision's Liberty differs from
+       the grade's in those pins, and the two ECO levels must not share a source folder.
+     - omission
+     - Each level has its own copy (``build/eco`` and ``build/rrb_900/eco``). The pins are in the
+       integration notes, as for the base's revision.
+     - ``make views`` (pins of the grade ECO's LEF against the base's)
+     - see release 1.3
+   * - H13
+     - About 186 new cells could push the SLVT share over 25% if it were close.
+     - minor
+     - No change. The grade's share is 7.9%.
+     - the project's Vt share on the revision's netlist
+     - see release 1.3
+   * - H14
+     - A net matched by random simulation may differ in some state and fail the proof late.
+     - wording
+     - No change. Every match is confirmed by the final equivalence proof, which fails the stage.
+     - the stage's equivalence proof
+     - pass
+   * - H15
+     - A THRESH read in the data phase of a THRESH write is not tested, since the bench's master
+       makes single transfers only.
+     - open, carried over
+     - Listed open, as for the base's revision.
+     - none
+     - open
+   * - H16
+     - The block's plan gives the threshold a range of 0 to 240, the ECO's plan a cap of 232.
+     - wording
+     - No change. The specification sets the legal range to 0 to 232 and caps T there
+       (Specification, Admission and reclaim).
+     - bench ``pressure`` (the cap section)
+     - pass

@@ -355,3 +355,90 @@ bench by hand.
      - not caught, ``cand_live`` gives the same outcome
    * - THRESH read without the forward of a write in its data phase
      - not caught, the bench's bus master makes single transfers only
+
+The 900 MHz grade's revision
+----------------------------
+
+The grade's ECO revision (level ``rrb_900_eco``) takes the same patches and the same stage as the
+base's, run on the grade's routed database with ``LEVEL=rrb_900``. The admission rule, the
+settings command, the registers and the bench's floor sections are those above. The build of the
+grade, its RTL, constraints and flow settings stay as released, and the base's revision is built
+as before.
+
+What differs is the database the stage starts from. The grade was synthesized against 1.111 ns,
+so its gates, their names and the repair buffers on each net are its own, and its cells sit
+elsewhere on the same floorplan under a tree of its own. The stage therefore finds every object by
+query: the registers by their RTL names, the nets of the base that already carry a cone's value
+by simulation of both netlists, and the clock leaf and chain of each new flop from the placed
+flops around it. None of the base revision's cell names carry over, so the grade's [frozen]
+exceptions come from the grade's own run of the stage (``cones.json``), and ``make eco-compare``
+fails when the configuration lists anything else.
+
+The patched copy is synthesized against the grade's constraints (1.111 ns) with the grade's
+synthesis settings, so the copied cones are sized for the grade's period.
+
+The allocator's admission flag reaches its loads differently in the grade. Its output drives an
+inverter of synthesis and a repair inverter, and these also carry a scan chain on to the next
+flop. The stage looks through such a buffer or inverter: the logic loads behind it take the new
+admission net, and the buffer stays on the flag's output with the scan input alone, so the chain
+keeps its order and its inversions, and the weak inverters leave the accept path. The stage counts
+the inverters on the way to each load, and a load behind an odd count takes an inverter of the new
+net. A buffer or inverter that the flow inserted is looked through in the same way. A buffer that
+drives a ``scan_out`` port and logic loads stops the stage with an error, and no cell that drives
+a port is removed. None of these cases arises in the base's database, whose cone script is
+unchanged by the rule.
+
+.. list-table:: New flops in the grade's database
+   :header-rows: 1
+   :widths: 34 26 40
+
+   * - Register
+     - Clock leaf
+     - Scan chain, after
+   * - ``u_ctrl.reg_floor[7:0]``
+     - ``clknet_leaf_4_hclk``
+     - chain 7, ``u_ctrl.hrdata_q[6]``
+   * - ``u_ctrl.floor_q[7:0]``
+     - ``clknet_leaf_155_clk``
+     - chains 1, 4 and 5, ``u_completion.skid_count[2:1]`` and
+       ``u_datapath.u_buffer.read_sel[0]``
+   * - ``u_loop.u_alloc.floor_q[7:0]``
+     - ``clknet_leaf_193_clk`` and ``clknet_leaf_198_clk``
+     - chains 1 and 5, ``bypass_data_q[15]`` of way 0 and ``u_loop.u_context.c3_key[14]``
+
+Each new flop takes the leaf and scan enable of the nearest flop of the grade on the same clock
+with no clock gate, so its insertion delay is that of a neighbour, and the new enable loads hang
+on buffers of their own. The chains grow from 1,790 or 1,791 flops to at most 1,798, and chain 7
+from 129 to 137, within the shift budget of the base. A new flop that follows the last flop of a
+chain takes the ``scan_out`` port on.
+
+Loop budget at 1.111 ns
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's routed layout keeps +133.9 ps on the loop at SS (Loop restructuring record), with
+ideal clocks as the loop report takes them. The new accept term lies between the decision's last
+gate, which settles about 450 ps after the clock, and the flag's former loads, which need about
+355 ps more to reach the context's registers, against 1,020 ps of required time. The term may
+therefore take up to about 165 ps and keep the 50 ps reserve of the loop. The stage sizes the new
+cells at a setup margin of 50 ps and leaves the grade's cells as they are. The loop's slack after
+the stage is entered in the loop record, and a loop slack below 50 ps at SS fails the plan.
+
+Hold at FF
+~~~~~~~~~~
+
+The new flops share leaves with their neighbours, so a path between a new flop and a grade flop
+on the same leaf sees no skew of the tree. The grade's worst hold slack at FF is +18.1 ps by
+sign-off. ``u_ctrl.reg_floor`` is loaded from ``ahb_hwdata[15:8]`` against the port's minimum input
+delay, ``u_loop.u_alloc.floor_q`` from ``u_ctrl.floor_q`` on another leaf, and the chain hop after
+the admission flag loses its logic loads and gets faster. The stage pads every end that misses
+15 ps at FF after placement, new and changed paths alike, and sign-off judges hold at FF in both
+modes.
+
+Instance budget of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's cone script copies 138 cells and adds the 24 flops. With five scan enable buffers,
+eight port buffers on the newly read ``ahb_hwdata[15:8]`` and the stage's repair, 186 instances
+are added, none of the grade's cells moves, and 18 gates that the new cones leave without loads
+are removed, against 300 allowed. The figures are those of the stage's run, in the ECO stage
+record.

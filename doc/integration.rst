@@ -99,7 +99,8 @@ Hand-off views
 --------------
 
 ``make views`` writes the views of each revision into ``build/views/base`` and
-``build/views/eco``, and those of the 900 MHz grade into ``build/views/rrb_900``. The constraints
+``build/views/eco``, and those of the 900 MHz grade and its ECO revision into
+``build/views/rrb_900`` and ``build/views/rrb_900_eco``. The constraints
 come as one SDC for each mode. Each file stands alone: it sources nothing, its times are plain
 numbers in ps, and the port delays count from the clock arrival at one named register clock pin of
 the hand-off netlist, the register nearest the mean arrival of that clock's tree, which is how
@@ -179,8 +180,11 @@ for a port of 230.4 Gb/s. It keeps the base's ports, outline, pins, macros and p
 LEF swaps for the base's: every pin has the same position, side, layer and shape, and
 ``make views`` fails if one differs. Its netlist, placement and clock tree are its own, built
 from the same RTL against its own constraints, so its Liberty, SPEF and netlist views are not the
-base's. The reserve floor of the ECO revision is not in the grade, which behaves as the base
-revision at the registers.
+base's. The grade behaves as the base revision at the registers, and its ECO revision
+``rrb_900_eco`` as the base's ECO revision, with the reserve floor in THRESH[15:8]. That revision
+is the grade's routed layout with 186 cells added and 18 removed and no cell moved, built by
+``make eco-layout LEVEL=rrb_900`` from the grade's database. Its LEF swaps for the base's too, and
+its timing model adds the arcs of ``ahb_hwdata[15:8]``, which the grade leaves unread.
 
 .. list-table::
    :header-rows: 1
@@ -200,7 +204,10 @@ revision at the registers.
      - the same
    * - Views (``make views``)
      - ``build/views/base``
-     - ``build/views/rrb_900``
+     - ``build/views/rrb_900``, and ``build/views/rrb_900_eco`` for its ECO revision
+   * - Scan chain lengths of the ECO revision
+     - chain 2 has 1,807 and chain 7 has 137
+     - chains 1 and 5 have 1,798, chain 4 has 1,793 and chain 7 has 137
 
 The neighbouring blocks of the grade must meet the same share of the period as the base's. The
 wait states of a core-side bus access follow the core clock (Interface, Transfers in sequence).

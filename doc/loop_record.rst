@@ -131,6 +131,19 @@ Record
      - routed (loop report, SS, the flow's extraction of each layout)
      - +100.2 (base, 1.25 ns); +133.9 (grade, 1.111 ns)
      - ``u_reclaim.walk_seg_q[7]`` and ``walk_seg_q[5]`` to ``u_alloc.free_count_q[2]``
+   * - 900 MHz grade's ECO revision: first attempt of the stage on the grade's routed layout
+     - 1ed79ab (stage as the base's)
+     - routed (the stage's own report, SS and FF in one session)
+     - -57.1
+     - ``u_context.c3_alloc`` through the new admission gates and the grade's two weak
+       inverters on the flag's output to ``u_alloc.pf_count_q[4]`` (``runs/eco_900.rst``)
+   * - 900 MHz grade's ECO revision, beside the base's ECO revision
+     - 2d5911b
+     - routed (loop report, SS, the ECO stage's extraction of each layout)
+     - +100.2 (base's ECO revision, 1.25 ns); +124.3 (grade's ECO revision, 1.111 ns)
+     - base's: ``u_reclaim.walk_seg_q[7]`` to ``u_alloc.free_count_q[2]``; grade's:
+       ``u_context.c3_way`` through the decision and the new admission gates to
+       ``u_context.c3_has_ctx``
 
 At c2ec59d the block's worst path was outside the loop: the reclaim unit's
 epoch counts, at -192.4 ps, from ``u_context.c3_set`` through the 256-way
@@ -161,3 +174,8 @@ layout the loop misses the grade by 38.8 ps. Synthesized against the
 grade's period, the same RTL closes the loop at +133.9 ps on the grade's
 routed layout, so the grade needs no restructuring and its loop stays one
 cycle.
+
+The grade's ECO revision puts the continuing-packet rule after the decision's last gate, as the
+base's does. On the grade the new admission net drives the decision's loads directly, and the
+loop's worst path now runs through it at +124.3 ps, 9.6 ps below the grade's own +133.9 ps and
+well above the 50 ps reserve. The loop stays one cycle.
