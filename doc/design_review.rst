@@ -966,10 +966,12 @@ sign-off of the revision (``runs/eco_900.rst``) unless the row names another run
    * - H15
      - A THRESH read in the data phase of a THRESH write is not tested, since the bench's master
        makes single transfers only.
-     - open, carried over
-     - Listed open, as for the base's revision.
      - none
-     - open
+     - No change. The statement is that of the ECO plan's table of hand-run changes, which
+       predates the pipelined transfers of release 1.1 (D1): the ``ahb`` run has a directed
+       section with that read on both revisions, and the interface gives its outcome.
+     - sign-off bench ``ahb`` on ``rrb_900_eco``
+     - pass
    * - H16
      - The block's plan gives the threshold a range of 0 to 240, the ECO's plan a cap of 232.
      - wording
