@@ -28,11 +28,28 @@ rrb_900,exceptions,8
 rrb_900,hold_slack_ns,0.018071
 rrb_900,max_delays_ns,11.111
 rrb_900,period_ns,1.111
-rrb_900,power_mw,195.215
+rrb_900,power_mw,195.297
 rrb_900,setup_slack_ns,0.034318
 rrb_900,synth_cells,41772
 rrb_900,timed_endpoints,56440
 rrb_900,wire_length_um,1.29767e+06
+rrb_900_eco,bench_desc_latency_cycles,7
+rrb_900_eco,bench_ingress_gbps,230.4
+rrb_900_eco,bench_meta_mpps,900.1
+rrb_900_eco,bench_readout_gbps,230.4
+rrb_900_eco,cell_area_um2,10283.1
+rrb_900_eco,core_area_um2,59364.3
+rrb_900_eco,die_area_um2,62073.1
+rrb_900_eco,excepted_endpoints,3721
+rrb_900_eco,exceptions,8
+rrb_900_eco,hold_slack_ns,0.017058
+rrb_900_eco,max_delays_ns,11.111
+rrb_900_eco,period_ns,1.111
+rrb_900_eco,power_mw,195.329
+rrb_900_eco,setup_slack_ns,0.032375
+rrb_900_eco,synth_cells,40016
+rrb_900_eco,timed_endpoints,56536
+rrb_900_eco,wire_length_um,1.30278e+06
 rrb_eco,bench_desc_latency_cycles,7
 rrb_eco,bench_ingress_gbps,204.8
 rrb_eco,bench_meta_mpps,800
