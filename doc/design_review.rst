@@ -950,13 +950,13 @@ sign-off of the revision (``runs/eco_900.rst``) unless the row names another run
      - Each level has its own copy (``build/eco`` and ``build/rrb_900/eco``). The pins are in the
        integration notes, as for the base's revision.
      - ``make views`` (pins of the grade ECO's LEF against the base's)
-     - see release 1.3
+     - pass: 901 of 901 pins equal; arcs on ``ahb_hwdata[15:8]`` in the model (release 1.3)
    * - H13
      - About 186 new cells could push the SLVT share over 25% if it were close.
      - minor
      - No change. The grade's share is 7.9%.
      - the project's Vt share on the revision's netlist
-     - see release 1.3
+     - pass: 7.93% (release 1.3 record run)
    * - H14
      - A net matched by random simulation may differ in some state and fail the proof late.
      - wording

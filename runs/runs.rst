@@ -239,12 +239,77 @@ flow, with the netlist of the RTL named in the record.
      - 0
      - 0
      - 34,678
+   * - ``eco_900``: grade's ECO revision, first attempt (flag's load moved at the flag)
+     - 1ed79ab
+     - ECO stage
+     - -57.1
+     - not read (4 ends)
+     - +17.6
+     - 0
+     - 0
+     - not read
+   * - ``eco_900``: second attempt (loads found behind the chain's inverters)
+     - 2d5911b
+     - ECO stage
+     - +41.2
+     - 0
+     - +17.7
+     - 0
+     - 0
+     - not read
+   * - ``eco_900``: sign-off of the second attempt
+     - 2d5911b
+     - sign-off
+     - +32.4
+     - 0
+     - +17.1
+     - 0
+     - 0
+     - 34,698
+   * - ``release_1_3``: base, clean checkout, release bars
+     - 379ea65
+     - GDS, sign-off
+     - +57.5
+     - 0
+     - +18.2
+     - 0
+     - 0
+     - 34,325
+   * - ``release_1_3``: ECO revision on that base, clean checkout, release bars
+     - 379ea65
+     - ECO stage, sign-off
+     - +57.5
+     - 0
+     - +17.1
+     - 0
+     - 0
+     - 34,344
+   * - ``release_1_3``: 900 MHz grade, clean checkout, release bars
+     - 379ea65
+     - GDS, sign-off
+     - +34.3
+     - 0
+     - +18.1
+     - 0
+     - 0
+     - 34,678
+   * - ``release_1_3``: grade's ECO revision on the grade, clean checkout, release bars
+     - 379ea65
+     - ECO stage, sign-off
+     - +32.4
+     - 0
+     - +17.1
+     - 0
+     - 0
+     - 34,698
 
-The ``signoff_first`` row of e6068aa, the ``signoff_refreeze`` rows, the ``eco_stage`` row, the ``release``, ``release_1_1`` and ``release_1_2`` rows and the
-grade's implementation row are sign-off's figures (setup at SS, hold at FF, cell area plus 24,414.5 um2 of
+The ``signoff_first`` row of e6068aa, the ``signoff_refreeze`` rows, the ``eco_stage`` row, the ``release``, ``release_1_1``, ``release_1_2`` and ``release_1_3`` rows, the
+grade's implementation row and the ``eco_900`` sign-off row are sign-off's figures (setup at SS, hold at FF, cell area plus 24,414.5 um2 of
 macros); the rows before them are the flow's own reports. The records are ``first_placement.rst``, ``clock_tree.rst`` (clock trees
 of the runs up to e6068aa), ``routing.rst``, ``signoff_first.rst``,
 ``signoff_refreeze.rst``, ``eco_stage.rst``, ``release.rst``, ``release_1_1.rst``,
-``grade_900.rst`` and ``release_1_2.rst``. The routed block is drawn in ``rrb_routed.png`` (``make routed-picture``), the
-ECO revision in ``rrb_eco_routed.png`` (``make eco-picture``) and the 900 MHz grade in
-``rrb_900_routed.png`` (``make routed-picture LEVEL=rrb_900``).
+``grade_900.rst``, ``release_1_2.rst``, ``eco_900.rst`` and ``release_1_3.rst``; the ``eco_900``
+attempts' rows are the ECO stage's own report. The routed block is drawn in ``rrb_routed.png`` (``make routed-picture``), the
+ECO revision in ``rrb_eco_routed.png`` (``make eco-picture``), the 900 MHz grade in
+``rrb_900_routed.png`` (``make routed-picture LEVEL=rrb_900``) and its ECO revision in
+``rrb_900_eco_routed.png`` (``make eco-picture LEVEL=rrb_900``).
