@@ -20,7 +20,7 @@ import shlex
 import subprocess
 import sys
 
-from rtl_copy import ROOT, rtl_sources
+from rtl_copy import ROOT, changed_text, read_case, rtl_sources
 
 
 def second_model(files, work, bad):
@@ -28,21 +28,13 @@ def second_model(files, work, bad):
     BAD case changes is replaced by a copy with the same change."""
     if not bad:
         return files
-    case = dict(line.split("=", 1) for line in pathlib.Path(bad).read_text().splitlines() if "=" in line)
+    case = read_case(bad)
     plain = "tb/plain/gen/%s_plain.sv" % pathlib.Path(case["file"]).stem
     if plain not in files:
         return files
-    lines = (ROOT / plain).read_text().splitlines(keepends=True)
-    found = [index for index, line in enumerate(lines) if line.rstrip("\n") == case["line"]]
-    if len(found) != 1:
-        raise ValueError(f"the line '{case['line']}' is in {plain} {len(found)} times, not once")
-    if "with" in case:
-        lines[found[0]] = case["with"] + "\n"
-    else:
-        del lines[found[0]]
     copy = work / "plain" / pathlib.Path(plain).name
     copy.parent.mkdir(exist_ok=True)
-    copy.write_text("".join(lines))
+    copy.write_text(changed_text((ROOT / plain).read_text(), case, plain))
     print(f"bench: second model's copy {copy} takes the same change")
     return [str(copy) if name == plain else name for name in files]
 
