@@ -538,8 +538,9 @@ the Loop restructuring record.
 Open
 ----
 
-- The reserve-floor ECO is not applied to the grade. Applying it later would
-  need its own stage on the grade's routed layout, with no reserve kept in
-  the loop for its compare.
+- The reserve-floor ECO was not part of the grade's first release. It is
+  applied by its own stage on the grade's routed layout in the grade's ECO
+  revision (Reserve floor ECO, The 900 MHz grade's revision), where the
+  loop keeps +124.3 ps.
 - The drop, the bank read paths and the macro part of every timing figure
   rest on the kit's typical-only memory views and remain estimates.
