@@ -337,6 +337,183 @@ input port has lost its buffer, repairs and routes the changed nets
 again. The scan enable is held constant in both modes, so its tree is
 checked for slew with its case analysis lifted.
 
+Spare cells
+-----------
+
+Once the base layers are fixed, a change can only be made in metal, so
+every level's layout carries spare cells that such a change can wire in.
+They are placed by ``flow/spares.tcl`` after global placement and legalized
+with the rest, and ``flow/spares.txt`` holds their plan, which the
+floorplan checks read too. Every spare and its tie cells are named
+``spare_<cluster>_<function>_<index>``.
+
+Count and mix
+~~~~~~~~~~~~~
+
+The mix follows the two reserve-floor ECOs, the only functional changes
+this block has had. They added 177 instances to the base and 186 to the
+grade:
+
+.. list-table:: Instances added by the reserve-floor ECO
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Function
+     - Base
+     - Grade
+   * - inverters
+     - 68
+     - 68
+   * - AND-OR and OR-AND gates (AO21 to AO332, OA331, OA332)
+     - 49
+     - 48
+   * - scan flops
+     - 24
+     - 24
+   * - buffers
+     - 13
+     - 24
+   * - AND and OR gates
+     - 15
+     - 14
+   * - NOR2
+     - 8
+     - 8
+
+A metal-only change maps to the functions that are on hand rather than to
+synthesis's choice, so the mix keeps the general gates (NAND2, NOR2,
+AOI22, OAI22, AO21, AO32, XNOR2), inverters and buffers, and about one
+flop to every seven gates, more in the clusters beside registers. The new cells stood a median of 4.0 um (base) and
+5.9 um (grade) from the cells they drive, and 90% of them within 46.3 um
+and 28.1 um, so a spare within about 50 um of the change serves.
+
+.. list-table:: Mixes
+   :header-rows: 1
+   :widths: 30 30 14 13 13
+
+   * - Function
+     - Cell
+     - Standard
+     - Dense
+     - Register
+   * - flop
+     - ``SDFHx1_ASAP7_75t_R``
+     - 2
+     - 4
+     - 12
+   * - inverter
+     - ``INVx1_ASAP7_75t_L``
+     - 3
+     - 6
+     - 6
+   * - buffer
+     - ``BUFx2_ASAP7_75t_L``
+     - 2
+     - 4
+     - 4
+   * - NAND2, NOR2
+     - ``NAND2x1``, ``NOR2x1`` (LVT)
+     - 2 each
+     - 4 each
+     - 4 each
+   * - AOI22, OAI22, AO32, AO21, XNOR2
+     - ``x1`` (LVT)
+     - 1 each
+     - 2 each
+     - 2 each
+   * - total
+     -
+     - 16
+     - 32
+     - 40
+
+The flop is the block's own scan flop, so that a change can put it on a
+chain. The gates are LVT, the block's main flavour, because a fix found
+late is as likely to be on a critical path as anywhere.
+
+Clusters
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 12 60
+
+   * - Cluster
+     - Count
+     - Mix
+     - Position, found from the floorplan
+   * - ``north``, ``south``
+     - 8 each
+     - standard
+     - middle of the band, in eight equal slots along the strip
+   * - ``pair``
+     - 8
+     - standard
+     - middle of the channel of each bank pair, at half the bank height
+   * - ``loop``
+     - 2
+     - dense
+     - middle of the loop channel, at a third and two thirds of the bank
+       height
+   * - ``bus``, ``settings``, ``alloc``, ``readout``
+     - 1 each
+     - register
+     - centroid of the placed bus registers (``u_ctrl.reg_*``), the core's
+       copy of the threshold (``u_ctrl.threshold_q*``), the allocator and
+       the readout
+
+A position that falls on a macro or its halo moves to the nearest side
+outside it. The register clusters stand where the ECOs landed: the base's
+ECO put 99 of its cells in the north band beside the bus registers and 48
+(16 flops) in a bank channel beside the threshold copy, the grade's 112
+in the north band and 33 (8 flops) beside the allocator. The four register
+clusters hold 48 flops, twice what either ECO needed.
+
+In all, 608 spares and 150 tie cells stand in 30 clusters, 1.2% of the
+placed base's 61,851 cells and 91 um2, 1.1% of its cell area. No row lies
+farther than 46.2 um from a cluster, and every cluster holds every
+function, so that is also the farthest distance to each function. The
+floorplan checks fail a row farther than 50 um.
+
+Ties and state
+~~~~~~~~~~~~~~
+
+Every input of a spare is tied low by a ``TIELOx1`` of its own cluster,
+at most 12 pins to a tie cell, and every output is left without a net.
+The gates, the tie cells and the tie nets are dont_touch, so that no
+repair buffers, resizes or removes them. The flops are not, because the
+tree builder stops on a dont_touch flop. Their clock, data, scan input and
+scan enable are tied, so they are not on a clock tree and not on a scan
+chain, and a check of the placed design finds them as the only unclocked
+registers. A change that uses a flop connects its clock pin to the leaf
+net of the nearest flop on the same clock without a clock gate, and puts
+it in that flop's chain after it, taking the scan enable of that flop,
+as the reserve-floor ECO did for its new flops.
+
+Cost
+~~~~
+
+The spares draw only leakage, which the power figure includes. They take
+91 um2 of the 18,500 um2 of rows that placement leaves free. The two loop
+clusters take 9 um2 of the center cluster's channels, which hold
+3,450 um2 free.
+The tree gains no sink. The tie nets are a few microns long and stay
+within their cluster. The figures of each level before and after are in
+the release record.
+
+Metal-only change
+~~~~~~~~~~~~~~~~~
+
+A change on these databases keeps every cell where it is. On the routed
+database, a script disconnects the inputs of the chosen spares from their
+tie cells and connects them and their outputs by name, with the flops on
+a leaf and a chain as above. It then destroys the wires of every touched
+net, routes them again incrementally, and writes the layout as a new
+revision. Its sign-off configuration keeps ``base_layers`` under
+``[frozen]``, so that sign-off fails a cell that was added, moved or
+resized. Tie cells whose every load was taken stay in place. This
+procedure has not been run on this block.
+
 Checks
 ------
 
