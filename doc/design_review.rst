@@ -340,7 +340,7 @@ Findings on the signed-off base
 -------------------------------
 
 A read of the signed-off base found eight more cases. C1 to C3 changed the RTL, which was frozen
-again afterwards (README, Status).
+again afterwards (``runs/signoff_refreeze.rst``).
 
 .. list-table::
    :header-rows: 1

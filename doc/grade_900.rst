@@ -16,7 +16,7 @@ flow settings in ``flow/rrb_900/``. ``make signoff`` builds and signs it off
 with ``signoff/rrb_900.toml`` after the base and the ECO revision.
 
 The figures in this document have three sources. Figures of the base are
-those of release 1.1 (README, Release 1.1). Figures called measured come
+those of release 1.1 (``runs/release_1_1.rst``). Figures called measured come
 from the released base's routed layout timed at 1.111 ns (section Starting
 point). Every other figure is an estimate derived here. No figure below is
 a result of the grade's own build. The kit's memory views are typical only,

@@ -213,3 +213,20 @@ the synthesis front end would not be seen. The reference's macros and clock gate
 free outputs, and the netlist's cone reaches none of them. Every register and input is free,
 which can only make the proof harder. Sign-off's own check is unchanged and still reports the
 five points as random.
+
+Closed in release 1.1
+---------------------
+
+- Pipelined bus transfers (D1). The bench's manager places the next address phase in the data
+  phase of the last, with drawn IDLE gaps, beside a second subordinate with drawn wait states
+  behind a model of the interconnect. Each row of the interface's Transfers in sequence has a
+  directed section, THRESH read in the data phase of a THRESH write included, on both
+  revisions. These runs found the interface's wait states of an idle steering access one too
+  high, and the figure was corrected to the ports' 11 or 12.
+- Index bounds (D2). Assertions hold ``low_step``, ``sk_wptr`` and ``sk_rptr`` below 3 in
+  mission mode in every bench run, and a bad copy for each bound fails (``make test-checks``).
+  Synthesis still prints its nine warnings, since it cannot see the bound.
+- The five compare points (C8, D3). Sign-off's rtl check still leaves ``error_backlog[1..3]``
+  and ``walk_left_q[1..2]`` to random cycles. ``make prove-counters`` proves them register by
+  register on the completion and reclaim units alone and on the block's flat synthesized
+  netlist, assuming the registers pair by name.

@@ -61,3 +61,19 @@ The grade's figures equal those of its first sign-off on 98a8d51
 
 What was not run: the Murphi models (outside CI, unchanged since release 1.0),
 and the reserve-floor ECO on the grade, which is not part of the release.
+
+Closed in release 1.2
+---------------------
+
+- The 900 MHz grade (``rrb_900``). The released base's layout, timed at 1.111 ns, failed 117
+  endpoints by up to 95.8 ps in six classes (``grade_900.rst``). The grade's plan
+  (``doc/grade_900.rst``) derives its period, port, Vt, tree and IR budgets, and was reviewed
+  once (G1 to G5). The frozen RTL synthesized against the grade's constraints, with the base's
+  floorplan, macros, grid, tree and repairs, closed every class on the first implementation.
+  No RTL change, useful skew or timing exception was needed, and the loop stays one cycle with
+  +133.9 ps.
+- The grade's pins are placed from the base's placement (``flow/rrb_900/base_pins.tcl``,
+  written by ``make grade-pins``), and ``make views`` fails unless every pin of the two LEF
+  views is equal.
+- The interface stated the bus wait states that the bench measured at 1.111 ns. Release 1.3
+  derives and checks them.

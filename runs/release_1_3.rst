@@ -68,4 +68,65 @@ The prove, frozen-netlist and test-checks runs used cores 12 to 14 while the rel
 cores 0 to 11; their results do not depend on the cores. Verdict lines are in
 ``signoff_release_1_3.txt``.
 
+Release 1.3 is commit 257a0d7 on main, and the landing test (``.ci/run`` on a fresh clone with an
+empty ``HOME``) is green on it. The commits after 379ea65, up to a50a311, change only records,
+documents and ``tools/README.rst``, and the bench script's copy of a bad case, which now uses the
+RTL copy's own parsing and line change (``scripts/run_bench.py``, ``scripts/rtl_copy.py``).
+``make test-checks`` then rejected all ten bad cases again in the project's build (commit
+00a03d7).
+
 What was not run: the Murphi models (outside CI, unchanged since release 1.0).
+
+Closed in release 1.3
+---------------------
+
+- The grade's ECO revision (``rrb_900_eco``). The stage as the base's revision had it ended at
+  -57.1 ps on the grade and broke scan chain 6, because the grade's admission flag reaches its
+  loads through two weak inverters that also carry the chain on (``eco_900.rst``). The cone
+  script now moves the logic loads behind such inverters and leaves the inverters on the flag
+  for the chain. The stage then added 186 instances, moved none, and closed at +32.4 ps by
+  sign-off, with the loop at +124.3 ps. The base's ECO stage came out byte for byte as before.
+- The [frozen] exceptions of the grade's ECO revision are the stage's own list of new registers
+  and removed gates, and ``make eco-compare`` fails when the configuration lists anything else.
+- The bench applies each period exactly (1.111 ns on the grade's runs), and checks the core-side
+  bus wait states that the interface derives from the handshake's synchronizer and core cycles
+  at 1.25 and 1.111 ns, for each condition and both revisions. At any other period a run fails.
+  A copy whose handshake takes one more ``hclk`` cycle fails at both periods
+  (``make test-checks``).
+- The report scripts and the ECO stage read their corners' Liberty through one file
+  (``flow/corner_libs.tcl``), and every level rebuilt byte for byte.
+- ``make prove-counters`` proves the six compare points that sign-off leaves to random cycles on
+  the grade's ECO revision (``error_backlog[4:1]`` and ``walk_left_q[2:1]``) on its flat netlist
+  as well.
+
+Pictures
+--------
+
+The pictures of the release build are drawn as the base's in the README (``rrb_routed.png``), with
+wiring, fill and supply grid hidden.
+
+.. figure:: rrb_eco_routed.png
+   :width: 640
+   :alt: routed ECO revision
+
+   The ECO revision of the release 1.3 build (commit 379ea65), with each of the 177 added
+   instances marked by a teal square: the floor's bus register and its read-data gates near the
+   north-west corner, the input buffers of ``ahb_hwdata[15:8]`` at the south-west corner, and
+   the floor's core copy and the allocator's copy, with gates around them, in the channel about
+   120 um from the west edge.
+
+.. figure:: rrb_900_routed.png
+   :width: 640
+   :alt: routed 900 MHz grade
+
+   The 900 MHz grade of the release 1.3 build (commit 379ea65): the same macros, bands and pins
+   as the base, with its own netlist, placement and clock tree.
+
+.. figure:: rrb_900_eco_routed.png
+   :width: 640
+   :alt: routed ECO revision of the 900 MHz grade
+
+   The grade's ECO revision of the release 1.3 build (commit 379ea65), with each of the 186
+   added instances marked by a teal square: most in the north band about 150 to 250 um from the
+   west edge and among the loop's macros at the center, where the floor's registers join the
+   grade's clock leaves, and a few at the west edge beside the bus pins.

@@ -313,3 +313,5 @@ attempts' rows are the ECO stage's own report. The routed block is drawn in ``rr
 ECO revision in ``rrb_eco_routed.png`` (``make eco-picture``), the 900 MHz grade in
 ``rrb_900_routed.png`` (``make routed-picture LEVEL=rrb_900``) and its ECO revision in
 ``rrb_900_eco_routed.png`` (``make eco-picture LEVEL=rrb_900``).
+
+``releases.rst`` lists the releases with their commits and records.

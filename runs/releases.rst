@@ -1,0 +1,42 @@
+Releases
+========
+
+Each release is a commit on main whose README first named it as that release, and the landing
+test (``.ci/run`` on a fresh clone with an empty ``HOME``) is green on it. Its sign-off figures come
+from a clean checkout of an earlier commit with an empty ``build/``, beside the lock of the
+specification's limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 12 46 24
+
+   * - Release
+     - Commit
+     - Figures from
+     - Added
+     - Record
+   * - 1.0
+     - bc4c539
+     - 70fc48c
+     - The base ``rrb`` and its ECO revision ``rrb_eco``, signed off.
+     - ``release.rst``, ``signoff_release.txt``
+   * - 1.1
+     - 8cbc658
+     - 59bc541
+     - The bench's pipelined bus transfers, the index-bound assertions and the proofs of the
+       compare points that sign-off leaves to random cycles (review D1 to D3).
+     - ``release_1_1.rst``, ``signoff_release_1_1.txt``
+   * - 1.2
+     - 5ea6fdf
+     - cd93408
+     - The 900 MHz grade ``rrb_900`` as a third signed-off level.
+     - ``release_1_2.rst``, ``signoff_release_1_2.txt``
+   * - 1.3
+     - 257a0d7
+     - 379ea65
+     - The grade's ECO revision ``rrb_900_eco`` as a fourth signed-off level, and the bench's
+       exact periods and derived bus wait states.
+     - ``release_1_3.rst``, ``signoff_release_1_3.txt``
+
+Each record gives the commands run on the release checkout, their outcomes and what the release
+closed. The pictures of the routed levels of release 1.3 are in ``release_1_3.rst``.
