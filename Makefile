@@ -46,7 +46,7 @@ RESULTS := $(BUILD)/flow/results/asap7/$(TOP)/base
 
 STAMPS := $(BUILD)/stamps
 FLOOR_HOOKS := $(FLOW_SETTINGS) flow/scan_swap.tcl flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl
-PLACE_HOOKS := $(FLOW_SETTINGS) flow/scan_stitch.tcl flow/pins.tcl flow/global_place.tcl flow/global_place_done.tcl
+PLACE_HOOKS := $(FLOW_SETTINGS) flow/scan_stitch.tcl flow/pins.tcl flow/global_place.tcl flow/global_place_done.tcl flow/spares.tcl flow/spares.txt
 
 .PHONY: synth floorplan place picture flow-ci check-floorplan test-flow-checks clean-flow FORCE
 .PHONY: cts route gds views signoff signoff-quick routed-picture

@@ -11,3 +11,6 @@ if {[info exists ::gather_blockages]} {
   }
   unset ::gather_blockages
 }
+
+# spare cells for metal-only changes
+source $::env(RRB_ROOT)/flow/spares.tcl
