@@ -53,11 +53,28 @@ foreach sdc $::env(RRB_SDC_FILES) {
   }
   # messages of the library readers that the first timing update prints
   # are not findings of check_setup
+  # The spare flops have their clock pins tied, so they are the only
+  # unclocked registers allowed.
+  set unclocked 0
+  set spare_clocks 0
   foreach line [split [string trim $report] "\n"] {
-    if {[string length [string trim $line]] && ![string match {\[*} $line]} {
-      fault "$sdc: [string trim $line]"
+    set text [string trim $line]
+    if {![string length $text] || [string match {\[*} $line]} {
+      continue
     }
+    if {[regexp {^Warning: There are (\d+) unclocked register/latch pins\.$} $text -> unclocked]} {
+      continue
+    }
+    if {[regexp {^spare_\w+_flop_\d+/CLK$} $text]} {
+      incr spare_clocks
+      continue
+    }
+    fault "$sdc: $text"
   }
+  if {$unclocked != $spare_clocks} {
+    fault "$sdc: $unclocked unclocked register pins, of which $spare_clocks are spare flops"
+  }
+  puts "$sdc: $spare_clocks spare flops unclocked"
 
   # each exception meets a path
   foreach {from to} {clk hclk hclk clk} {
@@ -102,6 +119,24 @@ foreach inst [$block getInsts] {
   lappend boxes [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 puts "macros checked: [llength $boxes]"
+
+# spare gates, their ties and tie nets are dont_touch; the flops are not
+set spares 0
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} {
+    continue
+  }
+  incr spares
+  if {![string match SDF* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+    fault "spare [$inst getName] is not dont_touch"
+  }
+}
+foreach net [$block getNets] {
+  if {[string match spare_*_tie_*_net [$net getName]] && ![$net isDoNotTouch]} {
+    fault "tie net [$net getName] is not dont_touch"
+  }
+}
+puts "spare cells checked: $spares"
 
 # supply pins
 set open 0

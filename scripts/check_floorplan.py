@@ -3,6 +3,7 @@
 
 Usage: check_floorplan.py --floorplan FLOORPLAN.def --placed PLACED.def [--legal]
                           --lef FILE.. [--config flow/config.mk] [--pdn flow/pdn.tcl]
+                          [--spares flow/spares.txt]
 
 Cells are held out of the macros' keep-outs only with --legal, for a
 detailed placement; a global placement leaves them where legalization will
@@ -30,6 +31,8 @@ PIN_SIDES = [
 CENTER_SIDES = {"north", "south"}
 CORE_CHAINS = 7
 FABRIC_CHAIN = 7
+SPARE_PREFIX = "spare_"
+SPARE_SPREAD_UM = 20.0
 ORIENT_FLIPS_X = {"N": False, "FN": True, "S": True, "FS": False}
 
 
@@ -428,7 +431,8 @@ def check_scan(check, layout, macros):
                 master = macros.get(layout.components[component]["master"])
                 if master and master.pins.get(pin, {}).get("direction") == "OUTPUT":
                     drivers[net] = (component, pin)
-    flops = {name for name, component in layout.components.items() if component["master"].startswith("SDFH")}
+    flops = {name for name, component in layout.components.items()
+             if component["master"].startswith("SDFH") and not name.startswith(SPARE_PREFIX)}
 
     def forward(net):
         """Scan inputs and ports that a net reaches through buffers and inverters."""
@@ -441,7 +445,7 @@ def check_scan(check, layout, macros):
             for component, pin in layout.nets.get(current, []):
                 if component == "PIN":
                     ports.append(pin)
-                elif pin == "SI" and component in flops:
+                elif pin == "SI" and layout.components[component]["master"].startswith("SDFH"):
                     sinks.append(component)
                 elif pin == "A" and is_repeater(layout.components[component]["master"]):
                     queue.append(net_of.get((component, "Y")))
@@ -459,6 +463,9 @@ def check_scan(check, layout, macros):
                     check.fault(f"scan chain {index} forks after {chain[-1] if chain else 'its input'}")
                 break
             flop = sinks[0]
+            if flop.startswith(SPARE_PREFIX):
+                check.fault(f"scan chain {index} holds the spare {flop}")
+                break
             if flop in seen:
                 check.fault(f"scan chain {index} meets {flop} a second time")
                 break
@@ -483,6 +490,141 @@ def check_scan(check, layout, macros):
         check.fault(f"{len(missing)} scan flops are in no chain, such as {sorted(missing)[0]}")
 
 
+def read_spare_plan(path):
+    """Cells each cluster must hold: {label: {function: (master, count)}}, and the tie master."""
+    mixes, cells, clusters, tie, reach = [], [], [], None, None
+    for line in open(path):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if words[0] == "mixes":
+            mixes = words[1:]
+        elif words[0] == "cell":
+            cells.append(words[1:])
+        elif words[0] == "tie":
+            tie = (words[1], int(words[2]))
+        elif words[0] == "reach":
+            reach = float(words[1])
+        elif words[0] == "cluster":
+            clusters.append(words[1:])
+        else:
+            raise ValueError(f"{path}: unknown line: {line.strip()}")
+    plan = {}
+    for name, count, mix, _where in clusters:
+        column = mixes.index(mix)
+        for index in range(int(count)):
+            label = f"{name}{index}" if int(count) > 1 else name
+            plan[label] = {cell[0]: (cell[1], int(cell[2 + column])) for cell in cells}
+    if tie is None or reach is None or not plan:
+        raise ValueError(f"{path}: the plan needs a tie, a reach and clusters")
+    return plan, tie, reach
+
+
+def check_spares(check, layout, macros, plan, tie, reach_limit, legal):
+    tie_master, tie_fanout = tie
+    net_of = {}
+    for net, connections in layout.nets.items():
+        for component, pin in connections:
+            net_of[(component, pin)] = net
+    found = {}
+    ties = {}
+    for name, component in layout.components.items():
+        if not name.startswith(SPARE_PREFIX):
+            continue
+        match = re.match(r"^spare_(\w+?)_([a-z0-9]+)_(\d+)$", name)
+        if not match or match.group(1) not in plan:
+            check.fault(f"spare {name} belongs to no cluster of the plan")
+            continue
+        label, function = match.group(1), match.group(2)
+        if function == "tie":
+            if component["master"] != tie_master:
+                check.fault(f"tie {name} is {component['master']}, not {tie_master}")
+            ties[name] = label
+            continue
+        found.setdefault(label, {}).setdefault(function, []).append(name)
+        if function in plan[label] and component["master"] != plan[label][function][0]:
+            check.fault(f"spare {name} is {component['master']}, not {plan[label][function][0]}")
+
+    # count per cluster and function
+    for label, functions in plan.items():
+        for function, (master, count) in functions.items():
+            have = len(found.get(label, {}).get(function, []))
+            if have != count:
+                check.fault(f"spare cluster {label} holds {have} {function}, not {count}")
+        for function in found.get(label, {}):
+            if function not in functions:
+                check.fault(f"spare cluster {label} holds a {function}, which its mix has not")
+
+    # inputs tied within the cluster, outputs open
+    for label, functions in found.items():
+        for names in functions.values():
+            for name in names:
+                master = macros.get(layout.components[name]["master"])
+                if master is None:
+                    check.fault(f"spare {name}: no LEF view of {layout.components[name]['master']}")
+                    continue
+                for pin, info in master.pins.items():
+                    if info["use"] != "SIGNAL":
+                        continue
+                    net = net_of.get((name, pin))
+                    others = [entry for entry in layout.nets.get(net, []) if entry != (name, pin)]
+                    if info["direction"] == "OUTPUT":
+                        if others:
+                            check.fault(f"spare {name} drives {others[0][0]} {others[0][1]} from {pin}")
+                        continue
+                    drivers = [component for component, _pin in others if ties.get(component) == label]
+                    if not drivers:
+                        check.fault(f"input {pin} of spare {name} is not tied by a tie cell of {label}")
+                    if pin == "CLK" and any(component == "PIN" or not component.startswith(SPARE_PREFIX)
+                                            for component, _pin in others):
+                        check.fault(f"spare flop {name} is on a clock net {net}")
+    for tie_name, label in ties.items():
+        net = next((net_of[(tie_name, pin)] for pin in ("L", "H") if (tie_name, pin) in net_of), None)
+        loads = [component for component, _pin in layout.nets.get(net, []) if component != tie_name]
+        if len(loads) > tie_fanout:
+            check.fault(f"tie {tie_name} holds {len(loads)} pins, over {tie_fanout}")
+        strays = [component for component in loads if not component.startswith(f"{SPARE_PREFIX}{label}_")]
+        if strays:
+            check.fault(f"tie {tie_name} holds {strays[0]}, which is not a spare of {label}")
+
+    # each cluster stays together, and every row is near one
+    centers = {}
+    for label, functions in found.items():
+        points = [(layout.components[name]["x"], layout.components[name]["y"])
+                  for names in functions.values() for name in names]
+        points = [point for point in points if point[0] is not None]
+        if not points:
+            check.fault(f"spare cluster {label} is not placed")
+            continue
+        points.sort()
+        center = points[len(points) // 2]
+        centers[label] = center
+        spread = max(abs(x - center[0]) + abs(y - center[1]) for x, y in points)
+        if legal and spread > SPARE_SPREAD_UM:
+            check.fault(f"spare cluster {label} spreads {spread:.1f} um from its center")
+    if centers:
+        reach = 0.0
+        for x0, y0, count, _rows, step in layout.rows:
+            for x in (x0, x0 + count * step / 2, x0 + count * step):
+                nearest = min(abs(x - cx) + abs(y0 - cy) for cx, cy in centers.values())
+                reach = max(reach, nearest)
+        spares = [name for functions in found.values() for names in functions.values() for name in names]
+        cells = [component for component in layout.components.values()
+                 if component["master"] in macros and not macros[component["master"]].block]
+
+        def area(components):
+            return sum(macros[component["master"]].width * macros[component["master"]].height
+                       for component in components if component["master"] in macros)
+
+        spare_area = area([layout.components[name] for name in spares + list(ties)])
+        print(f"spare cells: {len(spares)} and {len(ties)} ties in {len(centers)} clusters, "
+              f"{(len(spares) + len(ties)) / len(cells):.2%} of {len(cells)} cells, "
+              f"{spare_area:.1f} um2 or {spare_area / area(cells):.2%} of the cell area, "
+              f"farthest row {reach:.1f} um from a cluster")
+        if reach > reach_limit:
+            check.fault(f"a row lies {reach:.1f} um from every spare cluster, over {reach_limit} um")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--floorplan", required=True)
@@ -491,6 +633,7 @@ def main():
     parser.add_argument("--legal", action="store_true")
     parser.add_argument("--config", default="flow/config.mk")
     parser.add_argument("--pdn", default="flow/pdn.tcl")
+    parser.add_argument("--spares", default="flow/spares.txt")
     args = parser.parse_args()
 
     check = Check()
@@ -507,6 +650,8 @@ def main():
     check_pins(check, placed)
     check_layers(check, placed, settings, pdn_text)
     check_scan(check, placed, macros)
+    plan, tie, reach_limit = read_spare_plan(args.spares)
+    check_spares(check, placed, macros, plan, tie, reach_limit, args.legal)
 
     print(f"floorplan checks: {check.faults} faults")
     return 1 if check.faults else 0

@@ -25,6 +25,7 @@ MARGIN = 32
 FLOP_OUTPUT_DELAY_NS = "0.02"
 FLAVOURS = ["R", "L", "SL"]
 SCAN_FLOP = re.compile(r"^SDFH")
+SPARE_PREFIX = "spare_"
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_")
 INVERTER = re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_")
 
@@ -258,14 +259,37 @@ def break_netlist(source, target, chains, instances, case):
         instance = matches[0]
         changes = {pin: case["net"] for pin in case["pins"].split(",")}
         what = f"{case['pins']} of {instance.name} driven by {case['net']}"
+    elif case["fault"] == "spare":
+        chain = chains[int(case["chain"])]
+        position = len(chain["flops"]) // 2
+        onward = chain["flops"][position + 1][0]
+        spare = next(i for i in instances if SCAN_FLOP.match(i.cell) and i.name.startswith(SPARE_PREFIX))
+        scan_input = re.search(r"\.SI\(((?:[^()]|\\\S+)*?)\)", text[onward.start:onward.end]).group(1)
+        edits = [(onward, {"SI": "spare_hop"}), (spare, {"SI": scan_input, "+QN": "spare_hop"})]
+        what = f"{spare.name} put into chain {chain['index']} ahead of {onward.name}"
+        return rewrite(text, target, edits, "spare_hop", what)
     else:
         raise ValueError(f"no fault {case['fault']}")
-    statement = text[instance.start:instance.end]
-    for pin, net in changes.items():
-        statement, count = re.subn(rf"\.{pin}\((?:[^()]|\\\S+)*?\)", f".{pin}({net})", statement)
-        if count != 1:
-            raise ValueError(f"no single {pin} connection on {instance.name}")
-    pathlib.Path(target).write_text(text[:instance.start] + statement + text[instance.end:])
+    return rewrite(text, target, [(instance, changes)], None, what)
+
+
+def rewrite(text, target, edits, new_wire, what):
+    """The netlist text with the given pin connections changed."""
+    for instance, changes in sorted(edits, key=lambda edit: -edit[0].start):
+        statement = text[instance.start:instance.end]
+        for pin, net in changes.items():
+            if pin.startswith("+"):
+                statement, count = re.subn(r"\)\s*;\s*$", f",\n    .{pin[1:]}({net}));", statement)
+                if count != 1:
+                    raise ValueError(f"cannot add {pin[1:]} to {instance.name}")
+                continue
+            statement, count = re.subn(rf"\.{pin}\((?:[^()]|\\\S+)*?\)", f".{pin}({net})", statement)
+            if count != 1:
+                raise ValueError(f"no single {pin} connection on {instance.name}")
+        text = text[:instance.start] + statement + text[instance.end:]
+    if new_wire:
+        text = re.sub(r"(\bmodule\b[^;]*;)", rf"\1\n  wire {new_wire};", text, count=1)
+    pathlib.Path(target).write_text(text)
     return what
 
 
@@ -359,7 +383,18 @@ def main():
         module, ports, instances, assigns = read_netlist(netlist)
         chains = trace_chains(instances, assigns)
 
-    scan_flops = sum(1 for instance in instances if SCAN_FLOP.match(instance.cell))
+    # spare flops have their scan pins tied and belong to no chain
+    spares = {instance.name for instance in instances
+              if SCAN_FLOP.match(instance.cell) and instance.name.startswith(SPARE_PREFIX)}
+    chained_spares = 0
+    for chain in chains:
+        for flop, _ in chain["flops"]:
+            if flop.name in spares:
+                faults.append(f"chain {chain['index']} holds the spare flop {flop.name}")
+                chained_spares += 1
+    scan_flops = sum(1 for instance in instances if SCAN_FLOP.match(instance.cell)) - len(spares)
+    if spares:
+        print(f"scan shift: {len(spares)} spare flops, {chained_spares} of them on a chain")
     predicted = []
     for chain in chains:
         length, polarity, zero_bits = chain_prediction(chain)

@@ -22,6 +22,7 @@ def run_check():
         "--placed", str(CASE / "placed.def"), "--legal",
         "--config", str(CASE / "config.mk"),
         "--pdn", str(ROOT / "flow" / "pdn.tcl"),
+        "--spares", str(CASE / "spares.txt"),
         "--lef", *[str(LEF_DIR / name) for name in LEFS],
     ]
     return subprocess.run(command, capture_output=True, text=True)
@@ -47,6 +48,11 @@ def test_bad_floorplan_is_rejected():
         "supply net VDD has no M8 straps",
         "scan chain 0 is not stitched",
         "1 scan flops are in no chain",
+        "spare cluster north holds 0 flop, not 1",
+        "spare spare_north_inv_0 drives u_flop D from Y",
+        "input A of spare spare_north_inv_1 is not tied by a tie cell of north",
+        "from every spare cluster, over 10.0 um",
+        "tie spare_north_tie_0 holds 1 pins, over 0",
     ]
     for text in expected:
         assert text in result.stdout, f"missing fault: {text}\n{result.stdout}"
