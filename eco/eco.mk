@@ -108,7 +108,7 @@ $(ECO_FINAL)/rrb.def: $(ECO_DIR)/cones.tcl flow/eco_floor.tcl flow/corner_libs.t
 	  RRB_ECO_DIR=$(ECO_FINAL) RRB_ECO_ODB=$(ECO_FINAL)/rrb.odb RRB_ECO_NETLIST=$(ECO_FINAL)/rrb.v \
 	  RRB_ECO_DEF=$@.new $(ECO_PIN) $(PLACE_ROUTE) -exit flow/eco_floor.tcl > $(ECO_FINAL)/eco.log 2>&1 \
 	  || { tail -20 $(ECO_FINAL)/eco.log; exit 1; }
-	grep -E '^(base|cone script|scan|nets routed|after the ECO)' $(ECO_FINAL)/eco.log
+	grep -E '^(base|cone script|scan|nets routed|spares|after the ECO)' $(ECO_FINAL)/eco.log
 	cp $(ECO_DIR)/synth/rrb.v $(ECO_FINAL)/rrb_synth.v
 	mv $@.new $@
 

@@ -29,6 +29,18 @@ foreach inst [$block getInsts] {
   dict set base_status [$inst getName] [$inst getPlacementStatus]
 }
 
+# spare cells of the base, which the stage keeps
+proc spare_count {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+set base_spares [spare_count]
+
 # fillers go, and come back after the routes are repaired
 source [file dirname [info script]]/fillers.tcl
 set fillers [filler_masters]
@@ -185,6 +197,9 @@ set sources [dict create]
 set candidates {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]] || ![dict exists $base_status [$inst getName]]} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
     continue
   }
   set clock_net [[$inst findITerm CLK] getNet]
@@ -367,6 +382,11 @@ foreach name [dict keys $::eco_touched] {
 puts "nets routed again: $rerouted"
 global_route -end_incremental
 detailed_route -output_drc $::env(RRB_ECO_DIR)/eco_drc.rpt -verbose 0
+set final_spares [spare_count]
+puts "spares: $base_spares before the ECO, $final_spares after"
+if {$final_spares != $base_spares} {
+  error "the ECO left [expr {$base_spares - $final_spares}] spare cells out"
+}
 write_verilog $::env(RRB_ECO_NETLIST)
 filler_placement $fillers
 global_connect

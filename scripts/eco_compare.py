@@ -18,6 +18,7 @@ import sys
 import tomllib
 
 FILL = re.compile(r"^(FILLER|DECAP)")
+SPARE_PREFIX = "spare_"
 MACRO = re.compile(r"^fake")
 CLOCK_INPUTS = {"A", "CLK"}
 CLOCK_OUTPUTS = {"Y", "GCLK"}
@@ -186,6 +187,17 @@ def main():
     print("added and moved: %d of %d" % (len(added) + len(moved), options.limit))
     if len(added) + len(moved) > options.limit:
         faults.append("%d instances added or moved, over the limit of %d" % (len(added) + len(moved), options.limit))
+
+    # spares: every one kept where it was
+    base_spares = {name for name in base_logic if name.startswith(SPARE_PREFIX)}
+    eco_spares = {name for name in eco_logic if name.startswith(SPARE_PREFIX)}
+    for name in sorted(base_spares - eco_spares):
+        faults.append("spare %s was removed" % name)
+    for name in sorted(eco_spares - base_spares):
+        faults.append("spare %s was added" % name)
+    for name in sorted(base_spares & set(moved + resized)):
+        faults.append("spare %s was moved or resized" % name)
+    print("spares: %d in the base, %d in the ECO" % (len(base_spares), len(eco_spares)))
 
     # macros
     base_macros = {name: entry for name, entry in base_cells.items() if MACRO.match(entry[0])}

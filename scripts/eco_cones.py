@@ -18,6 +18,7 @@ BLOCKS = 8
 # conditions are also seen set
 BIASES = [(1, 1), (1, 1), (2, 0), (2, 1), (4, 0), (4, 1), (6, 0), (6, 1)]
 MASK = (1 << PATTERNS) - 1
+SPARE_PREFIX = "spare_"
 
 
 def open_text(path):
@@ -740,7 +741,7 @@ def main():
             continue
         cell = driver[0]
         master, pins = base.cells[cell]
-        if cell in dead_cells or not library.combinational(master):
+        if cell in dead_cells or cell.startswith(SPARE_PREFIX) or not library.combinational(master):
             continue
         outputs = [base.net_of(cell, pin) for pin in library.outputs[master]]
         if any(other != net and other and (base.loads.get(other) or other in base.outputs) for other in outputs):
@@ -764,6 +765,7 @@ def main():
                         for move in moves],
         "copied_cells": copies,
         "removed_cells": dead,
+        "spares": sum(1 for cell in base.cells if cell.startswith(SPARE_PREFIX)),
     }
     with open(options.record, "w") as handle:
         json.dump(record, handle, indent=1)

@@ -29,6 +29,7 @@ def test_new_flop_on_a_leaf_passes():
     ("clock_buffer_added.def", "FAULT clock sink f0/CLK left net clknet_0"),
     ("grid_changed.def", "FAULT special nets differ in 2 lines"),
     ("sink_moved.def", "FAULT clock sink g0/A joined net clknet_0 and is not a new flop"),
+    ("spare_removed.def", "FAULT spare spare_a_inv_0 was removed"),
 ])
 def test_bad_layout_is_rejected(eco, fault):
     result = run_check(eco)

@@ -2,13 +2,14 @@ VERSION 5.8 ;
 DESIGN rrb ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 40000 40000 ) ;
-COMPONENTS 7 ;
+COMPONENTS 8 ;
     - u_ram fakeram7_256x32 + FIXED ( 20000 20000 ) N ;
     - clkbuf_0 BUFx4_ASAP7_75t_L + PLACED ( 5000 5400 ) N ;
     - f0 SDFHx1_ASAP7_75t_R + PLACED ( 8000 5400 ) N ;
     - f1 SDFHx1_ASAP7_75t_R + PLACED ( 8000 6480 ) FS ;
     - g0 AND2x2_ASAP7_75t_R + PLACED ( 9000 5400 ) N ;
     - f2 SDFHx1_ASAP7_75t_R + PLACED ( 10000 5400 ) N ;
+    - spare_a_inv_0 INVx1_ASAP7_75t_L + PLACED ( 12000 5400 ) N ;
 END COMPONENTS
 SPECIALNETS 2 ;
     - VDD ( PIN VDD ) ( * VDD ) + USE POWER
