@@ -18,7 +18,7 @@ keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
 except = ["u_ctrl.reg_floor*", "u_ctrl.floor_q*", "u_loop.u_alloc.floor_q*",
   "u_ctrl.u_link._0742_", "u_ctrl.u_link._0741_", "rebuffer4576", "u_ctrl.u_link._0740_",
   "u_ctrl.u_link._0739_", "rebuffer4558", "u_ctrl.u_link._0738_", "u_ctrl.u_link._0737_",
-  "rebuffer4575", "u_ctrl.u_link._0736_", "u_ctrl.u_link._0695_", "u_ctrl.u_link._0735_",
+  "u_ctrl.u_link._0697_", "u_ctrl.u_link._0736_", "u_ctrl.u_link._0695_", "u_ctrl.u_link._0735_",
   "u_ctrl._1597_", "u_ctrl._1595_", "u_ctrl._1609_", "u_ctrl._1607_", "u_ctrl._1605_",
   "u_ctrl._1603_", "u_ctrl._1601_", "u_ctrl._1599_"]
 reason = "the new floor registers join existing clock leaves as sinks; the removed cells are gates of the base that the new cones left without loads (listed by the stage in cones.json)"
