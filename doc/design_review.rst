@@ -979,3 +979,116 @@ sign-off of the revision (``runs/eco_900.rst``) unless the row names another run
        (Specification, Admission and reclaim).
      - bench ``pressure`` (the cap section)
      - pass
+
+Review of the spare cells
+-------------------------
+
+The spare cell plan (Floorplan, Spare cells) was reviewed once, by a reviewer who had no part in
+it and had only the requirements, the block's plan and the spare plan with its data file. The
+reviewer recomputed the mix totals, the tie count (4, 7 and 10 ties a cluster) and the share of
+cells, and found them sound. Eleven findings follow. The plan under review had three mixes of 16,
+32 and 40 cells in 30 clusters; the fixes gave the mixes and clusters now in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 26 8 25 24 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+     - Result
+   * - J1
+     - A change that uses a spare gate stops at its first step: the gate and its tie net are
+       dont_touch and refuse new connections, and the procedure never clears the flag. Nothing
+       shows that the procedure works.
+     - major
+     - The procedure clears dont_touch on the chosen spares and tie nets first and sets it again
+       on what stays spare. A rehearsal on a copy of the routed base (a change that keeps the
+       function, with a spare flop put on a leaf and a chain) is not made in this release.
+     - none
+     - open: the procedure is written, not run
+   * - J2
+     - The register clusters were smaller than what the ECO put beside the same registers: 99
+       cells beside the bus registers against 40, and 16 flops beside the threshold copy against
+       12, with no other cluster near enough to make up the rest.
+     - major
+     - The bus and settings clusters take a large mix of 102 cells with 24 flops, each enough for
+       a change of the ECO's size at that site.
+     - floorplan checks (count per cluster and function)
+     - pass on the placed layouts
+   * - J3
+     - The plan's checks held every scan flop to a chain and named no check for the spares, and
+       104 unclocked spare flops would fail the placed checks' unclocked-register rule.
+     - moderate
+     - Spares are found by their prefix and kept out of the chain rule. The spare checks are
+       listed under Floorplan, Checks. They run in CI, since the spares are placed inside the
+       global placement stage that CI runs.
+     - floorplan checks and placed checks in CI; the bad spare plan of the floorplan check case;
+       a placed database with a spare's dont_touch cleared; the scan shift bad case with a spare
+       put on chain 2
+     - pass; each bad input rejected
+   * - J4
+     - A spare flop put in a chain after the nearest flop on its clock can follow a synchronizer's
+       first stage, which must feed only its second stage.
+     - moderate
+     - The procedure never chains after a first stage.
+     - none (procedure)
+     - open with J1
+   * - J5
+     - The clock leaf of a spare flop chosen by distance can be a port register's leaf, up to
+       88 ps after the mean, and hold at FF then needs delay that no spare can add once the base
+       layers are fixed.
+     - moderate
+     - The procedure takes the leaf whose arrival at both corners is within 15 ps of the flops
+       that launch into and capture from the spare, and reports hold at FF before keeping the
+       layout.
+     - none (procedure)
+     - open with J1
+   * - J6
+     - A spare flop on an ungated leaf needs a 2:1 multiplexer to hold its value. An 8-bit field
+       took every multiplexer-capable gate of a register cluster.
+     - moderate
+     - Every mix holds as many AO22 and AOI22 gates as flops.
+     - floorplan checks (count per cluster and function)
+     - pass on the placed layouts
+   * - J7
+     - A late fix in the accept term adds a gate level ahead of a driver with a wide fan-out, and
+       the loop clusters held only x1 gates and BUFx2, which cannot drive it.
+     - moderate
+     - The loop clusters hold two BUFx4 and two each of an SLVT NAND2x2 and AO21x2, and the plan
+       names the loop slack after the ECO as the budget of such a fix.
+     - floorplan checks; loop record of each level
+     - pass on the placed layouts
+   * - J8
+     - One readout cluster at the unit's centroid leaves one end of a spread unit with only the
+       standard clusters.
+     - moderate
+     - Two readout clusters, at the centroids of the unit's west and east halves.
+     - floorplan checks (reach, count per cluster)
+     - pass on the placed layouts
+   * - J9
+     - The flops are left without dont_touch, so a repair could resize or remove them, and no
+       check counts the spares on the final layout.
+     - minor
+     - No change to the flops, which are kept free because a dont_touch flop was seen to stop the
+       tree builder. The floorplan checks, with the spare counts, run on the final layout of
+       every level in ``make signoff``.
+     - floorplan checks on the final layouts
+     - pass (release 1.4 record run)
+   * - J10
+     - The mix is sized from two ECOs on two levels, where the block's plan describes one level.
+     - minor
+     - No change. The 900 MHz grade and its ECO revision are levels of this project
+       (900 MHz grade document), and the plan cites it.
+     - none
+     - not applicable
+   * - J11
+     - A spare put into a chain lengthens it and flips the polarity of every later flop at
+       ``scan_out``, and the procedure did not trace the chains again.
+     - minor
+     - The procedure traces the chains again and runs the scan shift simulation through every
+       chain before the layout is kept.
+     - none (procedure)
+     - open with J1

@@ -342,17 +342,18 @@ Spare cells
 
 Once the base layers are fixed, a change can only be made in metal, so
 every level's layout carries spare cells that such a change can wire in.
-They are placed by ``flow/spares.tcl`` after global placement and legalized
-with the rest, and ``flow/spares.txt`` holds their plan, which the
-floorplan checks read too. Every spare and its tie cells are named
-``spare_<cluster>_<function>_<index>``.
+They are placed by ``flow/spares.tcl`` at the end of global placement,
+within the stage that CI runs, and legalized with the rest.
+``flow/spares.txt`` holds their plan, which the floorplan checks read
+too. Every spare and tie cell is named ``spare_<cluster>_<function>_<index>``
+and every tie net ``spare_<cluster>_tie_<index>_net``.
 
 Count and mix
 ~~~~~~~~~~~~~
 
-The mix follows the two reserve-floor ECOs, the only functional changes
-this block has had. They added 177 instances to the base and 186 to the
-grade:
+The mix follows the reserve-floor ECO, the only functional change this
+block has had, which added 177 instances to the base and 186 to the
+900 MHz grade (doc/grade_900.rst):
 
 .. list-table:: Instances added by the reserve-floor ECO
    :header-rows: 1
@@ -380,56 +381,96 @@ grade:
      - 8
      - 8
 
-A metal-only change maps to the functions that are on hand rather than to
-synthesis's choice, so the mix keeps the general gates (NAND2, NOR2,
-AOI22, OAI22, AO21, AO32, XNOR2), inverters and buffers, and about one
-flop to every seven gates, more in the clusters beside registers. The new cells stood a median of 4.0 um (base) and
-5.9 um (grade) from the cells they drive, and 90% of them within 46.3 um
-and 28.1 um, so a spare within about 50 um of the change serves.
+A metal-only change maps to the functions on hand rather than to
+synthesis's choice, so the mix keeps general gates, inverters and buffers.
+A flop added on an ungated leaf needs a 2:1 multiplexer to hold its value,
+so every mix holds as many AO22 and AOI22 gates as flops. The new cells
+stood a median of 4.0 um (base) and 5.9 um (grade) from the cells they
+drive, and 90% of them within 46.3 um and 28.1 um, so a spare within about
+50 um of the change serves.
 
-.. list-table:: Mixes
+.. list-table:: Mixes (LVT unless named)
    :header-rows: 1
-   :widths: 30 30 14 13 13
+   :widths: 34 22 11 11 11 11
 
    * - Function
      - Cell
      - Standard
      - Dense
      - Register
+     - Large
    * - flop
-     - ``SDFHx1_ASAP7_75t_R``
+     - ``SDFHx1`` (RVT)
      - 2
      - 4
      - 12
+     - 24
    * - inverter
-     - ``INVx1_ASAP7_75t_L``
+     - ``INVx1``
      - 3
      - 6
      - 6
+     - 12
    * - buffer
-     - ``BUFx2_ASAP7_75t_L``
+     - ``BUFx2``
      - 2
      - 4
      - 4
+     - 8
+   * - strong buffer
+     - ``BUFx4``
+     - 0
+     - 2
+     - 0
+     - 0
    * - NAND2, NOR2
-     - ``NAND2x1``, ``NOR2x1`` (LVT)
+     - ``NAND2x1``, ``NOR2x1``
      - 2 each
      - 4 each
      - 4 each
-   * - AOI22, OAI22, AO32, AO21, XNOR2
-     - ``x1`` (LVT)
+     - 8 each
+   * - AOI22
+     - ``AOI22x1``
+     - 1
+     - 2
+     - 2
+     - 8
+   * - OAI22
+     - ``OAI22x1``
+     - 1
+     - 2
+     - 2
+     - 6
+   * - AO22
+     - ``AO22x1``
+     - 1
+     - 2
+     - 10
+     - 16
+   * - AO32, AO21, XNOR2
+     - ``x1``
      - 1 each
      - 2 each
      - 2 each
+     - 4 each
+   * - fast NAND2, AO21
+     - ``NAND2x2``, ``AO21x2`` (SLVT)
+     - 0
+     - 2 each
+     - 0
+     - 0
    * - total
      -
-     - 16
-     - 32
+     - 17
      - 40
+     - 50
+     - 102
 
 The flop is the block's own scan flop, so that a change can put it on a
-chain. The gates are LVT, the block's main flavour, because a fix found
-late is as likely to be on a critical path as anywhere.
+chain. The loop clusters hold the strong cells, since a late fix in the
+accept term adds a gate level ahead of a driver with a wide fan-out, and
+the loop's slack after the reserve-floor ECO (+100.2 ps base, +124.3 ps
+grade, doc/loop_record.rst) is all that such a fix can spend.
 
 Clusters
 ~~~~~~~~
@@ -455,25 +496,32 @@ Clusters
      - dense
      - middle of the loop channel, at a third and two thirds of the bank
        height
-   * - ``bus``, ``settings``, ``alloc``, ``readout``
+   * - ``bus``, ``settings``
      - 1 each
+     - large
+     - centroid of the placed bus registers (``u_ctrl.reg_*``) and of the
+       core's copy of the threshold (``u_ctrl.threshold_q*``)
+   * - ``alloc``
+     - 1
      - register
-     - centroid of the placed bus registers (``u_ctrl.reg_*``), the core's
-       copy of the threshold (``u_ctrl.threshold_q*``), the allocator and
-       the readout
+     - centroid of the allocator (``u_loop.u_alloc``)
+   * - ``readout``
+     - 2
+     - register
+     - centroids of the west and east halves of the readout
+       (``u_datapath.u_readout``)
 
 A position that falls on a macro or its halo moves to the nearest side
-outside it. The register clusters stand where the ECOs landed: the base's
-ECO put 99 of its cells in the north band beside the bus registers and 48
-(16 flops) in a bank channel beside the threshold copy, the grade's 112
-in the north band and 33 (8 flops) beside the allocator. The four register
-clusters hold 48 flops, twice what either ECO needed.
+outside it. The large clusters stand where the ECOs landed: the base's ECO
+put 99 of its cells (8 flops) beside the bus registers and 48 (16 flops)
+beside the threshold copy, and the grade's largest groups held 79 cells (8 flops) and 33 (8 flops), so each large cluster
+alone holds a change of that size, its flops included.
 
-In all, 608 spares and 150 tie cells stand in 30 clusters, 1.2% of the
-placed base's 61,851 cells and 91 um2, 1.1% of its cell area. No row lies
-farther than 46.2 um from a cluster, and every cluster holds every
-function, so that is also the farthest distance to each function. The
-floorplan checks fail a row farther than 50 um.
+In all, 842 spares and 205 tie cells stand in 31 clusters, 1.7% of the
+placed base's 62,140 cells and 130 um2, 1.5% of its cell area. No row lies
+farther than 46.7 um from a cluster, and every cluster holds every
+function but the strong cells, so that is also the farthest distance to
+each of them.
 
 Ties and state
 ~~~~~~~~~~~~~~
@@ -481,38 +529,46 @@ Ties and state
 Every input of a spare is tied low by a ``TIELOx1`` of its own cluster,
 at most 12 pins to a tie cell, and every output is left without a net.
 The gates, the tie cells and the tie nets are dont_touch, so that no
-repair buffers, resizes or removes them. The flops are not, because the
-tree builder stops on a dont_touch flop. Their clock, data, scan input and
-scan enable are tied, so they are not on a clock tree and not on a scan
-chain, and a check of the placed design finds them as the only unclocked
-registers. A change that uses a flop connects its clock pin to the leaf
-net of the nearest flop on the same clock without a clock gate, and puts
-it in that flop's chain after it, taking the scan enable of that flop,
-as the reserve-floor ECO did for its new flops.
+repair buffers, resizes or removes them. The flops are not, since a
+dont_touch flop has been seen to stop the tree builder (ODB-0370). Their
+clock, data, scan input and scan enable are tied, so they are not on a
+clock tree and not on a scan chain, and they are the only unclocked
+registers of the block.
 
 Cost
 ~~~~
 
 The spares draw only leakage, which the power figure includes. They take
-91 um2 of the 18,500 um2 of rows that placement leaves free. The two loop
-clusters take 9 um2 of the center cluster's channels, which hold
-3,450 um2 free.
-The tree gains no sink. The tie nets are a few microns long and stay
-within their cluster. The figures of each level before and after are in
-the release record.
+130 um2 of the 18,500 um2 of rows that placement leaves free. The two loop
+clusters take 11 um2 of the center cluster's channels, which hold
+3,450 um2 free. The tree gains no sink. The tie nets are a few microns
+long and stay within their cluster. The figures of each level before and
+after are in the release record.
 
 Metal-only change
 ~~~~~~~~~~~~~~~~~
 
 A change on these databases keeps every cell where it is. On the routed
-database, a script disconnects the inputs of the chosen spares from their
-tie cells and connects them and their outputs by name, with the flops on
-a leaf and a chain as above. It then destroys the wires of every touched
-net, routes them again incrementally, and writes the layout as a new
-revision. Its sign-off configuration keeps ``base_layers`` under
-``[frozen]``, so that sign-off fails a cell that was added, moved or
-resized. Tie cells whose every load was taken stay in place. This
-procedure has not been run on this block.
+database a script takes these steps:
+
+#. Clears dont_touch on the chosen spares and their tie nets, and
+   disconnects their inputs from the tie cells.
+#. Connects them and their outputs by name. A flop takes the clock leaf
+   whose arrival at both corners is within 15 ps of the flops that launch
+   into it and capture from it, and goes into the chain of a flop on that
+   leaf, after it and never after a synchronizer's first stage, taking
+   that flop's scan enable.
+#. Sets dont_touch again on what stays spare, destroys the wires of every
+   touched net, routes them again incrementally and writes the layout as
+   a new revision.
+#. Reports setup at SS and hold at FF with the flow's 15 ps of hold margin
+   before the layout is kept, traces the chains again and runs the scan
+   shift simulation through every chain.
+
+Its sign-off configuration keeps ``base_layers`` under ``[frozen]``, so that
+sign-off fails a cell that was added, moved or resized. Tie cells whose
+every load was taken stay in place. This procedure has not been run on
+this block.
 
 Checks
 ------
@@ -523,4 +579,11 @@ the floorplan within 2 points of 52% and a 4:1 outline, halos of at least
 loop columns with their pin edges facing their channels, every port on its
 edge, signal pins on M1 to M7, supply pins and straps on M8 and M9, the
 routing layers of the flow, and the eight chains from ``scan_in`` to
-``scan_out`` with every scan flop on the chain of its clock.
+``scan_out`` with every scan flop on the chain of its clock. Spare cells
+are held to their plan: the count of each function in each cluster, every
+input on a tie cell of the cluster with at most 12 pins to a tie, no
+output with a load, no spare flop on a chain or a clock net, every cluster
+within 20 um of its center once legal, and no row farther than 50 um from
+a cluster. ``flow/check_placed.tcl`` holds the spare gates, ties and tie
+nets dont_touch, and the spare flops as the only unclocked registers, and
+the scan shift simulation fails a chain that holds a spare.
