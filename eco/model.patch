@@ -49,7 +49,7 @@ diff --git a/model/gen_cases.py b/model/gen_cases.py
  )
  
  ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-@@ -1341,6 +1341,313 @@
+@@ -1348,6 +1348,305 @@
      w.check_counters()
  
  
@@ -245,16 +245,8 @@ diff --git a/model/gen_cases.py b/model/gen_cases.py
 +        if not floor <= trial.free_count() < value - 2:
 +            raise CaseError("floor victim: window ends at %d" % trial.free_count())
 +
-+        def suffix(position):
-+            w.mark("alternative %d" % position)
-+            w.quiet()
-+            w.check_counters()
-+            w.drain()
-+            w.count_probe()
-+            w.check_counters()
-+            w.restart()
-+
-+        w.race(dict(conn=trigger[0], call=trigger[1], index=0, msg_len=32), window, suffix)
++        w.race(dict(conn=trigger[0], call=trigger[1], index=0, msg_len=32), window,
++               probe_suffix(w))
 +
 +
 +def floor_settings_change(w):
@@ -363,7 +355,7 @@ diff --git a/model/gen_cases.py b/model/gen_cases.py
  # cycles from queueing a set-full trigger to its reclaim slot's low
  # ing_meta_ready (handshake, C3, request register, select, slot), from a slot
  # to the first cycle of its walk (C3 four cycles later), and from the last
-@@ -1785,6 +2092,7 @@
+@@ -1787,6 +2086,7 @@
      w.drain()
      w.check_counters()
  
@@ -371,7 +363,7 @@ diff --git a/model/gen_cases.py b/model/gen_cases.py
      threshold_sweep(w)
      lone_message(w)
      walk_under_readout(w)
-@@ -2204,6 +2512,8 @@
+@@ -2185,6 +2485,8 @@
              credit_check(w, step % 16, credits)
              w.check_counters()
  
@@ -380,7 +372,7 @@ diff --git a/model/gen_cases.py b/model/gen_cases.py
      for step in range(8):
          w.mark("count read %d" % step)
          w.op(OP_AHB_READ, flags=AHB_ALLOW_ERROR | AHB_NO_WAIT | AHB_NO_CHECK, a4=0x030, a5=0xFFFFFFFF)
-@@ -2216,6 +2526,31 @@
+@@ -2197,6 +2499,31 @@
          w.check_counters()
  
  
@@ -412,7 +404,7 @@ diff --git a/model/gen_cases.py b/model/gen_cases.py
  # transfers in sequence
  
  SETTINGS = (ADDR_CTRL, ADDR_THRESH, ADDR_CREDITS)
-@@ -2494,9 +2829,9 @@
+@@ -2475,9 +2802,9 @@
      w.write(ADDR_CTRL, 0xFFFFFFFE)
      w.expect(ADDR_CTRL, 0)
      w.write(ADDR_THRESH, 0x12345678)
@@ -424,7 +416,7 @@ diff --git a/model/gen_cases.py b/model/gen_cases.py
      w.write(ADDR_THRESH, 0xFFFFFFFF)
      w.expect(ADDR_THRESH, 0x0000FFFF)
      w.write(ADDR_CREDITS, 0xFFFFFFF7)
-@@ -2513,7 +2848,7 @@
+@@ -2494,7 +2821,7 @@
      w.expect(ADDR_CREDITS + 1, 5)
      w.expect(ADDR_CREDITS, 5)
      w.write(ADDR_THRESH, 0x20, size=0)

@@ -172,16 +172,20 @@ def workload(w):
 
 # helpers
 
+def random_set(w, avoid=(), roomy=False):
+    """A set drawn outside `avoid`; with `roomy`, one with a free way."""
+    while True:
+        set_number = w.rng.randrange(128)
+        full = w.model.ctx[set_number].valid and w.model.ctx[128 | set_number].valid
+        if set_number not in avoid and not (roomy and full):
+            return set_number
+
+
 def fillers(w, count, avoid=(), read=True, steer=None):
     """Single-beat messages in sets outside `avoid`, read back at once."""
     records = []
     for _ in range(count):
-        while True:
-            set_number = w.rng.randrange(128)
-            full = w.model.ctx[set_number].valid and w.model.ctx[128 | set_number].valid
-            if set_number not in avoid and not full:
-                break
-        conn, call = w.new_key(set_number, steer=steer)
+        conn, call = w.new_key(random_set(w, avoid, roomy=True), steer=steer)
         record, _ = w.message(conn, call, 32, expect="complete")
         records.append(record)
         if read:
@@ -497,14 +501,6 @@ def pipeline_hazards(w):
     w.credit_mode(0, delay=2)
     w.skew = 3
 
-    def filler_meta(avoid):
-        while True:
-            set_number = rng.randrange(128)
-            if set_number not in avoid:
-                break
-        conn, call = w.new_key(set_number)
-        return conn, call
-
     # R6: a new message whose packets follow at distance d, alone, with others
     # between, and two new keys of one set interleaved
     w.mark("R6 new messages")
@@ -553,7 +549,7 @@ def pipeline_hazards(w):
                 else:
                     if index > 1:
                         for _ in range(distance - 1):
-                            other = filler_meta(())
+                            other = w.new_key(random_set(w))
                             w.meta(other[0], other[1], 0, 32)
                     w.meta(conn, call, index, 1200)
             w.quiet()
@@ -886,6 +882,32 @@ def murphi_landing(w):
     w.restart()
 
 
+def race_window(w, size, victim, index, msg_len, position, avoid):
+    """A window of `size` single-beat messages in sets outside `avoid`, with
+    the victim's packet `index` at `position`."""
+    packets = []
+    for slot in range(size):
+        if slot == position:
+            packets.append(dict(conn=victim[0], call=victim[1], index=index, msg_len=msg_len))
+        else:
+            conn, call = w.new_key(random_set(w, avoid))
+            packets.append(dict(conn=conn, call=call, index=0, msg_len=32))
+    return packets
+
+
+def probe_suffix(w):
+    """Race suffix that settles, probes the exact free count and resets."""
+    def suffix(position):
+        w.mark("alternative %d" % position)
+        w.quiet()
+        w.check_counters()
+        w.drain()
+        w.count_probe()
+        w.check_counters()
+        w.restart()
+    return suffix
+
+
 def murphi_reclaims(w):
     """Threshold cap, admission at threshold 0, and reclaims of a message
     that completes while the reclaim slot is on its way."""
@@ -928,29 +950,7 @@ def murphi_reclaims(w):
     # set-full reclaims with the victim's last packet in the window; the
     # reclaim slot falls before or after it, one set of expectations each
     window_size = 10
-
-    def window_with(victim, index, msg_len, position, avoid):
-        packets = []
-        for slot in range(window_size):
-            if slot == position:
-                packets.append(dict(conn=victim[0], call=victim[1], index=index, msg_len=msg_len))
-            else:
-                while True:
-                    other = w.rng.randrange(128)
-                    if other not in avoid:
-                        break
-                conn, call = w.new_key(other)
-                packets.append(dict(conn=conn, call=call, index=0, msg_len=32))
-        return packets
-
-    def suffix(position):
-        w.mark("alternative %d" % position)
-        w.quiet()
-        w.check_counters()
-        w.drain()
-        w.count_probe()
-        w.check_counters()
-        w.restart()
+    suffix = probe_suffix(w)
 
     # the victim, one epoch older than the other way, is chosen while
     # incomplete; its completing packet is the first to follow the trigger
@@ -962,7 +962,7 @@ def murphi_reclaims(w):
         open_message(w, 33, 600, [0])
         w.quiet()
         trigger = w.new_key(33)
-        window = window_with(victim, 1, MURPHI_LEN, position, [33])
+        window = race_window(w, window_size, victim, 1, MURPHI_LEN, position, [33])
         w.race(dict(conn=trigger[0], call=trigger[1], index=0, msg_len=32), window, suffix)
 
     # C and A fill set 0x01 and B's refusal reclaims C, the older; B then
@@ -983,7 +983,7 @@ def murphi_reclaims(w):
         murphi_send(w, B, 0, expect="admit")
         murphi_context(w, B, 0x01)
         w.quiet()
-        window = window_with(A, 1, MURPHI_LEN, position, [1])
+        window = race_window(w, window_size, A, 1, MURPHI_LEN, position, [1])
         w.race(murphi_slot(C, 0), window, suffix)
 
 
@@ -1251,6 +1251,18 @@ def fill_open(w, segments, sets, msg_len=4096):
     return messages
 
 
+def until_refused(w):
+    """Single-segment messages until one is refused; returns the records of
+    those taken."""
+    records = []
+    while True:
+        conn, call = w.new_key()
+        record, outcomes = w.message(conn, call, 32)
+        if outcomes == ["refused_seg"]:
+            return records
+        records.append(record)
+
+
 # register values whose admission boundary is taken with a part-filled word
 PART_FILLED = (255, 233, 232, 231, 9, 8, 7, 2, 1, 0)
 
@@ -1297,14 +1309,9 @@ def threshold_sweep(w):
                 set_free_count(w, limit, held)
         start = w.model.free_count()
         w.write(ADDR_THRESH, 0xFF00 | value)
-        taken = 0
-        while True:
-            conn, call = w.new_key()
-            record, outcomes = w.message(conn, call, 32)
-            if outcomes == ["refused_seg"]:
-                break
-            held.append(record)
-            taken += 1
+        records = until_refused(w)
+        held.extend(records)
+        taken = len(records)
         # below 8 the count takes the part-filled word
         want = start - limit + 1 + (parked if limit <= 8 else 0)
         if taken != want:
@@ -1468,12 +1475,7 @@ def walk_free_timing(w):
             w.op(OP_WAIT_READ, a1=readout)
         w.quiet()
 
-        # single-segment messages until one is refused
-        while True:
-            conn, call = w.new_key()
-            _, outcomes = w.message(conn, call, 32)
-            if outcomes == ["refused_seg"]:
-                break
+        until_refused(w)
         w.quiet()
         for record in range(first, len(w.records)):
             if record not in bulk and record not in w.read_done:
@@ -1821,28 +1823,7 @@ def reclaim_race(w):
         trigger = w.new_key(set_number)
         return set_number, victim, trigger
 
-    def window_with(set_number, victim, index, position):
-        packets = []
-        for slot in range(window_size):
-            if slot == position:
-                packets.append(dict(conn=victim[0], call=victim[1], index=index, msg_len=1000))
-            else:
-                while True:
-                    other = w.rng.randrange(128)
-                    if other != set_number:
-                        break
-                conn, call = w.new_key(other)
-                packets.append(dict(conn=conn, call=call, index=0, msg_len=32))
-        return packets
-
-    def suffix(position):
-        w.mark("alternative %d" % position)
-        w.quiet()
-        w.check_counters()
-        w.drain()
-        w.count_probe()
-        w.check_counters()
-        w.restart()
+    suffix = probe_suffix(w)
 
     for title, packets_before, index, positions in (
             ("R4 next packet", 2, 2, range(window_size)),
@@ -1850,7 +1831,7 @@ def reclaim_race(w):
         for position in positions:
             w.mark("%s %d" % (title, position))
             set_number, victim, trigger = setup(packets_before)
-            window = window_with(set_number, victim, index, position)
+            window = race_window(w, window_size, victim, index, 1000, position, [set_number])
             w.race(dict(conn=trigger[0], call=trigger[1], index=0, msg_len=32), window, suffix)
 
     murphi_reclaims(w)
