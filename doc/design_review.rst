@@ -621,14 +621,19 @@ below. The runs named are those of the ECO copy (``make -f eco/eco.mk eco-src ec
        233 with THRESH[7:0] 240. No mutant was aimed at the ECO logic.
      - moderate
      - Sections added for each, and the counters are read before each floor boundary, so that
-       a floor loaded by a counter command shows. Not added: an 8 to 7 hand-out in the same
-       cycle as a readout's or a walker's free at the floor.
+       a floor loaded by a counter command shows. A later section takes the hand-out from 8 to
+       7 through the floor one cycle before, in and after the cycle of a readout's free, a
+       walker's free or both, and the bench counts the cycles in which both fall together.
      - ``pressure``: floors 1 (T 3), 19 and 21 (T 20), T 0 and 1 with floor 0 and 255, floors
        232 and 233 with THRESH[7:0] 240, the trigger's next packet 1 and 2 slots behind at
-       F = T - 1 (floor 18 and 20); sign-off mutants, none of which fell in the ECO's logic, and
-       eight changes to that logic run by hand (Reserve floor ECO, Verification)
-     - pass; six of the eight changes caught, and the THRESH read without the forward of a
-       write in its data phase is not, since the bus master makes single transfers only
+       F = T - 1 (floor 18 and 20), the floor free section (floor 8, T 9, 14 trials, 13 cycles
+       with a hand-out at 8 and a free, 7 of them a readout's and 8 a walker's); sign-off
+       mutants, none of which fell in the ECO's logic, and nine changes to that logic run by
+       hand (Reserve floor ECO, Verification)
+     - pass; seven of the nine changes caught, among them a floor flag that leaves the frees of
+       the hand-out's cycle out, which only the floor free section catches; the THRESH read
+       without the forward of a write in its data phase is not, since the bus master makes
+       single transfers only
    * - F13
      - "Down to a reserve floor" can be read as F > floor, and with a floor of 8 or more freed
        segments waiting in the part-filled word are not counted.

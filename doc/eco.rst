@@ -293,6 +293,9 @@ floor.
      - 230, 232, 233 and 255 with THRESH[7:0] 240 (T 232)
    * - part-filled word
      - 7 with T 9 and one segment waiting, 10 with T 12 and five waiting
+   * - a free in the cycle of the hand-out from 8 to 7
+     - 8 with T 9, a continuing packet taken at F 8 one cycle before, in and one cycle after
+       the walker's free, the readout's free or both, with none or one segment waiting
    * - slot-ahead path
      - the trigger's own next packet 1 and 2 slots behind it at F = T - 1, with floor 18 and
        20 and T 20
@@ -315,6 +318,34 @@ floor.
      - 228 and 227 with T 230, then the boundary of what the core holds (run
        ``reset_crossing``)
 
+The hand-out that takes F from 8 to 7 also counts the segments that the readout and the walker
+free in its own cycle (Specification, Admission and reclaim), so a packet taken there through the
+floor leaves 8 or 9 for the next one, where a free one cycle later leaves 7. The floor free
+section of ``pressure`` times this in 14 trials at floor 8 and T 9. Each trial holds F at 9 with
+an incomplete one-segment victim, one epoch old, in a full set, and six open messages of two
+packets. A first packet refused for the full set starts a set-full reclaim, whose walker frees the
+victim's segment 13 cycles after that packet's handshake, and a single-beat readout, held to a
+request 5 to 10 cycles after the same handshake, frees its segment 5 cycles after the request. A
+first packet then takes F from 9 to 8, and the last packet of an open message is handshaken so
+that its C2 falls 12, 13 or 14 cycles after the trigger, where it is taken through the floor at
+F 8. The last packets of the other open messages follow back to back, each decided against the
+floor, until one is refused, so the descriptors show the order of the frees and the refusal shows
+the count that the hand-out left. Every packet of the trial is handshaken by cycle 15, ahead of
+the reclaim slot that F below T requests once the walk has ended. The model applies the events of
+a cycle in the order of the specification, with the decision at the count of the cycle before, so
+the trials on either side of each boundary pass together only when the hand-out counts the frees
+of its own cycle.
+
+The testbench counts, on the second model, the cycles in which a continuing packet is taken below
+the threshold at F 8 while the readout or the walker frees a segment, and each trial ends with an
+operation that compares the count with the model's. The section has 13 such cycles, 7 with a
+readout's free and 8 with the walker's, two of them with both. A copy of the case whose
+expectation for one trial was raised by one fails with ``floor hand-outs at 8 with a free 1
+(readout 0, walker 1), want 2 (0, 1)``. The count is taken on the second model because a netlist
+keeps none of these names, and the two designs' ports agree in every cycle, so it holds for a
+netlist run too. The section adds 33,096 cycles to ``pressure`` (239,171 to 272,267 in the
+four-state simulator), about 2 s of each revision's bench in CI.
+
 .. list-table:: Runs on the ECO copy
    :header-rows: 1
    :widths: 40 60
@@ -330,8 +361,8 @@ floor.
    * - the same cases on the base RTL
      - ``pressure``, ``reset_crossing`` and ``ahb`` fail, as they must
 
-Because the drawn mutants missed the ECO's logic, eight changes to it were each run through the
-bench by hand.
+Because the drawn mutants missed the ECO's logic, nine changes to it were each run through the
+bench by hand, each on a copy of the patched RTL.
 
 .. list-table:: Changes to the ECO logic, bench only
    :header-rows: 1
@@ -355,6 +386,11 @@ bench by hand.
      - not caught, ``cand_live`` gives the same outcome
    * - THRESH read without the forward of a write in its data phase
      - not caught, the bench's bus master makes single transfers only
+   * - ``floor_ok`` as a flop loaded with the next count, whose hand-out term from 8 to 7
+       leaves out the frees of its cycle
+     - caught by ``pressure`` alone (floor free section, the walker's free in the hand-out's
+       cycle), where the 12 runs without that section pass; the same flop with the frees
+       counted passes all 12 runs
 
 The 900 MHz grade's revision
 ----------------------------

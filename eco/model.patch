@@ -355,7 +355,171 @@ diff --git a/model/gen_cases.py b/model/gen_cases.py
  # cycles from queueing a set-full trigger to its reclaim slot's low
  # ing_meta_ready (handshake, C3, request register, select, slot), from a slot
  # to the first cycle of its walk (C3 four cycles later), and from the last
-@@ -1787,6 +2086,7 @@
+@@ -1413,6 +1712,9 @@
+ TRIGGER_TO_WALK_FREE = TRIGGER_TO_SLOT - 1 + SLOT_TO_WALK
+ REQUEST_TO_FREE = 5
+ 
++# cycles from a packet's handshake to its decision in C2
++HANDSHAKE_TO_C2 = 3
++
+ 
+ def walk_free_timing(w):
+     """The walker's free of a one-segment victim timed against a readout's
+@@ -1502,6 +1804,153 @@
+     w.check_counters()
+ 
+ 
++# the floor against a free in the cycle of the hand-out from 8 to 7
++
++FREE_FLOOR = 8
++FREE_THRESHOLD = 9
++REPORT_FLOOR_FREE = 2
++
++# The walk of a one-segment victim ends in cycle 13, and the next reclaim
++# slot comes four cycles later at the earliest, so the packets of a trial are
++# handshaken by cycle 15.
++LAST_HANDSHAKE = 15
++
++
++def floor_free_trial(w, held, hand_out, read_free, parked):
++    """A continuing packet taken through the floor at a count of 8, whose C2
++    falls `hand_out` cycles after a set-full trigger's handshake, against the
++    walker's free of the trigger's one-segment victim (cycle 13) and, with
++    `read_free`, a readout's free in that cycle.  `parked` freed segments wait
++    in the part-filled word.  The packets behind it are continuing packets
++    too, so the first refusal shows the count that the hand-out left.  The
++    model takes each cycle's frees before a decision that is taken at the
++    count of the cycle before, and after one that is refused.  Returns the
++    cycles in which a packet was taken through the floor at 8 with a free,
++    as (all, with a readout's free, with the walker's free).  The segments
++    that the trials do not use stay in the complete messages of `held`."""
++    label = "floor free, hand-out %d, readout %s, %d waiting" % (
++        hand_out, "none" if read_free is None else read_free, parked)
++    w.mark(label)
++    trial_first = len(w.records)
++    set_number = 33
++    set_free_count(w, 40, held)
++    victim = open_message(w, set_number, 600, [0])
++    age(w, 64, avoid=[set_number])
++    other = w.new_key(set_number)
++    w.message(other[0], other[1], 32, expect="complete")
++    reader = w.new_key()
++    readout, _ = w.message(reader[0], reader[1], 32, expect="complete")
++    growing = [open_message(w, random_set(w, [set_number], roomy=True), 257, [0]) for _ in range(6)]
++    w.quiet()
++    set_free_count(w, FREE_THRESHOLD, held, parked)
++    w.write(ADDR_THRESH, FREE_FLOOR << 8 | FREE_THRESHOLD)
++    if w.model.free_count() != FREE_THRESHOLD or len(w.model.partial) != parked:
++        raise CaseError("%s: count %d with %d waiting" % (label, w.model.free_count(),
++                                                            len(w.model.partial)))
++    number = w.model.find(victim[0] | victim[1] << 24)
++    trigger = w.new_key(set_number)
++
++    # handshakes after the trigger's: the first packet that takes the count
++    # from 9 to 8, the hand-out and the packets behind it, none at the
++    # reclaim slot and none after the last handshake
++    slot = TRIGGER_TO_SLOT - 1
++    start = hand_out - HANDSHAKE_TO_C2
++    first = start - 1 if start - 1 != slot else start - 2
++    conn, call = w.new_key(random_set(w, [set_number], roomy=True))
++    packets = [(first, dict(conn=conn, call=call, index=0, msg_len=32), FREE_THRESHOLD)]
++    for offset, (conn, call) in enumerate(growing):
++        handshake = start + offset
++        if handshake > LAST_HANDSHAKE:
++            break
++        packets.append((handshake, dict(conn=conn, call=call, index=1, msg_len=257), FREE_FLOOR))
++    frees = [(TRIGGER_TO_WALK_FREE, 1, "walk")]
++    if read_free is not None:
++        frees.append((read_free, 0, "read"))
++        w.hold_request(read_free - REQUEST_TO_FREE)
++        w.read_timed(readout)
++    w.meta(trigger[0], trigger[1], 0, 32, expect="refused_set")
++
++    hits = [0, 0, 0]
++    refused = False
++    previous = 0
++    for cycle in range(HANDSHAKE_TO_C2, LAST_HANDSHAKE + HANDSHAKE_TO_C2 + 1):
++        freed = [kind for when, _, kind in sorted(frees) if when == cycle]
++        steps = freed
++        decided = [entry for entry in packets if entry[0] + HANDSHAKE_TO_C2 == cycle]
++        if decided:
++            limit = decided[0][2]
++            count = w.model.free_count()
++            through_floor = limit == FREE_FLOOR and count == FREE_FLOOR
++            if through_floor and freed:
++                hits[0] += 1
++                hits[1] += "read" in freed
++                hits[2] += "walk" in freed
++            if cycle == hand_out and not through_floor:
++                raise CaseError("%s: hand-out at a count of %d" % (label, count))
++            steps = freed + ["decision"] if count >= limit else ["decision"] + freed
++        for kind in steps:
++            if kind == "decision":
++                handshake, packet, _ = decided[0]
++                outcome, _ = w.meta(gap=handshake - previous - 1, force=True, **packet)
++                previous = handshake
++                refused = refused or outcome == "refused_seg"
++            elif kind == "read":
++                w.free_timed(readout)
++            elif w.model.reclaim_step() != number:
++                raise CaseError("%s: victim not taken" % label)
++    if not refused:
++        raise CaseError("%s: no packet refused" % label)
++    if read_free is not None:
++        w.op(OP_WAIT_READ, a1=readout)
++    w.quiet()
++    w.op(OP_REPORT, flags=REPORT_FLOOR_FREE, a1=1, a2=hits[0], a3=hits[1], a4=hits[2])
++    w.write(ADDR_THRESH, 0xFF00)
++    w.drain(read=False)
++    for record in range(trial_first, len(w.records)):
++        if record not in held and record not in w.read_done:
++            w.read(record)
++    w.quiet()
++    w.check_counters()
++    return hits
++
++
++def floor_free_timing(w):
++    """The reserve floor against the frees of the free list: a continuing
++    packet at a count of 8, taken through the floor, whose hand-out passes on
++    the freed segments of its own cycle, with the walker's free, a readout's
++    free or both one cycle before, in and one cycle after the cycle of its
++    C2, and the packets behind it through the floor too."""
++    walk = TRIGGER_TO_WALK_FREE
++    trials = [(walk + step, None, 0) for step in (-1, 0, 1)]
++    trials += [(walk - 1, walk - 1, 0), (walk + 1, walk + 1, 0), (walk, walk, 0)]
++    trials += [(walk - 1, walk - 2, 0), (walk + 1, walk + 2, 0), (walk, walk - 1, 0),
++               (walk, walk + 1, 0)]
++    trials += [(walk, None, 1), (walk, walk, 1), (walk - 1, walk - 1, 1), (walk + 1, None, 1)]
++    w.restart()
++    w.write(ADDR_THRESH, 0xFF00)
++    held = []
++    while w.model.free_count() >= 40 + 16:
++        conn, call = w.new_key()
++        record, _ = w.message(conn, call, 4096, expect="admit|complete")
++        held.append(record)
++    w.quiet()
++    total = [0, 0, 0]
++    for hand_out, read_free, parked in trials:
++        w.op(OP_REPORT, flags=REPORT_FLOOR_FREE, a1=0)
++        hits = floor_free_trial(w, held, hand_out, read_free, parked)
++        total = [a + b for a, b in zip(total, hits)]
++    if not total[1] or not total[2]:
++        raise CaseError("floor free: %d hand-outs with a readout's free, %d with the walker's"
++                        % (total[1], total[2]))
++    w.mark("floor free: %d hand-outs with a free, %d with a readout's, %d with the walker's"
++           % tuple(total))
++    for record in held:
++        if record not in w.read_done:
++            w.read(record)
++    w.quiet()
++    w.check_counters()
++
++
+ @case
+ def pressure(w):
+     """R2: thresholds 0, 1 and 240 with the buffer full of incomplete
+@@ -1787,10 +2236,12 @@
      w.drain()
      w.check_counters()
  
@@ -363,7 +527,12 @@ diff --git a/model/gen_cases.py b/model/gen_cases.py
      threshold_sweep(w)
      lone_message(w)
      walk_under_readout(w)
-@@ -2185,6 +2485,8 @@
+     walk_free_timing(w)
++    floor_free_timing(w)
+     w.restart()
+ 
+     # nothing lost: every context and segment still usable
+@@ -2185,6 +2636,8 @@
              credit_check(w, step % 16, credits)
              w.check_counters()
  
@@ -372,7 +541,7 @@ diff --git a/model/gen_cases.py b/model/gen_cases.py
      for step in range(8):
          w.mark("count read %d" % step)
          w.op(OP_AHB_READ, flags=AHB_ALLOW_ERROR | AHB_NO_WAIT | AHB_NO_CHECK, a4=0x030, a5=0xFFFFFFFF)
-@@ -2197,6 +2499,31 @@
+@@ -2197,6 +2650,31 @@
          w.check_counters()
  
  
@@ -404,7 +573,7 @@ diff --git a/model/gen_cases.py b/model/gen_cases.py
  # transfers in sequence
  
  SETTINGS = (ADDR_CTRL, ADDR_THRESH, ADDR_CREDITS)
-@@ -2475,9 +2802,9 @@
+@@ -2475,9 +2953,9 @@
      w.write(ADDR_CTRL, 0xFFFFFFFE)
      w.expect(ADDR_CTRL, 0)
      w.write(ADDR_THRESH, 0x12345678)
@@ -416,7 +585,7 @@ diff --git a/model/gen_cases.py b/model/gen_cases.py
      w.write(ADDR_THRESH, 0xFFFFFFFF)
      w.expect(ADDR_THRESH, 0x0000FFFF)
      w.write(ADDR_CREDITS, 0xFFFFFFF7)
-@@ -2494,7 +2821,7 @@
+@@ -2494,7 +2972,7 @@
      w.expect(ADDR_CREDITS + 1, 5)
      w.expect(ADDR_CREDITS, 5)
      w.write(ADDR_THRESH, 0x20, size=0)

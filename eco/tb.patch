@@ -104,7 +104,36 @@ diff --git a/tb/plain/src/rrb_loop.sv b/tb/plain/src/rrb_loop.sv
 diff --git a/tb/rrb_tb_sequencer.sv b/tb/rrb_tb_sequencer.sv
 --- a/tb/rrb_tb_sequencer.sv
 +++ b/tb/rrb_tb_sequencer.sv
-@@ -321,6 +321,11 @@
+@@ -20,6 +20,28 @@
+   int    pending_race_left = 0;
+   string mark_text = "";
+ 
++  // Hand-outs taken through the floor at a count of 8 in a cycle with a
++  // free, counted on the second model, whose ports equal the block's in
++  // every cycle, so that the count also holds for a netlist run.
++  localparam int REPORT_FLOOR_FREE = 2;
++
++  int floor_free_all = 0;
++  int floor_free_read = 0;
++  int floor_free_walk = 0;
++  int floor_free_runs [3] = '{0, 0, 0};
++
++  always @(negedge clk) begin
++    if (rrb_tb.plain.u_loop.admit === 1'b1 && rrb_tb.plain.u_loop.admit_ok === 1'b0 &&
++        rrb_tb.plain.u_loop.u_alloc.free_count_q === 9'd8) begin
++      if (rrb_tb.plain.u_loop.u_alloc.free_a_valid === 1'b1 ||
++          rrb_tb.plain.u_loop.u_alloc.free_b_valid === 1'b1) begin
++        floor_free_all++;
++      end
++      if (rrb_tb.plain.u_loop.u_alloc.free_a_valid === 1'b1) floor_free_read++;
++      if (rrb_tb.plain.u_loop.u_alloc.free_b_valid === 1'b1) floor_free_walk++;
++    end
++  end
++
+   // waits
+ 
+   task automatic wait_clk(int cycles);
+@@ -321,6 +343,11 @@
              finish_run();
            end
          end
@@ -116,7 +145,39 @@ diff --git a/tb/rrb_tb_sequencer.sv b/tb/rrb_tb_sequencer.sv
          if (race_alt[a1] != a2) pc += a3;
        end
  
-@@ -484,6 +489,7 @@
+@@ -385,10 +412,27 @@
+       OP_REPORT: begin
+         real rate;
+         real formula;
+-        rate = real'(a5) / real'(a4);
+-        formula = real'(data[31:0]) / 1.0e6;
+-        note($sformatf("random keys: L = %.2f, %0d of %0d first packets refused (%.1f %%), formula 1 - exp(-L)(1 + L) gives %.1f %%",
+-                       real'(a1) / 100.0, a5, a4, 100.0 * rate, 100.0 * formula));
++        if (flags == REPORT_FLOOR_FREE && a1 == 0) begin
++          floor_free_all = 0;
++          floor_free_read = 0;
++          floor_free_walk = 0;
++        end else if (flags == REPORT_FLOOR_FREE) begin
++          floor_free_runs[0] += floor_free_all;
++          floor_free_runs[1] += floor_free_read;
++          floor_free_runs[2] += floor_free_walk;
++          note($sformatf("op %0d: floor hand-outs at 8 with a free: %0d (readout %0d, walker %0d), %0d (%0d, %0d) in the run",
++                         pc, floor_free_all, floor_free_read, floor_free_walk,
++                         floor_free_runs[0], floor_free_runs[1], floor_free_runs[2]));
++          if (floor_free_all != a2 || floor_free_read != a3 || floor_free_walk != a4) begin
++            fail($sformatf("op %0d: floor hand-outs at 8 with a free %0d (readout %0d, walker %0d), want %0d (%0d, %0d)",
++                           pc, floor_free_all, floor_free_read, floor_free_walk, a2, a3, a4));
++          end
++        end else begin
++          rate = real'(a5) / real'(a4);
++          formula = real'(data[31:0]) / 1.0e6;
++          note($sformatf("random keys: L = %.2f, %0d of %0d first packets refused (%.1f %%), formula 1 - exp(-L)(1 + L) gives %.1f %%",
++                         real'(a1) / 100.0, a5, a4, 100.0 * rate, 100.0 * formula));
++        end
+       end
+ 
+       OP_DMA_SYNC: begin
+@@ -484,6 +528,7 @@
    initial begin
      string ops_file;
      string records_file;
@@ -124,7 +185,7 @@ diff --git a/tb/rrb_tb_sequencer.sv b/tb/rrb_tb_sequencer.sv
      op_t   header;
      real   reset_ns;
      int    pc;
-@@ -493,8 +499,9 @@
+@@ -493,8 +538,9 @@
      for (int race = 0; race < 256; race++) race_alt[race] = -1;
      if (!$value$plusargs("test=%s", test)) test = "workload";
      if (!$value$plusargs("period_ns=%f", clk_period_ns)) clk_period_ns = 1.25;
