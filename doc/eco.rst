@@ -318,33 +318,36 @@ floor.
      - 228 and 227 with T 230, then the boundary of what the core holds (run
        ``reset_crossing``)
 
-The hand-out that takes F from 8 to 7 also counts the segments that the readout and the walker
-free in its own cycle (Specification, Admission and reclaim), so a packet taken there through the
-floor leaves 8 or 9 for the next one, where a free one cycle later leaves 7. The floor free
-section of ``pressure`` times this in 14 trials at floor 8 and T 9. Each trial holds F at 9 with
-an incomplete one-segment victim, one epoch old, in a full set, and six open messages of two
-packets. A first packet refused for the full set starts a set-full reclaim, whose walker frees the
-victim's segment 13 cycles after that packet's handshake, and a single-beat readout, held to a
-request 5 to 10 cycles after the same handshake, frees its segment 5 cycles after the request. A
-first packet then takes F from 9 to 8, and the last packet of an open message is handshaken so
-that its C2 falls 12, 13 or 14 cycles after the trigger, where it is taken through the floor at
-F 8. The last packets of the other open messages follow back to back, each decided against the
-floor, until one is refused, so the descriptors show the order of the frees and the refusal shows
-the count that the hand-out left. Every packet of the trial is handshaken by cycle 15, ahead of
-the reclaim slot that F below T requests once the walk has ended. The model applies the events of
-a cycle in the order of the specification, with the decision at the count of the cycle before, so
-the trials on either side of each boundary pass together only when the hand-out counts the frees
-of its own cycle.
+The hand-out that takes F from 8 to 7 also counts the segments that the readout and the walker free
+in its own cycle (Specification, Admission and reclaim), so a packet taken there through the floor
+leaves 8 or 9 for the next one, where a free one cycle later leaves 7. The floor free section of
+``pressure`` times this in 14 trials at floor 8 and T 9. Each trial holds F at 9 with an incomplete
+one-segment victim, one epoch old, in a full set, and six open messages of two packets. A first
+packet refused for the full set starts a set-full reclaim, whose walker frees the victim's segment
+13 cycles after that packet's handshake, and a single-beat readout, held to a request 6 to 10
+cycles after the same handshake, frees its segment 5 cycles after the request. A first packet then
+takes F from 9 to 8, and the last packet of an open message is handshaken so that its C2 falls 12,
+13 or 14 cycles after the trigger, where it is taken through the floor at F 8. The last packets of
+the other open messages follow back to back, each decided against the floor, until one is refused,
+so the descriptors show the order of the frees and the refusal shows the count that the hand-out
+left. Every packet of the trial is handshaken by cycle 15, ahead of the reclaim slot that F below T
+requests once the walk has ended. The model applies the events of a cycle in the order of the
+specification, with the decision at the count of the cycle before, so the trials on either side of
+each boundary pass together only when the hand-out counts the frees of its own cycle.
 
 The testbench counts, on the second model, the cycles in which a continuing packet is taken below
 the threshold at F 8 while the readout or the walker frees a segment, and each trial ends with an
 operation that compares the count with the model's. The section has 13 such cycles, 7 with a
-readout's free and 8 with the walker's, two of them with both. A copy of the case whose
-expectation for one trial was raised by one fails with ``floor hand-outs at 8 with a free 1
-(readout 0, walker 1), want 2 (0, 1)``. The count is taken on the second model because a netlist
-keeps none of these names, and the two designs' ports agree in every cycle, so it holds for a
-netlist run too. The section adds 33,096 cycles to ``pressure`` (239,171 to 272,267 in the
-four-state simulator), about 2 s of each revision's bench in CI.
+readout's free and 8 with the walker's, two of them with both. A copy of the case whose expectation
+for one trial was raised by one fails with ``floor hand-outs at 8 with a free 1 (readout 0, walker
+1), want 2 (0, 1)``. The count is taken on the second model because a netlist keeps none of these
+names, and the two designs' ports agree in every cycle, so it holds for a netlist run too. The
+sign-off command's netlist simulation of the synthesized ECO copy ran ``pressure`` from its four
+start states, each with the same 13 cycles and a pass. The section adds 33,096 cycles to
+``pressure`` (239,171 to 272,267 in the four-state simulator), 5.2 % more cycles over the 12 runs.
+With it, ``make eco-bench-ci`` simulated all 12 runs in 21.3 s on the ECO revision and 18.9 s on
+the grade's. With the section, ``make eco-bench`` gives the same coverage (lines 99.91 %, branches
+99.38 %) and mutant figures (30 of 30, control 20 of 20) as the table below.
 
 .. list-table:: Runs on the ECO copy
    :header-rows: 1
