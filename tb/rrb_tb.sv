@@ -225,9 +225,7 @@ module rrb_tb;
   end
 
   function automatic int other_draw();
-    other_random = other_random ^ (other_random << 13);
-    other_random = other_random ^ (other_random >> 17);
-    other_random = other_random ^ (other_random << 5);
+    other_random = xorshift(other_random);
     if (other_random % 2 == 0 || other_waits_max == 0) return 0;
     return 1 + int'((other_random >> 1) % 32'(other_waits_max));
   endfunction

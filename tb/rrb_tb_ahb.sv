@@ -41,9 +41,7 @@ module rrb_tb_ahb (
   int unsigned random_state = 32'h6A09_E667;
 
   function automatic int unsigned next_random();
-    random_state = random_state ^ (random_state << 13);
-    random_state = random_state ^ (random_state >> 17);
-    random_state = random_state ^ (random_state << 5);
+    random_state = xorshift(random_state);
     return random_state;
   endfunction
 

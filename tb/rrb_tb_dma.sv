@@ -45,9 +45,7 @@ module rrb_tb_dma (
   logic [276:0]   offered_beat;
 
   function automatic int unsigned next_random();
-    random_state = random_state ^ (random_state << 13);
-    random_state = random_state ^ (random_state >> 17);
-    random_state = random_state ^ (random_state << 5);
+    random_state = xorshift(random_state);
     return random_state;
   endfunction
 

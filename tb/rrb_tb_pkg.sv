@@ -366,15 +366,21 @@ package rrb_tb_pkg;
     note($sformatf("race %0d: reclaim slot after %0d window packets", race, position));
   endfunction
 
+  // next state of the bench's xorshift draws
+  function automatic int unsigned xorshift(int unsigned state);
+    state = state ^ (state << 13);
+    state = state ^ (state >> 17);
+    state = state ^ (state << 5);
+    return state;
+  endfunction
+
   // payload of one beat of one packet
   function automatic logic [255:0] payload_beat(int send, int beat);
     logic [255:0] data;
     logic [31:0]  state;
     state = (32'(send) * 32'h9E3779B1) ^ (32'(beat) << 20) ^ 32'h5BD1E995;
     for (int word = 0; word < 8; word++) begin
-      state = state ^ (state << 13);
-      state = state ^ (state >> 17);
-      state = state ^ (state << 5);
+      state = xorshift(state);
       data[32 * word +: 32] = state + 32'(word);
     end
     return data;
