@@ -608,9 +608,25 @@ trip takes n(B) ``hclk`` cycles:
 
 A settings transfer keeps the handshake from its request to the next one for n(3) + n(2) + 4
 ``hclk`` cycles, and starts one cycle after the data phase of the write that starts it. The next
-request after a core-side access can go n(2) cycles after the edge that ends that access. Each
-round trip is counted over every phase of the two clocks, independently of the others, so a run
-with fixed periods and a fixed offset between the clocks can show part of a range only.
+request after a core-side access can go n(2) cycles after the edge that ends that access.
+
+The round trips of one sequence are not independent. Let d be the time from the ``hclk`` edge
+that issues a request to the next ``clk`` edge. The round trip then takes
+
+.. math::
+
+   n(B) = \left\lceil \frac{d + B \, T_{clk}}{T_{hclk}} \right\rceil
+
+``hclk`` cycles, and a request issued k ``hclk`` cycles later has d' = (d - k T_hclk) mod T_clk,
+so the first request of a sequence fixes every later round trip. The table below takes the first
+request at every d from 0 to T_clk and derives each later one in this way, and not every sum of
+the round trips' own ranges occurs. At ``clk`` 1.25 ns the first round trip takes n(3) = 2 only
+for d below 0.25 ns, and every later round trip of the sequence then takes its longer count. At
+``clk`` 1.111 ns two settings writes never give n(3) = 3 for both transfers together with the
+longer access round trip, and three writes reach their least count only where d of the first
+request is below 2 ps or from 446 to 448 ps. After two settings writes the counts are 23 or 24
+(counter) and 28 or 29 (steering) at ``clk`` 1.25 ns, and 21 to 23 and 26 to 28 at 1.111 ns. After
+three they are one less.
 
 The conditions in the table are the state of the handshake at the ``hclk`` edge that samples the
 access's address phase. The handshake is idle when no settings transfer is waiting or in progress
@@ -645,15 +661,15 @@ three writes the first transfer has started one cycle earlier than after two.
      - 12
    * - after one settings write
      - n(3) + n(2) + n(B) + 8
-     - 14 to 16
-     - 19 to 21
+     - 15 or 16
+     - 20 or 21
      - 14 to 16
      - 19 or 20
    * - after two or three settings writes
      - 2 (n(3) + n(2) + 4) + n(B) + 3 after two, one less after three
-     - 20 to 24
-     - 25 to 29
-     - 20 to 24
+     - 22 to 24
+     - 27 to 29
+     - 20 to 23
      - 25 to 28
 
 B is 3 for a counter access and 11 for a steering access. At most two settings transfers can be
@@ -661,6 +677,50 @@ ahead of an access, one in progress and one waiting, and the one in progress sta
 the access's address phase. No core-side access therefore takes more than 29 wait states at
 ``clk`` 1.25 ns, or 28 at 1.111 ns, while the core is out of reset. Other periods give other
 counts by the same rule.
+
+Wait states are counted as the cycles of the data phase before its last one, so the first cycle of
+an ERROR response counts as one. A transfer held through the release of ``hrst_n`` (section Resets
+at the ports), with its address phase sampled at edge s (1 or 2) after ``hrst_n`` rises, is
+performed at edge 3, where the settings transfer of the release starts. A core-side access ends
+with ERROR at once when the core is down at its address phase, that is in reset or not yet
+holding the settings since ``rst_n`` rose. An access in progress or waiting when the core reset
+comes ends with ERROR from the second ``hclk`` edge after the first edge that samples ``rst_n`` low,
+unless it ends with OKAY before. With e the number of ``hclk`` edges from its address phase to that
+first edge (e is at least -1), it takes e + 3 wait states, which is at least 2 and at most one
+more than its count in the table above.
+
+.. list-table:: Wait states of held transfers and ERROR responses (``hclk`` 2.0 ns)
+   :header-rows: 1
+   :widths: 46 24 15 15
+
+   * - Transfer
+     - Wait states
+     - ``clk`` 1.25 ns
+     - ``clk`` 1.111 ns
+   * - held, fabric register, STATUS or an unmapped address
+     - 3 - s
+     - 2 or 1
+     - 2 or 1
+   * - held, counter access, core out of reset (``hrst_n`` alone)
+     - count after one settings write + 2 - s
+     - 16 or 17 (s = 1), 15 or 16 (s = 2)
+     - 15 to 17 (s = 1), 14 to 16 (s = 2)
+   * - held, steering access, core out of reset
+     - count after one settings write + 2 - s
+     - 21 or 22 (s = 1), 20 or 21 (s = 2)
+     - 20 or 21 (s = 1), 19 or 20 (s = 2)
+   * - held, core-side access, core down
+     - 4 - s
+     - 3 or 2
+     - 3 or 2
+   * - core-side access, core down at the address phase
+     - 1
+     - 1
+     - 1
+   * - core-side access met by a core reset
+     - e + 3
+     - 2 to 30
+     - 2 to 29
 
 .. list-table::
    :header-rows: 1

@@ -79,7 +79,7 @@ module rrb_tb;
   // clocks: the edges of clk fall on whole picoseconds and those of hclk
   // half a picosecond off them, so that no edges of the two coincide
   rrb_tb_clock #(.PLUSARG("period_ns"), .DEFAULT_NS(1.25), .PHASE_NS(0.0)) u_clk (.clk(clk));
-  rrb_tb_clock #(.PLUSARG(""), .DEFAULT_NS(2.0), .PHASE_NS(0.3705)) u_hclk (.clk(hclk));
+  rrb_tb_clock #(.PLUSARG(""), .DEFAULT_NS(2.0), .PHASE_NS(0.3705), .PHASE_PLUSARG("hclk_offset_ps")) u_hclk (.clk(hclk));
 
   // messages keep their times in picoseconds
   initial $timeformat(-12, 0, "", 0);

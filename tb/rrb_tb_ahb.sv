@@ -37,6 +37,10 @@ module rrb_tb_ahb (
   longint      next_at = 0;
   longint      sample_at = 0;
   longint      core_end = -100;
+  longint      core_fall = -100;
+  int          core_fall_late = 0;
+  realtime     last_edge_time = -1.0;
+  int          data_held = 0;
   longint      settings_at [$];
   int unsigned random_state = 32'h6A09_E667;
 
@@ -106,24 +110,7 @@ module rrb_tb_ahb (
     return item;
   endfunction
 
-  // wait states of a core-side access against the Interface, Transfers in
-  // sequence: [clk 1.25 ns, 1.111 ns][counter, steering][handshake idle,
-  // right after a core-side access, one settings write ahead, two]
-  localparam int WAITS_LEAST [2][2][4] = '{'{'{6, 7, 14, 20}, '{11, 12, 19, 25}},
-                                           '{'{6, 7, 14, 20}, '{11, 12, 19, 25}}};
-  localparam int WAITS_MOST  [2][2][4] = '{'{'{7, 8, 16, 24}, '{12, 13, 21, 29}},
-                                           '{'{7, 8, 16, 24}, '{11, 12, 20, 28}}};
-
   bit period_failed = 0;
-
-  // the period as the clock applies it, to the picosecond
-  function automatic int period_index();
-    case (int'(clk_period_ns * 1000.0))
-      1250: return 0;
-      1111: return 1;
-      default: return -1;
-    endcase
-  endfunction
 
   function automatic void check_waits();
     int    waits;
@@ -180,6 +167,64 @@ module rrb_tb_ahb (
     end
   endfunction
 
+  // A transfer sampled at edge 1 or 2 after hrst_n rises is held to edge 3
+  // and then performed as one sampled there, where the release has started
+  // a settings transfer at the same edge.
+  function automatic void check_held(bit error);
+    int    waits;
+    int    least;
+    int    most;
+    int    period;
+    string what;
+    waits = int'(edge_count - sample_at) - 1;
+    what = describe(data_item);
+    held_count++;
+    least = 3 - data_held;
+    most = least;
+    if (core_side(data_item.addr) && error) begin
+      least = 4 - data_held;
+      most = least;
+    end else if (core_side(data_item.addr)) begin
+      period = period_index();
+      if (period < 0) return;
+      least = 2 - data_held + WAITS_LEAST[period][data_item.addr[10]][2];
+      most = 2 - data_held + WAITS_MOST[period][data_item.addr[10]][2];
+    end
+    if (waits < least || waits > most) begin
+      fail($sformatf("%s held from edge %0d after the fabric reset: %0d wait states, want %0d to %0d",
+                     what, data_held, waits, least, most));
+    end
+  endfunction
+
+  // An access that finds the core down ends with ERROR at once. One in
+  // progress when the core reset comes ends with ERROR two hclk edges after
+  // the first edge that sees rst_n low.
+  function automatic void check_error();
+    int    waits;
+    int    want;
+    string what;
+    waits = int'(edge_count - sample_at) - 1;
+    what = describe(data_item);
+    if (core_fall >= sample_at - 1) begin
+      want = int'(core_fall - sample_at) + 3;
+      error_count[1]++;
+    end else begin
+      want = 1;
+      error_count[0]++;
+    end
+    // rst_n pulled low at an hclk edge can be taken by the block at that
+    // edge and by the manager at the next, or the other way round
+    if (waits != want && !(want > 1 && waits == want + core_fall_late)) begin
+      if (want == 1) begin
+        fail($sformatf("%s: ERROR after %0d wait states, want 1 with the core down at the address phase",
+                       what, waits));
+      end else begin
+        fail($sformatf("%s: ERROR after %0d wait states, want %0d with rst_n seen low %0d edges after the address phase",
+                       what, waits, want, core_fall - sample_at));
+      end
+    end
+  endfunction
+
   function automatic void finish_transfer();
     string what;
     bit    error;
@@ -210,9 +255,13 @@ module rrb_tb_ahb (
       end
     end
 
-    // an access held after the fabric reset, or that met a core reset, is not timed
-    if (!error && hresp === 1'b0 && !data_core_down && data_item.at_edge == 0
-        && sample_at > 0) begin
+    // an OKAY access that met a core reset is not timed
+    if (data_held != 0) begin
+      check_held(error);
+    end else if (error && core_side(data_item.addr)) begin
+      check_error();
+    end else if (!error && hresp === 1'b0 && !data_core_down && data_item.at_edge == 0
+                 && sample_at > 0) begin
       check_waits();
     end
     if (!error && data_item.write && settings_register(data_item.addr)) begin
@@ -253,6 +302,10 @@ module rrb_tb_ahb (
       // the end of either reset starts a settings transfer
       if (fabric_edges == 2) settings_at.push_back(edge_count);
       if (rst_n !== 1'b1) begin
+        if (!core_down) begin
+          core_fall = edge_count;
+          core_fall_late = (core_fall_time == last_edge_time) ? -1 : (core_fall_time == $realtime) ? 1 : 0;
+        end
         core_down = 1;
         data_core_down = 1;
       end else if (core_down) begin
@@ -304,7 +357,8 @@ module rrb_tb_ahb (
         data_item.error_seen = 0;
         data_on = 1;
         data_core_down = (rst_n !== 1'b1);
-        sample_at = (!data_item.other && fabric_edges <= 2) ? 0 : edge_count;
+        data_held = (!data_item.other && fabric_edges <= 2) ? fabric_edges : 0;
+        sample_at = edge_count;
         hwdata <= data_item.write ? data_item.data : next_random();
         address_on = 0;
         next_at = edge_count;
@@ -347,6 +401,7 @@ module rrb_tb_ahb (
         end
       end
       if (!address_on) drive_idle();
+      last_edge_time = $realtime;
     end
   end
 

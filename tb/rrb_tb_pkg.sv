@@ -244,10 +244,32 @@ package rrb_tb_pkg;
   // transfers (-1: drawn)
   int  other_waits [$];
 
+  // wait states of a core-side access against the Interface, Transfers in
+  // sequence: [clk 1.25 ns, 1.111 ns][counter, steering][handshake idle,
+  // right after a core-side access, one settings write ahead, two or three]
+  localparam int WAITS_LEAST [2][2][4] = '{'{'{6, 7, 15, 22}, '{11, 12, 20, 27}},
+                                           '{'{6, 7, 14, 20}, '{11, 12, 19, 25}}};
+  localparam int WAITS_MOST  [2][2][4] = '{'{'{7, 8, 16, 24}, '{12, 13, 21, 29}},
+                                           '{'{7, 8, 16, 23}, '{11, 12, 20, 28}}};
+
+  // the period as the clock applies it, to the picosecond
+  function automatic int period_index();
+    case (int'(clk_period_ns * 1000.0))
+      1250: return 0;
+      1111: return 1;
+      default: return -1;
+    endcase
+  endfunction
+
   // measured wait states of OKAY core-side accesses: [counter, steering] by class
   int  waits_min [2][WAIT_CLASSES];
   int  waits_max [2][WAIT_CLASSES];
   int  waits_count [2][WAIT_CLASSES];
+
+  // transfers held after the fabric reset, and core-side ERROR responses
+  // at once and after a core reset, each checked for its wait states
+  int  held_count = 0;
+  int  error_count [2];
 
   function automatic void waits_note(int kind, int wait_class, int waits);
     if (waits_count[kind][wait_class] == 0 || waits < waits_min[kind][wait_class]) begin
@@ -262,13 +284,14 @@ package rrb_tb_pkg;
   function automatic void waits_report();
     string names [WAIT_CLASSES];
     string kinds [2];
+    bit    any_tagged;
     kinds[0] = "counter";
     kinds[1] = "steering";
     names[WAIT_AUTO] = "untagged";
     names[WAIT_IDLE] = "idle handshake";
     names[WAIT_AFTER] = "after a core-side access";
     names[WAIT_SETTINGS] = "after one settings write";
-    names[WAIT_TWO] = "after two settings writes";
+    names[WAIT_TWO] = "after two or three settings writes";
     for (int kind = 0; kind < 2; kind++) begin
       for (int wait_class = 0; wait_class < WAIT_CLASSES; wait_class++) begin
         if (waits_count[kind][wait_class] != 0) begin
@@ -277,6 +300,43 @@ package rrb_tb_pkg;
                          waits_min[kind][wait_class], waits_max[kind][wait_class],
                          waits_count[kind][wait_class]));
         end
+      end
+    end
+
+    if (held_count != 0) note($sformatf("wait states checked: %0d transfers held after the fabric reset", held_count));
+    if (error_count[0] + error_count[1] != 0) begin
+      note($sformatf("wait states checked: %0d ERROR responses at once, %0d after a core reset",
+                     error_count[0], error_count[1]));
+    end
+
+    // which ends of each range of the interface this run reached
+    if (period_index() < 0) return;
+    any_tagged = 0;
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int wait_class = WAIT_IDLE; wait_class < WAIT_CLASSES; wait_class++) begin
+        if (waits_count[kind][wait_class] != 0) any_tagged = 1;
+      end
+    end
+    if (!any_tagged) return;
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int wait_class = WAIT_IDLE; wait_class < WAIT_CLASSES; wait_class++) begin
+        int    least;
+        int    most;
+        string least_text;
+        string most_text;
+        least = WAITS_LEAST[period_index()][kind][wait_class - WAIT_IDLE];
+        most = WAITS_MOST[period_index()][kind][wait_class - WAIT_IDLE];
+        least_text = "least not reached";
+        most_text = "most not reached";
+        if (waits_count[kind][wait_class] != 0 && waits_min[kind][wait_class] == least) begin
+          least_text = "least reached";
+        end
+        if (waits_count[kind][wait_class] != 0 && waits_max[kind][wait_class] == most) begin
+          most_text = "most reached";
+        end
+        note($sformatf("wait ends, %s, %s, clk %.3f ns: range %0d to %0d, %s, %s",
+                       kinds[kind], names[wait_class], clk_period_ns, least, most,
+                       least_text, most_text));
       end
     end
   endfunction
