@@ -317,6 +317,7 @@ test: test-python bench-ci flow-ci
 	$(MAKE) --no-print-directory bench-ci flow-ci LEVEL=rrb_900
 	$(MAKE) --no-print-directory eco-bench-ci
 	$(MAKE) --no-print-directory eco-bench-ci LEVEL=rrb_900
+	$(MAKE) --no-print-directory test-wait-ends
 
 test-python:
 	python3 -m pytest -q tests
@@ -404,6 +405,13 @@ test-waits:
 	    $(CHECK_PIN) python3 scripts/run_bench.py "$(SIM_RTL)" $(CHECKS)/waits_$$name \
 	    --run "$$(sed -n 's/^run=//p' $$case)" --period "$$(sed -n 's/^period=//p' $$case)" $$bad || exit 1; \
 	done
+	for case in tests/cases/ends_bad/*.txt; do \
+	  name=$$(basename $$case .txt); \
+	  scripts/expect_fault.sh $$case $(CHECKS)/ends_$$name.log \
+	    $(CHECK_PIN) python3 scripts/wait_ends.py "$(SIM_RTL)" $(CHECKS)/ends_$$name \
+	    --periods $$(sed -n 's/^periods=//p' $$case) --offsets $$(sed -n 's/^offsets=//p' $$case) \
+	    --runs $$(sed -n 's/^runs=//p' $$case) || exit 1; \
+	done
 
 # worst slack of the accept, allocate and complete loop on the placed block
 .PHONY: loop-slack
@@ -413,6 +421,18 @@ loop-slack: $(BUILD)/place/$(TOP).def flow/report_loop.tcl flow/corner_libs.tcl
 
 include eco/eco.mk
 include tools/prove.mk
+
+# The bus runs at five hclk offsets, on both revisions and at both periods
+# of the interface. Every end of every wait-state range must be reached.
+WAIT_OFFSETS := 120.5 370.5 620.5 870.5 1120.5
+WAIT_JOBS ?= 4
+.PHONY: test-wait-ends
+test-wait-ends: $(ECO_SRC)/design.json
+	$(CHECK_PIN) python3 scripts/wait_ends.py "$(SIM_RTL)" $(CHECKS)/wait_ends_base --design design.json \
+	  --periods 1.25 1.111 --offsets $(WAIT_OFFSETS) --runs +test=ahb +test=ahb_phases --jobs $(WAIT_JOBS)
+	$(CHECK_PIN) python3 scripts/wait_ends.py "$(SIM_RTL)" $(CHECKS)/wait_ends_eco --design $(ECO_SRC)/design.json \
+	  --periods 1.25 1.111 --offsets $(WAIT_OFFSETS) --jobs $(WAIT_JOBS) \
+	  --runs "+test=ahb +cases=$(ECO_SRC)/tests/cases" "+test=ahb_phases +cases=$(ECO_SRC)/tests/cases"
 
 # the testbench's runs in the four-state simulator (sign-off runs them in
 # two states)

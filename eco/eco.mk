@@ -49,6 +49,7 @@ $(ECO_SRC)/design.json: $(ECO_PATCHES) eco/eco_design.py $(ECO_FROZEN)
 	done
 	python3 $(ECO_SRC)/tb/plain/make_plain.py
 	python3 $(ECO_SRC)/model/gen_cases.py
+	python3 $(ECO_SRC)/model/gen_wait_phases.py
 	python3 eco/eco_design.py $(ECO_DESIGN) $(ECO_SRC) > $@.new
 	mv $@.new $@
 
