@@ -619,8 +619,8 @@ that issues a request to the next ``clk`` edge. The round trip then takes
 
 ``hclk`` cycles, and a request issued k ``hclk`` cycles later has d' = (d - k T_hclk) mod T_clk,
 so the first request of a sequence fixes every later round trip. The table below takes the first
-request at every d from 0 to T_clk and derives each later one in this way, and not every sum of
-the round trips' own ranges occurs. At ``clk`` 1.25 ns the first round trip takes n(3) = 2 only
+request at every d from 0 to T_clk and derives each later one in this way (``scripts/wait_ranges.py``
+prints the counts), and not every sum of the round trips' own ranges occurs. At ``clk`` 1.25 ns the first round trip takes n(3) = 2 only
 for d below 0.25 ns, and every later round trip of the sequence then takes its longer count. At
 ``clk`` 1.111 ns two settings writes never give n(3) = 3 for both transfers together with the
 longer access round trip, and three writes reach their least count only where d of the first
