@@ -46,7 +46,8 @@ def main():
     listed = json.loads(pathlib.Path(args.design).read_text())["bench"]["plusargs"]
 
     def make(period, offset, plusargs):
-        folder = out / ("clk%s_hclk%.1f" % (period, offset))
+        # a folder for each run, since runs in parallel each write their file list
+        folder = out / ("clk%s_hclk%.1f_%s" % (period, offset, run_name(plusargs)))
         option = "--run" if plusargs in listed else "--case-run"
         result = subprocess.run([sys.executable, str(SCRIPTS / "run_bench.py"), args.simulator,
                                  str(folder), "--design", args.design, "--period", period,

@@ -260,8 +260,7 @@ module rrb_tb_ahb (
       check_held(error);
     end else if (error && core_side(data_item.addr)) begin
       check_error();
-    end else if (!error && hresp === 1'b0 && !data_core_down && data_item.at_edge == 0
-                 && sample_at > 0) begin
+    end else if (!error && hresp === 1'b0 && !data_core_down && sample_at > 0) begin
       check_waits();
     end
     if (!error && data_item.write && settings_register(data_item.addr)) begin
