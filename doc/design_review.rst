@@ -1022,7 +1022,7 @@ cells, and found them sound. Eleven findings follow. The plan under review had t
      - The bus and settings clusters take a large mix of 102 cells with 24 flops, each enough for
        a change of the ECO's size at that site.
      - floorplan checks (count per cluster and function)
-     - pass on the placed layouts
+     - pass on the four final layouts (release 1.4 record run)
    * - J3
      - The plan's checks held every scan flop to a chain and named no check for the spares, and
        104 unclocked spare flops would fail the placed checks' unclocked-register rule.
@@ -1033,7 +1033,7 @@ cells, and found them sound. Eleven findings follow. The plan under review had t
      - floorplan checks and placed checks in CI; the bad spare plan of the floorplan check case;
        a placed database with a spare's dont_touch cleared; the scan shift bad case with a spare
        put on chain 2
-     - pass; each bad input rejected
+     - pass in CI and the release 1.4 record run; each bad input rejected
    * - J4
      - A spare flop put in a chain after the nearest flop on its clock can follow a synchronizer's
        first stage, which must feed only its second stage.
@@ -1057,7 +1057,7 @@ cells, and found them sound. Eleven findings follow. The plan under review had t
      - moderate
      - Every mix holds as many AO22 and AOI22 gates as flops.
      - floorplan checks (count per cluster and function)
-     - pass on the placed layouts
+     - pass on the four final layouts (release 1.4 record run)
    * - J7
      - A late fix in the accept term adds a gate level ahead of a driver with a wide fan-out, and
        the loop clusters held only x1 gates and BUFx2, which cannot drive it.
@@ -1065,14 +1065,14 @@ cells, and found them sound. Eleven findings follow. The plan under review had t
      - The loop clusters hold two BUFx4 and two each of an SLVT NAND2x2 and AO21x2, and the plan
        names the loop slack after the ECO as the budget of such a fix.
      - floorplan checks; loop record of each level
-     - pass on the placed layouts
+     - pass (release 1.4 record run)
    * - J8
      - One readout cluster at the unit's centroid leaves one end of a spread unit with only the
        standard clusters.
      - moderate
      - Two readout clusters, at the centroids of the unit's west and east halves.
      - floorplan checks (reach, count per cluster)
-     - pass on the placed layouts
+     - pass: farthest row 46.7 um (base), 44.1 um (grade), release 1.4 record run
    * - J9
      - The flops are left without dont_touch, so a repair could resize or remove them, and no
        check counts the spares on the final layout.

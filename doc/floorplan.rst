@@ -518,10 +518,11 @@ beside the threshold copy, and the grade's largest groups held 79 cells (8 flops
 alone holds a change of that size, its flops included.
 
 In all, 842 spares and 205 tie cells stand in 31 clusters, 1.7% of the
-placed base's 62,140 cells and 130 um2, 1.5% of its cell area. No row lies
-farther than 46.7 um from a cluster, and every cluster holds every
-function but the strong cells, so that is also the farthest distance to
-each of them.
+placed base's 62,140 cells and 130 um2, 1.5% of its cell area (floorplan
+checks on the placed base of the release 1.4 build). No row lies farther
+than 46.7 um from a cluster on the base and 44.1 um on the grade, and every
+cluster holds every function but the strong cells, so that is also the
+farthest distance to each of them.
 
 Ties and state
 ~~~~~~~~~~~~~~

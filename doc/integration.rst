@@ -132,13 +132,23 @@ SDC and under the mode's own constraints, and fails unless the worst slacks agre
 The timing models cover mission mode only. Shift mode is timed flat, from the netlist, the SPEF
 and ``rrb_shift.sdc``.
 
+Spare cells
+-----------
+
+Every level's layout holds 842 spare cells and 205 tie cells in 31 clusters for a later change
+in metal only (Floorplan, Spare cells). Their names start with ``spare_``, their inputs are tied
+low and their outputs are open, so they take no part in the function, the timing or the scan
+chains. The spare flops are the block's only registers without a clock. The netlist view holds
+them, and the LEF and timing models do not change with them. A top-level flow must keep them:
+no dead-logic removal on the block's netlist, and no repair of the tie nets.
+
 Revisions
 ---------
 
 The block comes in two revisions with the same ports, outline, pins, macros, power grid and clock
 tree. The ECO revision adds the reserve floor: a continuing packet is admitted down to the floor
 in THRESH[15:8] while first packets keep the threshold (Specification, ECO revision). It is the
-base's routed layout with 177 cells added and 20 removed and no cell moved, built by
+base's routed layout with 184 cells added and 20 removed and no cell moved, built by
 ``make eco-layout`` from the base's database.
 
 .. list-table::
@@ -160,10 +170,10 @@ base's routed layout with 177 cells added and 20 removed and no cell moved, buil
    * - Registers added
      - none
      - ``u_ctrl.reg_floor`` (``hclk``), ``u_ctrl.floor_q`` and ``u_loop.u_alloc.floor_q``
-       (``clk``), 24 flops in scan chains 2 and 7
+       (``clk``), 24 flops in scan chains 2, 4 and 7
    * - Scan chain lengths
      - 1,790 or 1,791 (chains 0 to 6), 129 (chain 7)
-     - chain 2 has 1,807 and chain 7 has 137
+     - chain 2 has 1,802, chain 4 has 1,796 and chain 7 has 137
 
 Software for either revision writes THRESH[15:8] as 0xFF, or as 0, unless it means to set a
 floor on the ECO revision. Software that writes the register back as it read it keeps the base
@@ -182,7 +192,7 @@ LEF swaps for the base's: every pin has the same position, side, layer and shape
 from the same RTL against its own constraints, so its Liberty, SPEF and netlist views are not the
 base's. The grade behaves as the base revision at the registers, and its ECO revision
 ``rrb_900_eco`` as the base's ECO revision, with the reserve floor in THRESH[15:8]. That revision
-is the grade's routed layout with 186 cells added and 18 removed and no cell moved, built by
+is the grade's routed layout with 188 cells added and 20 removed and no cell moved, built by
 ``make eco-layout LEVEL=rrb_900`` from the grade's database. Its LEF swaps for the base's too, and
 its timing model adds the arcs of ``ahb_hwdata[15:8]``, which the grade leaves unread.
 
@@ -206,8 +216,8 @@ its timing model adds the arcs of ``ahb_hwdata[15:8]``, which the grade leaves u
      - ``build/views/base``
      - ``build/views/rrb_900``, and ``build/views/rrb_900_eco`` for its ECO revision
    * - Scan chain lengths of the ECO revision
-     - chain 2 has 1,807 and chain 7 has 137
-     - chains 1 and 5 have 1,798, chain 4 has 1,793 and chain 7 has 137
+     - chain 2 has 1,802, chain 4 has 1,796 and chain 7 has 137
+     - chain 1 has 1,795, chain 4 has 1,798, chain 5 has 1,796 and chain 7 has 137
 
 The neighbouring blocks of the grade must meet the same share of the period as the base's. The
 wait states of a core-side bus access follow the core clock (Interface, Transfers in sequence).

@@ -144,6 +144,19 @@ Record
      - base's: ``u_reclaim.walk_seg_q[7]`` to ``u_alloc.free_count_q[2]``; grade's:
        ``u_context.c3_way`` through the decision and the new admission gates to
        ``u_context.c3_has_ctx``
+   * - Spare cells in the layouts (release 1.4), base and its ECO revision
+     - 930868c
+     - placed (``make loop-slack``); routed (loop report, SS); ECO stage's report
+     - +127.2 placed, +153.4 routed (1.25 ns); +151.7 (ECO revision)
+     - placed and routed: ``u_context.c3_alloc`` to ``u_context.c3_complete``; ECO revision: the
+       same path
+   * - Spare cells in the layouts (release 1.4), grade and its ECO revision
+     - 930868c
+     - placed (``make loop-slack``); routed (loop report, SS); ECO stage's report
+     - +105.5 placed, +89.4 routed (1.111 ns); +81.9 (ECO revision)
+     - placed: ``u_alloc.pf_rd_q[0]`` to ``u_context.c3_prev[7]``; routed:
+       ``u_reclaim.walk_seg_q[7]`` to ``u_alloc.free_count_q[3]``; ECO revision:
+       ``u_alloc.free_count_q[4]`` to ``u_alloc.free_count_q[3]``
 
 At c2ec59d the block's worst path was outside the loop: the reclaim unit's
 epoch counts, at -192.4 ps, from ``u_context.c3_set`` through the 256-way
@@ -179,3 +192,9 @@ The grade's ECO revision puts the continuing-packet rule after the decision's la
 base's does. On the grade the new admission net drives the decision's loads directly, and the
 loop's worst path now runs through it at +124.3 ps, 9.6 ps below the grade's own +133.9 ps and
 well above the 50 ps reserve. The loop stays one cycle.
+
+The spare cells are placed after global placement and legalized with the rest, so every stage
+after it ran on a new start. The base's loop gained about 50 ps, since its worst path moved from
+the walker into the free count to a C3 path, while the grade's lost 44.5 ps on the same walker
+path it had before. Both keep more than the 50 ps reserve, the grade's ECO revision at +81.9 ps,
+and the loop stays one cycle on every level.
