@@ -103,7 +103,8 @@ Pictures
 --------
 
 The pictures of the release build are drawn as the base's in the README (``rrb_routed.png``), with
-wiring, fill and supply grid hidden.
+wiring, fill and supply grid hidden. Since release 1.4 the files show that release's
+layouts, which carry spare cells; release 1.3's pictures are the files as of commit 257a0d7.
 
 .. figure:: rrb_eco_routed.png
    :width: 640

@@ -37,6 +37,12 @@ specification's limits.
      - The grade's ECO revision ``rrb_900_eco`` as a fourth signed-off level, and the bench's
        exact periods and derived bus wait states.
      - ``release_1_3.rst``, ``signoff_release_1_3.txt``
+   * - 1.4
+     - the commit that carries the README's release 1.4 status
+     - 930868c
+     - Spare cells in every level's layout, a short README, and bus runs that reach every end of
+       each derived wait-state range, with held and ERROR transfers (review J1 to J11).
+     - ``release_1_4.rst``, ``signoff_release_1_4.txt``, ``spares.rst``
 
 Each record gives the commands run on the release checkout, their outcomes and what the release
-closed. The pictures of the routed levels of release 1.3 are in ``release_1_3.rst``.
+closed. The pictures of the routed levels are in ``release_1_3.rst``; since release 1.4 the files show release 1.4's layouts.
