@@ -519,7 +519,10 @@ alone holds a change of that size, its flops included.
 
 In all, 842 spares and 205 tie cells stand in 31 clusters, 1.7% of the
 placed base's 62,140 cells and 130 um2, 1.5% of its cell area (floorplan
-checks on the placed base of the release 1.4 build). No row lies farther
+checks on the placed base of the release 1.4 build). The spares come after
+the floorplan, so the utilization at the floorplan is unchanged: 53.7% on
+the base and 53.9% on the grade, inside the window of 52% within two points,
+which the grade's larger netlist leaves 0.1 point below its edge. No row lies farther
 than 46.7 um from a cluster on the base and 44.1 um on the grade, and every
 cluster holds every function but the strong cells, so that is also the
 farthest distance to each of them.
