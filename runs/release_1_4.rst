@@ -73,8 +73,8 @@ that build's own sign-off runs of the base and its ECO revision equal the clean 
 Release 1.4 is the commit on main that carries the README's release 1.4 status. The commits
 after 930868c change only records and documents. The landing test on a fresh clone of 930868c
 (``.ci/run``, empty ``HOME``, bare ``PATH``) ran on cores 12 to 14 beside the record run and
-passed in 24 min 47 s; on idle cores it is about 13 minutes (``README.rst``, Building and
-testing).
+passed in 24 min 47 s. On a fresh clone of 916dd44 with every core idle it passed in 14 min
+52 s.
 
 What was not run: the Murphi models (outside CI, unchanged since release 1.0), and the
 metal-only procedure on the spares (review J1).
