@@ -51,10 +51,9 @@ foreach sdc $::env(RRB_SDC_FILES) {
   with_output_to_variable report {
     check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
   }
-  # messages of the library readers that the first timing update prints
-  # are not findings of check_setup
-  # The spare flops have their clock pins tied, so they are the only
-  # unclocked registers allowed.
+  # Messages of the library readers that the first timing update prints
+  # are not findings of check_setup. The spare flops have their clock pins
+  # tied, so they are the only unclocked registers allowed.
   set unclocked 0
   set spare_clocks 0
   foreach line [split [string trim $report] "\n"] {

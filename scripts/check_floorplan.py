@@ -421,12 +421,16 @@ def is_repeater(master_name):
     return re.match(r"^(BUF|INV|HB|CKINV|CKBUF)", master_name) is not None
 
 
+def pin_nets(layout):
+    """The net of each (component, pin)."""
+    return {(component, pin): net for net, connections in layout.nets.items() for component, pin in connections}
+
+
 def check_scan(check, layout, macros):
-    net_of = {}
+    net_of = pin_nets(layout)
     drivers = {}
     for net, connections in layout.nets.items():
         for component, pin in connections:
-            net_of[(component, pin)] = net
             if component != "PIN":
                 master = macros.get(layout.components[component]["master"])
                 if master and master.pins.get(pin, {}).get("direction") == "OUTPUT":
@@ -522,10 +526,7 @@ def read_spare_plan(path):
 
 def check_spares(check, layout, macros, plan, tie, reach_limit, legal):
     tie_master, tie_fanout = tie
-    net_of = {}
-    for net, connections in layout.nets.items():
-        for component, pin in connections:
-            net_of[(component, pin)] = net
+    net_of = pin_nets(layout)
     found = {}
     ties = {}
     for name, component in layout.components.items():
