@@ -211,6 +211,7 @@ never takes a spare flop's leaf or chain, and the stage counts the spares before
 fails when the counts differ. ``make eco-compare`` fails a spare that was removed, added, moved or
 resized. The new cells are new instances, not spares, because the ECO was planned with the base
 layers open.
+
 Since the spares changed the layouts of both levels, the stage's figures in this document are
 those of the runs that first built each revision. On the layouts of release 1.4 the stage added
 184 instances to the base and 188 to the grade, removed 20 from each and moved none

@@ -139,7 +139,8 @@ Every level's layout holds 842 spare cells and 205 tie cells in 31 clusters for 
 in metal only (Floorplan, Spare cells). Their names start with ``spare_``, their inputs are tied
 low and their outputs are open, so they take no part in the function, the timing or the scan
 chains. The spare flops are the block's only registers without a clock. The netlist view holds
-them, and the LEF and timing models do not change with them. A top-level flow must keep them:
+them, and the LEF pins are the same as before them (``make views`` compares every level's pins
+with the base's). A top-level flow must keep them:
 no dead-logic removal on the block's netlist, and no repair of the tie nets.
 
 Revisions

@@ -195,6 +195,6 @@ well above the 50 ps reserve. The loop stays one cycle.
 
 The spare cells are placed after global placement and legalized with the rest, so every stage
 after it ran on a new start. The base's loop gained about 50 ps, since its worst path moved from
-the walker into the free count to a C3 path, while the grade's lost 44.5 ps on the same walker
-path it had before. Both keep more than the 50 ps reserve, the grade's ECO revision at +81.9 ps,
+the walker into the free count to a C3 path, while the grade's lost 44.5 ps and keeps its worst
+path from the walker into the free count (other bits than before). Both keep more than the 50 ps reserve, the grade's ECO revision at +81.9 ps,
 and the loop stays one cycle on every level.

@@ -66,9 +66,10 @@ and the sign-off runs at twelve jobs, pinned to cores 0 to 11. These commands ra
      - The four pictures, now of the layouts with spare cells (the README's and
        ``release_1_3.rst``'s).
 
-The final DEF and netlist of the clean base, ECO revision and grade builds are byte for byte those
-of the project's build in which the spares were developed (``spares.rst``), so the figures of
-that build's own sign-off runs of the base and its ECO revision equal the clean ones.
+The clean build's final DEF and netlist of the base, its ECO revision's final DEF and the grade's
+final DEF are byte for byte those of the project's build in which the spares were developed
+(``spares.rst``), so the figures of that build's own sign-off runs of the base and its ECO
+revision equal the clean ones.
 
 Release 1.4 is the commit on main that carries the README's release 1.4 status. The commits
 after 930868c change only records and documents. The landing test on a fresh clone of 930868c
