@@ -387,6 +387,7 @@ test-checks:
 	    --run "$$(sed -n 's/^run=//p' $$case)" --bad $$case || exit 1; \
 	done
 	$(MAKE) --no-print-directory test-waits
+	$(MAKE) --no-print-directory eco-test-spares ECO_CPUS=$(CPUS) ECO_CORES=$(THREADS)
 
 # The bench's wait-state check passes on the design at both periods of the
 # interface, and rejects a handshake one hclk cycle slower and a period that

@@ -113,6 +113,20 @@ $(ECO_FINAL)/rrb.def: $(ECO_DIR)/cones.tcl flow/eco_floor.tcl flow/corner_libs.t
 	cp $(ECO_DIR)/synth/rrb.v $(ECO_FINAL)/rrb_synth.v
 	mv $@.new $@
 
+# The stage rejects a cone script that takes a spare cell out. The case
+# runs the whole stage in a folder of its own.
+SPARE_CASE := tests/cases/eco_stage_bad/spare_lost.txt
+SPARE_CASE_DIR := $(ECO_DIR)/checks/spare_lost
+.PHONY: eco-test-spares
+eco-test-spares: $(ECO_DIR)/cones.tcl $(ECO_BASE)/6_final.odb
+	@mkdir -p $(SPARE_CASE_DIR)
+	RRB_GOOD_CONES=$(ECO_DIR)/cones.tcl RRB_BASE_ODB=$(ECO_BASE)/6_final.odb \
+	  RRB_ECO_CONES=$$(sed -n 's/^file=//p' $(SPARE_CASE)) RRB_ROOT=$(CURDIR) \
+	  RRB_SDC_FILE=$(ECO_FUNC_SDC) RRB_DONT_USE="$(DONT_USE)" RRB_THREADS=$(ECO_CORES) \
+	  RRB_ECO_DIR=$(SPARE_CASE_DIR) RRB_ECO_ODB=$(SPARE_CASE_DIR)/rrb.odb RRB_ECO_NETLIST=$(SPARE_CASE_DIR)/rrb.v \
+	  RRB_ECO_DEF=$(SPARE_CASE_DIR)/rrb.def \
+	  scripts/expect_fault.sh $(SPARE_CASE) $(SPARE_CASE_DIR).log $(ECO_PIN) $(PLACE_ROUTE) -exit flow/eco_floor.tcl
+
 # the GDS by the stock flow's merge, from a results folder of its own
 ECO_RESULTS := $(ECO_DIR)/flow/results/asap7/rrb/eco
 $(ECO_FINAL)/rrb.gds: $(ECO_FINAL)/rrb.def

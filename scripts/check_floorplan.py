@@ -42,6 +42,7 @@ class Macro:
         self.width = 0.0
         self.height = 0.0
         self.block = False
+        self.physical = False
         self.pins = {}
         self.pin_x = []
 
@@ -63,6 +64,7 @@ def read_lef(paths):
                 continue
             elif words[0] == "CLASS" and pin is None:
                 macro.block = words[1] == "BLOCK"
+                macro.physical = words[1:3] in (["CORE", "SPACER"], ["CORE", "WELLTAP"])
             elif words[0] == "SIZE":
                 macro.width = float(words[1])
                 macro.height = float(words[3])
@@ -610,8 +612,10 @@ def check_spares(check, layout, macros, plan, tie, reach_limit, legal):
                 nearest = min(abs(x - cx) + abs(y0 - cy) for cx, cy in centers.values())
                 reach = max(reach, nearest)
         spares = [name for functions in found.values() for names in functions.values() for name in names]
+        # standard cells without fill, decap and tap cells
         cells = [component for component in layout.components.values()
-                 if component["master"] in macros and not macros[component["master"]].block]
+                 if component["master"] in macros and not macros[component["master"]].block
+                 and not macros[component["master"]].physical]
 
         def area(components):
             return sum(macros[component["master"]].width * macros[component["master"]].height
@@ -619,7 +623,7 @@ def check_spares(check, layout, macros, plan, tie, reach_limit, legal):
 
         spare_area = area([layout.components[name] for name in spares + list(ties)])
         print(f"spare cells: {len(spares)} and {len(ties)} ties in {len(centers)} clusters, "
-              f"{(len(spares) + len(ties)) / len(cells):.2%} of {len(cells)} cells, "
+              f"{(len(spares) + len(ties)) / len(cells):.2%} of {len(cells)} standard cells without fill and taps, "
               f"{spare_area:.1f} um2 or {spare_area / area(cells):.2%} of the cell area, "
               f"farthest row {reach:.1f} um from a cluster")
         if reach > reach_limit:
