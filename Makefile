@@ -419,6 +419,14 @@ loop-slack: $(BUILD)/place/$(TOP).def flow/report_loop.tcl flow/corner_libs.tcl
 	RRB_ODB=$(RESULTS)/3_place.odb RRB_SDC_FILE=$(SDC_FUNC) \
 	  $(PIN) $(PLACE_ROUTE) -exit flow/report_loop.tcl | tee $(BUILD)/place/loop.rpt | grep "loop worst slack"
 
+# where the loop's cells, its worst path and the spare clusters beside them
+# stand on the placed block
+.PHONY: loop-placement
+loop-placement: $(BUILD)/place/$(TOP).def flow/report_loop_placement.tcl flow/corner_libs.tcl
+	RRB_ODB=$(RESULTS)/3_place.odb RRB_SDC_FILE=$(SDC_FUNC) \
+	  $(PIN) $(PLACE_ROUTE) -exit flow/report_loop_placement.tcl > $(BUILD)/place/loop_placement.rpt
+	grep -E "^(u_loop|within|spare cluster|path)" $(BUILD)/place/loop_placement.rpt
+
 include eco/eco.mk
 include tools/prove.mk
 
