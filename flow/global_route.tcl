@@ -6,3 +6,21 @@ set_global_routing_layer_adjustment M2 0.20
 set_global_routing_layer_adjustment M3 0.20
 set_global_routing_layer_adjustment M4 0.10
 set_global_routing_layer_adjustment M5-M7 0.10
+
+# The repair after global routing sizes every cell for slack and area
+# together, and gives back for area the slack of paths that meet, the
+# loop's included (80 ps on the grade). During that repair the loop's
+# endpoints carry 80 ps of setup uncertainty over the constraints' 30 ps:
+# the 50 ps that a late change in the accept term needs, with 30 ps in hand
+# for the routes and repairs that follow. flow/global_route_done.tcl takes
+# the reserve off before the constraints are written.
+set loop_reserve 80
+set ::loop_clock_pins [concat \
+  [get_pins -hierarchical u_loop.u_context.c3_*/CLK] \
+  [get_pins -hierarchical u_loop.u_alloc.free_count_q*/CLK] \
+  [get_pins -hierarchical u_loop.u_alloc.pf_rd_q*/CLK]]
+if {![llength $::loop_clock_pins]} {
+  error "no loop registers found"
+}
+set_clock_uncertainty -setup [expr {30 + $loop_reserve}] $::loop_clock_pins
+puts "loop reserve of $loop_reserve ps on [llength $::loop_clock_pins] registers"

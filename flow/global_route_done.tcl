@@ -27,5 +27,8 @@ foreach opening $openings {
   }
 }
 
+# the loop's reserve has served the repair
+unset_clock_uncertainty -setup $::loop_clock_pins
+
 # pin columns of the macros, for the detailed router
 source $::env(RRB_ROOT)/flow/pin_columns.tcl
