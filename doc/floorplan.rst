@@ -325,6 +325,14 @@ routes are followed by one more full pass, with all of M6 open and every
 net weighted alike, which must end without overflow before detailed routing
 starts.
 
+The repair after global routing sizes every cell for slack and area
+together, and so gives the slack of paths that meet back for area. During
+that repair the loop's endpoints (the context unit's C3 registers, the free
+count and the prefetch pointer) carry 80 ps of setup uncertainty over the
+constraints' 30 ps, so that the loop keeps the 50 ps that the ECO's compare
+needs with 30 ps in hand. The reserve is taken off before the stage writes
+its constraints, and every later stage times the constraints alone.
+
 The macros' signal pins are 24 nm squares on their edge. On an unmirrored
 macro they stand on an M5 track, and the detailed router then reached a
 whole column of them with stacked vias and left shorts there; an M5

@@ -157,6 +157,22 @@ Record
      - placed: ``u_alloc.pf_rd_q[0]`` to ``u_context.c3_prev[7]``; routed:
        ``u_reclaim.walk_seg_q[7]`` to ``u_alloc.free_count_q[3]``; ECO revision:
        ``u_alloc.free_count_q[4]`` to ``u_alloc.free_count_q[3]``
+   * - Loop reserve of 80 ps through the repair after global routing, base and its ECO revision
+     - 56a3c85
+     - placed (``make loop-slack``, placement unchanged); routed (loop report, SS); ECO stage's
+       report
+     - +127.2 placed, +191.3 routed (1.25 ns); +181.3 (ECO revision)
+     - placed: ``u_context.c3_alloc`` to ``u_context.c3_complete``; routed:
+       ``u_reclaim.walk_seg_q[7]`` to ``u_alloc.free_count_q[2]``; ECO revision:
+       ``u_context.c3_alloc`` to ``u_context.c3_complete`` (``runs/loop_spares.rst``)
+   * - Loop reserve of 80 ps through the repair after global routing, grade and its ECO revision
+     - 56a3c85
+     - placed (``make loop-slack``, placement unchanged); routed (loop report, SS); ECO stage's
+       report
+     - +105.5 placed, +174.9 routed (1.111 ns); +110.4 (ECO revision)
+     - placed: ``u_alloc.pf_rd_q[0]`` to ``u_context.c3_prev[7]``; routed:
+       ``u_context.c3_bytes[0]`` to ``u_context.c3_bytes[12]``; ECO revision:
+       ``u_alloc.free_count_q[1]`` to ``u_alloc.free_count_q[6]`` (``runs/loop_spares.rst``)
 
 At c2ec59d the block's worst path was outside the loop: the reclaim unit's
 epoch counts, at -192.4 ps, from ``u_context.c3_set`` through the 256-way
@@ -198,3 +214,13 @@ after it ran on a new start. The base's loop gained about 50 ps, since its worst
 the walker into the free count to a C3 path, while the grade's lost 44.5 ps and keeps its worst
 path from the walker into the free count (other bits than before). Both keep more than the 50 ps reserve, the grade's ECO revision at +81.9 ps,
 and the loop stays one cycle on every level.
+
+The grade's loss with the spares did not come from their sites. Global placement is the same with
+and without them, legalization moved the loop's near-critical cells by less than a micron, and the
+placed loop slack stayed at +105.5 ps against +103.2 ps. The repair after global routing sizes
+every cell for slack and area and gave the loop's slack back for area, down to +64.2 ps on placement wires, where
+on release 1.3 it had left +123.6 ps. The loop's endpoints therefore carry an 80 ps reserve
+through that repair, and the routed loop keeps +174.9 ps on the grade and +191.3 ps on the base.
+With propagated clocks the grade's routed loop has +133.3 ps (release 1.3 +103.9 ps, release
+1.4 +44.1 ps). The ECO revisions keep +181.3 ps (base) and +110.4 ps (grade), against +151.7 ps
+and +81.9 ps before, and the loop stays one cycle on every level.

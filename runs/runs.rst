@@ -347,13 +347,49 @@ flow, with the netlist of the RTL named in the record.
      - 0
      - 0
      - 35,099
+   * - ``loop_spares``: 900 MHz grade of release 1.3 built again, four threads
+     - 257a0d7
+     - GDS
+     - +31.6
+     - 0
+     - +18.9
+     - 0
+     - 0
+     - 34,931
+   * - ``loop_spares``: grade, 100 ps loop reserve in the repair after global routing
+     - working copy, not committed
+     - global route
+     - not run
+     - not run
+     - not run
+     - 2
+     - not run
+     - not run
+   * - ``loop_spares``: base, 80 ps loop reserve
+     - 56a3c85
+     - GDS
+     - -0.1
+     - -0.1
+     - +17.8
+     - 0
+     - 0
+     - 34,799
+   * - ``loop_spares``: grade, 80 ps loop reserve
+     - 56a3c85
+     - GDS
+     - -7.8
+     - -14.0
+     - +18.6
+     - 0
+     - 0
+     - 35,314
 
 The ``signoff_first`` row of e6068aa, the ``signoff_refreeze`` rows, the ``eco_stage`` row, the ``release``, ``release_1_1``, ``release_1_2``, ``release_1_3``, ``spares`` and ``release_1_4`` rows, the
 grade's implementation row and the ``eco_900`` sign-off row are sign-off's figures (setup at SS, hold at FF, cell area plus 24,414.5 um2 of
-macros); the rows before them are the flow's own reports. The records are ``first_placement.rst``, ``clock_tree.rst`` (clock trees
+macros); the rows before them and the ``loop_spares`` rows are the flow's own reports. The records are ``first_placement.rst``, ``clock_tree.rst`` (clock trees
 of the runs up to e6068aa), ``routing.rst``, ``signoff_first.rst``,
 ``signoff_refreeze.rst``, ``eco_stage.rst``, ``release.rst``, ``release_1_1.rst``,
-``grade_900.rst``, ``release_1_2.rst``, ``eco_900.rst``, ``release_1_3.rst``, ``spares.rst`` and ``release_1_4.rst``; the ``eco_900``
+``grade_900.rst``, ``release_1_2.rst``, ``eco_900.rst``, ``release_1_3.rst``, ``spares.rst``, ``release_1_4.rst`` and ``loop_spares.rst``; the ``eco_900``
 attempts' rows are the ECO stage's own report. The routed block is drawn in ``rrb_routed.png`` (``make routed-picture``), the
 ECO revision in ``rrb_eco_routed.png`` (``make eco-picture``), the 900 MHz grade in
 ``rrb_900_routed.png`` (``make routed-picture LEVEL=rrb_900``) and its ECO revision in
