@@ -91,8 +91,8 @@ Stages
 
 The loss came with the repair after global routing. That repair sizes every cell for slack and
 area together, most of them on paths that meet, and gives their slack back for area. On release
-1.4 it met five failing endpoints, the worst in the readout, and resized 9,925 cells, and its table ends with
-the free count as the worst endpoint, 15.7 ps above the slack it keeps in hand::
+1.4 it met five failing endpoints, the worst in the readout, and resized 9,925 cells. Its table
+ends with the free count as the worst endpoint, 15.7 ps above the slack it keeps in hand::
 
    Iter | Removed | Resized | Inserted | ... |    WNS   | ... | Worst Endpt
       0 |       0 |       0 |        0 | ... |  -15.218 | ... | u_datapath.u_readout.dma_rd_data\[132\]$_DFF_P_/D
@@ -118,10 +118,11 @@ the start of the path::
          rebuffer35067           BUFx3_L     35.7 ps  routed 40.0 um
          u_loop.u_alloc._2080_   AND2x2_L    52.0 ps
 
-The spares changed the start of every stage after global placement by less than a micron, and the
-repairs then took other courses, as the stage table shows (the clock tree's repair moved the loop
-by -9.6 ps on release 1.3 and by +39.2 ps on release 1.4). Moving the loop clusters would only
-draw a new course, so they stay where they are.
+The spares moved the loop's cells by 0.36 um on average before the clock tree, and the repairs
+then took other courses, as the stage table shows (the clock tree's repair moved the loop by
+-9.6 ps on release 1.3 and by +39.2 ps on release 1.4). Moving the loop clusters was not tried.
+It would change the start of the repairs again rather than what they do with the loop's slack,
+so the clusters stay where they are.
 
 Fix
 ---
@@ -129,11 +130,11 @@ Fix
 During the repair after global routing, the clock pins of the loop's endpoints (155 registers:
 the context unit's C3 registers, the free count and the prefetch pointer) carry 80 ps of setup
 uncertainty over the constraints' 30 ps (``flow/global_route.tcl``). That is the 50 ps that the
-ECO's compare needs, with 30 ps in hand for the routes and repairs that follow, which moved the
-grade's loop by +7 to +25 ps on these layouts. ``flow/global_route_done.tcl`` takes it off
-before the constraints of the stage are written, so every later stage and report times the
-constraints alone. A first try with 100 ps left two gcell edges one track over after the fourth and
-last opening of the final global routing pass (at x = 78 um, west of the center), and the flow
+ECO's compare needs, with 30 ps in hand. The repair times with propagated clocks, so the reserve
+holds against the tree's skew. ``flow/global_route_done.tcl`` takes it off before the
+constraints of the stage are written, so every later stage and report times the constraints
+alone. A first try with 100 ps left two gcell edges one track over after the fourth and last
+opening of the final global routing pass (at x = 78 um, west of the center), and the flow
 stopped there. At 80 ps the pass ended without overflow at the third opening (M2 and M3 a tenth
 more) on the grade and at the second on the base. Release 1.4's grade needed the fourth. The
 placement is unchanged.
@@ -195,6 +196,11 @@ Results
      - +17.8
      - +17.7
      - +18.6
+   * - sign-off, setup at SS and hold at FF (ps)
+     - +73.6, +18.0
+     - +35.3, +17.4
+     - +34.9, +18.5
+     - -8.2, +18.3
    * - design area, cells and macros (um2)
      - 34,748
      - 34,799
@@ -205,6 +211,15 @@ Results
      - 2.37%
      - not run
      - 6.40%
+
+Release 1.4's sign-off figures are those of its release run. On the new layouts sign-off ran its
+slack and electrical checks alone (``make signoff-quick``). Both passed the electrical checks.
+The base passed slack, and the grade missed setup at three endpoints by 16.9 ps in all, the worst
+from ``dma_rd_ready`` into ``u_readout.out_offset[5]``::
+
+   FAIL  slack        44 of 45 items passed, 425 s
+         fail setup/func/SS: -0.008189 ns (at least 0), dma_rd_ready to
+         u_datapath.u_readout.out_offset[5]$_SDFFE_PP0P_/D; 3 of 27865 endpoints miss, by 0.01688 ns in all
 
 The ECO stage ran on both new layouts (``make eco-layout``). It added 181 instances to the base
 and 188 to the grade, removed 20 from each and moved none, kept all 1,047 spares, and its
@@ -217,14 +232,20 @@ with the spares unchanged (farthest row 46.7 um on the base and 44.1 um on the g
 What failed or was not checked
 ------------------------------
 
-- Both levels end below zero in the final report, on readout paths from ``dma_rd_ready``: the base
-  at -0.1 ps into ``u_readout.out_offset[4]`` and the grade at -7.8 ps into
-  ``u_readout.out_offset[2]``. Both met after the mission-mode pass (+78.5 and +48.6 ps). The
-  shift-mode pass that follows repairs hold with the mission's case values and put hold buffers
-  on them (``hold42889`` on the grade's path), as it did on release 1.4's grade. That pass must
-  time and repair shift mode alone before these layouts can sign off.
-- Sign-off was not run on any of the four new layouts, and the ECO stage's figures of release
-  1.4 other than its loop slack were not at hand to compare.
+- The grade fails sign-off's setup by 8.2 ps, and both levels end below zero in the flow's final
+  report (base -0.1 ps into ``u_readout.out_offset[4]``, grade -7.8 ps into
+  ``u_readout.out_offset[2]``), all on readout paths from ``dma_rd_ready``. Both levels met after
+  the mission-mode pass (+78.5 and +48.6 ps). The shift-mode pass that follows repairs hold with
+  the mission's case values and put hold buffers on these paths, as it did on release 1.4's
+  grade: ``hold39983`` (``BUFx2``, 60 ps) right behind the port on the base's path, which
+  release 1.4's base did not have there (+37.6 ps on the same path), and ``hold43672`` ahead of
+  ``out_offset[5]`` on the grade's (told apart from the mission pass's buffers by their order,
+  2,542 and 2,659 of them first). The base's sign-off setup fell from +73.6 to +35.3 ps with it.
+  That pass must time and repair shift mode alone before the grade can sign off with this
+  change.
+- Sign-off ran only its slack and electrical checks, and only on the two levels, not on the ECO
+  revisions. The ECO stage's figures of release 1.4 other than its loop slack were not at hand
+  to compare.
 - The 100 ps reserve overflowed global routing by one track, so a larger reserve has little
   routing margin. The 80 ps was not tried on other placements.
 - The reserve's 30 ps is the constraints' setup uncertainty written a second time.
