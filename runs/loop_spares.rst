@@ -133,7 +133,9 @@ uncertainty over the constraints' 30 ps (``flow/global_route.tcl``). That is the
 ECO's compare needs, with 30 ps in hand. The repair times with propagated clocks, so the reserve
 holds against the tree's skew. ``flow/global_route_done.tcl`` takes it off before the
 constraints of the stage are written, so every later stage and report times the constraints
-alone. A first try with 100 ps left two gcell edges one track over after the fourth and last
+alone (the stage's written constraints of both levels hold only the clocks' own 30 ps). The
+hook stops the flow when it finds none of the loop's registers, which it did on a netlist of one
+inverter. A first try with 100 ps left two gcell edges one track over after the fourth and last
 opening of the final global routing pass (at x = 78 um, west of the center), and the flow
 stopped there. At 80 ps the pass ended without overflow at the third opening (M2 and M3 a tenth
 more) on the grade and at the second on the base. Release 1.4's grade needed the fourth. The
