@@ -24,3 +24,11 @@ if {[llength $loop_ends] == 0} {
 set worst [lindex [find_timing_paths -path_delay max -to $loop_ends -sort_by_slack -group_path_count 1] 0]
 puts "loop worst slack [format %.1f [get_property $worst slack]] ps from [get_full_name [get_property $worst startpoint]] to [get_full_name [get_property $worst endpoint]]"
 report_checks -path_delay max -to $loop_ends -sort_by_slack -group_path_count 1 -fields {fanout} -digits 1
+
+# A routed layout is timed with its clock tree as well. The figure above
+# stays with ideal clocks, as every row of the loop record has it.
+if {[info exists ::env(RRB_SPEF)]} {
+  set_propagated_clock [all_clocks]
+  set worst [lindex [find_timing_paths -path_delay max -to $loop_ends -sort_by_slack -group_path_count 1] 0]
+  puts "loop worst slack with propagated clocks [format %.1f [get_property $worst slack]] ps from [get_full_name [get_property $worst startpoint]] to [get_full_name [get_property $worst endpoint]]"
+}
