@@ -167,6 +167,12 @@ $(BUILD)/final/$(TOP).gds: $(STAMPS)/finish.key
 	cp $(RESULTS)/6_final.gds $@
 	$(call stage_report,$(RESULTS)/6_final.odb,RRB_SPEF=$(RESULTS)/6_final.spef) > $(BUILD)/final/timing.rpt
 
+# hold buffers of each pass of the final repair, by check and mode
+.PHONY: hold-repair
+hold-repair: $(BUILD)/final/$(TOP).gds
+	python3 scripts/hold_repair.py --results $(RESULTS) --func-sdc $(SDC_FUNC) --shift-sdc $(SDC_SHIFT) \
+	  --work $(BUILD)/hold_repair --place-route "$(PIN) $(PLACE_ROUTE)"
+
 runs/$(LEVEL)_routed.png: $(BUILD)/final/$(TOP).gds flow/picture_routed.tcl
 	QT_QPA_PLATFORM=offscreen RRB_DEF=$(BUILD)/final/$(TOP).def RRB_PNG=$@ \
 	  $(PIN) openroad -exit flow/picture_routed.tcl
