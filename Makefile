@@ -69,7 +69,8 @@ KEY_cts = $(BUILD)/place/$(TOP).def $(FLOW_SETTINGS) flow/cts_macros.tcl flow/po
   flow/corner_libs.tcl tools/tools.mk $(SDC_ALL)
 KEY_route = $(BUILD)/cts/$(TOP).def $(FLOW_SETTINGS) flow/global_route.tcl flow/global_route_done.tcl tools/tools.mk $(SDC_ALL)
 KEY_finish = $(BUILD)/route/$(TOP).def $(FLOW_SETTINGS) flow/clock_slew.tcl flow/via_rc.tcl flow/fillers.tcl \
-  flow/eco.tcl flow/final_report.tcl flow/report_stage.tcl flow/corner_libs.tcl tools/tools.mk $(SDC_ALL)
+  flow/eco.tcl flow/shift_hold.tcl flow/mode_slack.tcl scripts/mode_margins.py flow/final_report.tcl \
+  flow/report_stage.tcl flow/corner_libs.tcl tools/tools.mk $(SDC_ALL)
 
 .SECONDEXPANSION:
 $(STAMPS)/%.key: $$(KEY_$$*) FORCE
@@ -145,22 +146,43 @@ $(BUILD)/route/$(TOP).def: $(STAMPS)/route.key
 	RRB_ODB=$(RESULTS)/5_route.odb RRB_DEF=$@ $(PIN) $(PLACE_ROUTE) -exit flow/write_def.tcl
 	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_routed.odb
 
+# both modes timed after a step of the finish stage, one session each
+define mode_slack
+	for mode in func shift; do \
+	  sdc=$(SDC_FUNC); [ $$mode = shift ] && sdc=$(SDC_SHIFT); \
+	  RRB_ODB=$(RESULTS)/5_route.odb RRB_SPEF=$(2) RRB_SDC_FILE=$$sdc RRB_MODE=$$mode RRB_STEP=$(1) \
+	    $(PIN) $(PLACE_ROUTE) -exit flow/mode_slack.tcl > $(BUILD)/final/mode_$${mode}_$(1).log 2>&1 \
+	    || { tail -20 $(BUILD)/final/mode_$${mode}_$(1).log; exit 1; }; \
+	  grep '^mode ' $(BUILD)/final/mode_$${mode}_$(1).log | tee -a $(BUILD)/final/modes.txt; \
+	done
+endef
+
 # clock slew and timing repair on the routed database, which they change in
 # place from the router's copy, then the final report and the GDS; the
-# repair keeps to the cells that the flow may use
+# repair keeps to the cells that the flow may use, and its mission and shift
+# passes must leave the other mode above the margins or where it was
 DONT_USE := $(shell sed -n 's/^override export DONT_USE_CELLS = //p' flow/config.mk)
+ECO_SETUP_MARGIN := 40
+ECO_HOLD_MARGIN := 15
 $(BUILD)/final/$(TOP).gds: $(STAMPS)/finish.key
 	@mkdir -p $(BUILD)/final
+	rm -f $(BUILD)/final/modes.txt
 	cp $(RESULTS)/5_route_routed.odb $(RESULTS)/5_route.odb
 	RRB_ODB=$(RESULTS)/5_route.odb RRB_SDC_FILE=$(SDC_FUNC) \
 	  $(PIN) $(PLACE_ROUTE) -exit flow/clock_slew.tcl > $(BUILD)/final/clock_slew.log 2>&1 || { tail -20 $(BUILD)/final/clock_slew.log; exit 1; }
 	grep '^clock slew' $(BUILD)/final/clock_slew.log
-	for sdc in $(SDC_FUNC) $(SDC_SHIFT); do \
+	$(call mode_slack,routed,$(RESULTS)/5_route_clock.spef)
+	for pass in mission shift; do \
+	  sdc=$(SDC_FUNC); [ $$pass = shift ] && sdc=$(SDC_SHIFT); \
 	  log=$(BUILD)/final/eco_$$(basename $$sdc .sdc).log; \
 	  RRB_ODB=$(RESULTS)/5_route.odb RRB_SDC_FILE=$$sdc RRB_DONT_USE="$(DONT_USE)" \
+	    RRB_SETUP_MARGIN=$(ECO_SETUP_MARGIN) RRB_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	    $(PIN) $(PLACE_ROUTE) -exit flow/eco.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
-	  grep -E '^(routed|after the ECO)' $$log; \
+	  grep -E '^(routed|shift hold|after the ECO)' $$log; \
+	  $(call mode_slack,$$pass,$(RESULTS)/5_route.spef); \
 	done
+	python3 scripts/mode_margins.py --setup-margin $(ECO_SETUP_MARGIN) --hold-margin $(ECO_HOLD_MARGIN) \
+	  $(BUILD)/final/modes.txt
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	cp $(RESULTS)/6_final.def $(BUILD)/final/$(TOP).def
 	cp $(RESULTS)/6_final.v $(BUILD)/final/$(TOP).v
@@ -385,6 +407,12 @@ test-checks:
 	  scripts/expect_fault.sh $$case $(CHECKS)/release_$$name.log \
 	    $(CHECK_PIN) python3 scripts/sim_release.py --work $(CHECKS)/release_$$name \
 	    --simulator "$(SIM_START)" --bad $$case || exit 1; \
+	done
+	for case in tests/cases/mode_bad/*.txt; do \
+	  name=$$(basename $$case .txt); \
+	  scripts/expect_fault.sh $$case $(CHECKS)/mode_$$name.log \
+	    python3 scripts/mode_margins.py --setup-margin $(ECO_SETUP_MARGIN) --hold-margin $(ECO_HOLD_MARGIN) \
+	    $(BUILD)/final/modes.txt --bad $$case || exit 1; \
 	done
 	for case in tests/cases/bound_bad/*.txt; do \
 	  name=$$(basename $$case .txt); \

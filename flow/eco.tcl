@@ -3,11 +3,12 @@
 # keeps less than its margin, a slew is over its limit or an input port
 # lacks its buffer, a repair whose changed nets are routed again
 # incrementally. The database is written back in place. The flow runs it in
-# mission mode and then in shift mode, where the reset inputs have their
-# removal checks. The margin of 15 ps is the flow's hold margin: at 10 ps,
-# sign-off read 11.7 ps on a bus input where this extraction read 12.4.
-# Setup is repaired to 40 ps, since the clock slew repair before this step
-# delays the clock of the registers it moves to a new buffer by about 30 ps.
+# mission mode and then in shift mode, each timed and repaired with its own
+# case values on scan_en and scan_mode. The margin of 15 ps is the flow's
+# hold margin: at 10 ps, sign-off read 11.7 ps on a bus input where this
+# extraction read 12.4. Setup is repaired to 40 ps, since the clock slew
+# repair before this step delays the clock of the registers it moves to a
+# new buffer by about 30 ps.
 
 set platform $::env(PLATFORM_DIR)
 define_corners slow fast
@@ -25,6 +26,7 @@ read_db $::env(RRB_ODB)
 source [file dirname [info script]]/via_rc.tcl
 set ::clock_tree_built 1
 read_sdc $::env(RRB_SDC_FILE)
+set scan_case $::test_mode
 source $platform/setRC.tcl
 set_dont_use $::env(RRB_DONT_USE)
 set spef [file rootname $::env(RRB_ODB)].spef
@@ -65,15 +67,19 @@ foreach port [all_inputs -no_clocks] {
 }
 puts "routed: [llength $unbuffered] input ports without a buffer: [lmap port $unbuffered {get_full_name $port}]"
 
-set hold_margin 15
-set setup_margin 40
+set_case_analysis $scan_case $scan_ports
+
+set hold_margin $::env(RRB_HOLD_MARGIN)
+set setup_margin $::env(RRB_SETUP_MARGIN)
+
+# the database before this pass, also when it needs no repair
+file copy -force $::env(RRB_ODB) [file rootname $::env(RRB_ODB)]_before_eco.odb
 if {$setup >= $setup_margin && $hold >= $hold_margin && !$slew_faults && ![llength $unbuffered]} {
   puts "routed: no repair needed"
   exit
 }
 
 # repair round, with the fillers of the routed database put back after it
-file copy -force $::env(RRB_ODB) [file rootname $::env(RRB_ODB)]_before_eco.odb
 source [file dirname [info script]]/fillers.tcl
 set fillers [filler_masters]
 remove_fillers
@@ -84,9 +90,15 @@ foreach port $unbuffered {
     -buffer_name port_buffer_$index -net_name port_net_$index
   incr index
 }
+unset_case_analysis $scan_ports
 repair_design -slew_margin 10
-set_case_analysis 0 $scan_ports
-repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+set_case_analysis $scan_case $scan_ports
+if {$scan_case} {
+  repair_timing -setup -setup_margin $setup_margin
+  source [file dirname [info script]]/shift_hold.tcl
+} else {
+  repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+}
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc [file rootname $::env(RRB_ODB)]_eco_drc.rpt -verbose 0
