@@ -202,7 +202,8 @@ and every base cell after it is kept as it is:
    chain that holds its neighbour and inserted after it.
 5. Only the new cells are placed, in free sites beside the cells they connect to, with a limit on
    displacement. The routes are repaired incrementally and the timing repaired at the same
-   targets. The stage fails when more than 300 instances are added or moved. The result is proved
+   targets, with the mission-mode constraints and their case values only. Shift mode of the
+   revision is timed by sign-off. The stage fails when more than 300 instances are added or moved. The result is proved
    equivalent to the patched RTL.
 
 The routed database carries the spare cells of the level (Floorplan, Spare cells), and the stage

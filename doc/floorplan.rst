@@ -331,11 +331,25 @@ whole column of them with stacked vias and left shorts there; an M5
 obstruction over each such column, laid after global routing, has these
 pins reached on M4 like those of the mirrored macros.
 
-A timing ECO on the routed database then extracts both corners and, where
-setup fails, hold keeps less than 5 ps, a slew is over its limit or an
-input port has lost its buffer, repairs and routes the changed nets
-again. The scan enable is held constant in both modes, so its tree is
-checked for slew with its case analysis lifted.
+A timing ECO on the routed database then runs once in mission mode and
+once in shift mode, each pass timed and repaired with its own mode's case
+values on ``scan_en`` and ``scan_mode``. It extracts both corners and,
+where setup keeps less than 40 ps, hold keeps less than 15 ps, a slew is
+over its limit or an input port has lost its buffer, repairs and routes the
+changed nets again. The scan controls are held constant in both modes, so
+their trees are checked for slew with the case analysis lifted.
+
+The mission pass repairs setup and hold with the router's own repair. The
+shift pass repairs hold only where the delay is seen by shift mode alone: a
+delay buffer goes on the branch that feeds the missing pins, which may be
+a chain's SI pins, a register's reset pin reached from a reset port, or the
+net of a ``scan_out`` port (``flow/shift_hold.tcl``). A miss on any other
+path is reported and left unrepaired, because the delay would lengthen a
+mission path as well. Both modes are timed after the clock slew repair and
+after each pass, and the stage fails when a pass has taken the other mode's
+worst setup below 40 ps or its worst hold below 15 ps, lower than it was
+before the pass (``scripts/mode_margins.py``). ``make hold-repair`` counts
+the hold buffers of each pass by the check that each fixes.
 
 Spare cells
 -----------

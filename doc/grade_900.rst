@@ -334,7 +334,8 @@ put SLVT cells and faster structures on the late paths from the start,
 within the area left by the utilization check. The layout then runs the
 base's flow with the grade's constraints. Timing is repaired after
 placement, after the clock tree and after global routing, and the routed
-timing ECO repairs in mission and shift mode. The classes close as follows.
+timing ECO repairs in mission and then in shift mode, each with its own
+case values. The classes close as follows.
 
 Class 1, the bank read data, needs repeaters. The bank's read delay is
 fixed by its Liberty at 218 ps (240 ps with the 10% derate of its

@@ -347,14 +347,33 @@ flow, with the netlist of the RTL named in the record.
      - 0
      - 0
      - 35,099
+   * - ``hold_repair``: base, final repair in each mode
+     - d86be56
+     - GDS
+     - +37.6
+     - 0
+     - +17.4
+     - 0
+     - 0
+     - 34,542
+   * - ``hold_repair``: 900 MHz grade, final repair in each mode
+     - d86be56
+     - GDS
+     - +44.1
+     - 0
+     - +17.7
+     - 0
+     - 0
+     - 35,123
 
 The ``signoff_first`` row of e6068aa, the ``signoff_refreeze`` rows, the ``eco_stage`` row, the ``release``, ``release_1_1``, ``release_1_2``, ``release_1_3``, ``spares`` and ``release_1_4`` rows, the
 grade's implementation row and the ``eco_900`` sign-off row are sign-off's figures (setup at SS, hold at FF, cell area plus 24,414.5 um2 of
 macros); the rows before them are the flow's own reports. The records are ``first_placement.rst``, ``clock_tree.rst`` (clock trees
 of the runs up to e6068aa), ``routing.rst``, ``signoff_first.rst``,
 ``signoff_refreeze.rst``, ``eco_stage.rst``, ``release.rst``, ``release_1_1.rst``,
-``grade_900.rst``, ``release_1_2.rst``, ``eco_900.rst``, ``release_1_3.rst``, ``spares.rst`` and ``release_1_4.rst``; the ``eco_900``
-attempts' rows are the ECO stage's own report. The routed block is drawn in ``rrb_routed.png`` (``make routed-picture``), the
+``grade_900.rst``, ``release_1_2.rst``, ``eco_900.rst``, ``release_1_3.rst``, ``spares.rst``, ``release_1_4.rst`` and
+``hold_repair.rst``; the ``eco_900`` attempts' rows are the ECO stage's own report, and the ``hold_repair`` rows the flow's
+final report (area as the flow's report gives it). The routed block is drawn in ``rrb_routed.png`` (``make routed-picture``), the
 ECO revision in ``rrb_eco_routed.png`` (``make eco-picture``), the 900 MHz grade in
 ``rrb_900_routed.png`` (``make routed-picture LEVEL=rrb_900``) and its ECO revision in
 ``rrb_900_eco_routed.png`` (``make eco-picture LEVEL=rrb_900``).
