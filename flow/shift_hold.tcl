@@ -21,7 +21,7 @@ for {set round 0} {$round < 8} {incr round} {
 
     # scan_out ports
     if {[string first / $end_name] < 0} {
-      set net [get_nets -of_objects [get_ports $end_name]]
+      set net [get_nets -of_objects $end]
       set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
       if {[string match scan_out* $end_name] && ![llength $loads]} {
         dict set groups $net {}
