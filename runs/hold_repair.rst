@@ -190,6 +190,36 @@ that the shift passes no longer add. The power figure is the sum of the report's
 switching and leakage parts at the slow corner, each to three digits, so it carries about 0.1 mW
 of rounding. The base's release 1.4 report was overwritten before it was read.
 
-What was not run: the sign-off command on either level, ``make views``, and the ECO stages on the
-new base databases. The flow's power report is vectorless and the sign-off figure at TT on the
-workload was not taken.
+Sign-off's timing group ran on the grade (``signoff run signoff/rrb_900.toml --only timing -j 4``,
+25 minutes, its own output folder, on the final DEF that the last run of the stage wrote byte for
+byte again). It gave SIGNOFF PARTIAL with its 8 timing checks passed:
+
+.. list-table:: Grade at sign-off, timing group
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - release 1.4
+     - now
+   * - setup (ps)
+     - +34.9
+     - +58.1 (func, SS)
+   * - hold (ps)
+     - +18.5
+     - +14.3 (shift, FF)
+   * - hold in mode ``func`` at FF (ps)
+     - not read
+     - +16.9
+   * - port register skew (ps; limit 55.6)
+     - 53.7
+     - 53.7
+
+The grade's setup at sign-off is now set by the mission repair's own margin. Its worst hold is
+the removal of ``hrst_n`` at ``u_fabric_reset.stage1_n`` in shift mode, which the flow's
+extraction reads at +17.3 ps and sign-off at +14.3 ps. It meets sign-off but not the flow's 15 ps
+margin as sign-off reads it; release 1.4's shift pass had one buffer more on that branch.
+
+What was not run: the sign-off command on the base and the rest of its checks on the grade,
+``make views``, the whole of ``make test-checks``, and the ECO stages on the new base databases,
+which change their start. The flow's power report is vectorless and the sign-off figure at TT on
+the workload was not taken.
