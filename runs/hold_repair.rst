@@ -217,9 +217,9 @@ byte again). It gave SIGNOFF PARTIAL with its 8 timing checks passed:
 The grade's setup at sign-off is now set by the mission repair's own margin. Its worst hold is
 the removal of ``hrst_n`` at ``u_fabric_reset.stage1_n`` in shift mode, which the flow's
 extraction reads at +17.3 ps and sign-off at +14.3 ps. It meets sign-off but not the flow's 15 ps
-margin as sign-off reads it. Release 1.4's shift pass also had three buffers on that branch,
-which the flow read at +27.5 ps, so they were slower or farther from the synchronizer than the
-new ones, which are placed among the pins they drive.
+margin as sign-off reads it. Release 1.4's shift pass also had three buffers on that branch, two
+``BUFx4`` and one ``BUFx2`` where the new pass puts three ``BUFx2``, and the flow read that path
+at +27.5 ps.
 
 What was not run: the sign-off command on the base and the rest of its checks on the grade,
 ``make views``, the whole of ``make test-checks``, and the ECO stages on the new base databases,
