@@ -348,7 +348,7 @@ flow, with the netlist of the RTL named in the record.
      - 0
      - 35,099
    * - ``hold_repair``: base, final repair in each mode
-     - d86be56
+     - e17001e
      - GDS
      - +37.6
      - 0
@@ -357,7 +357,7 @@ flow, with the netlist of the RTL named in the record.
      - 0
      - 34,542
    * - ``hold_repair``: 900 MHz grade, final repair in each mode
-     - d86be56
+     - e17001e
      - GDS
      - +44.1
      - 0
