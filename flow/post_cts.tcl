@@ -231,95 +231,405 @@ for {set round 0} {$round < 2} {incr round} {
 }
 
 # Port budgets count from the mean clock arrival, and a port register may
-# stand at most 5% of the period (62.5 ps) from it. The branches to the far
-# north-east corner arrive 80 ps after the mean, and the descriptor output
-# registers stand there. Port registers more than 40 ps late move to a
-# copy of their leaf driver placed among them and fed from the first net up
-# the same branch whose driver output comes 30 ps (about the copy's own
-# delay) before the mean.
-set port_late 40.0
-set copy_delay 30.0
-proc driver_arrival {net} {
+# stand at most 5% of the period from it (55.6 ps on the grade). Left on
+# the leaves that the tree builder gives them, the port registers moved by
+# 20 ps with every new placement. The ones on ungated leaves are therefore
+# taken off those leaves and given leaves of their own, one for each
+# interface and group of neighbours. Each new leaf driver is a buffer, or
+# an inverter where it takes the opposite phase, on the branch above the
+# group's nearest old leaf. Its feed point and size are the ones whose
+# measured arrival at its registers lies nearest the mean.
+proc interface_of {port} {
+  regsub {\[[0-9]+\]$} [get_name $port] {} name
+  join [lrange [split $name _] 0 1] _
+}
+
+proc clock_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+      return $iterm
     }
   }
   return ""
 }
-set mean [mean_register_arrival clk]
-set port_registers [concat \
-  [get_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells] \
-  [get_fanin -to [all_outputs] -startpoints_only -only_cells]]
-set late [dict create]
-foreach cell [lsort -unique $port_registers] {
-  set inst [$block findInst [get_full_name $cell]]
-  if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
-    continue
+
+proc drives_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 1
+    }
   }
-  set clock_iterm [$inst findITerm CLK]
-  if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL" || ![ungated_leaf [$clock_iterm getNet] clk]} {
-    continue
+  return 0
+}
+
+# the leaf and the nets up its branch, each with its phase against the leaf
+proc branch_nets {net depth} {
+  set nets {}
+  set inverted 0
+  for {set level 0} {$level < $depth} {incr level} {
+    set driver [clock_driver $net]
+    if {$driver eq ""} {
+      break
+    }
+    lappend nets [list $net [expr {$inverted % 2}]]
+    set cell [$driver getInst]
+    set inputs {}
+    foreach iterm [$cell getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    if {[llength $inputs] != 1} {
+      break
+    }
+    if {[string match *INV* [[$cell getMaster] getName]]} {
+      incr inverted
+    }
+    set net [lindex $inputs 0]
   }
-  if {[get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise] - $mean > $port_late} {
-    dict lappend late [[$clock_iterm getNet] getName] $clock_iterm
+  return $nets
+}
+
+proc worst_offset {pins mean} {
+  set worst 0.0
+  foreach pin $pins {
+    set offset [expr {[get_property $pin arrival_max_rise] - $mean}]
+    if {abs($offset) > abs($worst)} {
+      set worst $offset
+    }
+  }
+  return $worst
+}
+
+proc sink_pins {net skip} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $skip} {
+      lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  return $pins
+}
+
+proc latest {pins} {
+  set latest 0.0
+  foreach pin $pins {
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+  }
+  return $latest
+}
+
+# port registers by interface
+set interface_inputs [dict create]
+foreach port [all_inputs -no_clocks] {
+  dict lappend interface_inputs [interface_of $port] $port
+}
+set interface_outputs [dict create]
+foreach port [all_outputs] {
+  dict lappend interface_outputs [interface_of $port] $port
+}
+set members [dict create]
+set taken [dict create]
+foreach interface [lsort -unique [concat [dict keys $interface_inputs] [dict keys $interface_outputs]]] {
+  set cells {}
+  if {[dict exists $interface_inputs $interface]} {
+    lappend cells {*}[get_fanout -from [dict get $interface_inputs $interface] -endpoints_only -only_cells]
+  }
+  if {[dict exists $interface_outputs $interface]} {
+    lappend cells {*}[get_fanin -to [dict get $interface_outputs $interface] -startpoints_only -only_cells]
+  }
+  foreach cell $cells {
+    set name [get_full_name $cell]
+    if {[dict exists $taken $name]} {
+      continue
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [drives_clock $inst]} {
+      continue
+    }
+    set clock_iterm [$inst findITerm CLK]
+    if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL" || ![ungated_leaf [$clock_iterm getNet] clk]} {
+      continue
+    }
+    dict set taken $name 1
+    dict lappend members $interface $clock_iterm
   }
 }
+
+# Neighbours share a leaf while its registers span at most 30 um each way
+# and number at most 16, about what one leaf of the tree drives.
+set span_limit [expr {30 * [$block getDbUnitsPerMicron]}]
+set size_limit 16
+set clusters {}
+dict for {interface iterms} $members {
+  set by_x {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend by_x [list $x $y $iterm]
+  }
+  set open {}
+  foreach entry [lsort -integer -index 0 $by_x] {
+    lassign $entry x y iterm
+    set placed 0
+    foreach index $open {
+      set cluster [lindex $clusters $index]
+      lassign [dict get $cluster box] x0 y0 x1 y1
+      set x0 [expr {min($x0, $x)}]
+      set y0 [expr {min($y0, $y)}]
+      set x1 [expr {max($x1, $x)}]
+      set y1 [expr {max($y1, $y)}]
+      if {$x1 - $x0 <= $span_limit && $y1 - $y0 <= $span_limit
+          && [llength [dict get $cluster iterms]] < $size_limit} {
+        dict set cluster box [list $x0 $y0 $x1 $y1]
+        dict lappend cluster iterms $iterm
+        lset clusters $index $cluster
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend open [llength $clusters]
+      lappend clusters [dict create interface $interface box [list $x $y $x $y] iterms [list $iterm]]
+    }
+  }
+}
+
+# Sizes from weak to strong; the middle one is tried first at every feed
+# point. A feed point that delays the other loads of its net by more than
+# 5 ps is not taken, because a long wire on a trunk net upsets every
+# register below it. The slew bound at SS keeps the new leaves under the
+# 50 ps at TT above which the routed clock slew repair steps in.
+set sizes(0) {BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f}
+set sizes(1) {INVx2 INVx3 INVx4 INVx6 INVx8 INVx11 INVx13}
+set ::disturb_limit 5.0
+set ::slew_limit 60.0
+set trunk_sizes_all {BUFx2 BUFx3 BUFx4f BUFx6f}
+
+proc judge {pins mean others before} {
+  estimate_parasitics -placement
+  if {[llength $others] && [latest $others] - $before > $::disturb_limit} {
+    return ""
+  }
+  foreach pin $pins {
+    if {[get_property $pin slew_max] > $::slew_limit} {
+      return ""
+    }
+  }
+  worst_offset $pins $mean
+}
+
+proc input_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+}
+
+proc new_driver {block master name x y} {
+  set inst [odb::dbInst_create $block $master "clkbuf_$name"]
+  set net [odb::dbNet_create $block "clknet_$name"]
+  $net setSigType CLOCK
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm connect $net
+    }
+  }
+  return [list $inst $net]
+}
+
+set mean [mean_register_arrival clk]
 set index 0
-dict for {name iterms} $late {
-  set leaf [$block findNet $name]
-  set source ""
-  set net $leaf
-  for {set level 0} {$level < 8} {incr level} {
-    set net [feeding_net $net]
-    if {$net eq ""} {
-      break
-    }
-    set arrival [driver_arrival $net]
-    if {$arrival ne "" && $arrival <= $mean - $copy_delay} {
-      set source $net
-      break
-    }
-  }
-  if {$source eq ""} {
-    continue
-  }
-  foreach driver [$leaf getITerms] {
-    if {[$driver isOutputSignal]} {
-      break
-    }
-  }
+set port_leaves {}
+foreach cluster $clusters {
+  set iterms [dict get $cluster iterms]
+  set pins {}
   set sum_x 0
   set sum_y 0
   foreach iterm $iterms {
     lassign [[$iterm getInst] getLocation] x y
     incr sum_x $x
     incr sum_y $y
+    lappend pins [get_pins "[[$iterm getInst] getName]/CLK"]
   }
-  set copy [odb::dbInst_create $block [[$driver getInst] getMaster] "clkbuf_port_$index"]
-  set copy_net [odb::dbNet_create $block "clknet_port_$index"]
-  $copy_net setSigType CLOCK
-  $copy setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
-  $copy setPlacementStatus PLACED
-  foreach pin [$copy getITerms] {
-    if {[$pin isInputSignal]} {
-      $pin connect $source
-    } elseif {[$pin isOutputSignal]} {
-      $pin connect $copy_net
+  set x [expr {$sum_x / [llength $iterms]}]
+  set y [expr {$sum_y / [llength $iterms]}]
+  set old_offset [worst_offset $pins $mean]
+
+  # the branch of the old leaf nearest the group's centre
+  set nearest ""
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] register_x register_y
+    set distance [expr {abs($register_x - $x) + abs($register_y - $y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $iterm
+      set nearest_distance $distance
     }
   }
+  set candidates [branch_nets [$nearest getNet] 12]
+  set suffix [lindex [split [[[[clock_driver [$nearest getNet]] getInst] getMaster] getName] _] end]
+
+  set old_nets {}
+  foreach iterm $iterms {
+    lappend old_nets [$iterm getNet]
+  }
+  set master_of [list apply {{size suffix} {[ord::get_db] findMaster "${size}_ASAP7_75t_$suffix"}}]
+  lassign [new_driver $block [{*}$master_of BUFx6f $suffix] port_$index $x $y] copy copy_net
+  set copy_input [input_of $copy]
   foreach iterm $iterms {
     $iterm disconnect
     $iterm connect $copy_net
   }
-  puts "[llength $iterms] late port registers of $name onto [$copy getName], fed from [$source getName]"
+
+  # One stage first: the feed point at the middle size, then every size
+  # at the two best points. Where that leaves the group more than 15 ps
+  # off, one and then two trunk buffers are put in series ahead of the
+  # leaf, beside the feed point's driver, with every trunk and leaf size at
+  # the best points, because one branch level can be worth 110 ps.
+  set best ""
+  set best_offset 0.0
+  set kept {}
+  foreach stages {1 2 3} {
+    if {$stages > 1 && $best ne "" && abs($best_offset) <= 15.0} {
+      break
+    }
+    set chain {}
+    $copy_input disconnect
+    set feed_input $copy_input
+    for {set level 1} {$level < $stages} {incr level} {
+      lassign [new_driver $block [{*}$master_of BUFx6f $suffix] port_trunk_${index}_${stages}_$level $x $y] trunk trunk_net
+      $feed_input connect $trunk_net
+      set feed_input [input_of $trunk]
+      lappend chain [list $trunk $trunk_net]
+    }
+    set scored {}
+    foreach candidate $candidates {
+      lassign $candidate net phase
+      $feed_input disconnect
+      lassign [[[clock_driver $net] getInst] getLocation] driver_x driver_y
+      foreach link $chain {
+        [lindex $link 0] setLocation $driver_x $driver_y
+        [lindex $link 0] swapMaster [{*}$master_of BUFx6f $suffix]
+      }
+      set others [sink_pins $net $copy]
+      set before [latest $others]
+      $copy swapMaster [{*}$master_of [lindex $sizes($phase) 3] $suffix]
+      $feed_input connect $net
+      set offset [judge $pins $mean $others $before]
+      if {$offset ne ""} {
+        lappend scored [list [expr {abs($offset)}] $net $phase $others $before $offset]
+        if {$offset < -40.0 * $stages * $stages} {
+          break
+        }
+      }
+    }
+
+    # A weaker trunk can only delay, so with a trunk every point that
+    # arrives up to 100 ps early is sized as well.
+    set chosen [lrange [lsort -real -index 0 $scored] 0 1]
+    if {$stages > 1} {
+      foreach entry $scored {
+        if {[lindex $entry 5] < 15.0 && [lindex $entry 5] > -100.0 && $entry ni $chosen} {
+          lappend chosen $entry
+        }
+      }
+    }
+    set improved 0
+    foreach entry $chosen {
+      lassign $entry score net phase others before
+      $feed_input disconnect
+      lassign [[[clock_driver $net] getInst] getLocation] driver_x driver_y
+      foreach link $chain {
+        [lindex $link 0] setLocation $driver_x $driver_y
+      }
+      $feed_input connect $net
+      set trunk_sizes [expr {$stages > 1 ? $trunk_sizes_all : "none"}]
+      foreach trunk_size $trunk_sizes {
+        foreach link $chain {
+          [lindex $link 0] swapMaster [{*}$master_of $trunk_size $suffix]
+        }
+        foreach size $sizes($phase) {
+          $copy swapMaster [{*}$master_of $size $suffix]
+          set offset [judge $pins $mean $others $before]
+          if {$offset ne "" && ($best eq "" || abs($offset) < abs($best_offset))} {
+            set best [list $stages $size $net $trunk_size]
+            set best_offset $offset
+            set improved 1
+          }
+        }
+      }
+    }
+    $feed_input disconnect
+    if {$improved} {
+      set dropped $kept
+      set kept $chain
+    } else {
+      set dropped $chain
+    }
+    foreach link $dropped {
+      odb::dbInst_destroy [lindex $link 0]
+      odb::dbNet_destroy [lindex $link 1]
+    }
+  }
+
+  # a group that no feed point improves stays where the tree put it
+  $copy_input disconnect
+  if {$best eq "" || abs($best_offset) >= abs($old_offset)} {
+    foreach link $kept {
+      odb::dbInst_destroy [lindex $link 0]
+      odb::dbNet_destroy [lindex $link 1]
+    }
+    foreach iterm $iterms net $old_nets {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    odb::dbInst_destroy $copy
+    odb::dbNet_destroy $copy_net
+    estimate_parasitics -placement
+    puts [format "%s port registers: %d left on their leaves, %+.1f ps from the mean" \
+      [dict get $cluster interface] [llength $iterms] $old_offset]
+    continue
+  }
+  lassign $best stages size net trunk_size
+  $copy swapMaster [{*}$master_of $size $suffix]
+  lassign [[[clock_driver $net] getInst] getLocation] driver_x driver_y
+  set feed_input $copy_input
+  set trunk_names {}
+  foreach link [lreverse $kept] {
+    lassign $link trunk trunk_net
+    $trunk setLocation $driver_x $driver_y
+    $trunk swapMaster [{*}$master_of $trunk_size $suffix]
+    $feed_input connect $trunk_net
+    set feed_input [input_of $trunk]
+    $feed_input disconnect
+    lappend trunk_names [$trunk getName]
+  }
+  $feed_input connect $net
+  set feed [$net getName]
+  if {[llength $trunk_names]} {
+    append feed " through [join [lreverse $trunk_names] {, }]"
+  }
+  estimate_parasitics -placement
+  puts [format "%s port leaf %s: %d registers, %s fed from %s, %+.1f ps from the mean, %+.1f before" \
+    [dict get $cluster interface] [$copy getName] [llength $iterms] [[$copy getMaster] getName] $feed \
+    [worst_offset $pins $mean] $old_offset]
+  lappend port_leaves $pins
   incr index
 }
-if {$index} {
-  global_connect
-  detailed_placement
-  estimate_parasitics -placement
+global_connect
+detailed_placement
+estimate_parasitics -placement
+set mean [mean_register_arrival clk]
+set worst 0.0
+foreach pins $port_leaves {
+  set offset [worst_offset $pins $mean]
+  if {abs($offset) > abs($worst)} {
+    set worst $offset
+  }
 }
+puts [format "port leaves: %d, worst register on them %+.1f ps from the mean" [llength $port_leaves] $worst]
 report_clock_latency -clock clk
 repair_timing_helper
 detailed_placement
