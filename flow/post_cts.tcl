@@ -405,6 +405,12 @@ set ::disturb_limit 5.0
 set ::slew_limit 60.0
 set trunk_sizes_all {BUFx2 BUFx3 BUFx4f BUFx6f}
 
+# A feed point more than 100 um from its group is not taken. A branch from
+# the root across the strip met the mean after the tree but arrived 53 ps
+# early once routed, since the routed clock layers are faster than the
+# estimate, where short branches shift with the rest of the tree.
+set reach_limit [expr {100 * [$block getDbUnitsPerMicron]}]
+
 proc judge {pins mean others before} {
   estimate_parasitics -placement
   if {[llength $others] && [latest $others] - $before > $::disturb_limit} {
@@ -509,6 +515,9 @@ foreach cluster $clusters {
       lassign $candidate net phase
       $feed_input disconnect
       lassign [[[clock_driver $net] getInst] getLocation] driver_x driver_y
+      if {abs($driver_x - $x) + abs($driver_y - $y) > $reach_limit} {
+        continue
+      }
       foreach link $chain {
         [lindex $link 0] setLocation $driver_x $driver_y
         [lindex $link 0] swapMaster [{*}$master_of BUFx6f $suffix]
