@@ -309,10 +309,39 @@ the constraints are read again with the tree built, so that the port
 budgets count from the mean arrival, and setup and hold are repaired, hold
 at the fast corner with 15 ps in hand.
 
-The tree of ``clk`` has a latency of about 500 ps at the slow corner. The
-macros arrive within 35 ps of the mean; the port registers in the far
-north-east corner arrive up to 88 ps after it, which is over the 30 ps that
-the port budgets allow (see the sign-off record).
+The tree of ``clk`` has a latency of about 500 ps at the slow corner, and
+its leaves reach the registers over a spread of about 100 ps, the latest in
+the far north-east corner. The macros arrive within 35 ps of the mean.
+
+Port registers
+--------------
+
+Port budgets count from the mean clock arrival at the registers, and a port
+register must stand within 5% of the period of it. The port registers are
+found by query, as the registers in the fan-out of each input and the
+fan-in of each output, grouped by interface (the port name's first two
+words, such as ``qm_desc`` or ``ing_meta``). Those on ungated leaves of
+``clk`` are taken off the leaves that the tree builder gave them and get
+leaves of their own, built after the tree and before timing repair
+(``post_cts.tcl``):
+
+- Within an interface, neighbours share a new leaf while the group spans at
+  most 30 um each way and holds at most 16 registers.
+- Each new leaf is driven by a buffer at the group's centre, or by an
+  inverter where its feed carries the opposite phase. The feed is a net on
+  the branch above the group's nearest old leaf, up to the clock root.
+- The feed point and the leaf driver's size are those whose arrival at the
+  group's registers, measured with placement parasitics, lies nearest the
+  mean. Where one stage leaves the group more than 15 ps off, one and then
+  two trunk buffers are tried in series beside the feed point's driver,
+  because one level of the tree can be worth 110 ps.
+- A feed point is not taken if it delays the other loads of its net by more
+  than 5 ps or gives a register a clock slew over 60 ps at SS. A group that
+  no feed point brings nearer the mean stays on its old leaves.
+
+Port registers behind a clock gate (the payload input and readout data
+registers, about three quarters of them) keep the branch of their gate,
+which the tree builder balances with the rest of the tree.
 
 Routing
 -------

@@ -466,16 +466,12 @@ It costs time only through the derate on branches below their common point
 (section Period budget).
 
 The port registers must stand within 5% of the period of the mean, which
-is 55.6 ps at the grade against 62.5 ps in the base. The base's tree puts
-its worst port register 53.2 ps after the mean at sign-off and 51.9 ps in
-the measurement, 2.4 ps and 3.7 ps inside the grade's window. After the tree
-the flow moves the port registers that arrive more than 40 ps late onto a
-copy of their leaf driver, fed from higher up the same branch. At the
-base's sign-off the worst port register stood 13.2 ps beyond that
-threshold. The grade keeps the base's threshold of 40 ps. Should the
-grade's own tree put a port register beyond the window, the threshold is
-lowered for the grade alone, to 30 ps, which by the same offset leaves the
-worst at about 43 ps, 12 ps inside the window.
+is 55.6 ps at the grade against 62.5 ps in the base. On the tree alone the
+grade's latest port register stood 53.7 ps after the mean at sign-off. The
+grade uses the base's port leaves (Floorplan, Port registers), built on its
+own tree, so each group's feed point and sizes follow the grade's arrivals
+and nothing in the construction depends on the period. Sign-off read the
+grade's worst port register 21.8 ps from the mean (``runs/port_skew.rst``).
 
 Clock slew does not depend on the period. The base read 44.2 ps at TT, and
 the grade uses the same construction and the same routed slew repair.

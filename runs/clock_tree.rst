@@ -90,6 +90,11 @@ with long wires and upset the whole tree (hold -118 ps at SS), so it was
 taken back. The port skew stayed open then; the later fix in ``post_cts.tcl``
 (``signoff_first.rst``) brought it to 52.3 ps at SS, within the 62.5 ps allowed.
 
+That later fix moved only the registers more than 40 ps late, onto a copy of
+their leaf driver that was never measured. It was replaced by leaves of
+their own for the port registers on ungated leaves, with a feed point and
+sizes chosen by measured arrival (``port_skew.rst``).
+
 Hold
 ----
 

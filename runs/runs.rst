@@ -347,13 +347,31 @@ flow, with the netlist of the RTL named in the record.
      - 0
      - 0
      - 35,099
+   * - ``port_skew``: base with its port registers on leaves of their own
+     - a7c41fb
+     - GDS, sign-off timing
+     - +44.0
+     - 0
+     - +18.3
+     - 0
+     - 0
+     - 34,761
+   * - ``port_skew``: 900 MHz grade with its port registers on leaves of their own
+     - a7c41fb
+     - GDS, sign-off timing
+     - -8.0
+     - -28.3
+     - +18.0
+     - 0
+     - 0
+     - 35,259
 
-The ``signoff_first`` row of e6068aa, the ``signoff_refreeze`` rows, the ``eco_stage`` row, the ``release``, ``release_1_1``, ``release_1_2``, ``release_1_3``, ``spares`` and ``release_1_4`` rows, the
+The ``signoff_first`` row of e6068aa, the ``signoff_refreeze`` rows, the ``eco_stage`` row, the ``release``, ``release_1_1``, ``release_1_2``, ``release_1_3``, ``spares`` and ``release_1_4`` rows, the ``port_skew`` rows (timing group only, area from the flow's final report), the
 grade's implementation row and the ``eco_900`` sign-off row are sign-off's figures (setup at SS, hold at FF, cell area plus 24,414.5 um2 of
 macros); the rows before them are the flow's own reports. The records are ``first_placement.rst``, ``clock_tree.rst`` (clock trees
 of the runs up to e6068aa), ``routing.rst``, ``signoff_first.rst``,
 ``signoff_refreeze.rst``, ``eco_stage.rst``, ``release.rst``, ``release_1_1.rst``,
-``grade_900.rst``, ``release_1_2.rst``, ``eco_900.rst``, ``release_1_3.rst``, ``spares.rst`` and ``release_1_4.rst``; the ``eco_900``
+``grade_900.rst``, ``release_1_2.rst``, ``eco_900.rst``, ``release_1_3.rst``, ``spares.rst``, ``release_1_4.rst`` and ``port_skew.rst``; the ``eco_900``
 attempts' rows are the ECO stage's own report. The routed block is drawn in ``rrb_routed.png`` (``make routed-picture``), the
 ECO revision in ``rrb_eco_routed.png`` (``make eco-picture``), the 900 MHz grade in
 ``rrb_900_routed.png`` (``make routed-picture LEVEL=rrb_900``) and its ECO revision in
