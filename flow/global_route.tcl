@@ -12,13 +12,17 @@ set_global_routing_layer_adjustment M5-M7 0.10
 # loop's included (80 ps on the grade). During that repair the loop's
 # endpoints carry 80 ps of setup uncertainty over the constraints' 30 ps:
 # the 50 ps that a late change in the accept term needs, with 30 ps in hand
-# for the routes and repairs that follow. flow/global_route_done.tcl takes
-# the reserve off before the constraints are written.
+# for the routes and repairs that follow. The allocator's admission flag
+# and prefetch count carry it too, since the ECO's accept term ends there
+# as well. flow/global_route_done.tcl takes the reserve off before the
+# constraints are written.
 set loop_reserve 80
 set ::loop_clock_pins [concat \
   [get_pins -hierarchical u_loop.u_context.c3_*/CLK] \
   [get_pins -hierarchical u_loop.u_alloc.free_count_q*/CLK] \
-  [get_pins -hierarchical u_loop.u_alloc.pf_rd_q*/CLK]]
+  [get_pins -hierarchical u_loop.u_alloc.pf_rd_q*/CLK] \
+  [get_pins -hierarchical u_loop.u_alloc.pf_count_q*/CLK] \
+  [get_pins -hierarchical u_loop.u_alloc.admit_ok_q*/CLK]]
 if {![llength $::loop_clock_pins]} {
   error "no loop registers found"
 }
