@@ -203,6 +203,11 @@ foreach inst [$block getInsts] {
     continue
   }
   set clock_net [[$inst findITerm CLK] getNet]
+
+  # a port register's own leaf keeps its load, and so its arrival
+  if {[string match clknet_port_* [$clock_net getName]]} {
+    continue
+  }
   if {![dict exists $sources [$clock_net getName]]} {
     dict set sources [$clock_net getName] [clock_source [$inst findITerm CLK]]
   }
