@@ -16,12 +16,11 @@ gds = "build/rrb_900/eco/final/rrb.gds"
 [frozen]
 start = "$eco/base/6_final.def"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["u_ctrl.floor_q*", "u_ctrl.reg_floor*", "u_loop.u_alloc.floor_q*", "rebuffer20483",
+except = ["u_ctrl.floor_q*", "u_ctrl.reg_floor*", "u_loop.u_alloc.floor_q*", "rebuffer20480",
   "u_ctrl.u_link._0804_", "u_ctrl.u_link._0803_", "u_ctrl.u_link._0802_", "u_ctrl.u_link._0801_",
-  "u_ctrl.u_link._0800_", "u_ctrl.u_link._0799_", "u_ctrl.u_link._0798_", "u_ctrl.u_link._0755_",
-  "u_ctrl.u_link._0797_", "u_ctrl._1754_", "u_ctrl._1752_", "_2453_", "u_ctrl._1766_",
-  "u_ctrl._1764_", "u_ctrl._1762_", "rebuffer14464", "u_ctrl._1760_", "u_ctrl._1758_",
-  "u_ctrl._1756_"]
+  "u_ctrl.u_link._0800_", "u_ctrl.u_link._0799_", "u_ctrl.u_link._0798_", "u_ctrl.u_link._0797_",
+  "u_ctrl._1754_", "u_ctrl._1752_", "_2453_", "u_ctrl._1766_", "u_ctrl._1764_", "u_ctrl._1762_",
+  "rebuffer14464", "u_ctrl._1760_", "u_ctrl._1758_", "u_ctrl._1756_"]
 reason = "the new floor registers join existing clock leaves as sinks; the removed cells are gates of the grade that the new cones left without loads (listed by the stage in cones.json)"
 
 [[mode]]
