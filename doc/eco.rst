@@ -208,7 +208,8 @@ and every base cell after it is kept as it is:
 
 The routed database carries the spare cells of the level (Floorplan, Spare cells), and the stage
 keeps every one where it is. The sweep of gates left without loads passes over them, a new flop
-never takes a spare flop's leaf or chain, and the stage counts the spares before and after and
+never takes a spare flop's leaf or chain, nor a port register's own leaf (Floorplan, Port
+registers), whose load sets its arrival, and the stage counts the spares before and after and
 fails when the counts differ. ``make eco-compare`` fails a spare that was removed, added, moved or
 resized. The new cells are new instances, not spares, because the ECO was planned with the base
 layers open.

@@ -359,7 +359,10 @@ together, and so gives the slack of paths that meet back for area. During
 that repair the loop's endpoints (the context unit's C3 registers, the free
 count and the prefetch pointer) carry 80 ps of setup uncertainty over the
 constraints' 30 ps, so that the loop keeps the 50 ps that the ECO's compare
-needs with 30 ps in hand. The reserve is taken off before the stage writes
+needs with 30 ps in hand. The allocator's admission flag and prefetch count
+carry it too, because the ECO's accept term ends there as well. Without
+them the grade's ECO revision kept only +7.7 ps on the path from the free
+count into the admission flag. The reserve is taken off before the stage writes
 its constraints, and every later stage times the constraints alone.
 
 The macros' signal pins are 24 nm squares on their edge. On an unmirrored
