@@ -571,9 +571,10 @@ put 99 of its cells (8 flops) beside the bus registers and 48 (16 flops)
 beside the threshold copy, and the grade's largest groups held 79 cells (8 flops) and 33 (8 flops), so each large cluster
 alone holds a change of that size, its flops included.
 
-In all, 842 spares and 205 tie cells stand in 31 clusters, 1.7% of the
-placed base's 62,140 cells and 130 um2, 1.5% of its cell area (floorplan
-checks on the placed base of the release 1.4 build). The spares come after
+In all, 842 spares and 205 tie cells stand in 31 clusters. Their share is
+counted against the final layout's standard cells without fill, decap and
+tap cells: 1.51% of the base's 69,534 cells, and 129.5 um2 or 1.31% of
+their area (the floorplan checks' line on the final base of release 1.5). The spares come after
 the floorplan, so the utilization at the floorplan is unchanged: 53.7% on
 the base and 53.9% on the grade, inside the window of 52% within two points,
 which the grade's larger netlist leaves 0.1 point below its edge. No row lies farther
