@@ -35,7 +35,10 @@ Port budgets
 
 The budgets are external delays within the clock period, counted from the mean clock arrival at
 the port registers, so the clock insertion delay cancels. The last column is the period left inside
-the block after the 30 ps setup uncertainty.
+the block after the 30 ps setup uncertainty. The port registers stand within 21.5 ps of that mean
+at SS on every level of release 1.5 (sign-off's port register skew). Those on ungated clock
+branches have leaves of their own, and a later change must not load those leaves (Floorplan, Port
+registers).
 
 .. list-table::
    :header-rows: 1

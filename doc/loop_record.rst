@@ -173,6 +173,25 @@ Record
      - placed: ``u_alloc.pf_rd_q[0]`` to ``u_context.c3_prev[7]``; routed:
        ``u_context.c3_bytes[0]`` to ``u_context.c3_bytes[12]``; ECO revision:
        ``u_alloc.free_count_q[1]`` to ``u_alloc.free_count_q[6]`` (``runs/loop_spares.rst``)
+   * - Release 1.5 (port register leaves, the reserve also on the admission flag and prefetch
+       count, the final repair in each mode), base and its ECO revision
+     - d8cd525
+     - placed (``make loop-slack``, placement unchanged); routed (loop report, SS); ECO stage's
+       report
+     - +127.2 placed, +174.0 routed (1.25 ns, +162.9 with propagated clocks); +145.4 (ECO
+       revision)
+     - placed: ``u_context.c3_alloc`` to ``u_context.c3_complete``; routed:
+       ``u_context.c3_bitmap[1]`` to ``u_context.c3_complete``; ECO revision: ``u_context.c3_way``
+       to ``u_context.c3_complete`` (``runs/release_1_5.rst``)
+   * - Release 1.5, grade and its ECO revision
+     - d8cd525
+     - placed (``make loop-slack``, placement unchanged); routed (loop report, SS); ECO stage's
+       report
+     - +105.5 placed, +167.8 routed (1.111 ns, +106.3 with propagated clocks); +112.9 (ECO
+       revision, +69.7 with propagated clocks)
+     - placed: ``u_alloc.pf_rd_q[0]`` to ``u_context.c3_prev[7]``; routed:
+       ``u_alloc.free_count_q[0]`` to ``u_alloc.free_count_q[3]``; ECO revision:
+       ``u_alloc.free_count_q[6]`` to ``u_alloc.free_count_q[3]`` (``runs/release_1_5.rst``)
 
 At c2ec59d the block's worst path was outside the loop: the reclaim unit's
 epoch counts, at -192.4 ps, from ``u_context.c3_set`` through the 256-way
@@ -224,3 +243,8 @@ through that repair, and the routed loop keeps +174.9 ps on the grade and +191.3
 With propagated clocks the grade's routed loop has +133.3 ps (release 1.3 +103.9 ps, release
 1.4 +44.1 ps). The ECO revisions keep +181.3 ps (base) and +110.4 ps (grade), against +151.7 ps
 and +81.9 ps before, and the loop stays one cycle on every level.
+
+Release 1.5 adds the port register leaves after the tree and extends the reserve to the
+allocator's admission flag and prefetch count. The routed loop keeps +174.0 ps on the base and
++167.8 ps on the grade, and the ECO revisions +145.4 ps and +112.9 ps (+69.7 ps on the grade's
+ECO revision with propagated clocks). The loop stays one cycle on every level.
