@@ -38,11 +38,19 @@ specification's limits.
        exact periods and derived bus wait states.
      - ``release_1_3.rst``, ``signoff_release_1_3.txt``
    * - 1.4
-     - the commit that carries the README's release 1.4 status
+     - 916dd44
      - 930868c
      - Spare cells in every level's layout, a short README, and bus runs that reach every end of
        each derived wait-state range, with held and ERROR transfers (review J1 to J11).
      - ``release_1_4.rst``, ``signoff_release_1_4.txt``, ``spares.rst``
+   * - 1.5
+     - the commit that carries the README's release 1.5 status
+     - d8cd525
+     - The final timing repair in each mode's own case values, leaves of their own for the port
+       registers, the loop's reserve through the repair after global routing, and the testbench
+       locked.
+     - ``release_1_5.rst``, ``signoff_release_1_5.txt``, ``hold_repair.rst``, ``port_skew.rst``,
+       ``loop_spares.rst``
 
 Each record gives the commands run on the release checkout, their outcomes and what the release
-closed. The pictures of the routed levels are in ``release_1_3.rst``; since release 1.4 the files show release 1.4's layouts.
+closed. The pictures of the routed levels are in ``release_1_3.rst``; since release 1.5 the files show release 1.5's layouts.
