@@ -472,7 +472,8 @@ grade's latest port register stood 53.7 ps after the mean at sign-off. The
 grade uses the base's port leaves (Floorplan, Port registers), built on its
 own tree, so each group's feed point and sizes follow the grade's arrivals
 and nothing in the construction depends on the period. Sign-off read the
-grade's worst port register 21.8 ps from the mean (``runs/port_skew.rst``).
+grade's worst port register 20.7 ps from the mean at release 1.5
+(``runs/release_1_5.rst``; the attempts are in ``runs/port_skew.rst``).
 
 Clock slew does not depend on the period. The base read 44.2 ps at TT, and
 the grade uses the same construction and the same routed slew repair.
