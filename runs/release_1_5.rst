@@ -88,7 +88,7 @@ runs equal the clean ones.
 Release 1.5 is the commit on main that carries the README's release 1.5 status. The commits
 after d8cd525 change only records and documents. The landing test on a fresh clone of 64ee41c
 (``.ci/run``, empty ``HOME``, bare ``PATH``) ran on cores 12 to 14 beside the record run and
-passed in 18 min 48 s.
+passed in 18 min 48 s. On a fresh clone of 66b512f with every core idle it passed in 11 min 12 s.
 
 What was not run: the Murphi models (outside CI, unchanged since release 1.0), the metal-only
 procedure on the spares (review J1), and a timing repair of the ECO revisions in shift mode.
