@@ -67,7 +67,7 @@ KEY_global = $(BUILD)/floorplan/$(TOP).def $(PLACE_HOOKS) tools/tools.mk $(SDC_A
 KEY_detail = $(BUILD)/global/$(TOP).def $(FLOW_SETTINGS) flow/report_placed.tcl tools/tools.mk $(SDC_ALL)
 KEY_cts = $(BUILD)/place/$(TOP).def $(FLOW_SETTINGS) flow/cts_macros.tcl flow/post_cts.tcl flow/report_stage.tcl \
   flow/corner_libs.tcl tools/tools.mk $(SDC_ALL)
-KEY_route = $(BUILD)/cts/$(TOP).def $(FLOW_SETTINGS) flow/global_route.tcl flow/global_route_done.tcl tools/tools.mk $(SDC_ALL)
+KEY_route = $(BUILD)/cts/$(TOP).def $(FLOW_SETTINGS) flow/global_route.tcl flow/global_route_done.tcl flow/loop_registers.tcl tools/tools.mk $(SDC_ALL)
 KEY_finish = $(BUILD)/route/$(TOP).def $(FLOW_SETTINGS) flow/clock_slew.tcl flow/via_rc.tcl flow/fillers.tcl \
   flow/eco.tcl flow/shift_hold.tcl flow/mode_slack.tcl scripts/mode_margins.py flow/final_report.tcl \
   flow/report_stage.tcl flow/corner_libs.tcl tools/tools.mk $(SDC_ALL)
@@ -450,14 +450,14 @@ test-waits:
 
 # worst slack of the accept, allocate and complete loop on the placed block
 .PHONY: loop-slack
-loop-slack: $(BUILD)/place/$(TOP).def flow/report_loop.tcl flow/corner_libs.tcl
+loop-slack: $(BUILD)/place/$(TOP).def flow/report_loop.tcl flow/loop_registers.tcl flow/corner_libs.tcl
 	RRB_ODB=$(RESULTS)/3_place.odb RRB_SDC_FILE=$(SDC_FUNC) \
 	  $(PIN) $(PLACE_ROUTE) -exit flow/report_loop.tcl | tee $(BUILD)/place/loop.rpt | grep "loop worst slack"
 
 # where the loop's cells, its worst path and the spare clusters beside them
 # stand on the placed block
 .PHONY: loop-placement
-loop-placement: $(BUILD)/place/$(TOP).def flow/report_loop_placement.tcl flow/corner_libs.tcl
+loop-placement: $(BUILD)/place/$(TOP).def flow/report_loop_placement.tcl flow/loop_registers.tcl flow/corner_libs.tcl
 	RRB_ODB=$(RESULTS)/3_place.odb RRB_SDC_FILE=$(SDC_FUNC) \
 	  $(PIN) $(PLACE_ROUTE) -exit flow/report_loop_placement.tcl > $(BUILD)/place/loop_placement.rpt
 	grep -E "^(u_loop|within|spare cluster|path)" $(BUILD)/place/loop_placement.rpt

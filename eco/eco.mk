@@ -154,7 +154,7 @@ eco-scan: $(ECO_FINAL)/rrb.def
 	$(ECO_PIN) python3 scripts/scan_shift.py --netlist $(ECO_FINAL)/rrb.v --work $(ECO_DIR)/checks/scan \
 	  --simulator "$(SIM_GATE)"
 
-eco-loop: $(ECO_FINAL)/rrb.def flow/report_loop.tcl flow/corner_libs.tcl
+eco-loop: $(ECO_FINAL)/rrb.def flow/report_loop.tcl flow/loop_registers.tcl flow/corner_libs.tcl
 	RRB_ODB=$(ECO_FINAL)/rrb.odb RRB_SDC_FILE=$(ECO_FUNC_SDC) RRB_SPEF=$(ECO_FINAL)/rrb.spef \
 	  $(ECO_PIN) $(PLACE_ROUTE) -exit flow/report_loop.tcl > $(ECO_FINAL)/loop.rpt
 	grep "loop worst slack" $(ECO_FINAL)/loop.rpt

@@ -17,14 +17,9 @@ set_global_routing_layer_adjustment M5-M7 0.10
 # as well. flow/global_route_done.tcl takes the reserve off before the
 # constraints are written.
 set loop_reserve 80
-set ::loop_clock_pins [concat \
-  [get_pins -hierarchical u_loop.u_context.c3_*/CLK] \
-  [get_pins -hierarchical u_loop.u_alloc.free_count_q*/CLK] \
-  [get_pins -hierarchical u_loop.u_alloc.pf_rd_q*/CLK] \
+source [file dirname [info script]]/loop_registers.tcl
+set ::loop_clock_pins [concat [loop_registers CLK] \
   [get_pins -hierarchical u_loop.u_alloc.pf_count_q*/CLK] \
   [get_pins -hierarchical u_loop.u_alloc.admit_ok_q*/CLK]]
-if {![llength $::loop_clock_pins]} {
-  error "no loop registers found"
-}
 set_clock_uncertainty -setup [expr {30 + $loop_reserve}] $::loop_clock_pins
 puts "loop reserve of $loop_reserve ps on [llength $::loop_clock_pins] registers"

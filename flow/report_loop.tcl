@@ -14,13 +14,8 @@ if {[info exists ::env(RRB_SPEF)]} {
   estimate_parasitics -placement
 }
 
-set loop_ends [concat \
-  [get_pins -hierarchical u_loop.u_context.c3_*/D] \
-  [get_pins -hierarchical u_loop.u_alloc.free_count_q*/D] \
-  [get_pins -hierarchical u_loop.u_alloc.pf_rd_q*/D]]
-if {[llength $loop_ends] == 0} {
-  error "no loop endpoints found"
-}
+source [file dirname [info script]]/loop_registers.tcl
+set loop_ends [loop_registers D]
 set worst [lindex [find_timing_paths -path_delay max -to $loop_ends -sort_by_slack -group_path_count 1] 0]
 puts "loop worst slack [format %.1f [get_property $worst slack]] ps from [get_full_name [get_property $worst startpoint]] to [get_full_name [get_property $worst endpoint]]"
 report_checks -path_delay max -to $loop_ends -sort_by_slack -group_path_count 1 -fields {fanout} -digits 1

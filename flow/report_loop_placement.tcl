@@ -75,13 +75,8 @@ foreach group [lsort [dict keys $groups]] {
 }
 
 # cells on the loop's near-critical paths, repair buffers included
-set loop_ends [concat \
-  [get_pins -hierarchical u_loop.u_context.c3_*/D] \
-  [get_pins -hierarchical u_loop.u_alloc.free_count_q*/D] \
-  [get_pins -hierarchical u_loop.u_alloc.pf_rd_q*/D]]
-if {[llength $loop_ends] == 0} {
-  error "no loop endpoints found"
-}
+source [file dirname [info script]]/loop_registers.tcl
+set loop_ends [loop_registers D]
 set paths [find_timing_paths -path_delay max -to $loop_ends -sort_by_slack \
   -group_path_count 400 -endpoint_path_count 4]
 set worst_slack [get_property [lindex $paths 0] slack]
