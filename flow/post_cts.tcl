@@ -88,6 +88,28 @@ foreach inst [$block getInsts] {
   dict set leaves [$net getName] $net
 }
 
+proc input_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+}
+
+proc new_driver {block master name x y} {
+  set inst [odb::dbInst_create $block $master "clkbuf_$name"]
+  set net [odb::dbNet_create $block "clknet_$name"]
+  $net setSigType CLOCK
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm connect $net
+    }
+  }
+  return [list $inst $net]
+}
+
 # Each macro gets a clock buffer of its own at its clock pin, a copy of the
 # nearest ungated leaf driver fed from that driver's own input. A macro
 # clock pin loads 25 fF, thirty flops' worth, so hung on a leaf it would
@@ -126,23 +148,8 @@ foreach entry $::macro_clock_pins {
       }
     }
     set leaf_cell [$driver getInst]
-    foreach input [$leaf_cell getITerms] {
-      if {[$input isInputSignal]} {
-        break
-      }
-    }
-    set copy [odb::dbInst_create $block [$leaf_cell getMaster] "clkbuf_macro_$index"]
-    set copy_net [odb::dbNet_create $block "clknet_macro_$index"]
-    $copy_net setSigType CLOCK
-    $copy setLocation $x $y
-    $copy setPlacementStatus PLACED
-    foreach pin [$copy getITerms] {
-      if {[$pin isInputSignal]} {
-        $pin connect [$input getNet]
-      } elseif {[$pin isOutputSignal]} {
-        $pin connect $copy_net
-      }
-    }
+    lassign [new_driver $block [$leaf_cell getMaster] macro_$index $x $y] copy copy_net
+    [input_of $copy] connect [[input_of $leaf_cell] getNet]
     dict set copies [$inst getName] $copy_net
     puts "[$inst getName] clocked by [$copy getName], a copy of [$leaf_cell getName]"
     incr index
@@ -210,11 +217,7 @@ for {set round 0} {$round < 2} {incr round} {
         set copy [$iterm getInst]
       }
     }
-    foreach input [$copy getITerms] {
-      if {[$input isInputSignal]} {
-        break
-      }
-    }
+    set input [input_of $copy]
     set higher [feeding_net [$input getNet]]
     if {$higher eq ""} {
       continue
@@ -422,28 +425,6 @@ proc judge {pins mean others before} {
     }
   }
   worst_offset $pins $mean
-}
-
-proc input_of {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} {
-      return $iterm
-    }
-  }
-}
-
-proc new_driver {block master name x y} {
-  set inst [odb::dbInst_create $block $master "clkbuf_$name"]
-  set net [odb::dbNet_create $block "clknet_$name"]
-  $net setSigType CLOCK
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      $iterm connect $net
-    }
-  }
-  return [list $inst $net]
 }
 
 set mean [mean_register_arrival clk]
