@@ -86,7 +86,12 @@ were joined (seven threads there), so the figures that this record quotes from t
 runs equal the clean ones.
 
 Release 1.5 is the commit on main that carries the README's release 1.5 status. The commits
-after d8cd525 change only records and documents. The landing test on a fresh clone of 64ee41c
+after d8cd525 change records and documents, and two change flow scripts without changing what
+they do: the loop's registers are listed once (``flow/loop_registers.tcl``, 2d0e29c), and the
+macro clock copies create their drivers with the port leaves' procedure (546f8ff). The tree and
+routing stages of both levels, run again with them in the project's build, gave DEFs byte for
+byte those of the release checkout, so the finish stage did not run again and the signed-off
+layouts stand. The landing test on a fresh clone of 64ee41c
 (``.ci/run``, empty ``HOME``, bare ``PATH``) ran on cores 12 to 14 beside the record run and
 passed in 18 min 48 s. On a fresh clone of 66b512f with every core idle it passed in 11 min 12 s.
 
