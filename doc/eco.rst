@@ -495,3 +495,84 @@ eight port buffers on the newly read ``ahb_hwdata[15:8]`` and the stage's repair
 are added, none of the grade's cells moves, and 18 gates that the new cones leave without loads
 are removed, against 300 allowed. The figures are those of the stage's run, in the ECO stage
 record.
+
+Metal-only revisions
+--------------------
+
+The ECO revisions above add cells to the routed databases, so they need new base layers. The
+levels ``rrb_eco_metal`` and ``rrb_900_eco_metal`` make the same change on the final layouts of
+``rrb`` and ``rrb_900`` in metal alone, from the spare cells of the level (Floorplan, Spare cells),
+by the procedure that the spare plan gives (Floorplan, Spare cells, Metal-only change). They take
+the ECO revisions' RTL, bench and model patches, bench figures and limits. The base layers of
+``rrb`` and ``rrb_900`` are not changed: every cell keeps its master, place and orientation, fill
+included, and no cell is added or removed.
+
+Plan of the metal-only stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This plan was written before the stage's first run.
+
+#. **Cones.** The stage starts from the cone script of the ECO stage of the same level
+   (``cones.tcl``, recorded in ``cones.json``), which the equivalence-based cut gives from the
+   ECO's synthesis against the base netlist. Its new registers, copied gates, moved pins and the
+   base nets it reads are taken from that script as they stand. The copied gates form a
+   combinational module whose inputs are base nets and the new registers' outputs, and whose
+   outputs are the new registers' data inputs, the data inputs of the registers whose next state
+   the patch changes, and the nets that take the admission flag's loads.
+#. **Mapping.** The module is synthesized again against only the spare functions of the spare
+   list: INVx1, BUFx2, BUFx4, NAND2x1, NOR2x1, AOI22x1, OAI22x1, AO22x1, AO32x1, AO21x1 and XNOR2x1
+   (LVT), and the loop clusters' SLVT NAND2x2 and AO21x2. Every other cell is dont_use. An input of
+   a spare that the mapped function does not need stays on its tie net, and a constant 0 is a tie
+   net. The mapping needs no constant 1 (there is no spare tie-high): a mapping that asks for one
+   stops the stage. Each new register becomes a spare ``SDFHx1``, the block's scan flop, whose
+   QN takes the register's QN loads.
+#. **Input ports.** An input port that the base leaves unread and the new logic reads
+   (``ahb_hwdata[15:8]``) reaches its loads through a spare buffer, the one of a cluster nearest
+   the pin, as every read input of the base has a buffer beside its pin.
+#. **Base gates left without loads.** The gates that the ECO stage removes (its
+   ``removed_cells``) stay where they are with their masters. Their outputs are taken off their
+   nets, which are deleted once no pin is left, as a spare's output has no net; their inputs stay
+   on their nets, so their drivers see the base's load. They are listed in the stage's record.
+#. **Assignment.** Flops first: each new register takes the free spare flop nearest the centre of
+   the base cells it connects to. Then the gates, in the order of their paths' slack in the ECO
+   revision (the accept term first), each the free spare of its function nearest the centre of
+   the placed cells it connects to, base cells and spares already chosen, by Manhattan distance.
+   The accept-term gate takes an SLVT AO21x2 of a loop cluster only where that cluster is nearer
+   its loads than any AO21 spare; on the base the allocator stands about 170 um from the loop
+   clusters, and there it takes the nearest AO21x1. A function with no free spare within 100 um
+   stops the stage with the function and the site named; the spare plan is then corrected on the
+   base layers (a base-layer change, all four levels signed off again).
+#. **Clock leaf.** Each spare flop takes a clock leaf of its register's clock: the leaf of a flop
+   of that clock without a clock gate, never a port register's own leaf (``clknet_port_*``), nor a
+   spare's. Candidates are taken nearest first. The leaf is kept when the spare's clock arrival
+   at SS and at FF, after connection, is within 15 ps of the arrival at every flop of the same
+   clock that launches into it or captures from it; otherwise the next leaf is tried, and a flop
+   with no such leaf stops the stage.
+#. **Chain.** Each spare flop joins the chain after a flop on its leaf, the nearest one, never a
+   spare and never a synchronizer's first stage (``stage1`` of the reset and two-flop
+   synchronizers). It takes that flop's scan enable net and the pin that carried the chain on
+   (the next flop's scan input or the ``scan_out`` port) moves to the spare's QN. The chain grows
+   by one flop and the polarity of every later flop at ``scan_out`` flips; the chains are traced
+   again and simulated.
+#. **Connection.** dont_touch is cleared on the chosen spares and the tie nets of their
+   clusters. Their used inputs leave the tie nets and join the cone nets. dont_touch is set again
+   on every spare, tie cell and tie net left. The wires of every touched net are destroyed, those
+   nets are routed again incrementally (global route ``-start_incremental`` and
+   ``-end_incremental``, then detailed route), and the database, DEF, netlist and GDS of the new
+   revision are written. Fill stays as the base has it.
+#. **Timing.** No cell is added, so setup and hold are met only by the choice of spares (a spare
+   buffer or an inverter pair put on a hop that misses hold), of the leaf, and of the touched
+   nets' routing layers. After extraction each corner is timed in a session of its own that
+   reads only its parasitics: setup at SS and hold at FF in both modes against the flow's margins
+   (setup 0 ps, hold 15 ps) and the loop's slack, ideal and propagated. A hold miss under 15 ps
+   is reported with the path; sign-off judges the layout.
+#. **Checks before the layout is kept.** The chains are traced from ``scan_in`` to ``scan_out``
+   and the scan shift simulation runs through every chain. The project's own checks: every
+   instance whose connections changed is a spare of the spare list or a base cell named by the
+   cone script; the spares left are counted per cluster and function; each spare flop's leaf is
+   within its 15 ps window at both corners; and no chain goes from a synchronizer's first stage
+   into a spare. Each check has a bad input in ``make test-checks``.
+
+The stage's sign-off configurations start from the base's final DEF. ``[frozen]`` keeps
+``base_layers``, ``ports``, ``pins``, ``pin_order`` and ``outline``, and every exception that
+sign-off reports, each leaf that a spare flop joins among them, is listed with its reason.
