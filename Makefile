@@ -463,6 +463,7 @@ loop-placement: $(BUILD)/place/$(TOP).def flow/report_loop_placement.tcl flow/lo
 	grep -E "^(u_loop|within|spare cluster|path)" $(BUILD)/place/loop_placement.rpt
 
 include eco/eco.mk
+include eco/metal.mk
 include tools/prove.mk
 
 # The bus runs at five hclk offsets, on both revisions and at both periods
