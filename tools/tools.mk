@@ -9,3 +9,6 @@ export OPENROAD_EXE := $(PLACE_ROUTE)
 
 # equivalence of a netlist with the RTL
 EQUIV_CHECK := tools/equiv.sh
+
+# mapping of a cone onto the spare cells' functions
+SPARE_MAPPING_SCRIPT := tools/map_spares.tcl
