@@ -646,3 +646,14 @@ within 20 um of its center once legal, and no row farther than 50 um from
 a cluster. ``flow/check_placed.tcl`` holds the spare gates, ties and tie
 nets dont_touch, and the spare flops as the only unclocked registers, and
 the scan shift simulation fails a chain that holds a spare.
+
+A metal-only revision keeps every spare in place, but the spares that it
+wired in are live cells. Its record lists them, and both the floorplan
+checks and the scan shift simulation take that record (``--used``). A
+listed spare need not keep its ties or open outputs, and a listed flop is
+held to the chain rules like any other scan flop, so it must be on a chain
+of its own clock. The floorplan checks also require each listed spare to
+drive a load. Every spare that the record does not list is held to the
+rules above, and the count per cluster still includes the used spares. A
+listed name that is not a spare of the layout fails the checks, and so
+does a record that cannot be read.

@@ -3,11 +3,13 @@
 
 Usage: check_floorplan.py --floorplan FLOORPLAN.def --placed PLACED.def [--legal]
                           --lef FILE.. [--config flow/config.mk] [--pdn flow/pdn.tcl]
-                          [--spares flow/spares.txt]
+                          [--spares flow/spares.txt] [--used RECORD]
 
 Cells are held out of the macros' keep-outs only with --legal, for a
 detailed placement; a global placement leaves them where legalization will
-move them.
+move them. The spares that the record of a metal-only revision (--used)
+lists are live cells: they are held to the chain rules instead of a spare's
+ties and open outputs, and still count in their cluster.
 
 Prints one line for each fault and exits 1 if there is any.
 """
@@ -16,6 +18,8 @@ import argparse
 import os
 import re
 import sys
+
+from spare_record import read_record, record_faults
 
 TARGET_UTILIZATION = 0.52
 UTILIZATION_TOLERANCE = 0.02
@@ -428,7 +432,7 @@ def pin_nets(layout):
     return {(component, pin): net for net, connections in layout.nets.items() for component, pin in connections}
 
 
-def check_scan(check, layout, macros):
+def check_scan(check, layout, macros, used):
     net_of = pin_nets(layout)
     drivers = {}
     for net, connections in layout.nets.items():
@@ -438,7 +442,7 @@ def check_scan(check, layout, macros):
                 if master and master.pins.get(pin, {}).get("direction") == "OUTPUT":
                     drivers[net] = (component, pin)
     flops = {name for name, component in layout.components.items()
-             if component["master"].startswith("SDFH") and not name.startswith(SPARE_PREFIX)}
+             if component["master"].startswith("SDFH") and (not name.startswith(SPARE_PREFIX) or name in used)}
 
     def forward(net):
         """Scan inputs and ports that a net reaches through buffers and inverters."""
@@ -469,8 +473,9 @@ def check_scan(check, layout, macros):
                     check.fault(f"scan chain {index} forks after {chain[-1] if chain else 'its input'}")
                 break
             flop = sinks[0]
-            if flop.startswith(SPARE_PREFIX):
-                check.fault(f"scan chain {index} holds the spare {flop}")
+            if flop.startswith(SPARE_PREFIX) and flop not in used:
+                check.fault(f"scan chain {index} holds the spare {flop}"
+                            + (", which the record does not list" if used else ""))
                 break
             if flop in seen:
                 check.fault(f"scan chain {index} meets {flop} a second time")
@@ -490,7 +495,9 @@ def check_scan(check, layout, macros):
                   if trace_clock(layout, macros, net_of, drivers, net_of.get((flop, "CLK"))) != wanted]
         if strays:
             check.fault(f"scan chain {index} holds {len(strays)} flops not clocked by {wanted}, such as {strays[0]}")
-        print(f"scan chain {index}: {len(chain)} flops")
+        spares = sum(1 for flop in chain if flop in used)
+        print(f"scan chain {index}: {len(chain)} flops"
+              + (f", {spares} used spare{'' if spares == 1 else 's'} among them" if spares else ""))
     missing = flops - seen
     if missing:
         check.fault(f"{len(missing)} scan flops are in no chain, such as {sorted(missing)[0]}")
@@ -526,7 +533,7 @@ def read_spare_plan(path):
     return plan, tie, reach
 
 
-def check_spares(check, layout, macros, plan, tie, reach_limit, legal):
+def check_spares(check, layout, macros, plan, tie, reach_limit, legal, used):
     tie_master, tie_fanout = tie
     net_of = pin_nets(layout)
     found = {}
@@ -565,6 +572,13 @@ def check_spares(check, layout, macros, plan, tie, reach_limit, legal):
                 master = macros.get(layout.components[name]["master"])
                 if master is None:
                     check.fault(f"spare {name}: no LEF view of {layout.components[name]['master']}")
+                    continue
+                if name in used:
+                    loaded = any(other != (name, pin)
+                                 for pin, info in master.pins.items() if info["direction"] == "OUTPUT"
+                                 for other in layout.nets.get(net_of.get((name, pin)), []))
+                    if not loaded:
+                        check.fault(f"the used spare {name} drives nothing")
                     continue
                 for pin, info in master.pins.items():
                     if info["use"] != "SIGNAL":
@@ -639,6 +653,7 @@ def main():
     parser.add_argument("--config", default="flow/config.mk")
     parser.add_argument("--pdn", default="flow/pdn.tcl")
     parser.add_argument("--spares", default="flow/spares.txt")
+    parser.add_argument("--used", help="record of a metal-only revision, whose spares are live cells")
     args = parser.parse_args()
 
     check = Check()
@@ -654,9 +669,19 @@ def main():
     check_macros(check, placed, macros)
     check_pins(check, placed)
     check_layers(check, placed, settings, pdn_text)
-    check_scan(check, placed, macros)
+    used = {}
+    if args.used:
+        try:
+            used = read_record(args.used)
+        except ValueError as error:
+            check.fault(str(error))
+        for text in record_faults(used, {name: component["master"] for name, component in placed.components.items()}):
+            check.fault(text)
+        print(f"used spares: the record lists {len(used)}, "
+              f"{sum(1 for name in used if name in placed.components)} of them in the layout")
+    check_scan(check, placed, macros, used)
     plan, tie, reach_limit = read_spare_plan(args.spares)
-    check_spares(check, placed, macros, plan, tie, reach_limit, args.legal)
+    check_spares(check, placed, macros, plan, tie, reach_limit, args.legal, used)
 
     print(f"floorplan checks: {check.faults} faults")
     return 1 if check.faults else 0

@@ -2,14 +2,16 @@
 """Scan shift simulation of a netlist with stitched chains.
 
 Usage: scan_shift.py --netlist NETLIST --work DIR --simulator COMMAND
-                     [--bad CASE] [--timeout SECONDS]
+                     [--used RECORD] [--bad CASE] [--timeout SECONDS]
 
 The lengths and inversions that the testbench measures must agree with
-the chains traced in the netlist. With --bad, the run is made on a copy of
-the netlist with the fault that the CASE file names.
+the chains traced in the netlist. A spare flop belongs to no chain, unless
+the record of a metal-only revision (--used) lists it. With --bad, the run
+is made on a copy of the netlist with the fault that the CASE file names.
 """
 
 import argparse
+import json
 import os
 import pathlib
 import re
@@ -17,6 +19,8 @@ import shlex
 import subprocess
 import sys
 import time
+
+from spare_record import SPARE_NAME, read_record, record_faults
 
 ROOT = pathlib.Path(__file__).resolve().parents[1]
 CHAINS = 8
@@ -227,6 +231,50 @@ def trace_chains(instances, assigns):
     return chains
 
 
+def check_spares(chains, instances, used):
+    """Faults of the spare flops and the count of scan flops that must be on a chain.
+
+    A spare flop has its scan pins tied and belongs to no chain. One that the
+    record lists (used, None without a record) is a scan flop like any other.
+    """
+    faults = []
+    spares = {instance.name for instance in instances
+              if SCAN_FLOP.match(instance.cell) and instance.name.startswith(SPARE_PREFIX)}
+    left = spares - set(used or {})
+    chained = 0
+    places = {}
+    for chain in chains:
+        for flop, _ in chain["flops"]:
+            if flop.name in left:
+                faults.append(f"chain {chain['index']} holds the spare flop {flop.name}"
+                              + (", which the record does not list" if used is not None else ""))
+                chained += 1
+            elif flop.name in spares:
+                places[flop.name] = chain["index"]
+    if spares and used is None:
+        print(f"scan shift: {len(spares)} spare flops, {chained} of them on a chain")
+    elif spares:
+        print(f"scan shift: {len(left)} spare flops left spare, {chained} of them on a chain")
+
+    if used is not None:
+        cells = {instance.name: instance.cell for instance in instances}
+        faults += record_faults(used, cells)
+        found = [name for name in used if name in cells]
+        flops = sorted(name for name, entry in used.items() if entry["function"] == "flop" and name in spares)
+        print(f"scan shift: the record lists {len(used)} spares, {len(found)} of them in the netlist, "
+              f"{len(flops)} of them spare flops")
+        counts = {}
+        for name in flops:
+            if name in places:
+                counts[places[name]] = counts.get(places[name], 0) + 1
+            else:
+                faults.append(f"the used spare flop {name} is on no chain")
+        where = ", ".join(f"chain {index} ({counts[index]})" for index in sorted(counts))
+        print(f"scan shift: used spare flops on chains: {where or 'none'}")
+    scan_flops = sum(1 for instance in instances if SCAN_FLOP.match(instance.cell)) - len(left)
+    return faults, scan_flops
+
+
 def chain_prediction(chain):
     """Length, output polarity, and the bit to shift in for each flop to hold 0."""
     length = len(chain["flops"])
@@ -264,31 +312,77 @@ def break_netlist(source, target, chains, instances, case):
         position = len(chain["flops"]) // 2
         onward = chain["flops"][position + 1][0]
         spare = next(i for i in instances if SCAN_FLOP.match(i.cell) and i.name.startswith(SPARE_PREFIX))
-        scan_input = re.search(r"\.SI\(((?:[^()]|\\\S+)*?)\)", text[onward.start:onward.end]).group(1)
-        edits = [(onward, {"SI": "spare_hop"}), (spare, {"SI": scan_input, "+QN": "spare_hop"})]
+        edits = [(onward, {"SI": "spare_hop"}), (spare, {"SI": connection(text, onward, "SI"), "+QN": "spare_hop"})]
         what = f"{spare.name} put into chain {chain['index']} ahead of {onward.name}"
-        return rewrite(text, target, edits, "spare_hop", what)
+        return rewrite(text, target, edits, ["spare_hop"], what), None
+    elif case["fault"] == "used":
+        return join_spares(text, target, chains, instances, [int(index) for index in case["chains"].split(",")])
     else:
         raise ValueError(f"no fault {case['fault']}")
-    return rewrite(text, target, [(instance, changes)], None, what)
+    return rewrite(text, target, [(instance, changes)], [], what), None
 
 
-def rewrite(text, target, edits, new_wire, what):
+def connection(text, instance, pin):
+    """The text of a pin's connection, escaped names kept as written."""
+    match = re.search(rf"\.{pin}\(((?:[^()]|\\\S+)*?)\)", text[instance.start:instance.end])
+    if not match:
+        raise ValueError(f"{instance.name} has no {pin} connection")
+    return match.group(1)
+
+
+def join_spares(text, target, chains, instances, indices):
+    """Spare flops joined to chains as a metal-only change joins them, with a record short of the last.
+
+    Each spare takes the clock and scan enable of the flop in the middle of
+    its chain and goes in after it.
+    """
+    spares = [instance for instance in instances
+              if SCAN_FLOP.match(instance.cell) and instance.name.startswith(SPARE_PREFIX)]
+    if len(indices) < 2 or len(spares) < len(indices):
+        raise ValueError(f"{len(spares)} spare flops cannot join chains {indices}")
+    edits, wires, record, places = [], [], {"spares": [], "flops": []}, []
+    for spare, index in zip(spares, indices):
+        chain = chains[index]
+        position = len(chain["flops"]) // 2
+        if chain["fault"] or position + 1 >= len(chain["flops"]):
+            raise ValueError(f"a spare cannot join chain {index}")
+        ahead, onward = chain["flops"][position][0], chain["flops"][position + 1][0]
+        hop = f"spare_hop_{index}"
+        edits.append((onward, {"SI": hop}))
+        edits.append((spare, {"SI": connection(text, onward, "SI"), "CLK": connection(text, ahead, "CLK"),
+                              "SE": connection(text, ahead, "SE"), "+QN": hop}))
+        wires.append(hop)
+        cluster, function, _ = SPARE_NAME.match(spare.name).groups()
+        record["spares"].append({"instance": spare.name, "function": function, "cluster": cluster,
+                                 "master": spare.cell})
+        record["flops"].append({"instance": spare.name, "leaf": connection(text, ahead, "CLK"),
+                                "after": ahead.name})
+        places.append(f"{spare.name} into chain {index} after {ahead.name}")
+    record["spares"].pop()
+    record["flops"].pop()
+    record_path = pathlib.Path(target).with_suffix(".json")
+    record_path.write_text(json.dumps(record, indent=1) + "\n")
+    what = f"{', '.join(places)}, and the record {record_path} lists all but {spares[len(indices) - 1].name}"
+    return rewrite(text, target, edits, wires, what), record_path
+
+
+def rewrite(text, target, edits, new_wires, what):
     """The netlist text with the given pin connections changed."""
     for instance, changes in sorted(edits, key=lambda edit: -edit[0].start):
         statement = text[instance.start:instance.end]
         for pin, net in changes.items():
             if pin.startswith("+"):
-                statement, count = re.subn(r"\)\s*;\s*$", f",\n    .{pin[1:]}({net}));", statement)
+                statement, count = re.subn(r"\)\s*;\s*$", lambda _: f",\n    .{pin[1:]}({net}));", statement)
                 if count != 1:
                     raise ValueError(f"cannot add {pin[1:]} to {instance.name}")
                 continue
-            statement, count = re.subn(rf"\.{pin}\((?:[^()]|\\\S+)*?\)", f".{pin}({net})", statement)
+            # a function, so that the backslash of an escaped name is kept as written
+            statement, count = re.subn(rf"\.{pin}\((?:[^()]|\\\S+)*?\)", lambda _: f".{pin}({net})", statement)
             if count != 1:
                 raise ValueError(f"no single {pin} connection on {instance.name}")
         text = text[:instance.start] + statement + text[instance.end:]
-    if new_wire:
-        text = re.sub(r"(\bmodule\b[^;]*;)", rf"\1\n  wire {new_wire};", text, count=1)
+    for wire in new_wires:
+        text = re.sub(r"(\bmodule\b[^;]*;)", rf"\1\n  wire {wire};", text, count=1)
     pathlib.Path(target).write_text(text)
     return what
 
@@ -355,6 +449,7 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--simulator", required=True,
                         help="command that takes a file list, a top and plusargs")
+    parser.add_argument("--used", help="record of a metal-only revision, whose spares are live cells")
     parser.add_argument("--bad", help="case file naming a fault to put into a copy of the netlist")
     parser.add_argument("--timeout", type=int, default=3600)
     args = parser.parse_args()
@@ -373,28 +468,31 @@ def main():
         print(f"scan shift: {netlist} holds module {module}, not rrb")
         return 1
     chains = trace_chains(instances, assigns)
+    record = args.used
 
     if args.bad:
         case = dict(line.split("=", 1) for line in pathlib.Path(args.bad).read_text().splitlines() if "=" in line)
         copy = work / "rrb_bad.v"
-        what = break_netlist(netlist, copy, chains, instances, case)
+        what, case_record = break_netlist(netlist, copy, chains, instances, case)
         print(f"scan shift: bad copy {copy}: {what}")
+        if case_record:
+            if record:
+                print(f"scan shift: the case {args.bad} brings its own record, so --used cannot be given with it")
+                return 1
+            record = case_record
         netlist = copy
         module, ports, instances, assigns = read_netlist(netlist)
         chains = trace_chains(instances, assigns)
 
-    # spare flops have their scan pins tied and belong to no chain
-    spares = {instance.name for instance in instances
-              if SCAN_FLOP.match(instance.cell) and instance.name.startswith(SPARE_PREFIX)}
-    chained_spares = 0
-    for chain in chains:
-        for flop, _ in chain["flops"]:
-            if flop.name in spares:
-                faults.append(f"chain {chain['index']} holds the spare flop {flop.name}")
-                chained_spares += 1
-    scan_flops = sum(1 for instance in instances if SCAN_FLOP.match(instance.cell)) - len(spares)
-    if spares:
-        print(f"scan shift: {len(spares)} spare flops, {chained_spares} of them on a chain")
+    used = None
+    if record:
+        try:
+            used = read_record(record)
+        except ValueError as error:
+            print(f"scan shift: {error}")
+            return 1
+    spare_faults, scan_flops = check_spares(chains, instances, used)
+    faults += spare_faults
     predicted = []
     for chain in chains:
         length, polarity, zero_bits = chain_prediction(chain)
@@ -403,8 +501,10 @@ def main():
             faults.append(f"chain {chain['index']} in the netlist: {chain['fault']}")
     stitched = sum(p[0] for p in predicted)
     print(f"scan shift: {netlist}, {scan_flops} scan flops, {stitched} traced on chains")
-    if stitched != scan_flops and not any(chain["fault"] for chain in chains):
+    if stitched < scan_flops and not any(chain["fault"] for chain in chains):
         faults.append(f"{scan_flops - stitched} scan flops are on no chain")
+    elif stitched > scan_flops:
+        faults.append(f"{stitched - scan_flops} more flops traced on chains than scan flops")
 
     # the flush must cover the longest chain even where tracing stopped short
     max_length = max(max(p[0] for p in predicted), scan_flops // CHAINS) + MARGIN

@@ -1,5 +1,6 @@
 """The floorplan check must reject a layout that breaks the plan."""
 
+import json
 import os
 import pathlib
 import subprocess
@@ -15,17 +16,35 @@ LEFS = [
 ]
 
 
-def run_check():
+USED_CASE = ROOT / "tests" / "cases" / "floorplan_used_bad"
+
+
+def run_check(case=CASE, *arguments):
     command = [
         sys.executable, str(ROOT / "scripts" / "check_floorplan.py"),
         "--floorplan", str(CASE / "floorplan.def"),
-        "--placed", str(CASE / "placed.def"), "--legal",
+        "--placed", str(case / "placed.def"), "--legal",
         "--config", str(CASE / "config.mk"),
         "--pdn", str(ROOT / "flow" / "pdn.tcl"),
-        "--spares", str(CASE / "spares.txt"),
+        "--spares", str(case / "spares.txt"),
         "--lef", *[str(LEF_DIR / name) for name in LEFS],
+        *arguments,
     ]
     return subprocess.run(command, capture_output=True, text=True)
+
+
+def spare_faults(result, names=("spare_north_flop_0", "spare_north_flop_1", "spare_north_inv_0",
+                                "spare_north_inv_1")):
+    return [line for line in result.stdout.splitlines()
+            if line.startswith("FAULT") and any(name in line for name in names)]
+
+
+def write_record(path, spares, flops=None):
+    entries = [{"instance": name, "function": name.split("_")[2], "cluster": name.split("_")[1]} for name in spares]
+    if flops is None:
+        flops = [name for name in spares if "_flop_" in name]
+    path.write_text(json.dumps({"spares": entries, "flops": [{"instance": name} for name in flops]}))
+    return path
 
 
 def test_bad_floorplan_is_rejected():
@@ -82,3 +101,112 @@ def test_missing_included_settings_fail(tmp_path):
     except FileNotFoundError:
         return
     raise AssertionError("an include of a missing file was read as empty settings")
+
+
+def test_record_short_of_used_spares_is_rejected():
+    # the record lists one flop and one inverter, and leaves out the other two that the layout wires in
+    result = run_check(USED_CASE, "--used", str(USED_CASE / "record.json"))
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "used spares: the record lists 2, 2 of them in the layout" in result.stdout
+    assert "scan chain 0: 2 flops, 1 used spare among them" in result.stdout
+    faults = spare_faults(result)
+    expected = [
+        "scan chain 0 holds the spare spare_north_flop_1, which the record does not list",
+        "spare spare_north_flop_1 drives PIN scan_out[0] from QN",
+        "input SI of spare spare_north_flop_1 is not tied by a tie cell of north",
+        "spare spare_north_inv_1 drives u_flop D from Y",
+    ]
+    for text in expected:
+        assert any(text in line for line in faults), f"missing fault: {text}\n{result.stdout}"
+    listed = spare_faults(result, ("spare_north_flop_0", "spare_north_inv_0"))
+    assert not listed, listed
+
+
+def test_used_spares_without_record_are_rejected():
+    result = run_check(USED_CASE)
+    assert result.returncode == 1
+    faults = spare_faults(result)
+    assert any("scan chain 0 holds the spare spare_north_flop_0" in line for line in faults), result.stdout
+    assert any("spare spare_north_inv_0 drives spare_north_flop_0 D from Y" in line for line in faults), result.stdout
+
+
+def test_full_record_accepts_the_used_spares(tmp_path):
+    record = write_record(tmp_path / "record.json", ["spare_north_flop_0", "spare_north_flop_1",
+                                                     "spare_north_inv_0", "spare_north_inv_1"])
+    result = run_check(USED_CASE, "--used", str(record))
+    assert "scan chain 0: 3 flops, 2 used spares among them" in result.stdout
+    assert not spare_faults(result), result.stdout
+    assert "scan chain 0 does not end" not in result.stdout
+
+
+def test_used_spare_that_drives_nothing_is_rejected(tmp_path):
+    record = write_record(tmp_path / "record.json", ["spare_north_flop_0", "spare_north_flop_1",
+                                                     "spare_north_inv_0", "spare_north_inv_1"])
+    placed = (USED_CASE / "placed.def").read_text().replace("( spare_north_inv_1 Y ) ", "")
+    case = tmp_path / "case"
+    case.mkdir()
+    (case / "placed.def").write_text(placed)
+    (case / "spares.txt").write_text((USED_CASE / "spares.txt").read_text())
+    result = run_check(case, "--used", str(record))
+    assert result.returncode == 1
+    assert "FAULT: the used spare spare_north_inv_1 drives nothing" in result.stdout
+
+
+def test_used_flop_off_the_chains_is_rejected(tmp_path):
+    record = write_record(tmp_path / "record.json", ["spare_north_flop_0", "spare_north_flop_1",
+                                                     "spare_north_inv_0", "spare_north_inv_1"])
+    placed = (USED_CASE / "placed.def").read_text()
+    placed = placed.replace("( spare_north_flop_1 SI ) ( spare_north_inv_0 A )", "( spare_north_inv_0 A ) ( PIN scan_out[0] )")
+    placed = placed.replace("- scan_out[0] ( spare_north_flop_1 QN ) ( PIN scan_out[0] )",
+                            "- flop_qn ( spare_north_flop_1 QN ) ( spare_north_flop_1 SI )")
+    case = tmp_path / "case"
+    case.mkdir()
+    (case / "placed.def").write_text(placed)
+    (case / "spares.txt").write_text((USED_CASE / "spares.txt").read_text())
+    result = run_check(case, "--used", str(record))
+    assert result.returncode == 1
+    assert "scan chain 0: 2 flops, 1 used spare among them" in result.stdout
+    assert "FAULT: 1 scan flops are in no chain, such as spare_north_flop_1" in result.stdout
+
+
+def test_record_of_names_that_are_no_used_spares_is_rejected(tmp_path):
+    record = tmp_path / "record.json"
+    record.write_text(json.dumps({"spares": [
+        {"instance": "spare_north_flop_0", "function": "flop", "cluster": "north"},
+        {"instance": "spare_north_inv_0", "function": "inv", "cluster": "south"},
+        {"instance": "spare_north_nand2_0", "function": "nand2", "cluster": "north"},
+        {"instance": "u_flop", "function": "flop", "cluster": "north"},
+        {"instance": "spare_north_tie_0", "function": "tie", "cluster": "north"},
+    ], "flops": [{"instance": "spare_north_flop_0"}, {"instance": "u_flop"}]}))
+    result = run_check(USED_CASE, "--used", str(record))
+    assert result.returncode == 1
+    for text in [
+        "the record gives spare_north_inv_0 as inv of south",
+        "the record lists spare_north_nand2_0, which the layout does not hold",
+        "the record lists u_flop, which is not a spare",
+        "the record lists spare_north_tie_0, which is not a spare",
+    ]:
+        assert f"FAULT: {text}" in result.stdout, f"missing fault: {text}\n{result.stdout}"
+
+
+def test_unreadable_record_fails(tmp_path):
+    broken = tmp_path / "broken.json"
+    broken.write_text('{"spares": [')
+    no_flops = write_record(tmp_path / "no_flops.json", ["spare_north_flop_0"], flops=[])
+    stray_flop = write_record(tmp_path / "stray_flop.json", ["spare_north_inv_0"], flops=["spare_north_inv_0"])
+    twice = write_record(tmp_path / "twice.json", ["spare_north_inv_0", "spare_north_inv_0"])
+    no_cluster = tmp_path / "no_cluster.json"
+    no_cluster.write_text(json.dumps({"spares": [{"instance": "spare_north_inv_0", "function": "inv"}], "flops": []}))
+    cases = {
+        tmp_path / "missing.json": "cannot be read",
+        broken: "cannot be read",
+        no_flops: "spare flop spare_north_flop_0 has no entry in its flops list",
+        stray_flop: "flop spare_north_inv_0 is not a flop of its spares list",
+        twice: "lists spare_north_inv_0 twice",
+        no_cluster: "needs an instance, a function and a cluster",
+    }
+    for path, text in cases.items():
+        result = run_check(USED_CASE, "--used", str(path))
+        assert result.returncode == 1
+        assert any(line.startswith("FAULT: record") and text in line
+                   for line in result.stdout.splitlines()), result.stdout
