@@ -580,8 +580,9 @@ def check_spares(check, layout, macros, plan, tie, reach_limit, legal, used):
                     if not loaded:
                         check.fault(f"the used spare {name} drives nothing")
                     continue
+                # the kit gives a flop's clock pin USE CLOCK
                 for pin, info in master.pins.items():
-                    if info["use"] != "SIGNAL":
+                    if info["use"] not in ("SIGNAL", "CLOCK"):
                         continue
                     net = net_of.get((name, pin))
                     others = [entry for entry in layout.nets.get(net, []) if entry != (name, pin)]

@@ -114,6 +114,8 @@ def test_record_short_of_used_spares_is_rejected():
         "scan chain 0 holds the spare spare_north_flop_1, which the record does not list",
         "spare spare_north_flop_1 drives PIN scan_out[0] from QN",
         "input SI of spare spare_north_flop_1 is not tied by a tie cell of north",
+        "input CLK of spare spare_north_flop_1 is not tied by a tie cell of north",
+        "spare flop spare_north_flop_1 is on a clock net clk",
         "spare spare_north_inv_1 drives u_flop D from Y",
     ]
     for text in expected:
@@ -128,6 +130,7 @@ def test_used_spares_without_record_are_rejected():
     faults = spare_faults(result)
     assert any("scan chain 0 holds the spare spare_north_flop_0" in line for line in faults), result.stdout
     assert any("spare spare_north_inv_0 drives spare_north_flop_0 D from Y" in line for line in faults), result.stdout
+    assert any("spare flop spare_north_flop_0 is on a clock net clk" in line for line in faults), result.stdout
 
 
 def test_full_record_accepts_the_used_spares(tmp_path):
