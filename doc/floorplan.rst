@@ -653,7 +653,7 @@ checks and the scan shift simulation take that record (``--used``). A
 listed spare need not keep its ties or open outputs, and a listed flop is
 held to the chain rules like any other scan flop, so it must be on a chain
 of its own clock. The floorplan checks also require each listed spare to
-drive a load. Every spare that the record does not list is held to the
+drive a load and every input of it to have a driver. Every spare that the record does not list is held to the
 rules above, and the count per cluster still includes the used spares. A
 listed name that is not a spare of the layout fails the checks, and so
 does a record that cannot be read.

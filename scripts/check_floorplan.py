@@ -533,6 +533,14 @@ def read_spare_plan(path):
     return plan, tie, reach
 
 
+def driver_pin(layout, macros, entry):
+    component, pin = entry
+    if component == "PIN":
+        return True
+    master = macros.get(layout.components[component]["master"])
+    return master is not None and master.pins.get(pin, {}).get("direction") == "OUTPUT"
+
+
 def check_spares(check, layout, macros, plan, tie, reach_limit, legal, used):
     tie_master, tie_fanout = tie
     net_of = pin_nets(layout)
@@ -579,6 +587,12 @@ def check_spares(check, layout, macros, plan, tie, reach_limit, legal, used):
                                  for other in layout.nets.get(net_of.get((name, pin)), []))
                     if not loaded:
                         check.fault(f"the used spare {name} drives nothing")
+                    for pin, info in master.pins.items():
+                        if info["direction"] != "INPUT" or info["use"] not in ("SIGNAL", "CLOCK"):
+                            continue
+                        if not any(driver_pin(layout, macros, entry)
+                                   for entry in layout.nets.get(net_of.get((name, pin)), [])):
+                            check.fault(f"input {pin} of the used spare {name} has no driver")
                     continue
                 # the kit gives a flop's clock pin USE CLOCK
                 for pin, info in master.pins.items():

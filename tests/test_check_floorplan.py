@@ -155,6 +155,23 @@ def test_used_spare_that_drives_nothing_is_rejected(tmp_path):
     assert "FAULT: the used spare spare_north_inv_1 drives nothing" in result.stdout
 
 
+def test_used_spare_with_an_undriven_input_is_rejected(tmp_path):
+    record = write_record(tmp_path / "record.json", ["spare_north_flop_0", "spare_north_flop_1",
+                                                     "spare_north_inv_0", "spare_north_inv_1"])
+    placed = (USED_CASE / "placed.def").read_text().replace("( spare_north_tie_0 L ) ", "")
+    placed = placed.replace("( spare_north_flop_0 SE ) ", "")
+    case = tmp_path / "case"
+    case.mkdir()
+    (case / "placed.def").write_text(placed)
+    (case / "spares.txt").write_text((USED_CASE / "spares.txt").read_text())
+    result = run_check(case, "--used", str(record))
+    assert result.returncode == 1
+    assert "FAULT: input A of the used spare spare_north_inv_1 has no driver" in result.stdout
+    assert "FAULT: input SE of the used spare spare_north_flop_0 has no driver" in result.stdout
+    driven = [line for line in result.stdout.splitlines() if "has no driver" in line]
+    assert len(driven) == 2, result.stdout
+
+
 def test_used_flop_off_the_chains_is_rejected(tmp_path):
     record = write_record(tmp_path / "record.json", ["spare_north_flop_0", "spare_north_flop_1",
                                                      "spare_north_inv_0", "spare_north_inv_1"])
