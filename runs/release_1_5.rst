@@ -85,9 +85,9 @@ ECO revisions are byte for byte those of the project's build in which the three 
 were joined (seven threads there), so the figures that this record quotes from that build's
 runs equal the clean ones.
 
-Release 1.5 is the commit on main that carries the README's release 1.5 status. The commits
-after d8cd525 change records and documents, and two change flow scripts without changing what
-they do: the loop's registers are listed once (``flow/loop_registers.tcl``, 2d0e29c), and the
+Release 1.5 is commit 66b512f, the first on main whose README carries the release 1.5 status.
+The commits after d8cd525 change records and documents, and two change flow scripts without
+changing what they do: the loop's registers are listed once (``flow/loop_registers.tcl``, 2d0e29c), and the
 macro clock copies create their drivers with the port leaves' procedure (546f8ff). The tree and
 routing stages of both levels, run again with them in the project's build, gave DEFs byte for
 byte those of the release checkout, so the finish stage did not run again and the signed-off

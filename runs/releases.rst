@@ -44,7 +44,7 @@ specification's limits.
        each derived wait-state range, with held and ERROR transfers (review J1 to J11).
      - ``release_1_4.rst``, ``signoff_release_1_4.txt``, ``spares.rst``
    * - 1.5
-     - the commit that carries the README's release 1.5 status
+     - 66b512f
      - d8cd525
      - The final timing repair in each mode's own case values, leaves of their own for the port
        registers, the loop's reserve through the repair after global routing, and the testbench
