@@ -8,13 +8,20 @@ set corner $::env(RRB_CORNER)
 source [file dirname [info script]]/corner_libs.tcl
 read_corner_libraries $corner
 read_db $::env(RRB_ODB)
-set ::clock_tree_built 1
-read_sdc $::env(RRB_SDC_FILE)
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
+
+# Extracted parasitics come before the constraints, because the port
+# budgets take as reference the register nearest the mean clock arrival
+# when they are read, and sign-off reads them in that order. Without wires
+# the final layout's fast corner took a register 20 ps late, which cost the
+# output ports 20 ps of hold. An estimate needs the clocks, so it follows.
 if {[info exists ::env(RRB_SPEF)]} {
   read_spef $::env(RRB_SPEF)
-} else {
+}
+set ::clock_tree_built 1
+read_sdc $::env(RRB_SDC_FILE)
+if {![info exists ::env(RRB_SPEF)]} {
   estimate_parasitics -placement
 }
 

@@ -462,7 +462,7 @@ macros); the rows before them and the ``loop_spares`` rows are the flow's own re
 of the runs up to e6068aa), ``routing.rst``, ``signoff_first.rst``,
 ``signoff_refreeze.rst``, ``eco_stage.rst``, ``release.rst``, ``release_1_1.rst``,
 ``grade_900.rst``, ``release_1_2.rst``, ``eco_900.rst``, ``release_1_3.rst``, ``spares.rst``, ``release_1_4.rst``,
-``loop_spares.rst``, ``hold_repair.rst``, ``port_skew.rst`` and ``release_1_5.rst``; the ``eco_900`` attempts' rows are the ECO stage's own report, and the ``hold_repair`` rows the flow's
+``loop_spares.rst``, ``hold_repair.rst``, ``port_skew.rst``, ``release_1_5.rst`` and ``final_report.rst``; the ``eco_900`` attempts' rows are the ECO stage's own report, and the ``hold_repair`` rows the flow's
 final report (area as the flow's report gives it). The routed block is drawn in ``rrb_routed.png`` (``make routed-picture``), the
 ECO revision in ``rrb_eco_routed.png`` (``make eco-picture``), the 900 MHz grade in
 ``rrb_900_routed.png`` (``make routed-picture LEVEL=rrb_900``) and its ECO revision in
