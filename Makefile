@@ -226,8 +226,8 @@ define write_views
 	cp $(2) $(3)/$(TOP).gds
 endef
 
-.PHONY: views views-base views-eco views-900 views-900-eco views-level
-views: views-base views-eco views-900 views-900-eco
+.PHONY: views views-base views-eco views-900 views-900-eco views-level views-metal views-900-metal
+views: views-base views-eco views-900 views-900-eco views-metal views-900-metal
 
 views-base: views-level
 
@@ -256,6 +256,15 @@ views-900-eco: views-base
 	$(MAKE) --no-print-directory views-eco LEVEL=rrb_900
 	python3 scripts/compare_pins.py build/views/base/$(TOP).lef build/views/rrb_900_eco/$(TOP).lef
 
+# the metal-only revisions: every LEF pin the base's
+views-metal: views-base flow/views.tcl flow/handoff_sdc.tcl flow/sdc_slack.tcl flow/corner_libs.tcl
+	$(MAKE) --no-print-directory $(METAL_FINAL)/$(TOP).gds ECO_CPUS=$(CPUS) ECO_CORES=$(THREADS)
+	$(call write_views,$(METAL_FINAL)/$(TOP).odb,$(METAL_FINAL)/$(TOP).gds,$(METAL_VIEWS))
+	python3 scripts/compare_pins.py build/views/base/$(TOP).lef $(METAL_VIEWS)/$(TOP).lef
+
+views-900-metal: views-base
+	$(MAKE) --no-print-directory views-metal LEVEL=rrb_900
+
 # Sign-off of the layout built from this checkout (outside CI), then the
 # project's own checks on the final layout and netlist: the scan shift, the
 # four-state run, the SLVT share and the floorplan targets. Every part runs
@@ -270,6 +279,8 @@ signoff:
 	$(MAKE) --no-print-directory -k eco-signoff LEVEL=rrb || status=1; \
 	$(MAKE) --no-print-directory level-signoff LEVEL=rrb_900 || status=1; \
 	$(MAKE) --no-print-directory -k eco-signoff LEVEL=rrb_900 || status=1; \
+	$(MAKE) --no-print-directory -k metal-signoff LEVEL=rrb || status=1; \
+	$(MAKE) --no-print-directory -k metal-signoff LEVEL=rrb_900 || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a part failed (see above)"; fi; \
 	exit $$status
 
@@ -293,6 +304,18 @@ eco-signoff: $(BUILD)/final/$(TOP).gds
 	$(MAKE) --no-print-directory sim-x DESIGN=$(ECO_DIR)/src/design.json CHECKS=$(ECO_DIR)/checks || status=1; \
 	$(MAKE) --no-print-directory sim-release DESIGN=$(ECO_DIR)/src/design.json CHECKS=$(ECO_DIR)/checks || status=1; \
 	$(MAKE) --no-print-directory vt-share NETLIST=$(ECO_DIR)/final/$(TOP).v || status=1; \
+	exit $$status
+
+# The metal-only revision of the level: the stage on the level's routed
+# database with its own checks, its sign-off, and the project's checks on
+# its layout with the used spares as live cells.
+.PHONY: metal-signoff
+metal-signoff: $(BUILD)/final/$(TOP).gds
+	@status=0; \
+	$(MAKE) --no-print-directory -k metal-layout ECO_CPUS=$(CPUS) ECO_CORES=$(THREADS) || status=1; \
+	$(PIN) signoff run signoff/$(METAL_LEVEL).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(call check_legal,$(METAL_FINAL)/$(TOP).def) --used $(METAL_DIR)/record.json || status=1; \
+	$(MAKE) --no-print-directory vt-share NETLIST=$(METAL_FINAL)/$(TOP).v || status=1; \
 	exit $$status
 
 signoff-quick: $(BUILD)/final/$(TOP).gds
@@ -422,6 +445,8 @@ test-checks:
 	done
 	$(MAKE) --no-print-directory test-waits
 	$(MAKE) --no-print-directory eco-test-spares ECO_CPUS=$(CPUS) ECO_CORES=$(THREADS)
+	$(MAKE) --no-print-directory metal-test-checks ECO_CPUS=$(CPUS) ECO_CORES=$(THREADS)
+	$(MAKE) --no-print-directory metal-test-checks LEVEL=rrb_900 ECO_CPUS=$(CPUS) ECO_CORES=$(THREADS)
 
 # The bench's wait-state check passes on the design at both periods of the
 # interface, and rejects a handshake one hclk cycle slower and a period that

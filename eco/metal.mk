@@ -54,3 +54,69 @@ $(METAL_FINAL)/rrb.def: $(METAL_DIR)/plan.tcl flow/eco_metal.tcl flow/corner_lib
 	grep -E '^(plan|scan|nets routed|metal-only stage)' $(METAL_FINAL)/metal.log
 	cp $(ECO_DIR)/synth/rrb.v $(METAL_FINAL)/rrb_synth.v
 	mv $@.new $@
+
+# each corner and mode timed in a session of its own, from the layout's
+# own extraction; the fast func session also writes the arrivals
+METAL_REPORTS := $(foreach corner,slow fast,$(foreach mode,func shift,$(METAL_FINAL)/timing_$(corner)_$(mode).rpt))
+METAL_SDC_func := $(ECO_FUNC_SDC)
+METAL_SDC_shift := constraints/rrb_shift.sdc
+$(METAL_FINAL)/flops.txt: $(METAL_FINAL)/rrb.def
+	python3 -c 'import json, sys; flops = json.load(open(sys.argv[1]))["flops"]; \
+	  print("\n".join(sorted({name for flop in flops for name in [flop["instance"]] + flop["neighbours"]})))' \
+	  $(METAL_DIR)/connections.json > $@
+
+$(METAL_FINAL)/timing_%.rpt: $(METAL_FINAL)/rrb.def $(METAL_FINAL)/flops.txt flow/metal_report.tcl flow/corner_libs.tcl
+	RRB_CORNER=$(word 1,$(subst _, ,$*)) RRB_MODE=$(word 2,$(subst _, ,$*)) \
+	  RRB_SDC_FILE=$(METAL_SDC_$(word 2,$(subst _, ,$*))) RRB_ODB=$(METAL_FINAL)/rrb.odb \
+	  RRB_SPEF=$(METAL_FINAL)/rrb.spef RRB_ARRIVAL_NAMES=$(METAL_FINAL)/flops.txt \
+	  RRB_ARRIVALS=$(METAL_FINAL)/arrivals_$*.json \
+	  $(ECO_PIN) $(PLACE_ROUTE) -exit flow/metal_report.tcl > $@.new 2>&1 || { tail -20 $@.new; exit 1; }
+	grep '^metal report' $@.new
+	mv $@.new $@
+
+$(METAL_DIR)/record.json $(METAL_DIR)/arrivals.json &: $(METAL_REPORTS) scripts/metal_record.py
+	python3 scripts/metal_record.py --level $(METAL_LEVEL) --plan $(METAL_DIR)/plan.json \
+	  --connections $(METAL_DIR)/connections.json --slow $(METAL_FINAL)/arrivals_slow_func.json \
+	  --fast $(METAL_FINAL)/arrivals_fast_func.json --record $(METAL_DIR)/record.json \
+	  --arrivals $(METAL_DIR)/arrivals.json | tee $(METAL_DIR)/spares.txt
+
+# the GDS by the stock flow's merge, from a results folder of its own
+METAL_RESULTS := $(METAL_DIR)/flow/results/asap7/rrb/metal
+$(METAL_FINAL)/rrb.gds: $(METAL_FINAL)/rrb.def
+	@mkdir -p $(METAL_RESULTS) $(METAL_DIR)/flow/logs/asap7/rrb/metal
+	cp $< $(METAL_RESULTS)/6_final.def
+	$(ECO_PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(ECO_FLOW_CONFIG) \
+	  WORK_HOME=$(abspath $(METAL_DIR))/flow FLOW_VARIANT=metal NUM_CORES=$(ECO_CORES) do-gds
+	cp $(METAL_RESULTS)/6_final.gds $@
+
+# the stage's own checks: changes against the base, leaf windows and
+# chains, equivalence with the patched RTL, a shift through every chain,
+# and the loop's slack
+metal-layout: $(METAL_FINAL)/rrb.gds metal-checks
+
+metal-checks: metal-check-layout metal-equiv metal-scan metal-loop
+
+.PHONY: metal-equiv
+metal-equiv: $(METAL_FINAL)/rrb.def
+	SYNTH_THREADS=$(ECO_CORES) $(ECO_PIN) $(EQUIV_CHECK) $(METAL_FINAL)/rrb.v $(ECO_DIR)/synth/stages $(METAL_DIR)/equiv \
+	  $$(ls $(ECO_SRC)/rtl/*.sv | sort)
+
+metal-scan: $(METAL_FINAL)/rrb.def $(METAL_DIR)/record.json
+	$(ECO_PIN) python3 scripts/scan_shift.py --netlist $(METAL_FINAL)/rrb.v --work $(METAL_DIR)/checks/scan \
+	  --simulator "$(SIM_GATE)" --used $(METAL_DIR)/record.json
+
+metal-loop: $(METAL_FINAL)/rrb.def flow/report_loop.tcl flow/loop_registers.tcl flow/corner_libs.tcl
+	RRB_ODB=$(METAL_FINAL)/rrb.odb RRB_SDC_FILE=$(ECO_FUNC_SDC) RRB_SPEF=$(METAL_FINAL)/rrb.spef \
+	  $(ECO_PIN) $(PLACE_ROUTE) -exit flow/report_loop.tcl > $(METAL_FINAL)/loop.rpt
+	grep "loop worst slack" $(METAL_FINAL)/loop.rpt
+
+include eco/metal_checks.mk
+
+# the metal-only layout's routed picture, the used spares marked
+metal-picture: runs/$(METAL_LEVEL)_routed.png
+
+runs/$(METAL_LEVEL)_routed.png: $(METAL_FINAL)/rrb.def $(METAL_DIR)/record.json flow/picture_routed.tcl
+	python3 -c 'import json, sys; print("\n".join(spare["instance"] for spare in json.load(open(sys.argv[1]))["spares"]))' \
+	  $(METAL_DIR)/record.json > $(METAL_DIR)/used.txt
+	QT_QPA_PLATFORM=offscreen RRB_DEF=$< RRB_HIGHLIGHT=$(METAL_DIR)/used.txt RRB_PNG=$@ \
+	  $(ECO_PIN) openroad -exit flow/picture_routed.tcl

@@ -5,7 +5,7 @@
 .PHONY: metal-check-layout metal-test-checks
 
 METAL_CHECKS := $(METAL_DIR)/checks
-METAL_CHECK := python3 scripts/check_metal.py --base $(METAL_DIR)/base/6_final.def \
+METAL_CHECK := python3 scripts/check_metal.py --base $(ECO_BASE)/6_final.def \
   --metal $(METAL_DIR)/final/rrb.def --spares flow/spares.txt --record $(METAL_DIR)/record.json \
   --arrivals $(METAL_DIR)/arrivals.json --level $(METAL_LEVEL)
 

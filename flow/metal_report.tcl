@@ -3,15 +3,17 @@
 # parasitics alone. At the slow corner it gives setup, at the fast one
 # hold, and the clock arrival at each spare flop and its neighbours.
 
-package require json
 source [file dirname [info script]]/corner_libs.tcl
 set corner $::env(RRB_CORNER)
 read_corner_libraries [list $corner]
 read_db $::env(RRB_ODB)
 set ::clock_tree_built 1
+
+# the wires first: the port budgets take their reference register from the
+# clock arrivals when the constraints are read
+read_spef $::env(RRB_SPEF)
 read_sdc $::env(RRB_SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
-read_spef $::env(RRB_SPEF)
 
 set side [expr {$corner eq "slow" ? "max" : "min"}]
 set check [expr {$corner eq "slow" ? "setup" : "hold"}]
@@ -43,17 +45,13 @@ foreach path [find_timing_paths -path_delay $side -sort_by_slack -group_path_cou
 }
 puts "paths near the margin through spares: $shown"
 
-if {[info exists ::env(RRB_CONNECTIONS)]} {
-  set file [open $::env(RRB_CONNECTIONS)]
-  set record [json::json2dict [read $file]]
-  close $file
+if {[info exists ::env(RRB_ARRIVAL_NAMES)]} {
+  set file [open $::env(RRB_ARRIVAL_NAMES)]
   set names [dict create]
-  foreach flop [dict get $record flops] {
-    dict set names [dict get $flop instance] 1
-    foreach other [dict get $flop neighbours] {
-      dict set names $other 1
-    }
+  foreach name [split [string trim [read $file]] "\n"] {
+    dict set names $name 1
   }
+  close $file
   set out [open $::env(RRB_ARRIVALS) w]
   puts $out "\{"
   set first 1

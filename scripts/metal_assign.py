@@ -95,6 +95,7 @@ def main():
     parser.add_argument("--reach", type=float, default=100.0)
     parser.add_argument("--fast-reach", type=float, default=30.0)
     parser.add_argument("--accept", default="u_loop.")
+    parser.add_argument("--repeat-span", type=float, default=60.0)
     args = parser.parse_args()
 
     layout = read_def(args.base)
@@ -195,6 +196,28 @@ def main():
                     if find(net_name) == find(port) and pin not in OUTPUTS:
                         gate["pins"][pin] = buffered
 
+    # A late input of the accept term that comes from far away gets a
+    # repeater at its source, a strong buffer of a loop cluster where one
+    # is near, so that the long wire neither loads the decision's own gate
+    # nor draws the accept term's gates away from their loads.
+    loop_points = [(layout.components[inst]["x"], layout.components[inst]["y"])
+                   for inst, _pin, _port in cones["moves"] if inst.startswith(args.accept)]
+    no_pull = set()
+    repeaters = []
+    for port, (_kind, net) in sorted(cones.get("late_inputs", {}).items()):
+        source = centre(base_points(net))
+        if source is None or not loop_points or distance(source, centre(loop_points)) <= args.repeat_span:
+            continue
+        repeated = "%s_repeated" % port
+        repeaters.append({"name": "repeater_%s" % net, "function": "buf", "strong": True,
+                          "pins": {"A": port, "Y": repeated}, "anchor": source})
+        no_pull.add(repeated)
+        for gate in gates:
+            for pin, net_name in gate["pins"].items():
+                if find(net_name) == find(port) and pin not in OUTPUTS:
+                    gate["pins"][pin] = repeated
+    port_buffers += repeaters
+
     # every gate's function, and the registers as flops
     for gate in gates:
         function = by_master.get(gate["master"])
@@ -224,6 +247,8 @@ def main():
         points = []
         for pin, net in node["pins"].items():
             net = find(net)
+            if pin in node.get("ignore", ()) or (net in no_pull and pin != "Y"):
+                continue
             points.extend(fixed.get(net, []))
             for other in members.get(net, []):
                 if other != node["name"] and other in place:
@@ -265,14 +290,36 @@ def main():
                                 "distance_um": round(best[2], 1), "at": spot}
         place[node["name"]] = spot
 
-    order = [node for node in nodes if node["function"] == "flop"]
-    # the accept term: the drivers of the admission flag's moved loads and
-    # the gates that feed them
+    # The accept term's whole cone goes first, from the admission flag's
+    # loads back to the registers that feed it, so that the loop's paths get
+    # the nearest spares; then the other flops, then the other gates.
     loop_nets = {find(port) for inst, _pin, port in cones["moves"] if inst.startswith(args.accept)}
-    accept = [node for node in gates if find(node["pins"].get("Y", "")) in loop_nets]
-    feeding = {find(net) for node in accept for pin, net in node["pins"].items() if pin != "Y"}
-    accept += [node for node in gates if find(node["pins"].get("Y", "")) in feeding]
-    order += accept
+    driver = {}
+    for node in nodes:
+        output = "QN" if node["function"] == "flop" else "Y"
+        if output in node["pins"]:
+            driver[find(node["pins"][output])] = node
+    accept = []
+    level = list(loop_nets)
+    seen = set()
+    while level:
+        following = []
+        for net in level:
+            node = driver.get(net)
+            if node is None or node["name"] in seen:
+                continue
+            seen.add(node["name"])
+            accept.append(node)
+            if node["function"] != "flop":
+                following += [find(value) for pin, value in node["pins"].items() if pin != "Y"]
+        level = following
+    # a register of the accept term sits by the logic it feeds, whatever
+    # its data input's distance
+    for node in accept:
+        if node["function"] == "flop":
+            node["ignore"] = ("D",)
+    order = [node for node in nodes if node.get("strong")] + accept
+    order += [node for node in nodes if node["function"] == "flop" and node not in order]
     rest = [node for node in nodes if node not in order]
     order += rest
     for node in order:
@@ -287,7 +334,7 @@ def main():
             functions = ["flop"]
         else:
             functions = [function for function, _pins in SUBSTITUTES[node["function"]]]
-        if node in accept and node["function"] in STRONG:
+        if (node.get("strong") or node in accept[:2]) and node["function"] in STRONG:
             # a strong cell of a loop cluster where it is near enough
             try:
                 take(node, [STRONG[node["function"]]], args.fast_reach)
@@ -312,6 +359,75 @@ def main():
             return ("new", "metal_%s_qn" % re.sub(r"\W+", "_", register[0]).strip("_") if register else net)
         return ("new", "metal_%s" % net)
 
+    # A base net with a repeater tree behind it (buffers, inverter pairs) is
+    # read where it is nearest: the spare input takes the net of that tree
+    # with the same polarity whose driver stands closest, so that the tree's
+    # root keeps its load.
+    by_pin = {}
+    for net_name, pins in layout.nets.items():
+        for instance, pin in pins:
+            by_pin[(instance, pin)] = net_name
+
+    def equivalents(net_name):
+        found = [(net_name, None)]
+        stack = [(net_name, 0, 0)]
+        seen = {net_name}
+        while stack:
+            current, parity, depth = stack.pop()
+            if depth >= 16:
+                continue
+            for instance, pin in layout.nets.get(current, []):
+                master = layout.components.get(instance, {}).get("master", "")
+                if pin != "A" or not re.match(r"^(BUF|INV|HB)", master) or instance.startswith("spare_"):
+                    continue
+                after = by_pin.get((instance, "Y"))
+                if after is None or after in seen:
+                    continue
+                seen.add(after)
+                flipped = parity ^ (1 if master.startswith("INV") else 0)
+                if not flipped:
+                    found.append((after, instance))
+                stack.append((after, flipped, depth + 1))
+        return found
+
+    tree_cache = {}
+    retargeted = []
+    late_nets = {net for _port, (_kind, net) in cones.get("late_inputs", {}).items()}
+
+    def driver_of(net_name):
+        for instance, pin in layout.nets.get(net_name, []):
+            if instance != "PIN" and pin in OUTPUTS | {"Q", "GCLK"}:
+                return instance
+        return None
+
+    def nearest_net(net_name, spot, taker):
+        if net_name not in tree_cache:
+            tree_cache[net_name] = equivalents(net_name)
+        choices = tree_cache[net_name]
+        if len(choices) == 1 or net_name in late_nets:
+            return net_name
+        # a root that drives nothing but its repeaters is left to them
+        loads = [(instance, pin) for instance, pin in layout.nets.get(net_name, [])
+                 if instance != "PIN" and pin not in OUTPUTS | {"Q", "GCLK"}]
+        repeaters_only = all(re.match(r"^(BUF|INV|HB)", layout.components[instance]["master"])
+                             for instance, _pin in loads)
+        if repeaters_only:
+            choices = choices[1:]
+        best = None
+        for candidate, driver_name in choices:
+            driver_name = driver_name or driver_of(candidate)
+            if driver_name is None or driver_name not in layout.components:
+                continue
+            component = layout.components[driver_name]
+            span = distance((component["x"], component["y"]), spot)
+            if best is None or span < best[0]:
+                best = (span, candidate)
+        if best is None:
+            return net_name
+        if best[1] != net_name:
+            retargeted.append((taker, net_name, best[1]))
+        return best[1]
+
     lines = []
     gate_records = []
     for node in nodes:
@@ -332,6 +448,8 @@ def main():
         pins = []
         for pin, net in sorted(spare_pins.items()):
             kind, name = stage_net(net)
+            if kind == "base" and pin not in OUTPUTS:
+                name = nearest_net(name, chosen[node["name"]]["at"], record["instance"])
             pins.append("{%s %s {%s}}" % (pin, kind, name))
         if node["function"] == "flop":
             lines.append("metal_flop %s {%s} %s %s" % (record["instance"], node["name"], node["clock"],
@@ -358,6 +476,7 @@ def main():
     for record in gate_records:
         used[record["function"]] = used.get(record["function"], 0) + 1
     print("spares used: %d (%s)" % (len(gate_records), ", ".join("%s %d" % item for item in sorted(used.items()))))
+    print("base nets read nearer their loads: %d spare inputs moved into a repeater tree" % len(retargeted))
     print("farthest spare: %s for %s, %.1f um" % (farthest["instance"], farthest["takes"], farthest["distance_um"]))
 
 

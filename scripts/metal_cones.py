@@ -220,17 +220,21 @@ def main():
     # admission flag's loads; the rest of the cone is mapped for area.
     gates = gate_driven(args.base_netlist)
     late = set()
+    loop_registers = set()
     for inst, pin, net in cones["moves"]:
         if inst.startswith(args.loop_prefix):
             for source in fan_in(net, driven, cones["cells"]):
                 if source[0] == "base" and source[1] in gates:
                     late.add(names[source])
+                else:
+                    loop_registers.add(names[source])
     if not late:
         raise SystemExit("no late input found in the accept term")
     with open(args.sdc, "w") as handle:
         handle.write("create_clock -name virtual -period 1000\n")
         handle.write("set_input_delay 0 -clock virtual [all_inputs]\n")
         handle.write("set_input_delay 800 -clock virtual [get_ports {%s}]\n" % " ".join(sorted(late)))
+        handle.write("set_input_delay 700 -clock virtual [get_ports {%s}]\n" % " ".join(sorted(loop_registers)))
         handle.write("set_output_delay 0 -clock virtual [all_outputs]\n")
 
     record = {
