@@ -22,6 +22,14 @@ ASSIGN = re.compile(r"^\s*assign\s+(\S+)\s*=\s*(\S+)\s*;")
 OUTPUTS = {"Y", "QN"}
 STRONG = {"buf": "buf4", "nand2": "fastnand2", "ao21": "fastao21"}
 
+# the loop clusters' strong cells, for the accept term's last gates
+STRONG_SUBSTITUTES = {
+    "buf": [("buf4", {"A": "A"})],
+    "nand2": [("fastnand2", {"A": "A", "B": "B"})],
+    "inv": [("fastnand2", {"A": "A", "B": "A"})],
+    "ao21": [("fastao21", {"A1": "A1", "A2": "A2", "B": "B"})],
+}
+
 # Spare functions that can take a mapped function, with their inputs
 # joined: the spare's input pins, each given the mapped gate's pin.
 SUBSTITUTES = {
@@ -334,10 +342,11 @@ def main():
             functions = ["flop"]
         else:
             functions = [function for function, _pins in SUBSTITUTES[node["function"]]]
-        if (node.get("strong") or node in accept[:2]) and node["function"] in STRONG:
+        if (node.get("strong") or node in accept[:3]) and node["function"] in STRONG_SUBSTITUTES:
             # a strong cell of a loop cluster where it is near enough
             try:
-                take(node, [STRONG[node["function"]]], args.fast_reach)
+                take(node, [function for function, _pins in STRONG_SUBSTITUTES[node["function"]]],
+                     args.fast_reach)
             except SystemExit:
                 take(node, functions, args.reach)
         else:
@@ -439,12 +448,10 @@ def main():
         spare_pins = dict(node["pins"])
         if node["function"] != "flop":
             taken = record["function"]
-            pin_map = dict(SUBSTITUTES[node["function"]])
-            if taken in STRONG.values():
-                pin_map[taken] = pin_map[node["function"]]
+            pin_map = dict(SUBSTITUTES[node["function"]] + STRONG_SUBSTITUTES.get(node["function"], []))
             spare_pins = {pin: node["pins"][mapped] for pin, mapped in pin_map[taken].items()}
             spare_pins["Y"] = node["pins"]["Y"]
-            record["joined_inputs"] = taken not in (node["function"], STRONG.get(node["function"]))
+            record["joined_inputs"] = len(set(pin_map[taken].values())) < len(pin_map[taken])
         pins = []
         for pin, net in sorted(spare_pins.items()):
             kind, name = stage_net(net)
