@@ -335,11 +335,16 @@ def check_spares(check, base, metal, plan, record, changed):
             masters[function] = master
 
     listed = {}
-    for entry in record["spares"] + record["flops"]:
+    for entry in record["spares"]:
         name = unescape(entry["instance"])
         if name in listed:
             check.fault(f"spare {name} is listed twice in the record")
         listed[name] = entry
+    for entry in record["flops"]:
+        name = unescape(entry["instance"])
+        if name in listed and listed[name].get("function") != "flop":
+            check.fault(f"spare {name} is listed twice in the record")
+        listed[name] = {**listed.get(name, {}), **entry}
     for entry in record["flops"]:
         if SPARE.match(unescape(entry["instance"])) and SPARE.match(unescape(entry["instance"])).group(2) != "flop":
             check.fault(f"record flop {entry['instance']} is not a spare flop")
@@ -420,20 +425,24 @@ def check_spares(check, base, metal, plan, record, changed):
         if not any(len(metal.nets[metal.net(name, pin)]) > 1 for pin in outputs):
             check.fault(f"spare {name} drives nothing")
 
-    # gates left without loads
+    # Gates left without loads keep every pin on its base net; what their
+    # outputs still drive is other such gates.
     dead = {unescape(name) for name in record["dead_gates"]}
     named = {instance for (instance, _pin), reason in recorded.items() if reason == "dead gate"}
-    for name in sorted(dead ^ named):
-        check.fault(f"dead gate {name} is in only one of the record's lists")
+    for name in sorted(named - dead):
+        check.fault(f"base change {name} is given as a dead gate, which the record does not list")
     for name in sorted(dead):
         if name not in metal.components:
             check.fault(f"dead gate {name} is not in the metal layout")
             continue
         for pin, net in metal.pins_of.get(name, {}).items():
-            if pin in OUTPUTS and len(metal.nets[net]) > 1:
-                check.fault(f"dead gate {name} still drives net {net}")
-            elif pin not in OUTPUTS and net != base.net(name, pin):
-                check.fault(f"dead gate {name} input {pin} left its base net")
+            if net != base.net(name, pin):
+                check.fault(f"dead gate {name} pin {pin} left its base net")
+            elif pin in OUTPUTS:
+                loads = [instance for instance, _pin in metal.nets[net] if instance != name]
+                live = [instance for instance in loads if instance not in dead]
+                if live:
+                    check.fault(f"dead gate {name} still drives {live[0]} on net {net}")
 
     # spares per cluster and function
     used = collections.Counter()
@@ -611,13 +620,18 @@ def check_chains(check, base, metal, record):
             if previous is None:
                 check.fault(f"chain {index}: spare {spare} is the first flop, after scan_in[{index}]")
                 continue
+            # spares put after one flop stand in a run behind it
             after = resolve(flops[spare]["after"])
-            if previous != after:
-                check.fault(f"chain {index}: spare {spare} follows {previous}, not {flops[spare]['after']} "
+            leader = position - 1
+            while leader > 0 and chain[leader] in flops and \
+                    resolve(flops[chain[leader]]["after"]) == after:
+                leader -= 1
+            if chain[leader] != after:
+                check.fault(f"chain {index}: spare {spare} follows {chain[leader]}, not {flops[spare]['after']} "
                             f"of the record")
-            if SYNCHRONIZER_FIRST in previous:
-                check.fault(f"chain {index}: spare {spare} follows the synchronizer's first stage {previous}")
-            if SPARE.match(previous):
+            if SYNCHRONIZER_FIRST in previous or SYNCHRONIZER_FIRST in chain[leader]:
+                check.fault(f"chain {index}: spare {spare} follows the synchronizer's first stage {chain[leader]}")
+            if SPARE.match(previous) and previous not in flops:
                 check.fault(f"chain {index}: spare {spare} follows the spare {previous}")
             if metal.net(spare, "SE") != metal.net(previous, "SE"):
                 check.fault(f"chain {index}: spare {spare} does not take the scan enable of {previous}")

@@ -387,7 +387,8 @@ def main():
                 continue
             for instance, pin in layout.nets.get(current, []):
                 master = layout.components.get(instance, {}).get("master", "")
-                if pin != "A" or not re.match(r"^(BUF|INV|HB)", master) or instance.startswith("spare_"):
+                if pin != "A" or not re.match(r"^(BUF|INV|HB)", master) or instance.startswith("spare_") \
+                        or instance in removed:
                     continue
                 after = by_pin.get((instance, "Y"))
                 if after is None or after in seen:

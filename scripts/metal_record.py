@@ -29,7 +29,9 @@ def main():
         "level": args.level,
         "spares": plan["spares"],
         "flops": connections["flops"],
-        "base_changes": connections["base_changes"],
+        # a chain hop onto a spare put in earlier is the spare's own change
+        "base_changes": [change for change in connections["base_changes"]
+                         if not change["instance"].startswith("spare_")],
         "dead_gates": plan["dead_gates"],
         "left": plan["left"],
         "rerouted": connections["rerouted"],

@@ -340,22 +340,31 @@ def test_record_without_a_list_fails(tmp_path):
     assert "no base_changes" in result.stdout
 
 
-def dead_gate_layout():
-    cells, nets = metal_layout()
-    nets["n_g2"].remove(("u_logic.g2", "Y"))
+def with_dead_gate(layout):
+    cells, nets = layout
+    cells["u_logic.g3"] = ["INVx1_ASAP7_75t_L", 8500, 2000]
+    nets["data"].append(("u_logic.g3", "A"))
+    nets["n_g3"] = [("u_logic.g3", "Y")]
     return cells, nets
 
 
-def test_dead_gate_is_recorded(tmp_path):
+def test_dead_gate_keeps_its_pins(tmp_path):
     entry = record()
-    entry["base_changes"].append({"instance": "u_logic.g2", "pin": "Y", "reason": "dead gate"})
-    entry["dead_gates"].append("u_logic.g2")
-    result = run(tmp_path, metal=dead_gate_layout(), record_data=entry)
+    entry["dead_gates"].append("u_logic.g3")
+    base = with_dead_gate(base_layout())
+    result = run(tmp_path, base=base, metal=with_dead_gate(metal_layout()), record_data=entry)
     assert result.returncode == 0, result.stdout + result.stderr
     assert "1 dead gates" in result.stdout
 
-    del entry["base_changes"][-1]
-    result = run(tmp_path, metal=dead_gate_layout(), record_data=entry)
+    cells, nets = with_dead_gate(metal_layout())
+    nets["n_g3"].remove(("u_logic.g3", "Y"))
+    result = run(tmp_path, base=base, metal=(cells, nets), record_data=entry)
     assert result.returncode == 1, result.stdout
-    assert "dead gate u_logic.g2 is in only one of the record's lists" in result.stdout
-    assert "not a spare: u_logic.g2 (INVx1_ASAP7_75t_L) takes Y on no net" in result.stdout
+    assert "u_logic.g3" in result.stdout
+
+    cells, nets = with_dead_gate(metal_layout())
+    nets["n_g3"].append(("u_logic.g2", "A"))
+    nets["q_0_1"].remove(("u_logic.g2", "A"))
+    result = run(tmp_path, base=base, metal=(cells, nets), record_data=entry)
+    assert result.returncode == 1, result.stdout
+    assert "dead gate u_logic.g3 still drives u_logic.g2" in result.stdout
