@@ -20,10 +20,19 @@ cp -r "$stages" "$work/in/stages"
 gatesyn ref --top rrb "${lib_args[@]}" --remove-port scan_out \
   --findings "$work/in/ref.found" -o "$work/in/ref.v" "${rtl[@]}"
 
-# the netlist without its scan outputs and tap cells
-python3 - "$netlist" "$work/in/net.v" <<'PY'
+# the netlist without its scan outputs and tap cells; RRB_RENAME names a
+# file of "instance register" lines, for flops that stand under another
+# name than the register they hold (the spare flops of a metal-only change)
+python3 - "$netlist" "$work/in/net.v" "${RRB_RENAME:-}" <<'PY'
 import re, sys
 text = open(sys.argv[1]).read()
+if sys.argv[3]:
+    for line in open(sys.argv[3]):
+        instance, register = line.split()
+        text, count = re.subn(r"(\n\s*\w+\s+)%s(\s*\()" % re.escape(instance),
+                              lambda match: match.group(1) + "\\" + register + " " + match.group(2), text)
+        if count != 1:
+            sys.exit("rename: %s found %d times" % (instance, count))
 text = re.sub(r"\n\s*TAPCELL_ASAP7_75t_\w+\s+\S+\s*\(\s*\);", "", text)
 head, body = text.split(");", 1)
 head = re.sub(r",\s*scan_out\b", "", head)
