@@ -13,6 +13,7 @@ METAL_DIR ?= build/metal
 METAL_VIEWS := build/views/eco_metal
 endif
 METAL_FINAL := $(METAL_DIR)/final
+METAL_FIRST := $(METAL_DIR)/first
 LEAF_WINDOW := 15
 
 # functions the mapping may use: the spare list's, but for the strong cells,
@@ -24,7 +25,7 @@ MAP_LIBRARIES := $(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(PLATFORM_DIR)/
 
 .PHONY: metal-map metal-layout metal-checks metal-loop metal-scan metal-picture
 
-metal-map: $(METAL_DIR)/plan.tcl
+metal-map: $(METAL_FIRST)/plan.tcl
 
 $(METAL_DIR)/cone.v: $(ECO_DIR)/cones.tcl $(ECO_BASE)/6_final.odb scripts/metal_cones.py
 	@mkdir -p $(@D)
@@ -38,18 +39,42 @@ $(METAL_DIR)/mapped.v: $(METAL_DIR)/cone.v $(SPARE_MAPPING_SCRIPT) flow/spares.t
 	  > $(METAL_DIR)/mapping.log 2>&1 || { tail -20 $(METAL_DIR)/mapping.log; exit 1; }
 	@test -s $@
 
-$(METAL_DIR)/plan.tcl: $(METAL_DIR)/mapped.v scripts/metal_assign.py flow/spares.txt
+# The stage runs twice: the first layout shows which nets come near the
+# library's slew and load limits, and the second assignment gives those a
+# spare buffer beside their driver.
+SLEW_MARGIN := 288
+METAL_STAGE = RRB_BASE_ODB=$(ECO_BASE)/6_final.odb RRB_SDC_FILE=$(ECO_FUNC_SDC) \
+  RRB_THREADS=$(ECO_CORES) RRB_LEAF_WINDOW=$(LEAF_WINDOW) $(ECO_PIN) $(PLACE_ROUTE) -exit flow/eco_metal.tcl
+
+$(METAL_FIRST)/plan.tcl: $(METAL_DIR)/mapped.v scripts/metal_assign.py flow/spares.txt
+	@mkdir -p $(@D)
 	python3 scripts/metal_assign.py --base $(ECO_BASE)/6_final.def --spares flow/spares.txt \
-	  --cones $(METAL_DIR)/cone.json --mapped $< --tcl $@.new --record $(METAL_DIR)/plan.json
+	  --cones $(METAL_DIR)/cone.json --mapped $< --tcl $@.new --record $(METAL_FIRST)/plan.json
+	mv $@.new $@
+
+$(METAL_FIRST)/rrb.def: $(METAL_FIRST)/plan.tcl flow/eco_metal.tcl flow/corner_libs.tcl $(ECO_FUNC_SDC) constraints/rrb_common.sdc
+	RRB_METAL_PLAN=$< RRB_METAL_DIR=$(METAL_FIRST) RRB_METAL_ODB=$(METAL_FIRST)/rrb.odb \
+	  RRB_METAL_NETLIST=$(METAL_FIRST)/rrb.v RRB_METAL_DEF=$@.new $(METAL_STAGE) > $(METAL_FIRST)/metal.log 2>&1 \
+	  || { tail -20 $(METAL_FIRST)/metal.log; exit 1; }
+	mv $@.new $@
+
+$(METAL_FIRST)/limits.rpt: $(METAL_FIRST)/rrb.def flow/metal_report.tcl
+	RRB_CORNER=slow RRB_MODE=func RRB_SDC_FILE=$(ECO_FUNC_SDC) RRB_ODB=$(METAL_FIRST)/rrb.odb \
+	  RRB_SPEF=$(METAL_FIRST)/rrb.spef RRB_SLEW_MARGIN=$(SLEW_MARGIN) \
+	  $(ECO_PIN) $(PLACE_ROUTE) -exit flow/metal_report.tcl > $@.new 2>&1 || { tail -20 $@.new; exit 1; }
+	mv $@.new $@
+
+$(METAL_DIR)/plan.tcl: $(METAL_FIRST)/limits.rpt scripts/metal_assign.py flow/spares.txt
+	python3 scripts/metal_assign.py --base $(ECO_BASE)/6_final.def --spares flow/spares.txt \
+	  --cones $(METAL_DIR)/cone.json --mapped $(METAL_DIR)/mapped.v --tcl $@.new --record $(METAL_DIR)/plan.json \
+	  --repeat-report $< --repeat-def $(METAL_FIRST)/rrb.def
 	mv $@.new $@
 
 # the stage on a copy of the level's routed database
 $(METAL_FINAL)/rrb.def: $(METAL_DIR)/plan.tcl flow/eco_metal.tcl flow/corner_libs.tcl $(ECO_FUNC_SDC) constraints/rrb_common.sdc
 	@mkdir -p $(@D)
-	RRB_BASE_ODB=$(ECO_BASE)/6_final.odb RRB_METAL_PLAN=$< RRB_SDC_FILE=$(ECO_FUNC_SDC) \
-	  RRB_THREADS=$(ECO_CORES) RRB_LEAF_WINDOW=$(LEAF_WINDOW) RRB_METAL_DIR=$(METAL_DIR) \
-	  RRB_METAL_ODB=$(METAL_FINAL)/rrb.odb RRB_METAL_NETLIST=$(METAL_FINAL)/rrb.v RRB_METAL_DEF=$@.new \
-	  $(ECO_PIN) $(PLACE_ROUTE) -exit flow/eco_metal.tcl > $(METAL_FINAL)/metal.log 2>&1 \
+	RRB_METAL_PLAN=$< RRB_METAL_DIR=$(METAL_DIR) RRB_METAL_ODB=$(METAL_FINAL)/rrb.odb \
+	  RRB_METAL_NETLIST=$(METAL_FINAL)/rrb.v RRB_METAL_DEF=$@.new $(METAL_STAGE) > $(METAL_FINAL)/metal.log 2>&1 \
 	  || { tail -20 $(METAL_FINAL)/metal.log; exit 1; }
 	grep -E '^(plan|scan|nets routed|metal-only stage)' $(METAL_FINAL)/metal.log
 	cp $(ECO_DIR)/synth/rrb.v $(METAL_FINAL)/rrb_synth.v
@@ -97,8 +122,10 @@ metal-layout: $(METAL_FINAL)/rrb.gds metal-checks
 metal-checks: metal-check-layout metal-equiv metal-scan metal-loop
 
 .PHONY: metal-equiv
-metal-equiv: $(METAL_FINAL)/rrb.def
-	SYNTH_THREADS=$(ECO_CORES) $(ECO_PIN) $(EQUIV_CHECK) $(METAL_FINAL)/rrb.v $(ECO_DIR)/synth/stages $(METAL_DIR)/equiv \
+metal-equiv: $(METAL_FINAL)/rrb.def $(METAL_DIR)/record.json
+	python3 -c 'import json, sys; print("\n".join("%s %s" % (flop["instance"], flop["register"]) \
+	  for flop in json.load(open(sys.argv[1]))["flops"]))' $(METAL_DIR)/record.json > $(METAL_DIR)/registers.txt
+	RRB_RENAME=$(abspath $(METAL_DIR))/registers.txt SYNTH_THREADS=$(ECO_CORES) $(ECO_PIN) $(EQUIV_CHECK) $(METAL_FINAL)/rrb.v $(ECO_DIR)/synth/stages $(METAL_DIR)/equiv \
 	  $$(ls $(ECO_SRC)/rtl/*.sv | sort)
 
 metal-scan: $(METAL_FINAL)/rrb.def $(METAL_DIR)/record.json

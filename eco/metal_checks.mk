@@ -7,7 +7,7 @@
 METAL_CHECKS := $(METAL_DIR)/checks
 METAL_CHECK := python3 scripts/check_metal.py --base $(ECO_BASE)/6_final.def \
   --metal $(METAL_DIR)/final/rrb.def --spares flow/spares.txt --record $(METAL_DIR)/record.json \
-  --arrivals $(METAL_DIR)/arrivals.json --level $(METAL_LEVEL)
+  --arrivals $(METAL_DIR)/arrivals.json --level $(METAL_LEVEL) --frozen signoff/$(METAL_LEVEL).toml
 
 metal-check-layout: $(METAL_DIR)/final/rrb.def $(METAL_DIR)/record.json $(METAL_DIR)/arrivals.json
 	@mkdir -p $(METAL_CHECKS)

@@ -184,6 +184,41 @@ proc chain_terminal {net} {
   return ""
 }
 
+# the first cell or port that carries the chain on from a scan output: a
+# repeater that drives a long hop stays in front of it
+proc chain_hop {net} {
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} {
+      return [list $bterm $net]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      return [list $iterm $net]
+    }
+    set master [[[$iterm getInst] getMaster] getName]
+    if {![regexp {^(BUF|INV|HB)} $master]} {
+      continue
+    }
+    set after [[[$iterm getInst] findITerm Y] getNet]
+    if {$after ne "NULL" && [chain_terminal $after] ne ""} {
+      return [list $iterm $net]
+    }
+  }
+  return ""
+}
+
+proc place_of {term} {
+  if {![catch {$term getInst} inst]} {
+    return [$inst getLocation]
+  }
+  set box [[lindex [$term getBPins] 0] getBBox]
+  list [$box xMin] [$box yMin]
+}
+
 # leaf candidates: flops of the base on an ungated leaf of each clock, but
 # port registers' own leaves and synchronizers' first stages
 set sources [dict create]
@@ -317,17 +352,41 @@ dict for {spare entry} $::metal_flops {
   if {$gap > $window} {
     puts [format "leaf window: %s (%s) on %s is %.1f ps from a neighbour, over %s ps" $spare $register [$leaf getName] $gap $window]
   }
+  # the flop of that leaf after which the spare adds the least wire: to
+  # its scan output and on to the next hop of its chain
+  lassign [$flop getLocation] x y
+  set least ""
+  foreach iterm [$leaf getITerms] {
+    set other [$iterm getInst]
+    set name [$other getName]
+    if {[[$iterm getMTerm] getName] ne "CLK" || ![string match SDFH* [[$other getMaster] getName]] \
+        || [string match spare_* $name] || [string match *stage1* $name]} {
+      continue
+    }
+    set hop [chain_hop [[$other findITerm QN] getNet]]
+    if {$hop eq ""} {
+      continue
+    }
+    lassign [$other getLocation] other_x other_y
+    lassign [place_of [lindex $hop 0]] next_x next_y
+    set cost [expr {abs($other_x - $x) + abs($other_y - $y) + abs($next_x - $x) + abs($next_y - $y)}]
+    if {$least eq "" || $cost < [lindex $least 0]} {
+      set least [list $cost $other $hop]
+    }
+  }
+  if {$least eq ""} {
+    error "no flop on [$leaf getName] carries a chain on for $spare"
+  }
+  lassign $least cost chosen found
   connect_pin $flop SE base [[[$chosen findITerm SE] getNet] getName]
 
-  set found [chain_terminal [[$chosen findITerm QN] getNet]]
-  if {$found eq ""} {
-    error "[$chosen getName] carries no scan chain on"
-  }
   lassign $found onward previous
   set own [[$flop findITerm QN] getNet]
   if {![catch {$onward getInst} next]} {
     lappend ::metal_changes [list [$next getName] [[$onward getMTerm] getName] chain]
-    lappend others [$next getName]
+    if {[$next findITerm CLK] ne "NULL" && ![string match spare_* [$next getName]]} {
+      lappend others [$next getName]
+    }
   }
   $onward disconnect
   $onward connect $own

@@ -45,6 +45,15 @@ foreach path [find_timing_paths -path_delay $side -sort_by_slack -group_path_cou
 }
 puts "paths near the margin through spares: $shown"
 
+# pins near the library's slew and load limits, with a tenth of margin,
+# for the repeaters of the next assignment
+if {[info exists ::env(RRB_SLEW_MARGIN)]} {
+  set_max_transition $::env(RRB_SLEW_MARGIN) [current_design]
+  puts "pins near the limits:"
+  report_check_types -max_slew -max_capacitance -violators -no_line_splits
+  puts "end of the pins near the limits"
+}
+
 if {[info exists ::env(RRB_ARRIVAL_NAMES)]} {
   set file [open $::env(RRB_ARRIVAL_NAMES)]
   set names [dict create]

@@ -698,7 +698,11 @@ def bad_leaf(metal, record, arrivals, case):
     """A spare flop's arrival moves out of its window, as a later leaf gives."""
     corner = case.get("corner", "fast")
     shift = float(case.get("shift", "25"))
-    entry = record["flops"][0]
+    clock = case.get("clock")
+    entries = [entry for entry in record["flops"] if clock is None or entry["clock"] == clock]
+    if not entries:
+        raise Unreadable(f"case leaf: no spare flop of clock {clock}")
+    entry = entries[0]
     spare = unescape(entry["instance"])
     if spare not in arrivals.get(corner, {}):
         raise Unreadable(f"case leaf: no {corner} arrival at {spare}")
@@ -763,6 +767,22 @@ def apply_case(path, metal, record, arrivals):
         raise Unreadable(f"case {path}: unknown fault '{fault}'")
 
 
+def check_frozen(check, record, path):
+    """The configuration excepts exactly the spare flops that joined a leaf."""
+    import tomllib
+    with open(path, "rb") as handle:
+        listed = tomllib.load(handle).get("frozen", {}).get("except")
+    if listed is None:
+        check.fault(f"{path}: no [frozen] except list")
+        return
+    wanted = {unescape(entry["instance"]) for entry in record["flops"]}
+    for name in sorted(wanted - set(listed)):
+        check.fault(f"frozen: {name} joins a clock leaf and is not excepted in {path}")
+    for name in sorted(set(listed) - wanted):
+        check.fault(f"frozen: {name} is excepted in {path} but is no spare flop of the record")
+    print(f"frozen exceptions: {len(listed)} listed, {len(wanted)} spare flops on leaves")
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--base", required=True)
@@ -773,6 +793,7 @@ def main(argv=None):
     parser.add_argument("--window", type=float, default=15.0)
     parser.add_argument("--level", help="the level that the record must name")
     parser.add_argument("--bad", help="case file of a deliberate fault")
+    parser.add_argument("--frozen", help="sign-off configuration whose [frozen] except list must name the spare flops")
     options = parser.parse_args(argv)
 
     try:
@@ -801,6 +822,8 @@ def main(argv=None):
     check_spares(check, base, metal, plan, record, changed)
     check_leaves(check, metal, record, arrivals, options.window)
     check_chains(check, base, metal, record)
+    if options.frozen:
+        check_frozen(check, record, options.frozen)
 
     if check.faults:
         print(f"metal checks: {len(check.faults)} faults")

@@ -104,6 +104,9 @@ def main():
     parser.add_argument("--fast-reach", type=float, default=30.0)
     parser.add_argument("--accept", default="u_loop.")
     parser.add_argument("--repeat-span", type=float, default=60.0)
+    parser.add_argument("--span", type=float, default=30.0)
+    parser.add_argument("--repeat-report")
+    parser.add_argument("--repeat-def")
     args = parser.parse_args()
 
     layout = read_def(args.base)
@@ -176,6 +179,12 @@ def main():
                 component = layout.components[instance]
                 points.append((component["x"], component["y"]))
         return points
+
+    def driver_of(net_name):
+        for instance, pin in layout.nets.get(net_name, []):
+            if instance != "PIN" and pin in OUTPUTS | {"Q", "GCLK"}:
+                return instance
+        return None
 
     # fixed points of each mapped net: base pins and the pins that take
     # the outputs
@@ -340,6 +349,9 @@ def main():
                     place[node["name"]] = point
         if node["function"] == "flop":
             functions = ["flop"]
+        elif node["name"].startswith("port_buffer_"):
+            # sign-off takes only a buffer for a port's buffer
+            functions = ["buf", "buf4"]
         else:
             functions = [function for function, _pins in SUBSTITUTES[node["function"]]]
         if (node.get("strong") or node in accept[:3]) and node["function"] in STRONG_SUBSTITUTES:
@@ -404,12 +416,6 @@ def main():
     retargeted = []
     late_nets = {net for _port, (_kind, net) in cones.get("late_inputs", {}).items()}
 
-    def driver_of(net_name):
-        for instance, pin in layout.nets.get(net_name, []):
-            if instance != "PIN" and pin in OUTPUTS | {"Q", "GCLK"}:
-                return instance
-        return None
-
     def nearest_net(net_name, spot, taker):
         if net_name not in tree_cache:
             tree_cache[net_name] = equivalents(net_name)
@@ -437,6 +443,71 @@ def main():
         if best[1] != net_name:
             retargeted.append((taker, net_name, best[1]))
         return best[1]
+
+    # A net that came near the library's slew or load limit in the first
+    # layout reaches the cone cells farther than the span from its driver
+    # through a spare buffer beside the driver, all of them if none is that
+    # far, since no cell can be added.
+    near_limit = set()
+    if args.repeat_report:
+        first = read_def(args.repeat_def)
+        pin_net = {}
+        for net_name, pins in first.nets.items():
+            for instance, pin in pins:
+                pin_net[(instance, pin)] = net_name
+        inside = False
+        for line in open(args.repeat_report):
+            if line.startswith("pins near the limits:"):
+                inside = True
+            elif line.startswith("end of the pins near the limits"):
+                inside = False
+            elif inside and "(VIOLATED)" in line:
+                instance, _sep, pin = line.split()[0].rpartition("/")
+                if (instance, pin) in pin_net:
+                    near_limit.add(pin_net[(instance, pin)])
+    moved_nets = {find(port) for _inst, _pin, port in cones["moves"]}
+    driving = {}
+    for node in nodes:
+        output = "QN" if node["function"] == "flop" else "Y"
+        if output in node["pins"]:
+            driving[find(node["pins"][output])] = node
+    readers = {}
+    for node in nodes:
+        for pin, net in node["pins"].items():
+            if pin not in OUTPUTS:
+                readers.setdefault(find(net), []).append((node, pin))
+    added = []
+    for net in sorted(readers):
+        if net in moved_nets or net in no_pull:
+            continue
+        names = {stage_net(net)[1]}
+        if net in base_of and base_of[net][0] == "base":
+            names |= {candidate for candidate, _driver in equivalents(base_of[net][1])}
+        if not names & near_limit:
+            continue
+        if net in driving:
+            source = chosen[driving[net]["name"]]["at"]
+        elif net in base_of and base_of[net][0] == "base":
+            driver = driver_of(base_of[net][1])
+            if driver is None:
+                continue
+            source = (layout.components[driver]["x"], layout.components[driver]["y"])
+        else:
+            continue
+        if source is None:
+            continue
+        far = [(node, pin) for node, pin in readers[net]
+               if distance(chosen[node["name"]]["at"], source) > args.span] or readers[net]
+        repeated = "%s_near" % net
+        node = {"name": "repeater_%s" % net, "function": "buf", "pins": {"A": net, "Y": repeated},
+                "anchor": source}
+        place[node["name"]] = source
+        take(node, ["buf", "buf4"], args.reach)
+        for reader, pin in far:
+            reader["pins"][pin] = repeated
+        nodes.append(node)
+        added.append(node)
+    print("repeaters on long nets: %d" % len(added))
 
     lines = []
     gate_records = []

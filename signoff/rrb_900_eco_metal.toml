@@ -16,6 +16,14 @@ gds = "$metal/final/rrb.gds"
 [frozen]
 start = "$eco/base/6_final.def"
 keep = ["base_layers", "ports", "clock_tree", "pins", "pin_order", "outline"]
+except = ["spare_bus_flop_0", "spare_bus_flop_1", "spare_bus_flop_2", "spare_bus_flop_3",
+  "spare_bus_flop_4", "spare_bus_flop_5", "spare_bus_flop_8", "spare_bus_flop_9",
+  "spare_loop0_flop_0", "spare_loop0_flop_1", "spare_loop0_flop_2", "spare_loop0_flop_3",
+  "spare_loop1_flop_0", "spare_loop1_flop_1", "spare_loop1_flop_2", "spare_loop1_flop_3",
+  "spare_north2_flop_0", "spare_north2_flop_1", "spare_settings_flop_3", "spare_settings_flop_4",
+  "spare_settings_flop_6", "spare_settings_flop_7", "spare_settings_flop_10",
+  "spare_settings_flop_15"]
+reason = "each spare flop that the stage takes joins an existing clock leaf as a new sink, the leaf and chain place of each in the stage's record (record.json); no other sink or cell of the tree changes"
 
 [[mode]]
 name = "func"

@@ -152,7 +152,7 @@ def write_def(path, cells, nets, tail="END DESIGN\n"):
     path.write_text("\n".join(lines) + "\n" + tail)
 
 
-def run(tmp_path, metal=None, base=None, record_data=None, arrival_data=None, bad=None):
+def run(tmp_path, metal=None, base=None, record_data=None, arrival_data=None, bad=None, frozen=None):
     base_cells, base_nets = base or base_layout()
     metal_cells, metal_nets = metal or metal_layout()
     write_def(tmp_path / "base.def", base_cells, base_nets)
@@ -166,6 +166,9 @@ def run(tmp_path, metal=None, base=None, record_data=None, arrival_data=None, ba
     if bad:
         (tmp_path / "case.txt").write_text(bad)
         command += ["--bad", str(tmp_path / "case.txt")]
+    if frozen is not None:
+        (tmp_path / "level.toml").write_text(frozen)
+        command += ["--frozen", str(tmp_path / "level.toml")]
     return subprocess.run(command, capture_output=True, text=True)
 
 
@@ -368,3 +371,12 @@ def test_dead_gate_keeps_its_pins(tmp_path):
     result = run(tmp_path, base=base, metal=(cells, nets), record_data=entry)
     assert result.returncode == 1, result.stdout
     assert "dead gate u_logic.g3 still drives u_logic.g2" in result.stdout
+
+
+def test_frozen_exceptions_name_the_spare_flops(tmp_path):
+    result = run(tmp_path, frozen='[frozen]\nexcept = ["%s"]\n' % SPARE_FLOP)
+    assert result.returncode == 0, result.stdout + result.stderr
+    result = run(tmp_path, frozen='[frozen]\nexcept = ["spare_bus_flop_9"]\n')
+    assert result.returncode == 1, result.stdout
+    assert "joins a clock leaf and is not excepted" in result.stdout
+    assert "is excepted in" in result.stdout
