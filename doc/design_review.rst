@@ -1097,3 +1097,106 @@ cells, and found them sound. Eleven findings follow. The plan under review had t
        chain before the layout is kept.
      - none (procedure)
      - open with J1
+
+Review of the metal-only stage's plan
+-------------------------------------
+
+The plan of the metal-only stage (Reserve floor ECO, Metal-only revisions) was reviewed once,
+before the stage's first run, by a reviewer who had no part in it and read it against the spare
+plan, its data file, the earlier spare review and the cone scripts of both levels. The reviewer
+remapped the cones with an open synthesis tool against the spare functions, counted the spares
+near each site from the final DEFs and traced the nets of the gates that the cones leave without
+loads. Ten findings follow. The covering runs are those of the metal-only record
+(``runs/metal_only.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 26 8 25 24 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+     - Result
+   * - K1
+     - Mapped onto the spare functions, the hclk-side cone asks for more AO21, AO32, inverters or
+       OAI22 than the clusters within 100 um of the bus registers hold, on both levels.
+     - major
+     - The mapping leaves AO32 out, of which no cluster holds as many as a mapping with it asks
+       for, and a spare of a wider function may take a narrower one with joined inputs (AO22 or
+       AO32 as AO21, AOI22 or OAI22 as NAND2 or NOR2, NAND2 or NOR2 as an inverter), counted
+       15 um farther away than a spare of the function itself.
+     - the stage's assignment on both levels
+     - pass: 191 and 184 spares within 80.3 and 73.7 um, 44 and 34 of them with joined inputs
+   * - K2
+     - The unread ``ahb_hwdata[15:8]`` pins stand in the south-west corner, and only 8 (base)
+       and 4 (grade) spare buffers lie within 100 um of them.
+     - major
+     - The port buffer is placed like any other gate of the cone, between the pin and its load.
+     - the stage's assignment on both levels
+     - pass: eight port buffers on each level
+   * - K3
+     - Some gates that the cones leave without loads drive others of them, so taking their
+       outputs off their nets leaves inputs on nets without a driver.
+     - moderate
+     - Such gates keep every pin on its base net. Their last nets lose the moved pins and keep
+       their driver. The stage's check fails a gate of that list that drives any other cell.
+     - metal-only check on both levels; its unit tests
+     - pass
+   * - K4
+     - The assignment takes the centre of the base cells and chosen spares that a gate connects
+       to, and no flop and not the accept term's first gate connects to either.
+     - moderate
+     - Every gate and flop of the cone is first placed at the mean of the base pins and the other
+       cone cells it connects to, over 40 rounds. Each pick then fixes a spare, and the rest move
+       again.
+     - the stage's assignment on both levels
+     - pass
+   * - K5
+     - On the base the decision's ``found`` stands about 175 um from the admission flag's loads,
+       and an x1 gate or ``found``'s own driver would drive that wire.
+     - moderate
+     - The accept term is mapped with ``found`` timed late. Its whole cone takes spares first.
+       ``found`` reaches it through a repeater, a loop cluster's BUFx4 beside its driver. The
+       accept term's last gates take a loop cluster's SLVT cells where one stands within 30 um.
+     - the loop report of both levels
+     - pass: loop +164.8 and +158.9 ps (base), +75.7 and +29.5 ps (grade), ideal and
+       propagated
+   * - K6
+     - The scan shift simulation and the floorplan checks fail every used spare.
+     - moderate
+     - Both take the stage's record (``--used``). The spares it lists are live cells and every
+       other spare keeps every rule.
+     - scan shift and floorplan checks on both metal-only layouts
+     - pass
+   * - K7
+     - ``[frozen]`` did not keep ``clock_tree``, so a base flop moved to another leaf would pass.
+     - moderate
+     - The configurations keep ``clock_tree``, with the exceptions that sign-off reports.
+     - sign-off ``frozen`` on both levels
+     - see the sign-off record
+   * - K8
+     - The flop that follows a spare in its chain changes its scan input and is not in the cone
+       script, so the stage's check of changed cells would fail it.
+     - minor
+     - The stage records such pins as base changes with the reason ``chain``.
+     - metal-only check on both levels
+     - pass
+   * - K9
+     - Up to eight spare flops hang on a base scan enable net without the buffer that the
+       all-layer stage gives them.
+     - minor
+     - No spare buffer is spent on it. Sign-off's electrical limits judge the nets' slew in both
+       modes.
+     - sign-off ``electrical`` on both levels
+     - see the sign-off record
+   * - K10
+     - A spare up to 100 um away passes the assignment, where the spare plan sizes its clusters for
+       about 50 um.
+     - minor
+     - The record counts the spares over 50 um, and the timing sessions list every path within
+       50 ps (setup) or 15 ps (hold) of the margin that runs through a spare.
+     - the stage's timing sessions on both levels
+     - 29 and 17 spares over 50 um; setup paths through spares within 50 ps of the margin: none
+       on the base, 5 on the grade, the worst +24.1 ps; hold: none on either

@@ -576,3 +576,48 @@ This plan was written before the stage's first run.
 The stage's sign-off configurations start from the base's final DEF. ``[frozen]`` keeps
 ``base_layers``, ``ports``, ``pins``, ``pin_order`` and ``outline``, and every exception that
 sign-off reports, each leaf that a spare flop joins among them, is listed with its reason.
+
+The stage as built
+~~~~~~~~~~~~~~~~~~
+
+The review of the plan (Design review, Review of the metal-only stage's plan) and the first runs
+changed it in these points:
+
+- **Mapping.** ``scripts/metal_cones.py`` writes the cones as a module of assignments.
+  Synthesis maps it against the spare functions without AO32 and the strong cells. An SDC times
+  the decision's gate-driven inputs into the accept term at 800 ps and its registers at 700 ps,
+  against a 1,000 ps virtual clock, so that the accept term takes few levels and the rest is
+  mapped for area.
+- **Assignment** (``scripts/metal_assign.py``):
+
+  - Every gate and flop of the cones is first placed at the mean of the base pins and the
+    other cone cells it connects to. The accept term's whole cone then takes spares first,
+    from the flag's loads back to its registers, which are placed by what they feed. The other
+    flops follow, then the other gates. After each pick the cells still free move again.
+  - A spare of a wider function can take a narrower one with joined inputs, counted 15 um
+    farther away. A function with no spare within 100 um stops the stage.
+  - A late input that stands more than 60 um from the loads gets a repeater at its source, a
+    loop cluster's BUFx4 where one is within 30 um. The accept term's last three gates take a
+    loop cluster's SLVT cell within 30 um where one serves.
+  - A base net behind which a repeater tree stands is read from the branch of the same
+    polarity whose driver is nearest the spare. The root is used only where it drives logic of
+    its own. On the grade the first runs had hung eight spare inputs on the root of the core
+    reset tree, an AO22x1, and the reclaim unit's paths lost 35 ps.
+- **Base gates left without loads** keep every pin (review item K3). Their last nets lose the
+  moved pins and keep their driver. They drive only each other.
+- **Clock leaf.** Up to 12 leaves are tried, nearest first, each after connection with the
+  placement's estimate of the new wire. The first within the 15 ps window is taken, else the
+  one with the least gap. A flop whose neighbours' own arrivals spread more than twice the
+  window cannot meet it on any leaf. The routed layout's per-corner arrivals are then held to
+  the window by the stage's check.
+- **Scan enable.** A spare flop takes its chain neighbour's scan enable net without a buffer
+  (review item K9).
+- **Timing sessions.** ``flow/metal_report.tcl`` reads one corner's libraries and the layout's
+  own extraction. It reads the SPEF before the constraints, so that the port budgets pick their
+  reference register on the extracted tree, and it lists every path near the margin that runs
+  through a spare.
+
+The stage's record (``record.json`` in the stage folder) lists every spare used, with its
+cluster, function, distance and the gate or register it takes, the flops' leaves, chain places
+and neighbours, the base pins that changed and the spares left per cluster and function.
+``scripts/check_metal.py`` holds the layout to it and to the spare plan.
