@@ -184,8 +184,33 @@ proc chain_terminal {net} {
   return ""
 }
 
+# a net that carries the chain alone: scan inputs, scan_out, and repeaters
+# whose outputs carry the chain alone
+proc chain_only {net} {
+  foreach bterm [$net getBTerms] {
+    if {![string match scan_out* [$bterm getName]]} {
+      return 0
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] eq "SI"} {
+      continue
+    }
+    set master [[[$iterm getInst] getMaster] getName]
+    if {![regexp {^(BUF|INV|HB)} $master]} {
+      return 0
+    }
+    set after [[[$iterm getInst] findITerm Y] getNet]
+    if {$after eq "NULL" || ![chain_only $after]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # the first cell or port that carries the chain on from a scan output: a
-# repeater that drives a long hop stays in front of it
+# repeater that drives a long hop and nothing but the chain stays in front
+# of it, so that the spare drives the repeater and not the hop
 proc chain_hop {net} {
   foreach bterm [$net getBTerms] {
     if {[string match scan_out* [$bterm getName]]} {
@@ -204,11 +229,12 @@ proc chain_hop {net} {
       continue
     }
     set after [[[$iterm getInst] findITerm Y] getNet]
-    if {$after ne "NULL" && [chain_terminal $after] ne ""} {
+    if {$after ne "NULL" && [chain_terminal $after] ne "" && [chain_only $after]} {
       return [list $iterm $net]
     }
   }
-  return ""
+  set found [chain_terminal $net]
+  return $found
 }
 
 proc place_of {term} {
