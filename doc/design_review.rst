@@ -1010,10 +1010,11 @@ cells, and found them sound. Eleven findings follow. The plan under review had t
        shows that the procedure works.
      - major
      - The procedure clears dont_touch on the chosen spares and tie nets first and sets it again
-       on what stays spare. A rehearsal on a copy of the routed base (a change that keeps the
-       function, with a spare flop put on a leaf and a chain) is not made in this release.
-     - none
-     - open: the procedure is written, not run
+       on what stays spare. The procedure was run for the reserve-floor ECO on both levels.
+     - the metal-only stage on both levels (``runs/metal_only.rst``), its check of the spares
+       used and the sign-off of ``rrb_eco_metal`` and ``rrb_900_eco_metal``
+     - closed: 195 and 192 spares taken, no cell added, moved or resized (project build of
+       commit 7f67528)
    * - J2
      - The register clusters were smaller than what the ECO put beside the same registers: 99
        cells beside the bus registers against 40, and 16 flops beside the threshold copy against
@@ -1039,8 +1040,9 @@ cells, and found them sound. Eleven findings follow. The plan under review had t
        first stage, which must feed only its second stage.
      - moderate
      - The procedure never chains after a first stage.
-     - none (procedure)
-     - open with J1
+     - the metal-only stage's chain check on both levels, and its bad case of a spare after
+       ``u_ctrl.u_link.u_req_sync.stage1``
+     - closed: no spare follows a first stage; the bad case is rejected
    * - J5
      - The clock leaf of a spare flop chosen by distance can be a port register's leaf, up to
        88 ps after the mean, and hold at FF then needs delay that no spare can add once the base
@@ -1049,8 +1051,12 @@ cells, and found them sound. Eleven findings follow. The plan under review had t
      - The procedure takes the leaf whose arrival at both corners is within 15 ps of the flops
        that launch into and capture from the spare, and reports hold at FF before keeping the
        layout.
-     - none (procedure)
-     - open with J1
+     - the metal-only stage's leaf check (no port register's own leaf, the window at both
+       corners) and its hold sessions at FF; sign-off hold on both levels
+     - port leaves closed: no spare flop is on one, and hold at FF keeps +15.3 ps in the stage's
+       sessions on both levels (sign-off +13.9 and +14.0 ps). The window is open: 16 of 24 spare
+       flops on the base and 13 on the grade stand more than 15 ps from some neighbour, because the neighbours' own arrivals spread
+       over more than twice the window (``runs/metal_only.rst``)
    * - J6
      - A spare flop on an ungated leaf needs a 2:1 multiplexer to hold its value. An 8-bit field
        took every multiplexer-capable gate of a register cluster.
@@ -1095,8 +1101,9 @@ cells, and found them sound. Eleven findings follow. The plan under review had t
      - minor
      - The procedure traces the chains again and runs the scan shift simulation through every
        chain before the layout is kept.
-     - none (procedure)
-     - open with J1
+     - the metal-only stage's chain check and the scan shift simulation with the stage's record
+       on both levels
+     - closed: every chain traced and shifted, PASS on both levels
 
 Review of the metal-only stage's plan
 -------------------------------------

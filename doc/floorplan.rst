@@ -626,8 +626,12 @@ database a script takes these steps:
 
 Its sign-off configuration keeps ``base_layers`` under ``[frozen]``, so that
 sign-off fails a cell that was added, moved or resized. Tie cells whose
-every load was taken stay in place. This procedure has not been run on
-this block.
+every load was taken stay in place. The procedure was run for the
+reserve-floor ECO on both levels (levels ``rrb_eco_metal`` and
+``rrb_900_eco_metal``). What the stage does beyond these steps, the mapping
+onto the spare functions and the choice of spares, is in the ECO document
+(Reserve floor ECO, Metal-only revisions), and its runs are in
+``runs/metal_only.rst``.
 
 Checks
 ------

@@ -186,6 +186,40 @@ software that lowers the floor below T should expect reclaims to go on taking th
 incomplete messages while F stays below T. Software can tell the revisions apart by writing
 THRESH with a floor below 0xFF and reading it back: the base revision returns 0xFF.
 
+Metal-only revisions
+~~~~~~~~~~~~~~~~~~~~
+
+``rrb_eco_metal`` and ``rrb_900_eco_metal`` make the same change in metal alone, from the spare
+cells of the final layouts of ``rrb`` and ``rrb_900``: every cell keeps its master and place, fill
+included, and only wires and vias change (Reserve floor ECO, Metal-only revisions). They behave
+as the ECO revisions at the registers and ports. Their views come from ``make views`` into
+``build/views/eco_metal`` and ``build/views/rrb_900_eco_metal``, with the base's LEF pins.
+
+The masks that the change costs are the layers in which each revision's GDS differs from its
+base's, from an XOR of each layer over the whole block (``scripts/gds_layers.py``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Revision
+     - Layers that differ from the base layout
+   * - ``rrb_eco_metal``
+     - M2 to M7 and V1 to V6 (GDS layers 20, 21, 25, 30, 35, 40, 45, 50, 55, 60, 65 and 70,
+       datatype 0)
+   * - ``rrb_900_eco_metal``
+     - M2 to M7 and V1 to V6 (the same twelve layers)
+
+Every other layer is the base's, M1, V0, the front-end layers, M8, M9, V7, V8 and the pin and
+label datatypes among them. The figures are those of the project build of commit 7f67528
+(``runs/metal_only.rst``).
+
+The chains grow by the spare flops that the change takes: on ``rrb_eco_metal`` chain 2 holds
+1,800 flops, chain 4 1,798 and chain 7 137; on ``rrb_900_eco_metal`` chain 0 holds 1,795,
+chain 1 1,801, chain 5 1,792 and chain 7 137. The spare flops keep their ``spare_`` names in the
+netlist, and the record of the stage names the register that each one holds. 647 (base) and
+650 (grade) spares are left for a later change.
+
 900 MHz grade
 -------------
 

@@ -15,6 +15,8 @@ endif
 METAL_FINAL := $(METAL_DIR)/final
 METAL_FIRST := $(METAL_DIR)/first
 LEAF_WINDOW := 15
+# an interpreter with the klayout module
+PYTHON_EXE ?= python3
 
 # functions the mapping may use: the spare list's, but for the strong cells,
 # which the assignment puts in where the accept term needs them, and AO32,
@@ -147,3 +149,11 @@ runs/$(METAL_LEVEL)_routed.png: $(METAL_FINAL)/rrb.def $(METAL_DIR)/record.json 
 	  $(METAL_DIR)/record.json > $(METAL_DIR)/used.txt
 	QT_QPA_PLATFORM=offscreen RRB_DEF=$< RRB_HIGHLIGHT=$(METAL_DIR)/used.txt RRB_PNG=$@ \
 	  $(ECO_PIN) openroad -exit flow/picture_routed.tcl
+
+# the masks that the change costs: the GDS layers that differ from the
+# level's own layout
+.PHONY: metal-masks
+metal-masks: $(METAL_FINAL)/rrb.gds
+	$(ECO_PIN) $(PYTHON_EXE) scripts/gds_layers.py $(BUILD)/final/rrb.gds $< \
+	  --lyp $(PLATFORM_DIR)/KLayout/asap7.lyp --threads $(ECO_CORES) > $(METAL_DIR)/masks.txt
+	tail -1 $(METAL_DIR)/masks.txt
