@@ -455,6 +455,24 @@ flow, with the netlist of the RTL named in the record.
      - 0
      - 0
      - 34,845
+   * - ``metal_only``: base, metal-only revision in the project build
+     - 7f67528
+     - metal-only stage, sign-off slack
+     - +58.1
+     - 0
+     - +13.9
+     - 0
+     - 0
+     - 34,321
+   * - ``metal_only``: 900 MHz grade, metal-only revision in the project build
+     - 7f67528
+     - metal-only stage, sign-off
+     - +42.9
+     - 0
+     - +14.1
+     - 0
+     - 0
+     - 34,825
 
 The ``signoff_first`` row of e6068aa, the ``signoff_refreeze`` rows, the ``eco_stage`` row, the ``release``, ``release_1_1``, ``release_1_2``, ``release_1_3``, ``spares``, ``release_1_4`` and ``release_1_5`` rows, the ``port_skew`` rows (timing group only, area from the flow's final report), the
 grade's implementation row and the ``eco_900`` sign-off row are sign-off's figures (setup at SS, hold at FF, cell area plus 24,414.5 um2 of
@@ -462,10 +480,12 @@ macros); the rows before them and the ``loop_spares`` rows are the flow's own re
 of the runs up to e6068aa), ``routing.rst``, ``signoff_first.rst``,
 ``signoff_refreeze.rst``, ``eco_stage.rst``, ``release.rst``, ``release_1_1.rst``,
 ``grade_900.rst``, ``release_1_2.rst``, ``eco_900.rst``, ``release_1_3.rst``, ``spares.rst``, ``release_1_4.rst``,
-``loop_spares.rst``, ``hold_repair.rst``, ``port_skew.rst``, ``release_1_5.rst`` and ``final_report.rst``; the ``eco_900`` attempts' rows are the ECO stage's own report, and the ``hold_repair`` rows the flow's
+``loop_spares.rst``, ``hold_repair.rst``, ``port_skew.rst``, ``release_1_5.rst``, ``final_report.rst`` and ``metal_only.rst``; the ``eco_900`` attempts' rows are the ECO stage's own report, and the ``hold_repair`` rows the flow's
 final report (area as the flow's report gives it). The routed block is drawn in ``rrb_routed.png`` (``make routed-picture``), the
 ECO revision in ``rrb_eco_routed.png`` (``make eco-picture``), the 900 MHz grade in
 ``rrb_900_routed.png`` (``make routed-picture LEVEL=rrb_900``) and its ECO revision in
-``rrb_900_eco_routed.png`` (``make eco-picture LEVEL=rrb_900``).
+``rrb_900_eco_routed.png`` (``make eco-picture LEVEL=rrb_900``), and the metal-only revisions in
+``rrb_eco_metal_routed.png`` and ``rrb_900_eco_metal_routed.png`` (``make metal-picture``, with
+``LEVEL=rrb_900`` on the grade), the used spares marked.
 
 ``releases.rst`` lists the releases with their commits and records.
