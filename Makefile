@@ -314,7 +314,7 @@ metal-signoff: $(BUILD)/final/$(TOP).gds
 	@status=0; \
 	$(MAKE) --no-print-directory -k metal-layout metal-masks ECO_CPUS=$(CPUS) ECO_CORES=$(THREADS) || status=1; \
 	$(PIN) signoff run signoff/$(METAL_LEVEL).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(call check_legal,$(METAL_FINAL)/$(TOP).def) --used $(METAL_DIR)/record.json || status=1; \
+	$(MAKE) --no-print-directory metal-check-floorplan || status=1; \
 	$(MAKE) --no-print-directory vt-share NETLIST=$(METAL_FINAL)/$(TOP).v || status=1; \
 	exit $$status
 

@@ -157,3 +157,8 @@ metal-masks: $(METAL_FINAL)/rrb.gds
 	$(ECO_PIN) $(PYTHON_EXE) scripts/gds_layers.py $(BUILD)/final/rrb.gds $< \
 	  --lyp $(PLATFORM_DIR)/KLayout/asap7.lyp --threads $(ECO_CORES) > $(METAL_DIR)/masks.txt
 	tail -1 $(METAL_DIR)/masks.txt
+
+# the floorplan targets on the metal-only layout, the used spares as live cells
+.PHONY: metal-check-floorplan
+metal-check-floorplan: $(METAL_FINAL)/rrb.def $(METAL_DIR)/record.json
+	$(call check_legal,$(METAL_FINAL)/$(TOP).def) --used $(METAL_DIR)/record.json

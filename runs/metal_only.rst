@@ -222,7 +222,7 @@ Run on the layouts of commit 7f67528 in the project build:
      - 29 passed; the record check failed for want of a ``runs/signoff.csv`` row
    * - sign-off, base, slack, electrical and frozen
      - passed; the rest was not run in the project build
+   * - floorplan checks with the used spares as live cells (``make metal-check-floorplan``)
+     - 0 faults on each level; the spare counts per cluster still hold every spare
 
-Not run in the project build: the base's whole sign-off, the views of the two levels, and the
-floorplan checks with the used spares as live cells. ``make signoff`` on a clean checkout runs all
-of them.
+Not run in the project build: the base's whole sign-off and the views of the two levels.
