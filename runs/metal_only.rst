@@ -182,6 +182,12 @@ floor compare sits on the loop clusters' x1 cells beside the allocator, and its 
 AO22 whose inverted output runs to a second load 37 um away. The grade's propagated loop is lower
 than the all-layer revision's for the same reason, and its ideal figure keeps the plan's 50 ps.
 
+The grade's other sign-off figures against its all-layer revision: port register skew 20.9 ps
+(20.8), clock slew at TT 42.3 ps (38.1), IR drop 1.72% (1.73%), power 195.72 mW (195.70). The
+clock slew is higher because each spare flop hangs on its leaf at the cluster's place, up to
+tens of microns from the leaf's other sinks, where the all-layer stage placed its new flops beside
+them. The base's were not run in the project build.
+
 The leaf window
 ---------------
 
