@@ -184,9 +184,9 @@ than the all-layer revision's for the same reason, and its ideal figure keeps th
 
 The grade's other sign-off figures against its all-layer revision: port register skew 20.9 ps
 (20.8), clock slew at TT 42.3 ps (38.1), IR drop 1.72% (1.73%), power 195.72 mW (195.70). The
-clock slew is higher because each spare flop hangs on its leaf at the cluster's place, up to
-tens of microns from the leaf's other sinks, where the all-layer stage placed its new flops beside
-them. The base's were not run in the project build.
+clock slew is higher because each spare flop hangs on its leaf at the cluster's place: up to
+47.5 um (grade) and 56.2 um (base) from the leaf's buffer, whose other sinks stand within 5 to
+18 um of it, where the all-layer stage placed its new flops beside them. The base's were not run in the project build.
 
 The leaf window
 ---------------
