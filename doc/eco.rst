@@ -587,7 +587,8 @@ changed it in these points:
   Synthesis maps it against the spare functions without AO32 and the strong cells. An SDC times
   the decision's gate-driven inputs into the accept term at 800 ps and its registers at 700 ps,
   against a 1,000 ps virtual clock, so that the accept term takes few levels and the rest is
-  mapped for area.
+  mapped for area. A mapped netlist that ties a pin or an output to a constant stops the stage;
+  neither level's mapping has one.
 - **Assignment** (``scripts/metal_assign.py``):
 
   - Every gate and flop of the cones is first placed at the mean of the base pins and the

@@ -70,12 +70,16 @@ def read_mapped(path):
             match = ASSIGN.match(statement + ";")
             if not match:
                 raise SystemExit("unparsed assignment: %s" % statement)
+            if re.match(r"^\d*'[bhd]", match.group(2)) or "'" in match.group(1) + match.group(2):
+                raise SystemExit("the mapping asks for a constant, which no spare gives: %s" % statement)
             aliases.append((match.group(1), match.group(2)))
             continue
         match = INSTANCE.match(statement + ";")
         if not match:
             raise SystemExit("unparsed statement: %s" % statement)
         pins = dict(PIN.findall(match.group(3)))
+        if any("'" in net for net in pins.values()):
+            raise SystemExit("the mapping ties %s to a constant, which no spare gives" % match.group(2))
         gates.append({"name": match.group(2).lstrip("\\"), "master": match.group(1), "pins": pins})
     if not gates:
         raise SystemExit("%s: no gates" % path)
