@@ -235,7 +235,7 @@ The views of both levels (``make views-metal`` and ``views-900-metal``) were wri
 project build: every LEF pin equals the base's (901 of 901), and each mode's hand-off SDC times
 the layout as its constraints do. Not run in the project build: the base's whole sign-off.
 
-In the project build, the three flow commits merged in this release (the loop reserve read from
+In the project build, the two flow commits merged in this release (the loop reserve read from
 the constraints, the final report's read order) reran the grade's stages from placement and the
 base's tree stage; the final DEFs and netlists of ``rrb`` and ``rrb_900`` there are byte for
 byte those of the release 1.5 build (``cmp``).
