@@ -239,3 +239,27 @@ In the project build, the two flow commits merged in this release (the loop rese
 the constraints, the final report's read order) reran the grade's stages from placement and the
 base's tree stage; the final DEFs and netlists of ``rrb`` and ``rrb_900`` there are byte for
 byte those of the release 1.5 build (``cmp``).
+
+Record run on a clean checkout
+------------------------------
+
+``make signoff THREADS=8 CPUS=0-11 SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record`` ran on a clean
+checkout of commit 71e9eeb beside the lock, with ``build/`` linked to an empty folder, in 2 h
+15 min. Its verdict lines:
+
+.. code-block:: text
+
+   SIGNOFF PASS rrb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS rrb_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS rrb_900: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS rrb_900_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS rrb_eco_metal: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS rrb_900_eco_metal: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The final DEFs and netlists of ``rrb`` and ``rrb_900`` and the DEFs of both all-layer ECO
+revisions are byte for byte those of the release 1.5 build, and the two metal-only DEFs those of
+the project build above (``cmp`` and ``md5sum``). Every project check of the six levels passed but
+the metal-only stage's check on both levels, which fails on the leaf window alone, so the target
+exited 2. The base's metal-only figures that the project build did not give: port register skew
+21.2 ps (``rrb_eco`` 21.4), clock slew at TT 47.4 ps (50.5), IR drop 1.54% (1.54%), power
+173.50 mW (173.49). ``runs/signoff.csv`` took the figures of the two new levels.
