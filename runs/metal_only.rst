@@ -263,3 +263,8 @@ the metal-only stage's check on both levels, which fails on the leaf window alon
 exited 2. The base's metal-only figures that the project build did not give: port register skew
 21.2 ps (``rrb_eco`` 21.4), clock slew at TT 47.4 ps (50.5), IR drop 1.54% (1.54%), power
 173.50 mW (173.49). ``runs/signoff.csv`` took the figures of the two new levels.
+
+On the same checkout after the record run: ``make frozen-netlist`` and ``eco-frozen-netlist``
+(both levels) gave byte-equal netlists, ``make prove-counters`` passed (units EQUIVALENT, the
+three flat proofs PASS), and ``make test-checks`` rejected all 24 bad inputs, the three metal-only
+cases on each level among them. ``make views`` was not run on the clean checkout.
