@@ -102,7 +102,7 @@ $(ECO_DIR)/cones.tcl: $(ECO_DIR)/synth/rrb.v $(ECO_BASE)/6_final.odb scripts/eco
 # the stage on the routed base: odb, DEF and a netlist without fill
 ECO_FINAL := $(ECO_DIR)/final
 DONT_USE := $(shell sed -n 's/^override export DONT_USE_CELLS = //p' flow/config.mk)
-$(ECO_FINAL)/rrb.def: $(ECO_DIR)/cones.tcl flow/eco_floor.tcl flow/corner_libs.tcl flow/fillers.tcl flow/scan_swap.tcl $(ECO_FUNC_SDC) constraints/rrb_common.sdc
+$(ECO_FINAL)/rrb.def: $(ECO_DIR)/cones.tcl flow/eco_floor.tcl flow/chain_procs.tcl flow/corner_libs.tcl flow/fillers.tcl flow/scan_swap.tcl $(ECO_FUNC_SDC) constraints/rrb_common.sdc
 	@mkdir -p $(@D)
 	RRB_BASE_ODB=$(ECO_BASE)/6_final.odb RRB_ECO_CONES=$(ECO_DIR)/cones.tcl RRB_ROOT=$(CURDIR) \
 	  RRB_SDC_FILE=$(ECO_FUNC_SDC) RRB_DONT_USE="$(DONT_USE)" RRB_THREADS=$(ECO_CORES) \

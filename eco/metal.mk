@@ -54,7 +54,7 @@ $(METAL_FIRST)/plan.tcl: $(METAL_DIR)/mapped.v scripts/metal_assign.py flow/spar
 	  --cones $(METAL_DIR)/cone.json --mapped $< --tcl $@.new --record $(METAL_FIRST)/plan.json
 	mv $@.new $@
 
-$(METAL_FIRST)/rrb.def: $(METAL_FIRST)/plan.tcl flow/eco_metal.tcl flow/corner_libs.tcl $(ECO_FUNC_SDC) constraints/rrb_common.sdc
+$(METAL_FIRST)/rrb.def: $(METAL_FIRST)/plan.tcl flow/eco_metal.tcl flow/chain_procs.tcl flow/corner_libs.tcl $(ECO_FUNC_SDC) constraints/rrb_common.sdc
 	RRB_METAL_PLAN=$< RRB_METAL_DIR=$(METAL_FIRST) RRB_METAL_ODB=$(METAL_FIRST)/rrb.odb \
 	  RRB_METAL_NETLIST=$(METAL_FIRST)/rrb.v RRB_METAL_DEF=$@.new $(METAL_STAGE) > $(METAL_FIRST)/metal.log 2>&1 \
 	  || { tail -20 $(METAL_FIRST)/metal.log; exit 1; }
@@ -73,7 +73,7 @@ $(METAL_DIR)/plan.tcl: $(METAL_FIRST)/limits.rpt scripts/metal_assign.py flow/sp
 	mv $@.new $@
 
 # the stage on a copy of the level's routed database
-$(METAL_FINAL)/rrb.def: $(METAL_DIR)/plan.tcl flow/eco_metal.tcl flow/corner_libs.tcl $(ECO_FUNC_SDC) constraints/rrb_common.sdc
+$(METAL_FINAL)/rrb.def: $(METAL_DIR)/plan.tcl flow/eco_metal.tcl flow/chain_procs.tcl flow/corner_libs.tcl $(ECO_FUNC_SDC) constraints/rrb_common.sdc
 	@mkdir -p $(@D)
 	RRB_METAL_PLAN=$< RRB_METAL_DIR=$(METAL_DIR) RRB_METAL_ODB=$(METAL_FINAL)/rrb.odb \
 	  RRB_METAL_NETLIST=$(METAL_FINAL)/rrb.v RRB_METAL_DEF=$@.new $(METAL_STAGE) > $(METAL_FINAL)/metal.log 2>&1 \

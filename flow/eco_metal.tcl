@@ -118,71 +118,7 @@ set ::metal_dead {}
 source $::env(RRB_METAL_PLAN)
 puts "plan: [dict size $::metal_used] spares taken, [llength $::metal_changes] base pins moved, [llength $::metal_dead] base gates left without loads"
 
-# the clock port behind a clock pin, and whether a clock gate is on the way
-proc clock_source {iterm} {
-  set gated 0
-  for {set depth 0} {$depth < 32} {incr depth} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      return {}
-    }
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [list [$bterm getName] $gated]
-      }
-    }
-    set driver ""
-    foreach other [$net getITerms] {
-      if {[$other isOutputSignal]} {
-        set driver $other
-      }
-    }
-    if {$driver eq ""} {
-      return {}
-    }
-    set cell [$driver getInst]
-    if {[string match ICG* [[$cell getMaster] getName]]} {
-      set gated 1
-    }
-    set iterm [$cell findITerm CLK]
-    if {$iterm eq "NULL"} {
-      set iterm [$cell findITerm A]
-    }
-    if {$iterm eq "NULL"} {
-      return {}
-    }
-  }
-  return {}
-}
-
-# the pin that takes the chain on from a scan output, behind any buffers
-# and inverters, with the net it sits on
-proc chain_terminal {net} {
-  foreach bterm [$net getBTerms] {
-    if {[string match scan_out* [$bterm getName]]} {
-      return [list $bterm $net]
-    }
-  }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
-      return [list $iterm $net]
-    }
-  }
-  foreach iterm [$net getITerms] {
-    set master [[[$iterm getInst] getMaster] getName]
-    if {[$iterm isOutputSignal] || ![regexp {^(BUF|INV|HB)} $master]} {
-      continue
-    }
-    set after [[[$iterm getInst] findITerm Y] getNet]
-    if {$after ne "NULL"} {
-      set found [chain_terminal $after]
-      if {$found ne ""} {
-        return $found
-      }
-    }
-  }
-  return ""
-}
+source [file dirname [info script]]/chain_procs.tcl
 
 # a net that carries the chain alone: scan inputs, scan_out, and repeaters
 # whose outputs carry the chain alone
@@ -212,20 +148,12 @@ proc chain_only {net} {
 # repeater that drives a long hop and nothing but the chain stays in front
 # of it, so that the spare drives the repeater and not the hop
 proc chain_hop {net} {
-  foreach bterm [$net getBTerms] {
-    if {[string match scan_out* [$bterm getName]]} {
-      return [list $bterm $net]
-    }
+  set found [chain_terminal $net]
+  if {$found eq "" || [lindex $found 1] eq $net} {
+    return $found
   }
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    if {[[$iterm getMTerm] getName] eq "SI"} {
-      return [list $iterm $net]
-    }
-    set master [[[$iterm getInst] getMaster] getName]
-    if {![regexp {^(BUF|INV|HB)} $master]} {
+    if {[$iterm isOutputSignal] || ![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
       continue
     }
     set after [[[$iterm getInst] findITerm Y] getNet]
@@ -233,7 +161,6 @@ proc chain_hop {net} {
       return [list $iterm $net]
     }
   }
-  set found [chain_terminal $net]
   return $found
 }
 
