@@ -470,11 +470,6 @@ def main():
                 if (instance, pin) in pin_net:
                     near_limit.add(pin_net[(instance, pin)])
     moved_nets = {find(port) for _inst, _pin, port in cones["moves"]}
-    driving = {}
-    for node in nodes:
-        output = "QN" if node["function"] == "flop" else "Y"
-        if output in node["pins"]:
-            driving[find(node["pins"][output])] = node
     readers = {}
     for node in nodes:
         for pin, net in node["pins"].items():
@@ -489,16 +484,14 @@ def main():
             names |= {candidate for candidate, _driver in equivalents(base_of[net][1])}
         if not names & near_limit:
             continue
-        if net in driving:
-            source = chosen[driving[net]["name"]]["at"]
+        if net in driver:
+            source = chosen[driver[net]["name"]]["at"]
         elif net in base_of and base_of[net][0] == "base":
-            driver = driver_of(base_of[net][1])
-            if driver is None:
+            base_driver = driver_of(base_of[net][1])
+            if base_driver is None:
                 continue
-            source = (layout.components[driver]["x"], layout.components[driver]["y"])
+            source = (layout.components[base_driver]["x"], layout.components[base_driver]["y"])
         else:
-            continue
-        if source is None:
             continue
         far = [(node, pin) for node, pin in readers[net]
                if distance(chosen[node["name"]]["at"], source) > args.span] or readers[net]
