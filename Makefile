@@ -443,6 +443,13 @@ test-checks:
 	    $(CHECK_PIN) python3 scripts/run_bench.py "$(SIM_RTL)" $(CHECKS)/bound_$$name \
 	    --run "$$(sed -n 's/^run=//p' $$case)" --bad $$case || exit 1; \
 	done
+	for case in tests/cases/masks_bad/*.txt; do \
+	  name=$$(basename $$case .txt); \
+	  $(PYTHON_EXE) tests/gds_pair.py $$case $(CHECKS)/masks_$$name || exit 1; \
+	  scripts/expect_fault.sh $$case $(CHECKS)/masks_$$name.log \
+	    $(PYTHON_EXE) scripts/gds_layers.py $(CHECKS)/masks_$$name/base.gds $(CHECKS)/masks_$$name/revision.gds \
+	    --metal-only --lyp $(PLATFORM_DIR)/KLayout/asap7.lyp || exit 1; \
+	done
 	$(MAKE) --no-print-directory test-waits
 	$(MAKE) --no-print-directory eco-test-spares ECO_CPUS=$(CPUS) ECO_CORES=$(THREADS)
 	$(MAKE) --no-print-directory metal-test-checks ECO_CPUS=$(CPUS) ECO_CORES=$(THREADS)

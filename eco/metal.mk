@@ -151,11 +151,12 @@ runs/$(METAL_LEVEL)_routed.png: $(METAL_FINAL)/rrb.def $(METAL_DIR)/record.json 
 	  $(ECO_PIN) openroad -exit flow/picture_routed.tcl
 
 # the masks that the change costs: the GDS layers that differ from the
-# level's own layout
+# level's own layout, which fails on any layer but metal and via
 .PHONY: metal-masks
 metal-masks: $(METAL_FINAL)/rrb.gds
-	$(ECO_PIN) $(PYTHON_EXE) scripts/gds_layers.py $(BUILD)/final/rrb.gds $< \
-	  --lyp $(PLATFORM_DIR)/KLayout/asap7.lyp --threads $(ECO_CORES) > $(METAL_DIR)/masks.txt
+	$(ECO_PIN) $(PYTHON_EXE) scripts/gds_layers.py $(BUILD)/final/rrb.gds $< --metal-only \
+	  --lyp $(PLATFORM_DIR)/KLayout/asap7.lyp --threads $(ECO_CORES) > $(METAL_DIR)/masks.txt \
+	  || { tail -2 $(METAL_DIR)/masks.txt; exit 1; }
 	tail -1 $(METAL_DIR)/masks.txt
 
 # the floorplan targets on the metal-only layout, the used spares as live cells

@@ -2,14 +2,14 @@
 """Layers in which two GDS files of one block differ, from an XOR of each
 layer's shapes over the whole top cell.
 
-Usage: gds_layers.py BASE.gds REVISION.gds [--lyp LAYERS.lyp] [--threads N]
+Usage: gds_layers.py BASE.gds REVISION.gds [--lyp LAYERS.lyp] [--threads N] [--metal-only]
 """
 
 import argparse
 import re
 import sys
 
-import klayout.db as db
+METAL_OR_VIA = re.compile(r"^[MV]\d+ ")
 
 
 def layer_names(path):
@@ -26,13 +26,23 @@ def layer_names(path):
     return names
 
 
+# a layer without a name in the layer file counts as a base layer
+def base_layers(differ, names):
+    return [key for key in differ if not METAL_OR_VIA.match(names.get(key, ""))]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("base")
     parser.add_argument("revision")
     parser.add_argument("--lyp")
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--metal-only", action="store_true")
     args = parser.parse_args()
+    if args.metal_only and not args.lyp:
+        raise SystemExit("--metal-only needs the layer names of --lyp")
+
+    import klayout.db as db
 
     layouts = []
     for path in (args.base, args.revision):
@@ -64,8 +74,16 @@ def main():
         label = names.get(key, "")
         print("layer %d/%d %s: %s" % (key[0], key[1], label, "differs, %d polygons" % count if count else "same"))
         if count:
-            differ.append("%d/%d %s" % (key[0], key[1], label))
-    print("layers that differ: %d of %d: %s" % (len(differ), len(keys), ", ".join(differ) or "none"))
+            differ.append(key)
+    labels = ["%d/%d %s" % (key[0], key[1], names.get(key, "")) for key in differ]
+    print("layers that differ: %d of %d: %s" % (len(differ), len(keys), ", ".join(labels) or "none"))
+    if args.metal_only:
+        others = base_layers(differ, names)
+        if others:
+            print("layers outside metal and via: %s" % ", ".join(
+                "%d/%d %s" % (key[0], key[1], names.get(key, "(no name)")) for key in others))
+            return 1
+    return 0
 
 
 if __name__ == "__main__":
