@@ -1,6 +1,6 @@
 # Metal-only revision of the reserve-floor ECO: the ECO stage's cones wired
 # from the spare cells of the level's routed database, with every cell kept
-# where it is (doc/eco.rst, Metal-only revisions). LEVEL names the base
+# where it is (Reserve floor ECO, Metal-only revisions). LEVEL names the base
 # (rrb_eco_metal) or the 900 MHz grade (rrb_900_eco_metal).
 
 ifeq ($(LEVEL),rrb_900)
