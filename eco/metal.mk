@@ -159,6 +159,13 @@ metal-masks: $(METAL_FINAL)/rrb.gds
 	  || { tail -2 $(METAL_DIR)/masks.txt; exit 1; }
 	tail -1 $(METAL_DIR)/masks.txt
 
+# nets that differ from the base: the stage's own (new or with other pins)
+# and those whose wires alone the router moved
+.PHONY: metal-route-changes
+metal-route-changes: $(METAL_FINAL)/rrb.def
+	python3 scripts/route_changes.py $(ECO_BASE)/6_final.def $< --list > $(METAL_DIR)/route_changes.txt
+	head -2 $(METAL_DIR)/route_changes.txt
+
 # the floorplan targets on the metal-only layout, the used spares as live cells
 .PHONY: metal-check-floorplan
 metal-check-floorplan: $(METAL_FINAL)/rrb.def $(METAL_DIR)/record.json
