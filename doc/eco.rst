@@ -604,6 +604,9 @@ changed it in these points:
     polarity whose driver is nearest the spare. The root is used only where it drives logic of
     its own. On the grade the first runs had hung eight spare inputs on the root of the core
     reset tree, an AO22x1, and the reclaim unit's paths lost 35 ps.
+- **Input ports.** The buffer of a newly read input port (``ahb_hwdata[15:8]``) is a spare
+  BUFx2 or BUFx4, placed like any other gate at the mean of its pins rather than at the cluster
+  nearest the pin (review item K2).
 - **Base gates left without loads** keep every pin (review item K3). Their last nets lose the
   moved pins and keep their driver. They drive only each other.
 - **Clock leaf.** Up to 12 leaves are tried, nearest first, each after connection with the
@@ -611,12 +614,25 @@ changed it in these points:
   one with the least gap. A flop whose neighbours' own arrivals spread more than twice the
   window cannot meet it on any leaf. The routed layout's per-corner arrivals are then held to
   the window by the stage's check.
+- **Chain.** A spare flop joins its chain after the flop of its leaf that adds the least wire,
+  counting the hop on to the next element of the chain. Where that hop starts with a repeater
+  that carries nothing but the chain, the repeater stays in front of the spare. A repeater that
+  also feeds mission logic stays behind it.
 - **Scan enable.** A spare flop takes its chain neighbour's scan enable net without a buffer
   (review item K9).
-- **Timing sessions.** ``flow/metal_report.tcl`` reads one corner's libraries and the layout's
-  own extraction. It reads the SPEF before the constraints, so that the port budgets pick their
-  reference register on the extracted tree, and it lists every path near the margin that runs
-  through a spare.
+- **Two passes.** The stage runs twice on each level. Nets whose slew or load in the first
+  layout comes within a tenth of the library's limit (a 288 ps slew bound in the report) reach
+  their far cone cells in the second through a spare buffer beside their driver.
+- **Timing sessions.** The stage extracts the layout once with the kit's extraction rules, which
+  hold one RC corner, and ``flow/metal_report.tcl`` times it at one corner a session with that
+  corner's libraries. It reads the SPEF before the constraints, so that the port budgets pick
+  their reference register on the extracted tree. Of the worst 200 paths of each group, it lists
+  those that run through a spare with setup slack up to 50 ps or hold slack up to 15 ps.
+
+The sign-off configurations keep ``clock_tree`` as well as the items of the plan (review item
+K7). Sign-off reports each spare flop that joins a leaf as a change of the clock tree, so
+``except`` lists the 24 spare flops of each level by instance, with the reason, and the stage's
+check holds that list equal to the record's.
 
 The stage's record (``record.json`` in the stage folder) lists every spare used, with its
 cluster, function, distance and the gate or register it takes, the flops' leaves, chain places

@@ -407,7 +407,8 @@ Count and mix
 
 The mix follows the reserve-floor ECO, the only functional change this
 block has had, which added 177 instances to the base and 186 to the
-900 MHz grade (doc/grade_900.rst):
+900 MHz grade in release 1.3, when this plan was made (Reserve floor
+ECO, Instance budget of the grade):
 
 .. list-table:: Instances added by the reserve-floor ECO
    :header-rows: 1
@@ -524,7 +525,8 @@ The flop is the block's own scan flop, so that a change can put it on a
 chain. The loop clusters hold the strong cells, since a late fix in the
 accept term adds a gate level ahead of a driver with a wide fan-out, and
 the loop's slack after the reserve-floor ECO (+100.2 ps base, +124.3 ps
-grade, doc/loop_record.rst) is all that such a fix can spend.
+grade in release 1.3, Loop restructuring record) is all that such a fix
+can spend.
 
 Clusters
 ~~~~~~~~
@@ -614,7 +616,8 @@ database a script takes these steps:
    disconnects their inputs from the tie cells.
 #. Connects them and their outputs by name. A flop takes the clock leaf
    whose arrival at both corners is within 15 ps of the flops that launch
-   into it and capture from it, and goes into the chain of a flop on that
+   into it and capture from it, where one exists, and goes into the chain
+   of a flop on that
    leaf, after it and never after a synchronizer's first stage, taking
    that flop's scan enable.
 #. Sets dont_touch again on what stays spare, destroys the wires of every

@@ -141,7 +141,9 @@ Spare cells
 Every level's layout holds 842 spare cells and 205 tie cells in 31 clusters for a later change
 in metal only (Floorplan, Spare cells). Their names start with ``spare_``, their inputs are tied
 low and their outputs are open, so they take no part in the function, the timing or the scan
-chains. The spare flops are the block's only registers without a clock. The netlist view holds
+chains. The spare flops are the block's only registers without a clock. On the metal-only
+revisions the spares that the change uses are live cells of the function, the timing and the
+chains, and the stage's record names them. The netlist view holds
 them, and the LEF pins are the same as before them (``make views`` compares every level's pins
 with the base's). A top-level flow must keep them:
 no dead-logic removal on the block's netlist, and no repair of the tie nets.
@@ -152,7 +154,7 @@ Revisions
 The block comes in two revisions with the same ports, outline, pins, macros, power grid and clock
 tree. The ECO revision adds the reserve floor: a continuing packet is admitted down to the floor
 in THRESH[15:8] while first packets keep the threshold (Specification, ECO revision). It is the
-base's routed layout with 184 cells added and 20 removed and no cell moved, built by
+base's routed layout with 202 cells added and 20 removed and no cell moved, built by
 ``make eco-layout`` from the base's database.
 
 .. list-table::
@@ -230,7 +232,7 @@ LEF swaps for the base's: every pin has the same position, side, layer and shape
 from the same RTL against its own constraints, so its Liberty, SPEF and netlist views are not the
 base's. The grade behaves as the base revision at the registers, and its ECO revision
 ``rrb_900_eco`` as the base's ECO revision, with the reserve floor in THRESH[15:8]. That revision
-is the grade's routed layout with 188 cells added and 20 removed and no cell moved, built by
+is the grade's routed layout with 191 cells added and 19 removed and no cell moved, built by
 ``make eco-layout LEVEL=rrb_900`` from the grade's database. Its LEF swaps for the base's too, and
 its timing model adds the arcs of ``ahb_hwdata[15:8]``, which the grade leaves unread.
 
