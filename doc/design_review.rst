@@ -1013,8 +1013,7 @@ cells, and found them sound. Eleven findings follow. The plan under review had t
        on what stays spare. The procedure was run for the reserve-floor ECO on both levels.
      - the metal-only stage on both levels (``runs/metal_only.rst``), its check of the spares
        used and the sign-off of ``rrb_eco_metal`` and ``rrb_900_eco_metal``
-     - closed: 195 and 192 spares taken, no cell added, moved or resized (project build of
-       commit 7f67528)
+     - closed: 195 and 192 spares taken, no cell added, moved or resized (release 1.6 record run, commit b0cfa7a)
    * - J2
      - The register clusters were smaller than what the ECO put beside the same registers: 99
        cells beside the bus registers against 40, and 16 flops beside the threshold copy against
@@ -1042,7 +1041,7 @@ cells, and found them sound. Eleven findings follow. The plan under review had t
      - The procedure never chains after a first stage.
      - the metal-only stage's chain check on both levels, and its bad case of a spare after
        ``u_ctrl.u_link.u_req_sync.stage1``
-     - closed: no spare follows a first stage; the bad case is rejected
+     - closed: no spare follows a first stage; the bad case is rejected (release 1.6 record run, commit b0cfa7a)
    * - J5
      - The clock leaf of a spare flop chosen by distance can be a port register's leaf, up to
        88 ps after the mean, and hold at FF then needs delay that no spare can add once the base
@@ -1054,7 +1053,7 @@ cells, and found them sound. Eleven findings follow. The plan under review had t
      - the metal-only stage's leaf check (no port register's own leaf, the window at both
        corners) and its hold sessions at FF; sign-off hold on both levels
      - port leaves closed: no spare flop is on one, and hold at FF keeps +15.3 ps in the stage's
-       sessions on both levels (sign-off +13.9 and +14.0 ps). The window is open: 16 of 24 spare
+       sessions on both levels (sign-off +13.9 and +14.1 ps, release 1.6 record run, commit b0cfa7a). The window is open: 16 of 24 spare
        flops on the base and 13 on the grade stand more than 15 ps from some neighbour, because the neighbours' own arrivals spread
        over more than twice the window (``runs/metal_only.rst``)
    * - J6
@@ -1103,7 +1102,7 @@ cells, and found them sound. Eleven findings follow. The plan under review had t
        chain before the layout is kept.
      - the metal-only stage's chain check and the scan shift simulation with the stage's record
        on both levels
-     - closed: every chain traced and shifted, PASS on both levels
+     - closed: every chain traced and shifted, PASS on both levels (release 1.6 record run, commit b0cfa7a)
 
 Review of the metal-only stage's plan
 -------------------------------------
@@ -1135,14 +1134,15 @@ loads. Ten findings follow. The covering runs are those of the metal-only record
        AO32 as AO21, AOI22 or OAI22 as NAND2 or NOR2, NAND2 or NOR2 as an inverter), counted
        15 um farther away than a spare of the function itself.
      - the stage's assignment on both levels
-     - pass: 191 and 184 spares within 80.3 and 73.7 um, 44 and 34 of them with joined inputs
+     - pass: 195 and 192 spares within 80.3 and 77.3 um, 43 and 30 of them with joined inputs
+       (release 1.6 record run, commit b0cfa7a)
    * - K2
      - The unread ``ahb_hwdata[15:8]`` pins stand in the south-west corner, and only 8 (base)
        and 4 (grade) spare buffers lie within 100 um of them.
      - major
      - The port buffer is placed like any other gate of the cone, between the pin and its load.
      - the stage's assignment on both levels
-     - pass: eight port buffers on each level
+     - pass: eight port buffers on each level (release 1.6 record run, commit b0cfa7a)
    * - K3
      - Some gates that the cones leave without loads drive others of them, so taking their
        outputs off their nets leaves inputs on nets without a driver.
@@ -1150,7 +1150,7 @@ loads. Ten findings follow. The covering runs are those of the metal-only record
      - Such gates keep every pin on its base net. Their last nets lose the moved pins and keep
        their driver. The stage's check fails a gate of that list that drives any other cell.
      - metal-only check on both levels; its unit tests
-     - pass
+     - pass (release 1.6 record run, commit b0cfa7a)
    * - K4
      - The assignment takes the centre of the base cells and chosen spares that a gate connects
        to, and no flop and not the accept term's first gate connects to either.
@@ -1159,7 +1159,7 @@ loads. Ten findings follow. The covering runs are those of the metal-only record
        cone cells it connects to, over 40 rounds. Each pick then fixes a spare, and the rest move
        again.
      - the stage's assignment on both levels
-     - pass
+     - pass (release 1.6 record run, commit b0cfa7a)
    * - K5
      - On the base the decision's ``found`` stands about 175 um from the admission flag's loads,
        and an x1 gate or ``found``'s own driver would drive that wire.
@@ -1168,28 +1168,28 @@ loads. Ten findings follow. The covering runs are those of the metal-only record
        ``found`` reaches it through a repeater, a loop cluster's BUFx4 beside its driver. The
        accept term's last gates take a loop cluster's SLVT cells where one stands within 30 um.
      - the loop report of both levels
-     - pass: loop +164.8 and +158.9 ps (base), +75.7 and +29.5 ps (grade), ideal and
-       propagated
+     - pass: loop +167.8 and +159.8 ps (base), +75.5 and +29.4 ps (grade), ideal and
+       propagated (release 1.6 record run, commit b0cfa7a)
    * - K6
      - The scan shift simulation and the floorplan checks fail every used spare.
      - moderate
      - Both take the stage's record (``--used``). The spares it lists are live cells and every
        other spare keeps every rule.
      - scan shift and floorplan checks on both metal-only layouts
-     - pass
+     - pass (release 1.6 record run, commit b0cfa7a)
    * - K7
      - ``[frozen]`` did not keep ``clock_tree``, so a base flop moved to another leaf would pass.
      - moderate
      - The configurations keep ``clock_tree``, with the exceptions that sign-off reports.
      - sign-off ``frozen`` on both levels
-     - see the sign-off record
+     - pass: the 24 spare flops of each level are the clock tree's only changes (release 1.6 record run, commit b0cfa7a)
    * - K8
      - The flop that follows a spare in its chain changes its scan input and is not in the cone
        script, so the stage's check of changed cells would fail it.
      - minor
      - The stage records such pins as base changes with the reason ``chain``.
      - metal-only check on both levels
-     - pass
+     - pass (release 1.6 record run, commit b0cfa7a)
    * - K9
      - Up to eight spare flops hang on a base scan enable net without the buffer that the
        all-layer stage gives them.
@@ -1197,13 +1197,13 @@ loads. Ten findings follow. The covering runs are those of the metal-only record
      - No spare buffer is spent on it. Sign-off's electrical limits judge the nets' slew in both
        modes.
      - sign-off ``electrical`` on both levels
-     - see the sign-off record
+     - pass (release 1.6 record run, commit b0cfa7a)
    * - K10
      - A spare up to 100 um away passes the assignment, where the spare plan sizes its clusters for
        about 50 um.
      - minor
-     - The record counts the spares over 50 um, and the timing sessions list every path within
-       50 ps (setup) or 15 ps (hold) of the margin that runs through a spare.
+     - The record counts the spares over 50 um, and the timing sessions list the paths through a
+       spare among each group's worst 200 with setup slack up to 50 ps or hold slack up to 15 ps.
      - the stage's timing sessions on both levels
-     - 29 and 17 spares over 50 um; setup paths through spares within 50 ps of the margin: none
-       on the base, 5 on the grade, the worst +24.1 ps; hold: none on either
+     - 31 and 21 spares over 50 um; setup paths through spares up to 50 ps: none on the base, 5
+       on the grade, the worst +24.2 ps; hold: none on either (release 1.6 record run, commit b0cfa7a)

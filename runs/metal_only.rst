@@ -4,15 +4,17 @@ Metal-only revisions
 The reserve-floor ECO was made a second time, in metal alone, on the final layouts of ``rrb``
 and ``rrb_900`` as the levels ``rrb_eco_metal`` and ``rrb_900_eco_metal`` (Reserve floor ECO,
 Metal-only revisions). The runs below were made in the project's build folder, whose base
-layouts are byte for byte those of release 1.5. ``make metal-layout`` runs the stage twice on
-each level, with its timing sessions, checks, equivalence proof, scan shift and loop report.
-The stage took about 5 minutes a pass at four threads.
+layouts are byte for byte those of release 1.5. ``make metal-layout`` (with ``LEVEL=rrb_900`` on
+the grade) runs the stage twice, with its timing sessions, checks, equivalence proof, scan shift
+and loop report. A pass took about 5 minutes at four threads in run 10.
 
 Attempts
 --------
 
 Each row is a run of the stage on both levels. Setup and hold are those of the stage's own
-sessions, one corner each, on its extraction. Sign-off reads its own (last rows).
+sessions, one corner each, on its extraction. Sign-off reads its own (last rows). Runs 1 to 9
+were made on the stage as it stood at commits 6bde4de to e55c545 and on working copies between
+them, run 10 on commit 7f67528.
 
 .. list-table::
    :header-rows: 1
@@ -135,6 +137,9 @@ folder) and its summary (``spares.txt``):
 Timing
 ------
 
+The sign-off figures are those of the record run on a clean checkout of 71e9eeb (below), the
+stage's and the loop report's those of run 10.
+
 .. list-table::
    :header-rows: 1
    :widths: 40 15 15 15 15
@@ -186,7 +191,8 @@ The grade's other sign-off figures against its all-layer revision: port register
 (20.8), clock slew at TT 42.3 ps (38.1), IR drop 1.72% (1.73%), power 195.72 mW (195.70). The
 clock slew is higher because each spare flop hangs on its leaf at the cluster's place: up to
 47.5 um (grade) and 56.2 um (base) from the leaf's buffer, whose other sinks stand within 5 to
-18 um of it, where the all-layer stage placed its new flops beside them. The base's were not run in the project build.
+18 um of it, where the all-layer stage placed its new flops beside them (run 10). The release
+1.6 record gives the base's and the causes of every other difference.
 
 The leaf window
 ---------------
