@@ -473,14 +473,68 @@ flow, with the netlist of the RTL named in the record.
      - 0
      - 0
      - 34,825
+   * - ``release_1_6``: base, clean checkout, record and release bars
+     - b0cfa7a
+     - GDS, sign-off
+     - +58.1
+     - 0
+     - +16.2
+     - 0
+     - 0
+     - 34,321
+   * - ``release_1_6``: ECO revision on the base, clean checkout, record and release bars
+     - b0cfa7a
+     - ECO stage, sign-off
+     - +58.1
+     - 0
+     - +13.8
+     - 0
+     - 0
+     - 34,342
+   * - ``release_1_6``: 900 MHz grade, clean checkout, record and release bars
+     - b0cfa7a
+     - GDS, sign-off
+     - +50.5
+     - 0
+     - +13.7
+     - 0
+     - 0
+     - 34,825
+   * - ``release_1_6``: grade's ECO revision on the grade, clean checkout, record and release bars
+     - b0cfa7a
+     - ECO stage, sign-off
+     - +42.5
+     - 0
+     - +14.1
+     - 0
+     - 0
+     - 34,845
+   * - ``release_1_6``: metal-only revision of the base, clean checkout, record and release bars
+     - b0cfa7a
+     - metal-only stage, sign-off
+     - +58.1
+     - 0
+     - +13.9
+     - 0
+     - 0
+     - 34,321
+   * - ``release_1_6``: metal-only revision of the grade, clean checkout, record and release bars
+     - b0cfa7a
+     - metal-only stage, sign-off
+     - +42.9
+     - 0
+     - +14.1
+     - 0
+     - 0
+     - 34,825
 
-The ``signoff_first`` row of e6068aa, the ``signoff_refreeze`` rows, the ``eco_stage`` row, the ``release``, ``release_1_1``, ``release_1_2``, ``release_1_3``, ``spares``, ``release_1_4`` and ``release_1_5`` rows, the ``port_skew`` rows (timing group only, area from the flow's final report), the
+The ``signoff_first`` row of e6068aa, the ``signoff_refreeze`` rows, the ``eco_stage`` row, the ``release``, ``release_1_1``, ``release_1_2``, ``release_1_3``, ``spares``, ``release_1_4``, ``release_1_5`` and ``release_1_6`` rows, the ``port_skew`` rows (timing group only, area from the flow's final report), the
 grade's implementation row and the ``eco_900`` sign-off row are sign-off's figures (setup at SS, hold at FF, cell area plus 24,414.5 um2 of
 macros); the rows before them and the ``loop_spares`` rows are the flow's own reports. The records are ``first_placement.rst``, ``clock_tree.rst`` (clock trees
 of the runs up to e6068aa), ``routing.rst``, ``signoff_first.rst``,
 ``signoff_refreeze.rst``, ``eco_stage.rst``, ``release.rst``, ``release_1_1.rst``,
 ``grade_900.rst``, ``release_1_2.rst``, ``eco_900.rst``, ``release_1_3.rst``, ``spares.rst``, ``release_1_4.rst``,
-``loop_spares.rst``, ``hold_repair.rst``, ``port_skew.rst``, ``release_1_5.rst``, ``final_report.rst`` and ``metal_only.rst``; the ``eco_900`` attempts' rows are the ECO stage's own report, and the ``hold_repair`` rows the flow's
+``loop_spares.rst``, ``hold_repair.rst``, ``port_skew.rst``, ``release_1_5.rst``, ``final_report.rst``, ``metal_only.rst`` and ``release_1_6.rst``; the ``eco_900`` attempts' rows are the ECO stage's own report, and the ``hold_repair`` rows the flow's
 final report (area as the flow's report gives it). The routed block is drawn in ``rrb_routed.png`` (``make routed-picture``), the
 ECO revision in ``rrb_eco_routed.png`` (``make eco-picture``), the 900 MHz grade in
 ``rrb_900_routed.png`` (``make routed-picture LEVEL=rrb_900``) and its ECO revision in
