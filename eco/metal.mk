@@ -166,6 +166,18 @@ metal-route-changes: $(METAL_FINAL)/rrb.def
 	python3 scripts/route_changes.py $(ECO_BASE)/6_final.def $< --list > $(METAL_DIR)/route_changes.txt
 	head -2 $(METAL_DIR)/route_changes.txt
 
+# one path at one corner on the base and on the metal-only layout, each with
+# its own extraction: PATH_TO names the end pins, PATH_CORNER the corner
+PATH_CORNER ?= fast
+.PHONY: metal-path
+metal-path: $(METAL_FINAL)/rrb.def
+	for layout in base:$(ECO_DIR)/final/base.spef:$(ECO_BASE)/6_final.odb metal:$(METAL_FINAL)/rrb.spef:$(METAL_FINAL)/rrb.odb; do \
+	  name=$${layout%%:*}; rest=$${layout#*:}; \
+	  RRB_CORNER=$(PATH_CORNER) RRB_SPEF=$${rest%%:*} RRB_ODB=$${rest#*:} RRB_SDC_FILE=$(ECO_FUNC_SDC) RRB_TO='$(PATH_TO)' \
+	    $(ECO_PIN) $(PLACE_ROUTE) -exit flow/report_path.tcl > $(METAL_DIR)/path_$$name.rpt 2>&1 || exit 1; \
+	  grep -E "slack|data arrival" $(METAL_DIR)/path_$$name.rpt; \
+	done
+
 # the floorplan targets on the metal-only layout, the used spares as live cells
 .PHONY: metal-check-floorplan
 metal-check-floorplan: $(METAL_FINAL)/rrb.def $(METAL_DIR)/record.json
