@@ -1041,7 +1041,8 @@ cells, and found them sound. Eleven findings follow. The plan under review had t
      - The procedure never chains after a first stage.
      - the metal-only stage's chain check on both levels, and its bad case of a spare after
        ``u_ctrl.u_link.u_req_sync.stage1``
-     - closed: no spare follows a first stage; the bad case is rejected (release 1.6 record run, commit b0cfa7a)
+     - closed: no spare follows a first stage in the release 1.6 record run (commit b0cfa7a), and
+       the bad case is rejected by ``make test-checks`` on the release checkout (b170bfa)
    * - J5
      - The clock leaf of a spare flop chosen by distance can be a port register's leaf, up to
        88 ps after the mean, and hold at FF then needs delay that no spare can add once the base
@@ -1113,7 +1114,7 @@ plan, its data file, the earlier spare review and the cone scripts of both level
 remapped the cones with an open synthesis tool against the spare functions, counted the spares
 near each site from the final DEFs and traced the nets of the gates that the cones leave without
 loads. Ten findings follow. The covering runs are those of the metal-only record
-(``runs/metal_only.rst``).
+(``runs/metal_only.rst``) and of release 1.6 (``runs/release_1_6.rst``).
 
 .. list-table::
    :header-rows: 1
