@@ -198,7 +198,8 @@ as the ECO revisions at the registers and ports. Their views come from ``make vi
 ``build/views/eco_metal`` and ``build/views/rrb_900_eco_metal``, with the base's LEF pins.
 
 The masks that the change costs are the layers in which each revision's GDS differs from its
-base's, from an XOR of each layer over the whole block (``scripts/gds_layers.py``):
+base's, from an XOR of each layer over the whole block (``make metal-masks``, which fails if a
+layer other than metal or via differs):
 
 .. list-table::
    :header-rows: 1
@@ -213,8 +214,8 @@ base's, from an XOR of each layer over the whole block (``scripts/gds_layers.py`
      - M2 to M7 and V1 to V6 (the same twelve layers)
 
 Every other layer is the base's, M1, V0, the front-end layers, M8, M9, V7, V8 and the pin and
-label datatypes among them. The figures are those of the project build of commit 7f67528
-(``runs/metal_only.rst``).
+label datatypes among them. The figures are those of the release 1.6 runs
+(``runs/release_1_6.rst``).
 
 The chains grow by the spare flops that the change takes: on ``rrb_eco_metal`` chain 2 holds
 1,800 flops, chain 4 1,798 and chain 7 137; on ``rrb_900_eco_metal`` chain 0 holds 1,795,
