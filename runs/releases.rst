@@ -51,6 +51,12 @@ specification's limits.
        locked.
      - ``release_1_5.rst``, ``signoff_release_1_5.txt``, ``hold_repair.rst``, ``port_skew.rst``,
        ``loop_spares.rst``
+   * - 1.6
+     - 0edfbff
+     - b0cfa7a, b170bfa
+     - The reserve-floor ECO made in metal alone from the spare cells, as the levels
+       ``rrb_eco_metal`` and ``rrb_900_eco_metal`` (review K1 to K10).
+     - ``release_1_6.rst``, ``signoff_release_1_6.txt``, ``metal_only.rst``
 
 Each record gives the commands run on the release checkout, their outcomes and what the release
-closed. The pictures of the routed levels are in ``release_1_3.rst``; since release 1.5 the files show release 1.5's layouts.
+closed. The pictures of the routed levels are in ``release_1_3.rst``; since release 1.5 the files show release 1.5's layouts, which release 1.6 keeps. The metal-only layouts are drawn in ``rrb_eco_metal_routed.png`` and ``rrb_900_eco_metal_routed.png``.
