@@ -53,8 +53,8 @@ which passed.
    * - ``make signoff THREADS=8 CPUS=0-11 SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record``, on b0cfa7a
      - 137 min 26 s
      - From the empty ``build/``: SIGNOFF PASS on all six levels, with 28 checks on ``rrb`` and
-       ``rrb_900`` and 29 on each revision. Both ECO stages and both metal-only stages passed
-       their own checks but one. The metal-only stage's leaf window check failed on both levels
+       ``rrb_900`` and 29 on each revision. Both ECO stages passed their own checks, and both
+       metal-only stages all of theirs but one. The leaf window check failed on both levels
        (111 and 131 faults, for 92 and 126 pairs of a spare flop and a neighbour), so the target
        exited 2. All other project checks passed: floorplan and spare checks, scan shift, Vt
        share and equivalence on the six levels, the four-state run and the reset releases on the
