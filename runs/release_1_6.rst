@@ -65,7 +65,9 @@ which passed.
      - 14 min 3 s
      - Views of the six levels. In each level and mode the hand-off SDC timed the layout as the
        mode's constraints did. The LEF views of the grade, its ECO revision and both metal-only
-       levels have the base's 901 pins, each equal (0 differences).
+       levels have the base's 901 pins, each equal (0 differences). ``make views`` does not
+       compare the base's ECO revision, whose LEF ``scripts/compare_pins.py`` then found equal
+       by hand (901 and 901 pins, 0 differences).
    * - ``make prove-counters THREADS=8 CPUS=0-11``
      - 2 min 56 s
      - Both units EQUIVALENT register by register, and the flat proofs of the base, the grade and
