@@ -261,5 +261,7 @@ Landing test
 
 The landing test (``.ci/run`` on a fresh clone, empty ``HOME``, bare ``PATH``, cores 12 to 14)
 passed on 084142a in 15 min 19 s beside the record run, and on 8be8540 in 13 min 12 s beside the
-release run, with 94 Python tests. The commits after 8be8540 change documents and records only.
+release run, and on 3e79e37, which follows the release commit with the release list only, in
+10 min 44 s with every core idle, with 94 Python tests each time. The commits after 8be8540
+change documents and records only.
 Release 1.6 is the first commit on main whose README carries this status (``releases.rst``).
