@@ -88,7 +88,7 @@ Targets
      - one cycle, with no slack kept for the ECO
      - one cycle, about 50 ps kept for the ECO
    * - Cells at synthesis
-     - at most 79,000
+     - at most 78,000 (1.5 times the planned 52,000)
      - the same
    * - Reserve-floor ECO
      - not applied

@@ -210,7 +210,7 @@ jobs, 35 minutes) passed 28 checks and failed one, the record, because
      - 230.4 Gb/s, 230.4 Gb/s, 900 Mpps, 7 cycles
      - 230.4, 230.4, 900.1, 7
    * - Cells at synthesis
-     - at most 79,000
+     - at most 78,000
      - 41,772
 
 The setup slack is sign-off's worst over both modes and three corners. The

@@ -93,7 +93,7 @@ gave the same figures):
    * - cells at synthesis
      - 39,897
      - 40,110
-     - at most 79,000
+     - at most 78,000
    * - standard cell area (um2)
      - 9,910.7
      - 9,929.3

@@ -1,8 +1,8 @@
 kind = "block"
 kit = "asap7"
-# ceiling for the size check: twice the estimate of about 39,500 cells,
-# since synthesis settings alone move the count by half
-cells = 79000
+# planned size from the requirements; the size check allows 1.5 times it,
+# 78,000 cells
+cells = 52000
 
 [limits]
 ir_drop_pct = 2.0
