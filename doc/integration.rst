@@ -290,8 +290,9 @@ What the integrator must not do
 - Change the readout handle between the descriptor and the request. The block checks the context
   and generation but uses the tail and length as given, and a wrong tail or length reads and frees
   segments of another message.
-- Hold back a metadata word until its payload beats are taken. The block takes at most two beats
-  ahead of their packet's decision, so payload must follow its metadata word, with any delay.
+- Hold back a metadata word until its payload beats are taken. Payload may lead or follow its
+  metadata word, but the block takes at most two beats ahead of their packet's decision, so the
+  metadata word must not wait for them.
 - Withhold the payload of an accepted metadata word. Every metadata word, refused or malformed
   ones included, must be followed by ceil(payload length / 32) beats. The readout and the reclaim
   wait for a segment to land.

@@ -336,9 +336,10 @@ queue is empty and the core holds a credit.
 Registers
 ---------
 
-Fabric-side registers and STATUS are accessed without wait states. Core-side registers (the
-counters and the steering table) are reached through the handshake to the core, with the wait
-states that section Transfers in sequence gives. A core-side access made while the core is in reset,
+Fabric-side registers and STATUS are accessed without wait states. A STATUS read returns the
+synchronizers' output in its address phase. Core-side registers (the counters and the steering
+table) are reached through the handshake to the core, with the wait states that section
+Transfers in sequence gives. A core-side access made while the core is in reset,
 or before the fabric side has seen the settings arrive since ``rst_n``, or in progress or waiting
 when the fabric side sees the core reset, ends with the two-cycle ERROR response
 (``ahb_hreadyout`` low with ``ahb_hresp`` high, then both high). Unmapped addresses read 0, ignore
@@ -495,7 +496,9 @@ THRESH[15:8].
      - 0
 
 Both STATUS bits are 0 while the core is in reset and reach the fabric two ``hclk`` edges after
-they change in the core.
+they change in the core. In the core, filled is set at ``clk`` edge 34 after ``rst_n`` rises
+(counted as in the Specification, Clocks and resets), and ready at the edge at which the first
+settings transfer after ``rst_n`` reaches the core.
 
 .. list-table:: Counters (32 bits, reset by ``rst_n`` only, saturate at 2^32-1, not cleared by a read)
    :header-rows: 1
@@ -780,7 +783,8 @@ Resets at the ports
    * - ``hrst_n`` asserted
      - ``ahb_hreadyout`` is 1 and ``ahb_hresp`` 0 from the first ``hclk`` edge after ``hrst_n``
        falls until it rises. The core keeps running on its current settings until the transfer
-       that follows the reset.
+       that follows the reset. A steering access in progress may still take its metadata slot,
+       and a steering write in progress may or may not have been done.
    * - ``hrst_n`` released
      - The fabric logic leaves reset two ``hclk`` rising edges after ``hrst_n`` rises. A transfer
        whose address phase is sampled at either of these edges is held with wait states

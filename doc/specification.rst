@@ -260,7 +260,9 @@ continuing, is admitted only while::
 
    F >= max(T, 1)
 
-The reclaim unit runs one reclaim at a time. When it is idle, a waiting set-full request goes
+The reclaim unit runs one reclaim at a time. It is idle again in the cycle after its walk's last
+free, or after the C3 of a cancelled reclaim, and the start rule of that cycle sees F after that
+free. When it is idle, a waiting set-full request goes
 first. Otherwise a reclaim starts when some epoch count is non-zero (some valid context is
 incomplete) and either F < T or the refusal record is set. The refusal record is set at C3 of a
 refusal for lack of a segment. It is cleared when the unit returns to idle, and also while the unit
@@ -279,7 +281,9 @@ to current.
 A reclaim for pressure takes two cycles to select its victim. The first latches the oldest
 non-empty epoch, and the second finds the lowest-numbered valid incomplete context of that epoch
 and captures its generation. A set-full request records its set at C3 of the refusal, only when
-no request is waiting, and later ones are dropped. When the unit takes it, the older way of the set
+no request is waiting, and later ones are dropped. The unit takes a waiting request in the first
+cycle in which it is idle with the request recorded, and selects the victim in the next cycle,
+through which the request counts as waiting. When the unit takes it, the older way of the set
 is the victim if it is valid, incomplete and not in the current epoch, and otherwise the request
 is dropped. The older way is the one with the lower order (epoch - current - 1) modulo 4, and way 0
 on a tie.
@@ -313,7 +317,9 @@ admitted, its segment and its beat count. Reclaim and steering slots give none. 
 full flag is registered and set at 11 or more entries, and it holds ``ing_meta_ready`` low.
 
 Beats pair with entries in order, and exactly ceil(``pay_len``/32) beats are taken for each
-packet (Interface, ``ing_pay_last``). Beat b of segment s goes to bank pair (s + b) mod 8 at row s.
+packet (Interface, ``ing_pay_last``). A beat enters the staging queue in the first cycle after both
+its handshake cycle and its packet's C3, one beat a cycle in arrival order. Beat b of segment s
+goes to bank pair (s + b) mod 8 at row s.
 Pair p is bank 2p (bits 127:0) and bank 2p+1 (bits 255:128). The staging queue holds four beats. When it is not full, it writes in each cycle
 the oldest beat whose pair the readout does not read in that cycle. When it is full, it writes its
 oldest beat, and the readout waits only when that beat is for the pair it would read.
@@ -525,9 +531,10 @@ is the least whole number of ``clk`` cycles that spans them.
 
 No port accepts a transfer while the logic behind it is in reset. Counting ``clk`` edges from the
 first one after ``rst_n`` rises, the core leaves reset at edge 2, the free list is written at edges
-3 to 34, and ``ing_meta_ready`` and ``dma_req_ready`` are first high in the cycle that ends at edge
-36, provided the settings transfer has completed by then. Counting ``hclk`` edges after ``hrst_n``
-rises, the fabric leaves reset at edge 2. A bus address phase at edge 1 or 2 is held with wait
+3 to 34, and ``ing_pay_ready`` and ``dma_req_ready`` are first high in the cycle that ends at edge
+36, provided the settings transfer has completed by then, and ``ing_meta_ready`` too when enable
+is set. Counting ``hclk`` edges after ``hrst_n`` rises, the fabric leaves reset at edge 2. A bus
+address phase at edge 1 or 2 is held with wait
 states (``ahb_hreadyout`` low in its data phase) and performed at edge 3, as if it had come then.
 ``held_access`` can capture at edge 1 only an address phase that the manager started after seeing
 ``hrst_n`` high, so its input equals its reset value whenever the release falls near that edge. What
