@@ -1437,6 +1437,7 @@ def walk_free_timing(w):
         w.message(other[0], other[1], 32, expect="complete")
         reader = w.new_key()
         readout, _ = w.message(reader[0], reader[1], 32, expect="complete")
+        reader_segment = w.model.ctx[w.model.find(reader[0] | reader[1] << 24)].tail
         while w.model.free_count() >= 16 + 8:
             conn, call = w.new_key()
             record, _ = w.message(conn, call, 4096, expect="admit|complete")
@@ -1454,7 +1455,12 @@ def walk_free_timing(w):
         # readout's free, the walker's free and the hand-out in that order
         events = [(walk, 1, "walk")]
         if delay is not None:
-            events.append((delay + REQUEST_TO_FREE, 0, "read"))
+            # the late packet's link write to the word of the readout's
+            # segment, in the cycle of the readout's link read, holds the
+            # read and so the free for a cycle
+            clash = (hand_on is not None and hand_on == delay - 2
+                     and w.model.avail[0] >> 2 == reader_segment >> 2)
+            events.append((delay + REQUEST_TO_FREE + int(clash), 0, "read"))
             w.hold_request(delay)
             w.read_timed(readout)
         if hand_on is not None:
