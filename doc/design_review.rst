@@ -113,12 +113,17 @@ Findings on the plan
        epoch sweep, one cycle of ``ing_meta_ready`` low for each slot
      - bench, all runs pass
    * - R10
-     - Two stale incomplete messages fill one set at light load. Every new key of that set is
-       refused until pressure starts a reclaim, which may never happen.
+     - Two stale incomplete messages fill one set, at light load or once a message that lost a
+       packet has stalled the epoch's wrap. Every new key of that set is refused until pressure
+       starts a reclaim, which may never happen.
      - moderate
      - A first packet refused for a full set starts a reclaim of the older way when it is
-       incomplete and at least one epoch old.
-     - pressure, section R10 stale set
+       incomplete and either at least one epoch old or its set was refused before since its last
+       allocation. An epoch advance moves the oldest epoch's contexts on to the epoch after it, so
+       it never waits for the oldest epoch to empty. A new key is refused at most twice.
+     - pressure, sections R10 stale set, R10 way 1 older, R10 idle set (two stale messages and no
+       other traffic) and R10 stalled wrap (the wrap into the epoch of a message that lost a
+       packet, with traffic going on)
      - bench, all runs pass
    * - R11
      - An ECO floor above the threshold inverts the rule, and software written for the base
@@ -192,7 +197,7 @@ Findings on the plan
      - minor
      - The order is stated exactly, the lowest-numbered incomplete context of the oldest
        non-empty epoch, with an epoch of 64 allocations.
-     - pressure, sections R19 order, epoch release and epoch sweep, victims compared with the
+     - pressure, sections R19 order, epoch merge and epoch sweep, victims compared with the
        reference model
      - bench, all runs pass
    * - R20

@@ -262,8 +262,7 @@ continuing, is admitted only while::
 
 The reclaim unit runs one reclaim at a time. It is idle again in the cycle after its walk's last
 free, or after the C3 of a cancelled reclaim, and the start rule of that cycle sees F after that
-free. When it is idle, a waiting set-full request goes
-first. Otherwise a reclaim starts when some epoch count is non-zero (some valid context is
+free. When it is idle, a waiting set-full request goes first. Otherwise a reclaim starts when some epoch count is non-zero (some valid context is
 incomplete) and either F < T or the refusal record is set. The refusal record is set at C3 of a
 refusal for lack of a segment. It is cleared when the unit returns to idle, and also while the unit
 is idle and no message is incomplete, so a refusal made while every message is complete is
@@ -271,22 +270,37 @@ forgotten and does not reclaim the next new message as soon as it opens.
 
 Age is kept as an allocation epoch. The current epoch is a 2-bit number, and each of the four
 epochs has a count (0 to 256) of valid incomplete contexts allocated in it. At C3 of an allocation
-the context takes the current epoch. When that allocation is the 64th or a later one since the
-last advance and the next epoch's count is 0, the current epoch advances by one. Otherwise the
-advance is tried again at every later allocation, and the count of allocations runs on. The count
-of an epoch is decremented when one of its contexts completes or is reclaimed. The oldest
+the context takes the current epoch. The 64th allocation since the last advance takes the current
+epoch and then advances it by one. In the same cycle every context of the next epoch, which is the
+oldest, moves on to the epoch after it (current+2 modulo 4), whose count takes the next epoch's
+count as well, and the next epoch's count is cleared. The advance therefore never waits, and a
+message older than three epochs stays in the oldest epoch and keeps its place in the reclaim order.
+The count of an epoch is decremented when one of its contexts completes or is reclaimed. The oldest
 non-empty epoch is the first epoch with a non-zero count going forward from current+1 (modulo 4)
 to current.
 
 A reclaim for pressure takes two cycles to select its victim. The first latches the oldest
-non-empty epoch, and the second finds the lowest-numbered valid incomplete context of that epoch
-and captures its generation. A set-full request records its set at C3 of the refusal, only when
-no request is waiting, and later ones are dropped. The unit takes a waiting request in the first
-cycle in which it is idle with the request recorded, and selects the victim in the next cycle,
-through which the request counts as waiting. When the unit takes it, the older way of the set
-is the victim if it is valid, incomplete and not in the current epoch, and otherwise the request
-is dropped. The older way is the one with the lower order (epoch - current - 1) modulo 4, and way 0
-on a tie.
+non-empty epoch (the epoch it moves on to, when it is the next epoch and an advance falls in that
+cycle), and the second finds the lowest-numbered valid incomplete context of that epoch and
+captures its generation.
+
+Each ID-table set has a refused flag, which is set at C3 of every refusal for a full set and
+cleared at C3 of every allocation in the set. A set-full request records its set, and the set's
+flag as it was before that refusal, at C3 of the refusal, only when no request is waiting, and
+later ones are dropped. The unit takes a waiting request in the first cycle in which it is idle
+with the request recorded, and selects the victim in the next cycle, through which the request
+counts as waiting. When the unit takes it, the older way of the set is the victim if it is valid
+and incomplete, and either not in the current epoch or the recorded flag is set. Otherwise the
+request is dropped. The older way is the one with the lower order (epoch - current - 1) modulo 4,
+and way 0 on a tie.
+
+A new key of a set whose two ways hold incomplete messages is therefore refused for a full set at
+most twice, at any load and whether or not allocations go on elsewhere, provided that the unit is
+idle with no request waiting at each refusal: the first refusal sets the flag, and the second
+reclaims the older way. With no steering access in between, the reclaim's C3 comes 8 cycles after
+the C3 of the refusal that requested it, and a packet of the key whose C2 is later than the
+reclaim's C2 allocates the freed way when ``F >= max(T, 1)``. While ``F >= T`` and the refusal
+record is clear, the unit runs only set-full reclaims.
 
 The reclaim takes a metadata slot and passes C0 to C3 like a packet. In C2 it takes the forwarded
 context and is cancelled, with no effect, when that context is no longer valid, is complete, or

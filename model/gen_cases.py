@@ -1508,6 +1508,70 @@ def walk_free_timing(w):
     w.check_counters()
 
 
+def stale_sets(w):
+    """R10 with the epoch idle and with its wrap stalled."""
+    # R10 with no other traffic: two messages that lost their second packet
+    # fill a set in the current epoch, and no allocation follows; the first
+    # refusal of a third key marks the set, the second reclaims the older way,
+    # and the third copy is taken
+    w.mark("R10 idle set")
+    w.restart()
+    w.write(ADDR_THRESH, RESET_THRESH)
+    stale = [open_message(w, 33, 301, [0]) for _ in range(2)]
+    newcomer = w.new_key(33)
+    outcomes = []
+    for copy_number in range(20):
+        w.wait(2000)
+        outcome, record = w.meta(newcomer[0], newcomer[1], 0, 101,
+                                 expect="refused_set|complete")
+        outcomes.append(outcome)
+        victims = w.quiet()
+        if outcome == "complete":
+            break
+    if outcomes != ["refused_set", "refused_set", "complete"] or victims:
+        raise CaseError("R10 idle set gave %r" % outcomes)
+    if w.model.find(stale[0][0] | stale[0][1] << 24) is not None:
+        raise CaseError("R10 idle set: the older way was not reclaimed")
+    w.read(record)
+    w.check_counters()
+    w.drain()
+    w.check_counters()
+
+    # R10 behind a stalled wrap: a message that lost a packet stays open for
+    # three epochs, two more fill a set, and other traffic goes on; the wrap
+    # into the open message's epoch moves it on, the epoch advances again, and
+    # a copy of the third key sent after every 40 messages is taken once the
+    # older way is a reclaim victim
+    w.mark("R10 stalled wrap")
+    w.restart()
+    w.write(ADDR_THRESH, RESET_THRESH)
+    open_message(w, 90, 301, [0])
+    age(w, 202, avoid=[90, 33])
+    if w.model.epoch != 3:
+        raise CaseError("R10 stalled wrap: epoch %d after 203 allocations" % w.model.epoch)
+    stale = [open_message(w, 33, 301, [0]) for _ in range(2)]
+    newcomer = w.new_key(33)
+    outcomes = []
+    for serial in range(800):
+        fillers(w, 1, avoid=[90, 33])
+        if serial % 40 == 39 and "complete" not in outcomes:
+            w.quiet()
+            outcome, record = w.meta(newcomer[0], newcomer[1], 0, 101,
+                                     expect="refused_set|complete")
+            outcomes.append(outcome)
+            w.quiet()
+            if outcome == "complete":
+                w.read(record)
+    if outcomes != ["refused_set", "refused_set", "complete"]:
+        raise CaseError("R10 stalled wrap gave %r" % outcomes)
+    if w.model.ctx[90].epoch == w.model.epoch:
+        raise CaseError("R10 stalled wrap: the lost message took the current epoch")
+    w.quiet()
+    w.check_counters()
+    w.drain()
+    w.check_counters()
+
+
 @case
 def pressure(w):
     """R2: thresholds 0, 1 and 240 with the buffer full of incomplete
@@ -1570,7 +1634,8 @@ def pressure(w):
     w.check_counters()
 
     # R19: victims go by epoch, oldest first from current+1, then by context
-    # number; the advance into an epoch that still holds a message waits
+    # number; the advance into an epoch that still holds a message moves its
+    # messages on to the next epoch, which stays the oldest
     w.mark("R19 order")
     w.restart()
     w.write(ADDR_THRESH, 0xFF00)
@@ -1585,9 +1650,9 @@ def pressure(w):
             opened.append((conn, call, count))
         used = len(plan[epoch])
         age(w, 64 - used, avoid=special)
-    # the advance into epoch 0 is blocked while its messages are open
-    if w.model.epoch != 3 or not w.model.advance_pending:
-        raise CaseError("advance into epoch 0 is not blocked (epoch %d)" % w.model.epoch)
+    # the wrap into epoch 0 merged its open messages into epoch 1
+    if w.model.epoch != 0 or w.model.epoch_count[0]:
+        raise CaseError("the wrap into epoch 0 kept its messages (epoch %d)" % w.model.epoch)
     for set_number, count in ((20, 3), (110, 2)):
         conn, call = open_message(w, set_number, 4096, range(count))
         opened.append((conn, call, count))
@@ -1620,30 +1685,28 @@ def pressure(w):
     w.drain()
     w.check_counters()
 
-    # a message that held the oldest epoch completes: its count returns to 0,
-    # the blocked advance goes ahead, and a later victim choice follows it
-    w.mark("epoch release")
+    # a message four epochs old stays the oldest: the wrap moves it on with
+    # the next epoch, later epochs keep their order behind it, and reclaims
+    # for pressure take the open message first and then the older of two
+    # messages opened an epoch apart, though its context number is higher
+    w.mark("epoch merge")
     w.restart()
     w.write(ADDR_THRESH, 0xFF00)
-    released = open_message(w, 9, 600, [0])
+    open_message(w, 9, 600, [0])
     for _ in range(4):
         age(w, 64, avoid=[9, 120, 2])
-    if w.model.epoch != 3 or not w.model.advance_pending:
-        raise CaseError("the wrap into epoch 0 is not blocked")
+    if w.model.epoch != 0 or w.model.ctx[9].epoch != 1:
+        raise CaseError("epoch merge: the wrap did not move the open message on")
     open_message(w, 120, 4096, range(8))
-    for index in (1, 2):
-        w.meta(released[0], released[1], index, 600)
-    w.quiet()
-    w.read_all()
-    age(w, 1, avoid=[9, 120, 2])
-    if w.model.epoch != 0:
-        raise CaseError("the advance into epoch 0 did not follow")
+    age(w, 63, avoid=[9, 120, 2])
     open_message(w, 2, 4096, range(8))
-    held = hold_until(w, [9, 120, 2], lambda victims: len(victims) == 1)
+    if w.model.epoch != 1 or w.model.ctx[9].epoch != 2:
+        raise CaseError("epoch merge: epochs not as planned")
+    held = hold_until(w, [9, 120, 2], lambda victims: len(victims) == 2)
     w.write(ADDR_THRESH, 0xFFF0)
     victims = w.quiet()
-    if victims != [120]:
-        raise CaseError("epoch release reclaimed %r" % victims)
+    if victims != [9, 120]:
+        raise CaseError("epoch merge reclaimed %r" % victims)
     w.check_counters()
     for record in held:
         w.read(record)
@@ -1767,6 +1830,8 @@ def pressure(w):
     w.check_counters()
     w.drain()
     w.check_counters()
+
+    stale_sets(w)
 
     # a refusal for lack of a segment while every message is complete is
     # kept until the next reclaim, so a message that opens later is reclaimed

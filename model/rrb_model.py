@@ -178,9 +178,9 @@ class Model:
         self.partial = []
         self.refused_flag = False
         self.pending_r10 = None
+        self.refused_sets = set()
         self.epoch = 0
         self.allocations = 0
-        self.advance_pending = False
         self.epoch_count = [0, 0, 0, 0]
         self.counters = {name: 0 for name, _ in COUNTERS}
         self.owner = {}
@@ -290,15 +290,18 @@ class Model:
         context.chain = []
         self.epoch_count[self.epoch] += 1
         self.allocations += 1
-        # the 64th allocation is made in the old epoch; a blocked advance is
-        # tried again at every later allocation
+        self.refused_sets.discard(set_number)
+        # the 64th allocation is made in the old epoch; the next epoch, the
+        # oldest, joins the one after it
         if self.allocations % EPOCH_ALLOCATIONS == 0:
-            self.advance_pending = True
-        if self.advance_pending:
             following = (self.epoch + 1) % 4
-            if self.epoch_count[following] == 0:
-                self.epoch = following
-                self.advance_pending = False
+            merged = (self.epoch + 2) % 4
+            for context in self.ctx:
+                if context.epoch == following and context is not self.ctx[number]:
+                    context.epoch = merged
+            self.epoch_count[merged] += self.epoch_count[following]
+            self.epoch_count[following] = 0
+            self.epoch = following
         return number
 
     def _release(self, number):
@@ -341,11 +344,13 @@ class Model:
         way1 = self.ctx[128 | set_number]
         if way0.valid and way1.valid:
             self.counters["refused_set"] += 1
+            repeat = set_number in self.refused_sets
+            self.refused_sets.add(set_number)
             older = self._older_way(set_number)
             context = self.ctx[older]
             if (self.pending_r10 is None and not context.complete
-                    and context.epoch != self.epoch):
-                self.pending_r10 = set_number
+                    and (context.epoch != self.epoch or repeat)):
+                self.pending_r10 = (set_number, repeat)
             return "refused_set", None
         if self.free_count() < admit_level:
             self.counters["refused_seg"] += 1
@@ -430,11 +435,12 @@ class Model:
         """Victim of the next reclaim: (number, generation), (None, None) for a
         set-full request that finds no victim, or None when no reclaim starts."""
         if self.pending_r10 is not None:
-            set_number = self.pending_r10
+            set_number, repeat = self.pending_r10
             self.pending_r10 = None
             older = self._older_way(set_number)
             context = self.ctx[older]
-            if context.valid and not context.complete and context.epoch != self.epoch:
+            if (context.valid and not context.complete
+                    and (context.epoch != self.epoch or repeat)):
                 return older, context.gen
             return None, None
         if not ((self.free_count() < self.threshold or self.refused_flag)

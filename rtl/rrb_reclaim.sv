@@ -40,34 +40,45 @@ module rrb_reclaim (
   logic [1:0] epoch_q [256];
   logic [8:0] epoch_count_q [4];
   logic [1:0] current_q;
-  logic [6:0] alloc_count_q;
+  logic [5:0] alloc_count_q;
   logic [1:0] ctx_epoch;
   logic       any_incomplete;
   logic [1:0] next_epoch;
+  logic [1:0] merge_epoch;
+  logic       advance;
 
   assign next_epoch     = current_q + 2'd1;
+  assign merge_epoch    = current_q + 2'd2;
+  assign advance        = c3_alloc & (alloc_count_q == 6'd63);
   assign any_incomplete = (epoch_count_q[0] != 9'd0) | (epoch_count_q[1] != 9'd0) |
                           (epoch_count_q[2] != 9'd0) | (epoch_count_q[3] != 9'd0);
 
+  // At an advance the contexts of the next epoch, the oldest, join the epoch
+  // after it. The current epoch can then always move on, and a context never
+  // takes the age of a new one.
   always_ff @(posedge clk) begin
     for (int c = 0; c < 256; c++) begin
       if (rst) begin
         epoch_q[c] <= 2'd0;
       end else if (c3_alloc && c3_ctx == 8'(c)) begin
         epoch_q[c] <= current_q;
+      end else if (advance && epoch_q[c] == next_epoch) begin
+        epoch_q[c] <= merge_epoch;
       end
     end
   end
 
   // The epochs of both ways of the set in C2 are looked up a cycle early and
   // registered, so the count update in C3 starts from a flop. An allocation
-  // of the same context in C3 is forwarded.
+  // of the same context in C3, and a merge, are forwarded.
   logic [1:0] c3_way_epoch_q [2];
 
   always_ff @(posedge clk) begin
     for (int w = 0; w < 2; w++) begin
       if (c3_alloc && c3_ctx == {1'(w), c2_set}) begin
         c3_way_epoch_q[w] <= current_q;
+      end else if (advance && epoch_q[{1'(w), c2_set}] == next_epoch) begin
+        c3_way_epoch_q[w] <= merge_epoch;
       end else begin
         c3_way_epoch_q[w] <= epoch_q[{1'(w), c2_set}];
       end
@@ -90,30 +101,32 @@ module rrb_reclaim (
     end
   end
 
+  // an advance comes with an allocation, so no count steps down in its cycle
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int e = 0; e < 4; e++) begin
         epoch_count_q[e] <= 9'd0;
       end
       current_q     <= 2'd0;
-      alloc_count_q <= 7'd0;
+      alloc_count_q <= 6'd0;
     end else begin
       for (int e = 0; e < 4; e++) begin
-        if (count_up[e]) begin
+        if (advance && next_epoch == 2'(e)) begin
+          epoch_count_q[e] <= 9'd0;
+        end else if (advance && merge_epoch == 2'(e)) begin
+          epoch_count_q[e] <= epoch_count_q[e] + epoch_count_q[next_epoch];
+        end else if (count_up[e]) begin
           epoch_count_q[e] <= epoch_count_q[e] + 9'd1;
         end else if (count_down[e]) begin
           epoch_count_q[e] <= epoch_count_q[e] - 9'd1;
         end
       end
 
-      // move on only into an empty epoch, otherwise stay and retry later
       if (c3_alloc) begin
-        if (alloc_count_q >= 7'd63 && epoch_count_q[next_epoch] == 9'd0) begin
-          current_q     <= next_epoch;
-          alloc_count_q <= 7'd0;
-        end else if (alloc_count_q < 7'd64) begin
-          alloc_count_q <= alloc_count_q + 7'd1;
-        end
+        alloc_count_q <= alloc_count_q + 6'd1;
+      end
+      if (advance) begin
+        current_q <= next_epoch;
       end
     end
   end
@@ -160,9 +173,26 @@ module rrb_reclaim (
 
   assign group_pick = first_set(group_any);
 
-  // set-full request: older way by epoch order, ties to way 0
+  // sets refused as full since their last allocation
+  logic [127:0] set_refused_q;
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 128; s++) begin
+      if (rst) begin
+        set_refused_q[s] <= 1'b0;
+      end else if (c3_alloc && c3_ctx[6:0] == 7'(s)) begin
+        set_refused_q[s] <= 1'b0;
+      end else if (c3_refused_set && c3_ctx[6:0] == 7'(s)) begin
+        set_refused_q[s] <= 1'b1;
+      end
+    end
+  end
+
+  // set-full request: older way by epoch order, ties to way 0; a set refused
+  // before gives up its older way whatever the epoch
   logic       set_full_pending_q;
   logic [6:0] set_full_set_q;
+  logic       set_full_repeat_q;
   logic [7:0] older_ctx;
   logic       older_eligible;
 
@@ -177,7 +207,8 @@ module rrb_reclaim (
     age0 = epoch_q[ctx0] - next_epoch;
     age1 = epoch_q[ctx1] - next_epoch;
     older_ctx = (age1 < age0) ? ctx1 : ctx0;
-    older_eligible = ctx_valid[older_ctx] & ~ctx_complete[older_ctx] & (epoch_q[older_ctx] != current_q);
+    older_eligible = ctx_valid[older_ctx] & ~ctx_complete[older_ctx] &
+                     ((epoch_q[older_ctx] != current_q) | set_full_repeat_q);
   end
 
   // segments on the victim's chain
@@ -226,6 +257,7 @@ module rrb_reclaim (
       set_full_mode_q    <= 1'b0;
       set_full_pending_q <= 1'b0;
       set_full_set_q     <= 7'd0;
+      set_full_repeat_q  <= 1'b0;
       refused_q          <= 1'b0;
       target_epoch_q     <= 2'd0;
       victim_q           <= 8'd0;
@@ -243,6 +275,7 @@ module rrb_reclaim (
       if (c3_refused_set && !set_full_pending_q) begin
         set_full_pending_q <= 1'b1;
         set_full_set_q     <= c3_ctx[6:0];
+        set_full_repeat_q  <= set_refused_q[c3_ctx[6:0]];
       end
 
       case (state_q)
@@ -252,7 +285,7 @@ module rrb_reclaim (
             state_q         <= SELECT;
           end else if ((below_threshold || refused_q) && any_incomplete) begin
             set_full_mode_q <= 1'b0;
-            target_epoch_q  <= oldest;
+            target_epoch_q  <= (advance && oldest == next_epoch) ? merge_epoch : oldest;
             state_q         <= SELECT;
           end
         end

@@ -222,7 +222,7 @@ def test_victims_by_epoch_then_number():
     assert order == [7, 100, 5, 120, 3, 64]
 
 
-def test_blocked_advance_retries():
+def test_advance_merges_the_oldest_epoch():
     model = fresh()
     conn, call = key_in_set(1, 1)
     send(model, conn, call, 0, 600)
@@ -231,18 +231,35 @@ def test_blocked_advance_retries():
         outcome, completion = send(model, c, k, 0, 32)
         model.readout(completion.handle)
     assert model.epoch == 1
-    # three more advances wrap to epoch 0, which still holds the open message
-    for serial in range(64 * 3):
+    conn2, call2 = key_in_set(2, 2)
+    send(model, conn2, call2, 0, 600)
+    # three more advances: the wrap into epoch 0 moves the open message on
+    # to epoch 1, which stays the oldest
+    for serial in range(64 * 3 - 1):
         c, k = key_in_set(20 + serial % 100, 400 + serial)
         outcome, completion = send(model, c, k, 0, 32)
         model.readout(completion.handle)
-    assert model.epoch == 3 and model.advance_pending
-    send(model, conn, call, 1, 600)
-    send(model, conn, call, 2, 600)
-    assert model.epoch_count[0] == 0
-    c, k = key_in_set(30, 999)
-    send(model, c, k, 0, 32)
-    assert model.epoch == 0 and not model.advance_pending
+    assert model.epoch == 0
+    assert model.ctx[1].epoch == 1 and model.ctx[2].epoch == 1
+    assert model.epoch_count == [0, 2, 0, 0]
+    assert model.select_victim() == 1
+
+
+def test_idle_set_full_reclaim():
+    # two stale messages fill a set in the current epoch with nothing else
+    # going on; the second refusal of the set reclaims the older way
+    model = fresh()
+    for serial in (1, 2):
+        conn, call = key_in_set(7, serial)
+        assert send(model, conn, call, 0, 300)[0] == "admit"
+    conn_k, call_k = key_in_set(7, 3)
+    assert send(model, conn_k, call_k, 0, 100)[0] == "refused_set"
+    assert model.pending_r10 is None and model.settle() == []
+    assert send(model, conn_k, call_k, 0, 100)[0] == "refused_set"
+    assert model.pending_r10 == (7, True)
+    assert model.settle() == [7]
+    assert send(model, conn_k, call_k, 0, 100)[0] == "complete"
+    assert model.counters["refused_set"] == 2
 
 
 def test_set_full_reclaim():
@@ -257,7 +274,7 @@ def test_set_full_reclaim():
     send(model, conn_w, call_w, 0, 600)
     conn_k, call_k = key_in_set(7, 3)
     assert send(model, conn_k, call_k, 0, 32)[0] == "refused_set"
-    assert model.pending_r10 == 7
+    assert model.pending_r10 == (7, False)
     assert model.settle() == [7]
     assert model.counters["reclaim"] == 1
     assert send(model, conn_k, call_k, 0, 32)[0] == "complete"

@@ -39,22 +39,29 @@ module rrb_reclaim (
   logic [1:0] epoch_q [256];
   logic [8:0] epoch_count_q [4];
   logic [1:0] current_q;
-  logic [6:0] alloc_count_q;
+  logic [5:0] alloc_count_q;
   logic [1:0] ctx_epoch;
   logic       any_incomplete;
   logic [1:0] next_epoch;
+  logic [1:0] merge_epoch;
+  logic       advance;
 
   assign ctx_epoch      = epoch_q[c3_ctx];
   assign next_epoch     = current_q + 2'd1;
+  assign merge_epoch    = current_q + 2'd2;
+  assign advance        = c3_alloc & (alloc_count_q == 6'd63);
   assign any_incomplete = (epoch_count_q[0] != 9'd0) | (epoch_count_q[1] != 9'd0) |
                           (epoch_count_q[2] != 9'd0) | (epoch_count_q[3] != 9'd0);
 
+  // the next epoch joins the one after it at an advance
   always_ff @(posedge clk) begin
     for (int c = 0; c < 256; c++) begin
       if (rst) begin
         epoch_q[c] <= 2'd0;
       end else if (c3_alloc && c3_ctx == 8'(c)) begin
         epoch_q[c] <= current_q;
+      end else if (advance && epoch_q[c] == next_epoch) begin
+        epoch_q[c] <= merge_epoch;
       end
     end
   end
@@ -65,19 +72,18 @@ module rrb_reclaim (
         epoch_count_q[e] <= 9'd0;
       end
       current_q     <= 2'd0;
-      alloc_count_q <= 7'd0;
+      alloc_count_q <= 6'd0;
     end else begin
       if (c3_alloc) begin
         if (!c3_complete) begin
           epoch_count_q[current_q] <= epoch_count_q[current_q] + 9'd1;
         end
 
-        // move on only into an empty epoch, otherwise stay and retry later
-        if (alloc_count_q >= 7'd63 && epoch_count_q[next_epoch] == 9'd0) begin
-          current_q     <= next_epoch;
-          alloc_count_q <= 7'd0;
-        end else if (alloc_count_q < 7'd64) begin
-          alloc_count_q <= alloc_count_q + 7'd1;
+        alloc_count_q <= alloc_count_q + 6'd1;
+        if (advance) begin
+          epoch_count_q[next_epoch]  <= 9'd0;
+          epoch_count_q[merge_epoch] <= epoch_count_q[merge_epoch] + epoch_count_q[next_epoch];
+          current_q                  <= next_epoch;
         end
       end else if ((c3_keep && c3_complete) || c3_reclaim_done) begin
         epoch_count_q[ctx_epoch] <= epoch_count_q[ctx_epoch] - 9'd1;
@@ -127,9 +133,23 @@ module rrb_reclaim (
 
   assign group_pick = first_set(group_any);
 
+  // sets refused as full since their last allocation
+  logic [127:0] set_refused_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      set_refused_q <= '0;
+    end else if (c3_alloc) begin
+      set_refused_q[c3_ctx[6:0]] <= 1'b0;
+    end else if (c3_refused_set) begin
+      set_refused_q[c3_ctx[6:0]] <= 1'b1;
+    end
+  end
+
   // set-full request: older way by epoch order, ties to way 0
   logic       set_full_pending_q;
   logic [6:0] set_full_set_q;
+  logic       set_full_repeat_q;
   logic [7:0] older_ctx;
   logic       older_eligible;
 
@@ -144,7 +164,8 @@ module rrb_reclaim (
     age0 = epoch_q[ctx0] - next_epoch;
     age1 = epoch_q[ctx1] - next_epoch;
     older_ctx = (age1 < age0) ? ctx1 : ctx0;
-    older_eligible = ctx_valid[older_ctx] & ~ctx_complete[older_ctx] & (epoch_q[older_ctx] != current_q);
+    older_eligible = ctx_valid[older_ctx] & ~ctx_complete[older_ctx] &
+                     ((epoch_q[older_ctx] != current_q) | set_full_repeat_q);
   end
 
   // segments on the victim's chain
@@ -193,6 +214,7 @@ module rrb_reclaim (
       set_full_mode_q    <= 1'b0;
       set_full_pending_q <= 1'b0;
       set_full_set_q     <= 7'd0;
+      set_full_repeat_q  <= 1'b0;
       refused_q          <= 1'b0;
       target_epoch_q     <= 2'd0;
       victim_q           <= 8'd0;
@@ -210,6 +232,7 @@ module rrb_reclaim (
       if (c3_refused_set && !set_full_pending_q) begin
         set_full_pending_q <= 1'b1;
         set_full_set_q     <= c3_ctx[6:0];
+        set_full_repeat_q  <= set_refused_q[c3_ctx[6:0]];
       end
 
       case (state_q)
@@ -219,7 +242,7 @@ module rrb_reclaim (
             state_q         <= SELECT;
           end else if ((below_threshold || refused_q) && any_incomplete) begin
             set_full_mode_q <= 1'b0;
-            target_epoch_q  <= oldest;
+            target_epoch_q  <= (advance && oldest == next_epoch) ? merge_epoch : oldest;
             state_q         <= SELECT;
           end
         end
