@@ -5,7 +5,8 @@ restructuring, every module renamed with the suffix _plain.
 Usage: python3 tb/plain/make_plain.py [--check]
 
 The loop's files come from tb/plain/src/ (rtl/rrb_loop.sv, rrb_context.sv
-and rrb_reclaim.sv as they were at commit 7c42f35); every other module is
+and rrb_reclaim.sv as they were at commit 7c42f35, with the reclaim repair
+of commit f9790c7 in rrb_reclaim.sv); every other module is
 the current one from rtl/. Macros and kit cells keep their names. With
 --check nothing is written, and the exit status is 1 if a written file
 would change.
@@ -26,7 +27,7 @@ def sources():
     loop = {path.name: path for path in SOURCE.glob("*.sv")}
     for path in sorted(RTL.glob("*.sv")):
         if path.name in loop:
-            yield loop[path.name], "the loop before the restructuring (commit 7c42f35)"
+            yield loop[path.name], "the loop before the restructuring (commit 7c42f35, reclaim repair f9790c7)"
         else:
             yield path, "the current rtl/" + path.name
 
