@@ -29,9 +29,9 @@ later step. The reclaim unit, the walker, the readout and the DMA engine are sep
 interleaving of their steps with the packets is explored.
 
 The state is the context flops and words, the free list in ring order, the landed flag and link slot
-of each segment, the reclaim unit (refusal record, set-full request, victim, walk), the readout and
-the DMA engine's handles. The checker adds to each segment the context, generation, key and index of
-the packet it holds.
+of each segment, the reclaim unit (refusal record, the set's refused flag, set-full request with the
+flag it recorded, victim, walk), the readout and the DMA engine's handles. The checker adds to each
+segment the context, generation, key and index of the packet it holds.
 
 .. list-table:: Checks of the message model
    :header-rows: 1
@@ -109,8 +109,11 @@ Decisions taken in the models
 - Generations are kept as the lag of each handle behind its context (mod 4) and epochs as ages from
   the current epoch, because only equality and order are used. This removes states that differ only
   in the absolute values.
-- The epoch advances at every allocation (64 in the design), and an advance blocked by a non-empty
-  next epoch is tried again at the next allocation.
+- The epoch advances at every allocation (64 in the design), after the new context has taken the
+  current epoch. The contexts of the oldest epoch join the epoch after it at each advance, so ages
+  stop at three and the advance never waits.
+- The set's refused flag is left undefined while a way is free. It is read only while both ways are
+  valid, and the allocation that fills the set clears it.
 - The message model runs at threshold 1. Its reclaim start is a rule that may fire whenever the
   condition holds, so threshold 1 allows every reclaim that threshold 0 allows, and admission is
   F >= 1 at both. The admission variant runs at threshold 0.
@@ -138,8 +141,8 @@ advances through traffic in other sets.
 Results
 -------
 
-Measured with rumur 2025.02.02 on two threads (the variants on one), with the liveness proof
-included in each time.
+Measured by ``make -f model/murphi/model.mk model`` with rumur 2025.02.02 on two threads (the
+variants on one), with the liveness proof included in each time.
 
 .. list-table:: Runs on the design
    :header-rows: 1
@@ -152,14 +155,14 @@ included in each time.
      - Time (s)
    * - messages
      - 2 ways, 2 segments, 3 keys
-     - 2,202,157
-     - 16,455,140
-     - 65
+     - 3,935,385
+     - 29,503,562
+     - 125
    * - pipeline
      - 2 ways, 2 segments, 2 keys
      - 906,053
      - 6,782,215
-     - 95
+     - 99
    * - pipeline_links
      - 2 ways, 3 segments, no reclaim
      - 231,163
@@ -180,16 +183,16 @@ No run on the design finds an error.
      - no C2 check of the reclaim. A set-full reclaim of a way whose message completes before the
        slot's C2 frees it, and its readout finds the context freed.
      - murphi_reclaim_after_completion
-     - 25,666
+     - 34,942
    * - messages, ``FAULT_READOUT_NO_GENERATION``
      - readout check without the generation. A repeated request after reuse streams from its old
        tail into another message.
      - murphi_readout_generation
-     - 28,439
+     - 38,259
    * - messages, ``FAULT_FREE_BEFORE_LANDED``
      - readout and walker ignore the landed flag. A segment is freed before its payload lands.
      - murphi_free_before_landed
-     - 371
+     - 375
    * - messages, ``FAULT_ADMIT_EMPTY``
      - admission on F >= T at threshold 0. A continuing packet is admitted with no segment.
      - murphi_admit_empty
@@ -198,7 +201,7 @@ No run on the design finds an error.
      - the DMA engine repeats a request after four reuses. The generation matches and the readout
        walks past the start of another message's chain.
      - murphi_repeat_limit
-     - 1,969,547
+     - 3,006,054
    * - messages, ``FAULT_THRESHOLD_TOO_HIGH``
      - threshold 2 with two segments. No two-packet message can complete, and the liveness property
        fails.
@@ -266,8 +269,12 @@ delivered message joins a freed context or another key's message. ``FAULT_NO_BYP
 run show that the bypass covers the distance-3 forward for the whole-word writes, while the link
 memory's slot writes need the repeated read.
 
-The epoch step of one allocation hides a case at full size. When both ways of a set hold incomplete
-messages allocated in the current epoch, a set-full refusal starts no reclaim until 64 allocations
-elsewhere have advanced the epoch, or the free count falls below the threshold, or a packet is
-refused for lack of a segment. Under light traffic a third key of that set is refused for as long as
-that takes.
+In the message model the epoch merge and the set's refused flag run with every other rule, and
+every property holds. A set-full request records the flag as it was before its own refusal, a
+refusal that finds a request waiting records nothing, and the flag is never read while it is
+undefined. The model cannot show the case that the flag is for. With one allocation per epoch step
+a context leaves the current epoch at its own allocation, so the older way is never in the current
+epoch when a request is taken, and the recorded flag never changes the outcome. Nor can the
+liveness property show that a new key of a set whose ways hold stale messages is admitted, because
+the transport can always resend the missing packets of those messages. The bound of two set-full
+refusals is not checked by the models.

@@ -75,7 +75,9 @@ var
   threshold : free_count_t;
 
   refused_for_segment : boolean;
+  set_refused : boolean;
   set_full_request : boolean;
+  set_full_repeat : boolean;
   reclaim : reclaim_t;
   victim : context_t;
   victim_lag : lag_t;
@@ -186,9 +188,12 @@ begin
   end;
 end;
 
+-- the refused flag is read only while both ways are valid, so after a free
+-- it is dead until the next allocation clears it
 procedure free_context(c : context_t);
 begin
   context[c].valid := false;
+  undefine set_refused;
   undefine context[c].complete;
   undefine context[c].age;
   undefine context[c].key;
@@ -241,8 +246,8 @@ begin
   context[c].tail := s;
 end;
 
--- one allocation per epoch step at this size (64 in the design); the step
--- is skipped while the next epoch still counts an incomplete context
+-- one allocation per epoch step at this size (64 in the design); the
+-- oldest epoch takes in the one before it, so ages stop at EPOCHS-1
 procedure allocate(c : context_t; k : key_t);
 begin
   context[c].valid := true;
@@ -253,12 +258,11 @@ begin
     context[c].bitmap[i] := false;
   end;
   undefine context[c].tail;
+  set_refused := false;
 
-  if forall x : context_t do !incomplete(x) | context[x].age != EPOCHS-1 end then
-    for x : context_t do
-      if context[x].valid then
-        context[x].age := (context[x].age + 1) % EPOCHS;
-      end;
+  for x : context_t do
+    if context[x].valid & context[x].age < EPOCHS-1 then
+      context[x].age := context[x].age + 1;
     end;
   end;
 end;
@@ -290,16 +294,17 @@ var
   older : context_t;
 begin
   if reclaim = RECLAIM_IDLE & set_full_request then
-    set_full_request := false;
     -- the older way, way 0 on a tie
     if context[1].valid & (!context[0].valid | context[1].age > context[0].age) then
       older := 1;
     else
       older := 0;
     end;
-    if incomplete(older) & context[older].age != 0 then
+    if incomplete(older) & (context[older].age != 0 | set_full_repeat) then
       start_reclaim(older);
     end;
+    set_full_request := false;
+    undefine set_full_repeat;
   end;
   if reclaim = RECLAIM_IDLE & refused_for_segment
      & !exists c : context_t do incomplete(c) end then
@@ -348,7 +353,9 @@ begin
   end;
 
   refused_for_segment := false;
+  undefine set_refused;
   set_full_request := false;
+  undefine set_full_repeat;
   reclaim := RECLAIM_IDLE;
   undefine victim;
   undefine victim_lag;
@@ -428,8 +435,14 @@ ruleset k : key_t; i : index_t do
         refused_for_segment := true;
       end;
 
+    -- a request records the flag as it was before its own refusal, and
+    -- one that finds a request waiting is dropped
     elsif context[0].valid & context[1].valid then
-      set_full_request := true;
+      if !set_full_request then
+        set_full_request := true;
+        set_full_repeat := set_refused;
+      end;
+      set_refused := true;
 
     elsif free_count >= admit_level() then
       if !context[0].valid then
