@@ -560,7 +560,8 @@ Clusters
    * - ``alloc``
      - 1
      - register
-     - centroid of the allocator (``u_loop.u_alloc``)
+     - centroid of the allocator's free count (``u_loop.u_alloc.free_count_q``),
+       which the reserve floor's accept term compares with the floor
    * - ``readout``
      - 2
      - register
