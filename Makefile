@@ -84,9 +84,9 @@ $(BUILD)/synth/$(TOP).v: $(STAMPS)/synth.key
 	$(PIN) $(SYNTHESIZER) $(SYNTHESIS_SCRIPT) $(BUILD)/synth $(SDC_FUNC) $(TOP) $(RTL) 2>&1 | tee $(BUILD)/synth/synth.log
 	@test -s $@
 
-# The RTL gained assertions after its freeze. Synthesis of the frozen RTL
-# must give the same netlist, byte for byte.
-FROZEN_RTL := 26166df
+# Synthesis of the frozen RTL must give the same netlist, byte for byte,
+# so that only assertions may be added to the RTL after its freeze.
+FROZEN_RTL := f9790c7
 .PHONY: frozen-netlist
 frozen-netlist: build/synth/$(TOP).v
 	rm -rf build/frozen

@@ -16,11 +16,12 @@ gds = "build/rrb_900/eco/final/rrb.gds"
 [frozen]
 start = "$eco/base/6_final.def"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["u_ctrl.floor_q*", "u_ctrl.reg_floor*", "u_loop.u_alloc.floor_q*", "rebuffer20480",
-  "u_ctrl.u_link._0804_", "u_ctrl.u_link._0803_", "u_ctrl.u_link._0802_", "u_ctrl.u_link._0801_",
-  "u_ctrl.u_link._0800_", "u_ctrl.u_link._0799_", "u_ctrl.u_link._0798_", "u_ctrl.u_link._0797_",
-  "u_ctrl._1754_", "u_ctrl._1752_", "_2453_", "u_ctrl._1766_", "u_ctrl._1764_", "u_ctrl._1762_",
-  "rebuffer14464", "u_ctrl._1760_", "u_ctrl._1758_", "u_ctrl._1756_"]
+except = ["u_ctrl.floor_q*", "u_ctrl.reg_floor*", "u_loop.u_alloc.floor_q*", "u_ctrl.u_link._0757_",
+  "u_ctrl.u_link._0756_", "rebuffer18938", "u_ctrl._1440_", "u_ctrl.u_link._0755_",
+  "u_ctrl.u_link._0754_", "u_ctrl.u_link._0716_", "rebuffer18940", "u_ctrl.u_link._0753_",
+  "u_ctrl.u_link._0752_", "rebuffer17086", "u_ctrl.u_link._0751_", "u_ctrl.u_link._0750_",
+  "rebuffer17085", "u_ctrl._1536_", "u_ctrl._1534_", "u_ctrl._1548_", "u_ctrl._1546_",
+  "u_ctrl._1544_", "u_ctrl._1542_", "rebuffer21798", "u_ctrl._1540_", "u_ctrl._1538_"]
 reason = "the new floor registers join existing clock leaves as sinks; the removed cells are gates of the grade that the new cones left without loads (listed by the stage in cones.json)"
 
 [[mode]]
