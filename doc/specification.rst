@@ -6,7 +6,7 @@ One instance serves one 200G port. It takes header-split packets from the transp
 engine, reassembles each message of up to 16 packets in a 64 KB segment buffer, steers every
 completed message to one of 16 cores by a 64-bit descriptor, and streams the message to the host
 DMA engine on request. It is built in ASAP7 as one flat block (`rrb`) that runs at 800 MHz, with
-23 SRAM macros and about 40,000 cells (see Size). Two revisions are delivered, the base and the
+23 SRAM macros and about 41,500 cells (see Size). Two revisions are delivered, the base and the
 base with one functional ECO to the admission rule.
 
 The ports, registers and the outcome of every meeting of requests on one resource are given in the
@@ -616,7 +616,7 @@ then assigns the cells back to the units, so the split below is approximate.
 Synthesized alone at depths 2 to 5, the completion unit takes about 2,450 + 1,820 ``CQ_DEPTH``
 cells, so one queue level across the 16 cores costs about 1,820 cells and not the 2,100 of the
 plan. Within the accepted range the count nearest 52,000 is at the largest depth, so ``CQ_DEPTH``
-is 5, and the planned size is corrected to about 40,000 cells, which is what synthesis gives for
+is 5, and the planned size is corrected to about 41,500 cells, which is what synthesis gives for
 the whole block at that depth (the README's Targets and results table gives each level's count).
 Logic is never added or removed to reach a size. The outline follows from the cell area (Floorplan,
 Outline).
