@@ -31,7 +31,7 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFF
 # floorplan: the outline of the frozen RTL, held fixed for chip integration
 # (derived in doc/floorplan.rst)
 export DIE_AREA = 0 0 491.851 126.203
-export CORE_AREA = 2.16 2.16 489.672 123.93
+export CORE_AREA = 1.08 2.16 490.752 123.93
 export POST_FLOORPLAN_TCL = $(RRB_ROOT)/flow/scan_swap.tcl
 
 # macros and keep-outs
