@@ -13,13 +13,14 @@ changes.
 Outline
 -------
 
-The outline was derived from the synthesized netlist of the RTL frozen at
-commit dc2332a and is fixed from then on, so that chip integration can hold
-the block's outline while the RTL takes corrections. The cells and macros at
-the floorplan cover 30,931 um2 (24,415 um2 of it macros). At the starting
-utilization of 0.52 and an aspect ratio of 4:1 that asks for 59,483 um2, or
-487.7 um by 121.9 um, which is rounded down to whole sites (0.054 um) and rows
-(0.27 um):
+The die was derived from the synthesized netlist of the RTL frozen at commit
+dc2332a and is fixed from then on, so that chip integration can hold the
+block's outline while the RTL takes corrections. The cells and macros at the
+floorplan covered 30,931 um2 (24,415 um2 of it macros). At the starting
+utilization of 0.52 and an aspect ratio of 4:1 that asked for a core of 59,483
+um2, or 487.7 um by 121.9 um, rounded down to whole sites (0.054 um) and rows
+(0.27 um), and the die took eight rows of margin around it. The core is set
+within that die as derived below:
 
 .. list-table::
    :header-rows: 1
@@ -29,24 +30,29 @@ utilization of 0.52 and an aspect ratio of 4:1 that asks for 59,483 um2, or
      - Corners (um)
      - Size
    * - Core
-     - (2.160, 2.160) to (489.672, 123.930)
-     - 487.512 um by 121.770 um (9,028 sites, 451 rows), 59,364 um2
+     - (1.080, 2.160) to (490.752, 123.930)
+     - 489.672 um by 121.770 um (9,068 sites, 451 rows), 59,627 um2
    * - Die
      - (0, 0) to (491.851, 126.203)
      - 491.851 um by 126.203 um, 62,073 um2
 
-The core stands 2.16 um (eight rows) inside the die on the west and south
-edges and 2.18 um and 2.27 um inside it on the east and north edges. The flow
-sets ``DIE_AREA`` and ``CORE_AREA`` to these boxes, and the floorplan checks
-fail a layout whose die or rows differ from them. The die is held under the
-specification's limit of 62,100 um2. Utilization is measured against the fixed
-core, so an RTL change after the freeze shows as a change of utilization, which
-the checks hold to 52% within two points. The banks are 84 um tall and
-stand from y = 21.6 um to 105.6 um, which leaves a logic band of 19.4 um
-(72 rows) south of them and 18.3 um (68 rows) north.
+The die is held under the specification's limit of 62,100 um2, and the flow sets ``DIE_AREA`` and
+``CORE_AREA`` to these boxes. The floorplan checks fail a layout whose die or rows differ from
+them. Utilization is measured against the core, so an RTL change after the freeze shows as a
+change of utilization, which the checks hold to 52% within two points. The reclaim repair
+(commit f9790c7) raised the cells and macros at the floorplan to 32,084 um2 after the scan swap,
+54.05% of the core as first derived (59,364 um2, 2.16 um inside the die) and 54.11% on the grade.
+With the die at its limit, the core takes 20 sites of the margin on the west and the east, so it
+stands 1.08 um and 1.10 um inside the die on the west and east edges and keeps eight rows (2.16 um and
+2.27 um) on the south and north, where the pins of the long edges are. A core that also took four
+rows on the south and north left the grade's global routing with crowded edges along the south
+edge. The core's center does not move, so the loop macros keep their places, and each bank
+pair's slot widens by 0.27 um. The banks are 84
+um tall and stand from y = 21.6 um to 105.6 um, which leaves a logic band of 19.4 um (72 rows)
+south of them and 18.3 um (68 rows) north.
 
 The scan swap after the floorplan adds 0.073 um2 to each flop, so the
-utilization read after it is 53.7%, and placement repair adds buffers.
+utilization read after it is 53.8% (53.9% on the grade), and placement repair adds buffers.
 
 Macros
 ------
@@ -495,7 +501,7 @@ drive, and 90% of them within 46.3 um and 28.1 um, so a spare within about
      - 1
      - 2
      - 2
-     - 6
+     - 10
    * - AO22
      - ``AO22x1``
      - 1
@@ -519,7 +525,7 @@ drive, and 90% of them within 46.3 um and 28.1 um, so a spare within about
      - 17
      - 40
      - 50
-     - 102
+     - 106
 
 The flop is the block's own scan flop, so that a change can put it on a
 chain. The loop clusters hold the strong cells, since a late fix in the
@@ -572,16 +578,17 @@ A position that falls on a macro or its halo moves to the nearest side
 outside it. The large clusters stand where the ECOs landed: the base's ECO
 put 99 of its cells (8 flops) beside the bus registers and 48 (16 flops)
 beside the threshold copy, and the grade's largest groups held 79 cells (8 flops) and 33 (8 flops), so each large cluster
-alone holds a change of that size, its flops included.
+alone holds a change of that size, its flops included. The reserve floor's bus-side cone, mapped
+onto the spare functions, asks for 16 OAI22 on the base, and the clusters within 100 um of the bus
+registers held three too few of them with six in the large mix, so it holds ten.
 
-In all, 842 spares and 205 tie cells stand in 31 clusters. Their share is
+In all, 850 spares and 207 tie cells stand in 31 clusters. Their share is
 counted against the final layout's standard cells without fill, decap and
-tap cells: 1.51% of the base's 69,534 cells, and 129.5 um2 or 1.31% of
-their area (the floorplan checks' line on the final base of release 1.5). The spares come after
-the floorplan, so the utilization at the floorplan is unchanged: 53.7% on
-the base and 53.9% on the grade, inside the window of 52% within two points,
-which the grade's larger netlist leaves 0.1 point below its edge. No row lies farther
-than 46.7 um from a cluster on the base and 44.1 um on the grade, and every
+tap cells: 1.41% of the base's 75,095 cells, and 130.7 um2 or 1.25% of
+their area (the floorplan checks' line on the final base of release 1.7). The spares come after
+the floorplan, so the utilization at the floorplan is unchanged: 53.8% on
+the base and 53.9% on the grade, inside the window of 52% within two points. No row lies farther
+than 46.5 um from a cluster on the base and 45.8 um on the grade, and every
 cluster holds every function but the strong cells, so that is also the
 farthest distance to each of them.
 
