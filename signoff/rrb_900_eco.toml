@@ -17,11 +17,10 @@ gds = "build/rrb_900/eco/final/rrb.gds"
 start = "$eco/base/6_final.def"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
 except = ["u_ctrl.floor_q*", "u_ctrl.reg_floor*", "u_loop.u_alloc.floor_q*", "u_ctrl.u_link._0757_",
-  "u_ctrl.u_link._0756_", "rebuffer18938", "u_ctrl._1440_", "u_ctrl.u_link._0755_",
-  "u_ctrl.u_link._0754_", "u_ctrl.u_link._0716_", "rebuffer18940", "u_ctrl.u_link._0753_",
-  "u_ctrl.u_link._0752_", "rebuffer17086", "u_ctrl.u_link._0751_", "u_ctrl.u_link._0750_",
-  "rebuffer17085", "u_ctrl._1536_", "u_ctrl._1534_", "u_ctrl._1548_", "u_ctrl._1546_",
-  "u_ctrl._1544_", "u_ctrl._1542_", "rebuffer21798", "u_ctrl._1540_", "u_ctrl._1538_"]
+  "u_ctrl.u_link._0756_", "u_ctrl.u_link._0755_", "u_ctrl.u_link._0754_", "u_ctrl.u_link._0753_",
+  "u_ctrl.u_link._0752_", "u_ctrl.u_link._0751_", "u_ctrl.u_link._0750_", "u_ctrl._1536_",
+  "u_ctrl._1534_", "u_ctrl._1548_", "u_ctrl._1546_", "u_ctrl._1544_", "u_ctrl._1542_",
+  "u_ctrl._1540_", "u_ctrl._1538_"]
 reason = "the new floor registers join existing clock leaves as sinks; the removed cells are gates of the grade that the new cones left without loads (listed by the stage in cones.json)"
 
 [[mode]]

@@ -16,13 +16,13 @@ gds = "$metal/final/rrb.gds"
 [frozen]
 start = "$eco/base/6_final.def"
 keep = ["base_layers", "ports", "clock_tree", "pins", "pin_order", "outline"]
-except = ["spare_alloc_flop_0", "spare_alloc_flop_1", "spare_alloc_flop_7", "spare_alloc_flop_8",
-  "spare_alloc_flop_9", "spare_alloc_flop_10", "spare_alloc_flop_11", "spare_bus_flop_14",
-  "spare_bus_flop_15", "spare_bus_flop_17", "spare_bus_flop_18", "spare_bus_flop_20",
-  "spare_bus_flop_21", "spare_bus_flop_22", "spare_bus_flop_23", "spare_pair4_flop_1",
-  "spare_settings_flop_0", "spare_settings_flop_1", "spare_settings_flop_4",
-  "spare_settings_flop_9", "spare_settings_flop_10", "spare_settings_flop_11",
-  "spare_settings_flop_12", "spare_settings_flop_13"]
+except = ["spare_alloc_flop_5", "spare_alloc_flop_6", "spare_alloc_flop_7", "spare_alloc_flop_8",
+  "spare_alloc_flop_9", "spare_alloc_flop_10", "spare_alloc_flop_11", "spare_bus_flop_10",
+  "spare_bus_flop_17", "spare_bus_flop_18", "spare_bus_flop_19", "spare_bus_flop_20",
+  "spare_bus_flop_21", "spare_bus_flop_22", "spare_bus_flop_23", "spare_loop0_flop_1",
+  "spare_loop0_flop_2", "spare_loop0_flop_3", "spare_readout0_flop_3", "spare_readout0_flop_4",
+  "spare_readout0_flop_5", "spare_readout0_flop_6", "spare_readout0_flop_7",
+  "spare_readout0_flop_8"]
 reason = "each spare flop that the stage takes joins an existing clock leaf as a new sink, the leaf and chain place of each in the stage's record (record.json); no other sink or cell of the tree changes"
 
 [[mode]]

@@ -15,12 +15,12 @@ gds = "build/eco/final/rrb.gds"
 [frozen]
 start = "$eco/base/6_final.def"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["u_ctrl.floor_q*", "u_ctrl.reg_floor*", "u_loop.u_alloc.floor_q*", "u_ctrl.u_link._0738_",
-  "u_ctrl.u_link._0737_", "u_ctrl.u_link._0736_", "u_ctrl.u_link._0699_", "u_ctrl.u_link._0735_",
-  "u_ctrl.u_link._0734_", "u_ctrl.u_link._0733_", "u_ctrl.u_link._0732_", "u_ctrl.u_link._0691_",
-  "u_ctrl.u_link._0731_", "u_ctrl._1579_", "u_ctrl._1577_", "u_ctrl._1591_", "rebuffer2835",
-  "u_ctrl._1589_", "u_ctrl._1587_", "u_ctrl._1585_", "u_ctrl._1583_", "rebuffer19345",
-  "u_ctrl._1581_"]
+except = ["u_ctrl.floor_q*", "u_ctrl.reg_floor*", "u_loop.u_alloc.floor_q*", "rebuffer4845",
+  "u_ctrl.u_link._0738_", "rebuffer4253", "u_ctrl.u_link._0737_", "u_ctrl.u_link._0701_",
+  "u_ctrl.u_link._0736_", "rebuffer4247", "u_ctrl.u_link._0735_", "u_ctrl.u_link._0697_",
+  "u_ctrl.u_link._0734_", "rebuffer4244", "u_ctrl.u_link._0733_", "rebuffer15169",
+  "u_ctrl.u_link._0732_", "u_ctrl.u_link._0731_", "u_ctrl._1579_", "u_ctrl._1577_", "u_ctrl._1591_",
+  "u_ctrl._1589_", "u_ctrl._1587_", "u_ctrl._1585_", "u_ctrl._1583_", "u_ctrl._1581_"]
 reason = "the new floor registers join existing clock leaves as sinks; the removed cells are gates of the base that the new cones left without loads (listed by the stage in cones.json)"
 
 [[mode]]

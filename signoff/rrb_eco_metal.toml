@@ -16,13 +16,12 @@ gds = "$metal/final/rrb.gds"
 [frozen]
 start = "$eco/base/6_final.def"
 keep = ["base_layers", "ports", "clock_tree", "pins", "pin_order", "outline"]
-except = ["spare_alloc_flop_0", "spare_alloc_flop_1", "spare_alloc_flop_2", "spare_alloc_flop_3",
-  "spare_alloc_flop_4", "spare_alloc_flop_6", "spare_alloc_flop_8", "spare_alloc_flop_9",
-  "spare_alloc_flop_10", "spare_alloc_flop_11", "spare_bus_flop_0", "spare_bus_flop_1",
-  "spare_bus_flop_2", "spare_bus_flop_3", "spare_bus_flop_4", "spare_bus_flop_8",
-  "spare_bus_flop_9", "spare_bus_flop_11", "spare_north3_flop_0", "spare_north3_flop_1",
-  "spare_settings_flop_19", "spare_settings_flop_21", "spare_settings_flop_22",
-  "spare_settings_flop_23"]
+except = ["spare_alloc_flop_4", "spare_alloc_flop_5", "spare_alloc_flop_6", "spare_alloc_flop_7",
+  "spare_alloc_flop_8", "spare_alloc_flop_9", "spare_alloc_flop_10", "spare_alloc_flop_11",
+  "spare_bus_flop_0", "spare_bus_flop_1", "spare_bus_flop_4", "spare_bus_flop_8",
+  "spare_bus_flop_9", "spare_bus_flop_10", "spare_bus_flop_11", "spare_bus_flop_16",
+  "spare_loop0_flop_0", "spare_loop0_flop_1", "spare_loop0_flop_2", "spare_loop0_flop_3",
+  "spare_loop1_flop_0", "spare_loop1_flop_1", "spare_loop1_flop_2", "spare_loop1_flop_3"]
 reason = "each spare flop that the stage takes joins an existing clock leaf as a new sink, the leaf and chain place of each in the stage's record (record.json); no other sink or cell of the tree changes"
 
 [[mode]]
