@@ -1508,6 +1508,65 @@ def walk_free_timing(w):
     w.check_counters()
 
 
+def merge_sweep(w, ways):
+    """Opens a one-segment message in the given way of sets 8 to 127 (way 1
+    behind a complete message held in way 0, way 0 behind two complete
+    messages of 16 segments), then four later messages in
+    way 0 of sets 0 to 3 and way 1 of sets 8 to 11 during a later epoch, and
+    takes single-segment messages in sets 4 to 7 until the epoch has wrapped
+    and merged the batch on.  The reclaims at threshold 232 must go batch
+    first by context number, then the later messages, so a context whose
+    merge wrote a wrong epoch is reclaimed out of its place."""
+    free_sets = (4, 5, 6, 7)
+    avoid = [n for n in range(128) if n not in free_sets]
+    w.restart()
+    w.write(ADDR_THRESH, 0xFF00)
+    held = []
+    if ways == 1:
+        for set_number in range(8, 128):
+            conn, call = w.new_key(set_number)
+            record, _ = w.message(conn, call, 32, expect="complete")
+            held.append(record)
+    else:
+        # 32 segments held, so that the reclaims reach the later messages
+        # before the free count reaches the threshold
+        for set_number in (4, 5):
+            conn, call = w.new_key(set_number)
+            record, _ = w.message(conn, call, 4096, expect="admit|complete")
+            held.append(record)
+    batch = [open_message(w, set_number, 300, [0]) for set_number in range(8, 128)]
+    allocations = len(held) + len(batch)
+    step = 192 if ways == 0 else 320
+    fillers(w, step - allocations, avoid=avoid)
+    w.quiet()
+    later = [open_message(w, set_number, 300, [0]) for set_number in (0, 1, 2, 3)]
+    if ways == 0:
+        later += [open_message(w, set_number, 300, [0]) for set_number in (8, 9, 10, 11)]
+    allocations = step + len(later)
+    fillers(w, step + 128 - allocations, avoid=avoid)
+    w.quiet()
+    numbers = [w.model.find(conn | call << 24) for conn, call in batch]
+    tail = [w.model.find(conn | call << 24) for conn, call in later]
+    epochs = {w.model.ctx[n].epoch for n in numbers}
+    if len(epochs) != 1 or epochs & {w.model.ctx[n].epoch for n in tail} or \
+            w.model.ctx[numbers[0]].epoch != (w.model.epoch + 1) % 4:
+        raise CaseError("merge sweep %d: epochs not as planned" % ways)
+    w.write(ADDR_THRESH, 0xFFE8)
+    victims = w.quiet(per_victim=12)
+    if victims != sorted(numbers) + sorted(tail):
+        raise CaseError("merge sweep %d reclaimed %r" % (ways, victims))
+    w.mark("merge sweep %d" % ways)
+    w.write(ADDR_THRESH, 0xFF00)
+    for record in held:
+        w.read(record)
+    w.quiet()
+    fillers(w, w.model.free_count() + 8)
+    w.quiet()
+    w.check_counters()
+    w.drain()
+    w.check_counters()
+
+
 def stale_sets(w):
     """R10 with the epoch idle and with its wrap stalled."""
     # R10 with no other traffic: two messages that lost their second packet
@@ -1868,6 +1927,12 @@ def pressure(w):
     w.mark("capacity sweep")
     w.capacity_sweep()
     w.check_counters()
+
+    # every context's merge: way 0 and then way 1 of sets 8 to 127 open in
+    # the first epochs and are merged on by the wrap, so each is reclaimed in
+    # its place only if its merge wrote the right epoch
+    for ways in (0, 1):
+        merge_sweep(w, ways)
 
 
 # reclaim races
