@@ -290,6 +290,13 @@ if {$placed_hold < 15} {
   repair_timing -hold -hold_margin 15 -hold_missed_only -skip_cell_moves
 }
 detailed_placement
+
+# A new cell that legalization moves far can leave its net over the slew
+# limit once routed, so the new logic is repaired again from its legal
+# places, with a tenth of the limit kept for the routed wires.
+estimate_parasitics -placement
+repair_design -slew_margin 10
+detailed_placement
 lock_base PLACED
 
 # nets whose pins changed or moved are routed again
