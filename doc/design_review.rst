@@ -197,7 +197,7 @@ Findings on the plan
      - minor
      - The order is stated exactly, the lowest-numbered incomplete context of the oldest
        non-empty epoch, with an epoch of 64 allocations.
-     - pressure, sections R19 order, epoch merge and epoch sweep, victims compared with the
+     - pressure, sections R19 order, epoch merge, epoch sweep and merge sweeps, victims compared with the
        reference model
      - bench, all runs pass
    * - R20
@@ -1018,7 +1018,8 @@ cells, and found them sound. Eleven findings follow. The plan under review had t
        on what stays spare. The procedure was run for the reserve-floor ECO on both levels.
      - the metal-only stage on both levels (``runs/metal_only.rst``), its check of the spares
        used and the sign-off of ``rrb_eco_metal`` and ``rrb_900_eco_metal``
-     - closed: 195 and 192 spares taken, no cell added, moved or resized (release 1.6 record run, commit b0cfa7a)
+     - closed: 190 and 174 spares taken, no cell added, moved or resized (release 1.7, commit
+       4765c57)
    * - J2
      - The register clusters were smaller than what the ECO put beside the same registers: 99
        cells beside the bus registers against 40, and 16 flops beside the threshold copy against
@@ -1027,7 +1028,8 @@ cells, and found them sound. Eleven findings follow. The plan under review had t
      - The bus and settings clusters take a large mix of 102 cells with 24 flops, each enough for
        a change of the ECO's size at that site.
      - floorplan checks (count per cluster and function)
-     - pass on the four final layouts (release 1.4 record run)
+     - pass on the six final layouts (``rrb`` and ``rrb_900`` in the release 1.7 record run,
+       commit 9b8120c, the revisions in release 1.7, commit 4765c57)
    * - J3
      - The plan's checks held every scan flop to a chain and named no check for the spares, and
        104 unclocked spare flops would fail the placed checks' unclocked-register rule.
@@ -1046,8 +1048,8 @@ cells, and found them sound. Eleven findings follow. The plan under review had t
      - The procedure never chains after a first stage.
      - the metal-only stage's chain check on both levels, and its bad case of a spare after
        ``u_ctrl.u_link.u_req_sync.stage1``
-     - closed: no spare follows a first stage in the release 1.6 record run (commit b0cfa7a), and
-       the bad case is rejected by ``make test-checks`` on the release checkout (b170bfa)
+     - closed: no spare follows a first stage in release 1.7 (commit 4765c57), and the bad case
+       is rejected by ``make test-checks`` on the release 1.6 checkout (b170bfa)
    * - J5
      - The clock leaf of a spare flop chosen by distance can be a port register's leaf, up to
        88 ps after the mean, and hold at FF then needs delay that no spare can add once the base
@@ -1058,17 +1060,20 @@ cells, and found them sound. Eleven findings follow. The plan under review had t
        layout.
      - the metal-only stage's leaf check (no port register's own leaf, the window at both
        corners) and its hold sessions at FF; sign-off hold on both levels
-     - port leaves closed: no spare flop is on one, and hold at FF keeps +15.3 ps in the stage's
-       sessions on both levels (sign-off +13.9 and +14.1 ps, release 1.6 record run, commit b0cfa7a). The window is open: 16 of 24 spare
-       flops on the base and 13 on the grade stand more than 15 ps from some neighbour, because the neighbours' own arrivals spread
-       over more than twice the window (``runs/metal_only.rst``)
+     - port leaves closed: no spare flop is on one, and hold at FF keeps +13.6 ps (base) and
+       +16.5 ps (grade) in the stage's sessions (sign-off +13.4 and +12.1 ps, release 1.7, commit
+       4765c57). The window is open: 8 of 24 spare flops on the base and 2 on the grade stand
+       more than 15 ps from some neighbour, at most 25.2 and 20.8 ps. On the base their
+       neighbours' own arrivals at SS spread 45.0 ps, more than twice the window, and on the
+       grade 26.7 and 29.7 ps (``runs/metal_only.rst``)
    * - J6
      - A spare flop on an ungated leaf needs a 2:1 multiplexer to hold its value. An 8-bit field
        took every multiplexer-capable gate of a register cluster.
      - moderate
      - Every mix holds as many AO22 and AOI22 gates as flops.
      - floorplan checks (count per cluster and function)
-     - pass on the four final layouts (release 1.4 record run)
+     - pass on the six final layouts (``rrb`` and ``rrb_900`` in the release 1.7 record run,
+       commit 9b8120c, the revisions in release 1.7, commit 4765c57)
    * - J7
      - A late fix in the accept term adds a gate level ahead of a driver with a wide fan-out, and
        the loop clusters held only x1 gates and BUFx2, which cannot drive it.
@@ -1076,14 +1081,15 @@ cells, and found them sound. Eleven findings follow. The plan under review had t
      - The loop clusters hold two BUFx4 and two each of an SLVT NAND2x2 and AO21x2, and the plan
        names the loop slack after the ECO as the budget of such a fix.
      - floorplan checks; loop record of each level
-     - pass (release 1.4 record run)
+     - pass (``rrb`` and ``rrb_900`` in the release 1.7 record run, commit 9b8120c, the
+       revisions in release 1.7, commit 4765c57)
    * - J8
      - One readout cluster at the unit's centroid leaves one end of a spread unit with only the
        standard clusters.
      - moderate
      - Two readout clusters, at the centroids of the unit's west and east halves.
      - floorplan checks (reach, count per cluster)
-     - pass: farthest row 46.7 um (base), 44.1 um (grade), release 1.4 record run
+     - pass: farthest row 46.5 um (base), 45.8 um (grade), release 1.7 record run, commit 9b8120c
    * - J9
      - The flops are left without dont_touch, so a repair could resize or remove them, and no
        check counts the spares on the final layout.
@@ -1092,7 +1098,8 @@ cells, and found them sound. Eleven findings follow. The plan under review had t
        tree builder. The floorplan checks, with the spare counts, run on the final layout of
        every level in ``make signoff``.
      - floorplan checks on the final layouts
-     - pass (release 1.4 record run)
+     - pass (``rrb`` and ``rrb_900`` in the release 1.7 record run, commit 9b8120c, the
+       revisions in release 1.7, commit 4765c57)
    * - J10
      - The mix is sized from two ECOs on two levels, where the block's plan describes one level.
      - minor
@@ -1108,7 +1115,7 @@ cells, and found them sound. Eleven findings follow. The plan under review had t
        chain before the layout is kept.
      - the metal-only stage's chain check and the scan shift simulation with the stage's record
        on both levels
-     - closed: every chain traced and shifted, PASS on both levels (release 1.6 record run, commit b0cfa7a)
+     - closed: every chain traced and shifted, PASS on both levels (release 1.7, commit 4765c57)
 
 Review of the metal-only stage's plan
 -------------------------------------
@@ -1119,7 +1126,7 @@ plan, its data file, the earlier spare review and the cone scripts of both level
 remapped the cones with an open synthesis tool against the spare functions, counted the spares
 near each site from the final DEFs and traced the nets of the gates that the cones leave without
 loads. Ten findings follow. The covering runs are those of the metal-only record
-(``runs/metal_only.rst``) and of release 1.6 (``runs/release_1_6.rst``).
+(``runs/metal_only.rst``) and of release 1.7 (``runs/release_1_7.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -1140,15 +1147,15 @@ loads. Ten findings follow. The covering runs are those of the metal-only record
        AO32 as AO21, AOI22 or OAI22 as NAND2 or NOR2, NAND2 or NOR2 as an inverter), counted
        15 um farther away than a spare of the function itself.
      - the stage's assignment on both levels
-     - pass: 195 and 192 spares within 80.3 and 77.3 um, 43 and 30 of them with joined inputs
-       (release 1.6 record run, commit b0cfa7a)
+     - pass: 190 and 174 spares within 84.9 and 76.4 um, 35 and 23 of them with joined inputs
+       (release 1.7, commit 4765c57)
    * - K2
      - The unread ``ahb_hwdata[15:8]`` pins stand in the south-west corner, and only 8 (base)
        and 4 (grade) spare buffers lie within 100 um of them.
      - major
      - The port buffer is placed like any other gate of the cone, between the pin and its load.
      - the stage's assignment on both levels
-     - pass: eight port buffers on each level (release 1.6 record run, commit b0cfa7a)
+     - pass: eight port buffers on each level (release 1.7, commit 4765c57)
    * - K3
      - Some gates that the cones leave without loads drive others of them, so taking their
        outputs off their nets leaves inputs on nets without a driver.
@@ -1156,7 +1163,7 @@ loads. Ten findings follow. The covering runs are those of the metal-only record
      - Such gates keep every pin on its base net. Their last nets lose the moved pins and keep
        their driver. The stage's check fails a gate of that list that drives any other cell.
      - metal-only check on both levels; its unit tests
-     - pass (release 1.6 record run, commit b0cfa7a)
+     - pass (release 1.7, commit 4765c57)
    * - K4
      - The assignment takes the centre of the base cells and chosen spares that a gate connects
        to, and no flop and not the accept term's first gate connects to either.
@@ -1165,7 +1172,7 @@ loads. Ten findings follow. The covering runs are those of the metal-only record
        cone cells it connects to, over 40 rounds. Each pick then fixes a spare, and the rest move
        again.
      - the stage's assignment on both levels
-     - pass (release 1.6 record run, commit b0cfa7a)
+     - pass (release 1.7, commit 4765c57)
    * - K5
      - On the base the decision's ``found`` stands about 175 um from the admission flag's loads,
        and an x1 gate or ``found``'s own driver would drive that wire.
@@ -1174,28 +1181,29 @@ loads. Ten findings follow. The covering runs are those of the metal-only record
        ``found`` reaches it through a repeater, a loop cluster's BUFx4 beside its driver. The
        accept term's last gates take a loop cluster's SLVT cells where one stands within 30 um.
      - the loop report of both levels
-     - pass: loop +167.8 and +159.8 ps (base), +75.5 and +29.4 ps (grade), ideal and
-       propagated (release 1.6 record run, commit b0cfa7a)
+     - pass: loop +186.0 and +161.1 ps (base), +167.7 and +137.4 ps (grade), ideal and
+       propagated (release 1.7, commit 4765c57)
    * - K6
      - The scan shift simulation and the floorplan checks fail every used spare.
      - moderate
      - Both take the stage's record (``--used``). The spares it lists are live cells and every
        other spare keeps every rule.
      - scan shift and floorplan checks on both metal-only layouts
-     - pass (release 1.6 record run, commit b0cfa7a)
+     - pass (release 1.7, commit 4765c57)
    * - K7
      - ``[frozen]`` did not keep ``clock_tree``, so a base flop moved to another leaf would pass.
      - moderate
      - The configurations keep ``clock_tree``, with the exceptions that sign-off reports.
      - sign-off ``frozen`` on both levels
-     - pass: the 24 spare flops of each level are the clock tree's only changes (release 1.6 record run, commit b0cfa7a)
+     - pass: the 24 spare flops of each level are the clock tree's only changes (release 1.7,
+       commit 4765c57)
    * - K8
      - The flop that follows a spare in its chain changes its scan input and is not in the cone
        script, so the stage's check of changed cells would fail it.
      - minor
      - The stage records such pins as base changes with the reason ``chain``.
      - metal-only check on both levels
-     - pass (release 1.6 record run, commit b0cfa7a)
+     - pass (release 1.7, commit 4765c57)
    * - K9
      - Up to eight spare flops hang on a base scan enable net without the buffer that the
        all-layer stage gives them.
@@ -1203,7 +1211,7 @@ loads. Ten findings follow. The covering runs are those of the metal-only record
      - No spare buffer is spent on it. Sign-off's electrical limits judge the nets' slew in both
        modes.
      - sign-off ``electrical`` on both levels
-     - pass (release 1.6 record run, commit b0cfa7a)
+     - pass (release 1.7, commit 4765c57)
    * - K10
      - A spare up to 100 um away passes the assignment, where the spare plan sizes its clusters for
        about 50 um.
@@ -1211,5 +1219,5 @@ loads. Ten findings follow. The covering runs are those of the metal-only record
      - The record counts the spares over 50 um, and the timing sessions list the paths through a
        spare among each group's worst 200 with setup slack up to 50 ps or hold slack up to 15 ps.
      - the stage's timing sessions on both levels
-     - 31 and 21 spares over 50 um; setup paths through spares up to 50 ps: none on the base, 5
-       on the grade, the worst +24.2 ps; hold: none on either (release 1.6 record run, commit b0cfa7a)
+     - 9 and 4 spares over 50 um; setup paths through spares up to 50 ps: none on either level;
+       hold: none on either (release 1.7, commit 4765c57)

@@ -215,9 +215,9 @@ resized. The new cells are new instances, not spares, because the ECO was planne
 layers open.
 
 Since the spares changed the layouts of both levels, the stage's figures in this document are
-those of the runs that first built each revision. On the layouts of release 1.4 the stage added
-184 instances to the base and 188 to the grade, removed 20 from each and moved none
-(``runs/release_1_4.rst``).
+those of the runs that first built each revision. On the layouts of release 1.7 the stage added
+206 instances to the base and 224 to the grade, removed 23 and 16, moved none and routed 332 and
+326 nets again (release 1.7, commit 4765c57, ``runs/release_1_7.rst``).
 
 Instance budget
 ---------------

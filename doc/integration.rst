@@ -35,8 +35,8 @@ Port budgets
 
 The budgets are external delays within the clock period, counted from the mean clock arrival at
 the port registers, so the clock insertion delay cancels. The last column is the period left inside
-the block after the 30 ps setup uncertainty. The port registers stand within 21.5 ps of that mean
-at SS on every level of release 1.5 (sign-off's port register skew). Those on ungated clock
+the block after the 30 ps setup uncertainty. The port registers stand within 32.2 ps of that mean
+at SS on every level of release 1.7 (sign-off's port register skew). Those on ungated clock
 branches have leaves of their own, and a later change must not load those leaves (Floorplan, Port
 registers).
 
@@ -138,7 +138,7 @@ and ``rrb_shift.sdc``.
 Spare cells
 -----------
 
-Every level's layout holds 842 spare cells and 205 tie cells in 31 clusters for a later change
+Every level's layout holds 850 spare cells and 207 tie cells in 31 clusters for a later change
 in metal only (Floorplan, Spare cells). Their names start with ``spare_``, their inputs are tied
 low and their outputs are open, so they take no part in the function, the timing or the scan
 chains. The spare flops are the block's only registers without a clock. On the metal-only
@@ -154,8 +154,8 @@ Revisions
 The block comes in two revisions with the same ports, outline, pins, macros, power grid and clock
 tree. The ECO revision adds the reserve floor: a continuing packet is admitted down to the floor
 in THRESH[15:8] while first packets keep the threshold (Specification, ECO revision). It is the
-base's routed layout with 202 cells added and 20 removed and no cell moved, built by
-``make eco-layout`` from the base's database.
+base's routed layout with 206 cells added and 23 removed and no cell moved (release 1.7, commit
+4765c57), built by ``make eco-layout`` from the base's database.
 
 .. list-table::
    :header-rows: 1
@@ -176,10 +176,10 @@ base's routed layout with 202 cells added and 20 removed and no cell moved, buil
    * - Registers added
      - none
      - ``u_ctrl.reg_floor`` (``hclk``), ``u_ctrl.floor_q`` and ``u_loop.u_alloc.floor_q``
-       (``clk``), 24 flops in scan chains 2, 4 and 7
+       (``clk``), 24 flops in scan chains 1, 5 and 7
    * - Scan chain lengths
-     - 1,790 or 1,791 (chains 0 to 6), 129 (chain 7)
-     - chain 2 has 1,802, chain 4 has 1,796 and chain 7 has 137
+     - 1,809 or 1,810 (chains 0 to 6), 129 (chain 7)
+     - chain 1 has 1,813, chain 5 has 1,821 and chain 7 has 137
 
 Software for either revision writes THRESH[15:8] as 0xFF, or as 0, unless it means to set a
 floor on the ECO revision. Software that writes the register back as it read it keeps the base
@@ -214,14 +214,14 @@ layer other than metal or via differs):
      - M2 to M7 and V1 to V6 (the same twelve layers)
 
 Every other layer is the base's, M1, V0, the front-end layers, M8, M9, V7, V8 and the pin and
-label datatypes among them. The figures are those of the release 1.6 runs
-(``runs/release_1_6.rst``).
+label datatypes among them. The figures are those of the release 1.7 record
+(``runs/release_1_7.rst``), from the runs of commit 4765c57.
 
-The chains grow by the spare flops that the change takes: on ``rrb_eco_metal`` chain 2 holds
-1,800 flops, chain 4 1,798 and chain 7 137; on ``rrb_900_eco_metal`` chain 0 holds 1,795,
-chain 1 1,801, chain 5 1,792 and chain 7 137. The spare flops keep their ``spare_`` names in the
-netlist, and the record of the stage names the register that each one holds. 647 (base) and
-650 (grade) spares are left for a later change.
+The chains grow by the spare flops that the change takes: on ``rrb_eco_metal`` chain 1 holds
+1,817 flops, chain 5 1,817 and chain 7 137; on ``rrb_900_eco_metal`` chain 1 holds 1,816,
+chain 5 1,818 and chain 7 137. The spare flops keep their ``spare_`` names in the
+netlist, and the record of the stage names the register that each one holds. 660 (base) and
+676 (grade) spares are left for a later change.
 
 900 MHz grade
 -------------
@@ -233,9 +233,10 @@ LEF swaps for the base's: every pin has the same position, side, layer and shape
 from the same RTL against its own constraints, so its Liberty, SPEF and netlist views are not the
 base's. The grade behaves as the base revision at the registers, and its ECO revision
 ``rrb_900_eco`` as the base's ECO revision, with the reserve floor in THRESH[15:8]. That revision
-is the grade's routed layout with 191 cells added and 19 removed and no cell moved, built by
-``make eco-layout LEVEL=rrb_900`` from the grade's database. Its LEF swaps for the base's too, and
-its timing model adds the arcs of ``ahb_hwdata[15:8]``, which the grade leaves unread.
+is the grade's routed layout with 224 cells added and 16 removed and no cell moved (release 1.7,
+commit 4765c57), built by ``make eco-layout LEVEL=rrb_900`` from the grade's database. Its LEF
+swaps for the base's too, and its timing model adds the arcs of ``ahb_hwdata[15:8]``, which the
+grade leaves unread.
 
 .. list-table::
    :header-rows: 1
@@ -257,8 +258,8 @@ its timing model adds the arcs of ``ahb_hwdata[15:8]``, which the grade leaves u
      - ``build/views/base``
      - ``build/views/rrb_900``, and ``build/views/rrb_900_eco`` for its ECO revision
    * - Scan chain lengths of the ECO revision
-     - chain 2 has 1,802, chain 4 has 1,796 and chain 7 has 137
-     - chain 1 has 1,795, chain 4 has 1,798, chain 5 has 1,796 and chain 7 has 137
+     - chain 1 has 1,813, chain 5 has 1,821 and chain 7 has 137
+     - chain 1 has 1,819, chain 5 has 1,815 and chain 7 has 137
 
 The neighbouring blocks of the grade must meet the same share of the period as the base's. The
 wait states of a core-side bus access follow the core clock (Interface, Transfers in sequence).

@@ -192,6 +192,25 @@ Record
      - placed: ``u_alloc.pf_rd_q[0]`` to ``u_context.c3_prev[7]``; routed:
        ``u_alloc.free_count_q[0]`` to ``u_alloc.free_count_q[3]``; ECO revision:
        ``u_alloc.free_count_q[6]`` to ``u_alloc.free_count_q[3]`` (``runs/release_1_5.rst``)
+   * - Release 1.7 (reclaim repair, RTL frozen again at f9790c7), base and its ECO and
+       metal-only revisions
+     - 9b8120c; revisions 4765c57
+     - routed (loop report, SS, on the project build's layout, byte for byte the record run's);
+       ECO stage's report; metal-only stage's report
+     - +201.7 routed (1.25 ns, +183.5 with propagated clocks); +197.0 (ECO revision, +163.6
+       with propagated clocks); +186.0 (metal-only revision, +161.1 with propagated clocks)
+     - routed and ECO revision: ``u_alloc.wb_count_q[2]`` to ``u_alloc.free_count_q[1]``;
+       metal-only revision: ``u_context.c3_has_ctx`` to ``u_context.c3_bytes[6]``
+       (``runs/release_1_7.rst``)
+   * - Release 1.7, grade and its ECO and metal-only revisions
+     - 9b8120c; revisions 4765c57
+     - routed (loop report, SS, on the project build's layout, byte for byte the record run's);
+       ECO stage's report; metal-only stage's report
+     - +173.7 routed (1.111 ns, +138.4 with propagated clocks); +138.5 (ECO revision, +131.6
+       with propagated clocks); +167.7 (metal-only revision, +137.4 with propagated clocks)
+     - routed: ``u_context.c3_bitmap[2]`` to ``u_context.c3_complete``; ECO and metal-only
+       revisions: ``u_alloc.free_count_q[4]`` to ``u_alloc.free_count_q[2]``
+       (``runs/release_1_7.rst``)
 
 At c2ec59d the block's worst path was outside the loop: the reclaim unit's
 epoch counts, at -192.4 ps, from ``u_context.c3_set`` through the 256-way
