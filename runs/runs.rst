@@ -527,14 +527,86 @@ flow, with the netlist of the RTL named in the record.
      - 0
      - 0
      - 34,825
+   * - ``release_1_7``: grade's metal-only revision, first layout round of the reclaim repair, project build
+     - f9790c7
+     - metal-only stage
+     - -93.9
+     - not read
+     - +17.0
+     - 0
+     - 0
+     - not read
+   * - ``release_1_7``: base, clean checkout, record run
+     - 9b8120c
+     - sign-off
+     - +71.0
+     - 0
+     - +16.7
+     - 0
+     - 0
+     - 34,874
+   * - ``release_1_7``: ECO revision on the base, clean checkout, record run (electrical failed)
+     - 9b8120c
+     - ECO stage, sign-off
+     - +71.0
+     - 0
+     - +16.7
+     - 0
+     - 0
+     - 34,894
+   * - ``release_1_7``: 900 MHz grade, clean checkout, record run
+     - 9b8120c
+     - sign-off
+     - +57.6
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 34,564
+   * - ``release_1_7``: ECO revision on the base, release checkout moved to 4765c57
+     - 4765c57
+     - ECO stage, sign-off
+     - +70.9
+     - 0
+     - +16.6
+     - 0
+     - 0
+     - 34,895
+   * - ``release_1_7``: grade's ECO revision on the grade, release checkout moved to 4765c57
+     - 4765c57
+     - ECO stage, sign-off
+     - +55.8
+     - 0
+     - +12.6
+     - 0
+     - 0
+     - 34,587
+   * - ``release_1_7``: metal-only revision of the base, release checkout moved to 4765c57
+     - 4765c57
+     - metal-only stage, sign-off
+     - +70.7
+     - 0
+     - +13.4
+     - 0
+     - 0
+     - 34,874
+   * - ``release_1_7``: metal-only revision of the grade, release checkout moved to 4765c57
+     - 4765c57
+     - metal-only stage, sign-off
+     - +58.3
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - 34,564
 
-The ``signoff_first`` row of e6068aa, the ``signoff_refreeze`` rows, the ``eco_stage`` row, the ``release``, ``release_1_1``, ``release_1_2``, ``release_1_3``, ``spares``, ``release_1_4``, ``release_1_5`` and ``release_1_6`` rows, the ``port_skew`` rows (timing group only, area from the flow's final report), the
+The ``signoff_first`` row of e6068aa, the ``signoff_refreeze`` rows, the ``eco_stage`` row, the ``release``, ``release_1_1``, ``release_1_2``, ``release_1_3``, ``spares``, ``release_1_4``, ``release_1_5``, ``release_1_6`` and ``release_1_7`` rows (but its grade metal-only stage row of the first layout round, which is the stage's own report), the ``port_skew`` rows (timing group only, area from the flow's final report), the
 grade's implementation row and the ``eco_900`` sign-off row are sign-off's figures (setup at SS, hold at FF, cell area plus 24,414.5 um2 of
 macros); the rows before them and the ``loop_spares`` rows are the flow's own reports. The records are ``first_placement.rst``, ``clock_tree.rst`` (clock trees
 of the runs up to e6068aa), ``routing.rst``, ``signoff_first.rst``,
 ``signoff_refreeze.rst``, ``eco_stage.rst``, ``release.rst``, ``release_1_1.rst``,
 ``grade_900.rst``, ``release_1_2.rst``, ``eco_900.rst``, ``release_1_3.rst``, ``spares.rst``, ``release_1_4.rst``,
-``loop_spares.rst``, ``hold_repair.rst``, ``port_skew.rst``, ``release_1_5.rst``, ``final_report.rst``, ``metal_only.rst`` and ``release_1_6.rst``; the ``eco_900`` attempts' rows are the ECO stage's own report, and the ``hold_repair`` rows the flow's
+``loop_spares.rst``, ``hold_repair.rst``, ``port_skew.rst``, ``release_1_5.rst``, ``final_report.rst``, ``metal_only.rst``, ``release_1_6.rst`` and ``release_1_7.rst``; the ``eco_900`` attempts' rows are the ECO stage's own report, and the ``hold_repair`` rows the flow's
 final report (area as the flow's report gives it). The routed block is drawn in ``rrb_routed.png`` (``make routed-picture``), the
 ECO revision in ``rrb_eco_routed.png`` (``make eco-picture``), the 900 MHz grade in
 ``rrb_900_routed.png`` (``make routed-picture LEVEL=rrb_900``) and its ECO revision in
