@@ -57,6 +57,13 @@ specification's limits.
      - The reserve-floor ECO made in metal alone from the spare cells, as the levels
        ``rrb_eco_metal`` and ``rrb_900_eco_metal`` (review K1 to K10).
      - ``release_1_6.rst``, ``signoff_release_1_6.txt``, ``metal_only.rst``
+   * - 1.7
+     - 3d3e03d
+     - 9b8120c, 4765c57
+     - The reclaim repair of review R10 (an epoch advance merges the oldest epoch, and a set
+       refused before gives up its older way), every level laid out again from it, the size
+       check's bar stated as 78,000 cells, and eight gaps of the specification closed.
+     - ``release_1_7.rst``, ``signoff_release_1_7.txt``
 
 Each record gives the commands run on the release checkout, their outcomes and what the release
-closed. The pictures of the routed levels are in ``release_1_3.rst``; since release 1.5 the files show release 1.5's layouts, which release 1.6 keeps. The metal-only layouts are drawn in ``rrb_eco_metal_routed.png`` and ``rrb_900_eco_metal_routed.png``.
+closed. The pictures of the routed levels are in ``release_1_3.rst``; the files show release 1.7's layouts. The metal-only layouts are drawn in ``rrb_eco_metal_routed.png`` and ``rrb_900_eco_metal_routed.png``.
