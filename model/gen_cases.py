@@ -1511,10 +1511,10 @@ def walk_free_timing(w):
 def merge_sweep(w, ways):
     """Opens a one-segment message in the given way of sets 8 to 127 (way 1
     behind a complete message held in way 0, way 0 behind two complete
-    messages of 16 segments), then four later messages in
-    way 0 of sets 0 to 3 and way 1 of sets 8 to 11 during a later epoch, and
-    takes single-segment messages in sets 4 to 7 until the epoch has wrapped
-    and merged the batch on.  The reclaims at threshold 232 must go batch
+    messages of 16 segments), then later messages in way 0 of sets 0 to 3
+    (and way 1 of sets 8 to 11 when the batch is way 0) during a later
+    epoch, and takes single-segment messages in sets 4 to 7 until the epoch
+    has wrapped and merged the batch on.  The reclaims at threshold 232 must go batch
     first by context number, then the later messages, so a context whose
     merge wrote a wrong epoch is reclaimed out of its place."""
     free_sets = (4, 5, 6, 7)
@@ -1535,15 +1535,13 @@ def merge_sweep(w, ways):
             record, _ = w.message(conn, call, 4096, expect="admit|complete")
             held.append(record)
     batch = [open_message(w, set_number, 300, [0]) for set_number in range(8, 128)]
-    allocations = len(held) + len(batch)
     step = 192 if ways == 0 else 320
-    fillers(w, step - allocations, avoid=avoid)
+    fillers(w, step - w.model.allocations, avoid=avoid)
     w.quiet()
     later = [open_message(w, set_number, 300, [0]) for set_number in (0, 1, 2, 3)]
     if ways == 0:
         later += [open_message(w, set_number, 300, [0]) for set_number in (8, 9, 10, 11)]
-    allocations = step + len(later)
-    fillers(w, step + 128 - allocations, avoid=avoid)
+    fillers(w, step + 128 - w.model.allocations, avoid=avoid)
     w.quiet()
     numbers = [w.model.find(conn | call << 24) for conn, call in batch]
     tail = [w.model.find(conn | call << 24) for conn, call in later]
