@@ -245,5 +245,5 @@ What failed or was not run
 - The loop reports of ``rrb`` and ``rrb_900`` and every picture were made in the project build,
   whose final layouts are the release run's byte for byte, but for the ECO revisions, which were
   drawn from the release build.
-- ``tb/pending`` lists open sign-off items and is empty. The leaf window is a project check, so
-  its miss stands in the README's open items.
+- ``tb/pending`` holds one row, ``metal_leaf_window``, the leaf window check's miss with its
+  figures; it was added after these runs, and sign-off's lock check passes with it.
