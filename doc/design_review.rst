@@ -120,7 +120,8 @@ Findings on the plan
      - A first packet refused for a full set starts a reclaim of the older way when it is
        incomplete and either at least one epoch old or its set was refused before since its last
        allocation. An epoch advance moves the oldest epoch's contexts on to the epoch after it, so
-       it never waits for the oldest epoch to empty. A new key is refused at most twice.
+       it never waits for the oldest epoch to empty. A new key is refused at most twice when the
+       unit is idle with no request waiting at each refusal.
      - pressure, sections R10 stale set, R10 way 1 older, R10 idle set (two stale messages and no
        other traffic) and R10 stalled wrap (the wrap into the epoch of a message that lost a
        packet, with traffic going on)

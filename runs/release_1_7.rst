@@ -12,7 +12,8 @@ made on the layouts of release 1.6.
   than three epochs keeps its place in the reclaim order.
 - Each ID-table set has a refused flag, set by a refusal for a full set and cleared by an
   allocation in the set. A set-full request that finds the flag set takes the older way
-  whatever its epoch, so a new key is refused for a full set at most twice.
+  whatever its epoch, so a new key is refused for a full set at most twice while the reclaim
+  unit is idle with no request waiting at each refusal (Specification, Admission and reclaim).
 - The size check's bar is 78,000 cells (1.5 times the planned 52,000), and the specification
   closes eight gaps at the ports (payload lead, first ready cycles, reclaim unit timing, STATUS
   timing, landing, steering access at a fabric reset).
