@@ -16,7 +16,7 @@ Packets and messages
 --------------------
 
 Every packet arrives as one 128-bit metadata word on the metadata channel and its payload as
-256-bit beats on the payload channel. Payload beats follow their metadata words in the same order,
+256-bit beats on the payload channel. Payload beats come in the order of their metadata words,
 with any skew between the two channels.
 
 .. list-table:: Metadata word (``ing_meta_data``)
